@@ -1,0 +1,379 @@
+Hooghly-DBF interface
+=====================
+
+This is what you see at the ports and registers of ``dbf``. It is written to
+verify from: every value and cycle that a testbench checks is given here or in
+the Hooghly-DBF specification, which defines the arithmetic.
+
+Ports
+-----
+
+Every valid/ready interface is registered on both sides: data and valid leave
+registers, and each ready input goes into a register before it reaches a wide
+enable. A transfer happens on a rising edge at which valid and ready are both 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``in_valid``
+     - in
+     - 1
+     - beam
+     - west
+     - a pair is offered
+   * - ``in_ready``
+     - out
+     - 1
+     - beam
+     - west
+     - the block takes the pair
+   * - ``in_data``
+     - in
+     - 48
+     - beam
+     - west
+     - {A I, A Q, B I, B Q}, 12 bits each, A I in bits 47:36
+   * - ``in_beam``, ``in_swath``, ``in_segment``
+     - in
+     - 8, 1, 8
+     - beam
+     - west
+     - the pair's tag
+   * - ``cb_valid``, ``cb_ready``
+     - out, in
+     - 1, 1
+     - beam
+     - east
+     - corrected-beam handshake
+   * - ``cb_data``
+     - out
+     - 48
+     - beam
+     - east
+     - corrected pair, {A I, A Q, B I, B Q}, saturated to ±2047
+   * - ``cb_beam``, ``cb_swath``, ``cb_segment``
+     - out
+     - 8, 1, 8
+     - beam
+     - east
+     - the pair's tag
+   * - ``cb_last``
+     - out
+     - 1
+     - beam
+     - east
+     - the last (256th) pair of a segment
+   * - ``det_valid``, ``det_ready``
+     - out, in
+     - 1, 1
+     - beam
+     - east
+     - detection handshake
+   * - ``det_data``
+     - out
+     - 64
+     - beam
+     - east
+     - detection word
+   * - ``ahb_*``
+     - 
+     - 
+     - fabric
+     - south
+     - AHB-Lite slave: ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``,
+       ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``,
+       ``hmastlock``, ``hready``, ``hwdata[31:0]`` in; ``hreadyout``,
+       ``hresp``, ``hrdata[31:0]`` out
+   * - ``beam_clk``, ``fabric_clk``
+     - in
+     - 1
+     - 
+     - south
+     - 80 MHz and 50 MHz, asynchronous to each other
+   * - ``beam_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - beam-domain reset, active low, asynchronous
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - fabric
+     - south
+     - HRESETn, active low, released synchronously to ``fabric_clk``
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     - 
+     - south
+     - test mode and shift enable, 0 in operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - 
+     - south
+     - scan chains; ``scan_out`` is 0 in the RTL, and chains are inserted in
+       the layout
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets are the external delay allowed outside the block, counted from the
+mean clock arrival at the registers. A ready input takes its interface's
+budget. ``fabric_rst_n`` takes the AHB-Lite input budget, with a minimum
+delay of 0 ns, because the slave uses its release directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input
+     - Output
+   * - ``in_*``
+     - 4.5 ns
+     - 4.5 ns
+   * - ``cb_*``
+     - 6.0 ns
+     - 6.0 ns
+   * - ``det_*``
+     - 5.5 ns
+     - 5.5 ns
+   * - ``ahb_*``, ``fabric_rst_n``
+     - 9.0 ns
+     - 8.0 ns
+
+Beam input
+----------
+
+A segment is 256 consecutive accepted pairs with the same tag; the
+specification's segment framing section gives the discard rule. Swaths are
+interleaved by segment, but any order is accepted. ``in_ready`` is 0 while the
+beam domain is in reset, during the 512-cycle clear sweep after it, until the
+beam domain holds a configuration, and while 512 pairs are held. Otherwise it
+is 1.
+
+Corrected beams
+---------------
+
+Pairs leave in the order in which their segments were released, and within a
+segment in index order, with the input tag. The 256th pair of each segment has
+``cb_last`` set. ``cb_data`` is undefined while ``cb_valid`` is 0. Once
+``cb_valid`` is 1, it and ``cb_data`` hold until the transfer.
+
+Detections
+----------
+
+One detection leaves for each segment, after the segment's last corrected pair
+has left the rotator, in segment order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - found
+   * - 62:50
+     - 0
+   * - 49
+     - swath
+   * - 48:41
+     - beam
+   * - 40:33
+     - segment
+   * - 32:16
+     - range, signed, in 1/256 of a pair, counted from pair 0 of the tagged
+       segment (-256 .. -1 for a crossing from the previous segment)
+   * - 15:0
+     - amplitude, the summed magnitude of the two pairs
+
+With found = 0, range and amplitude are 0.
+
+AHB-Lite slave
+--------------
+
+The slave has no wait states: ``ahb_hreadyout`` is always 1 and ``ahb_hresp``
+always OKAY. A transfer is taken when ``hsel``, ``htrans[1]`` and ``hready`` are
+1. ``hburst``, ``hprot`` and ``hmastlock`` are ignored. A write of a byte or a
+halfword updates only its byte lanes, and a read returns the whole word.
+Addresses are word addresses; ``haddr[1:0]`` selects lanes only. An address
+that is not in the map reads 0 and ignores writes.
+
+A write updates its register at the end of its data phase. A read in the
+transfer that immediately follows a write to the same register returns the
+written value. ``fabric_rst_n`` may be released in any cycle, and a transfer in
+the first cycle after release is taken.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+     - Default
+     - Description
+   * - 0x000
+     - ID
+     - RO
+     - 31:0
+     - 0x0DBF0001
+     - block identifier
+   * - 0x004
+     - COMMIT
+     - WO
+     - 0
+     - 0
+     - writing 1 sends the configuration registers to the beam domain as one
+       set; reads 0
+   * - 0x008
+     - STATUS
+     - RO
+     - 0, 1
+     - 0
+     - bit 0: a commit is pending; bit 1: a transfer is in progress
+   * - 0x010
+     - LOOP_GAIN
+     - RW
+     - 3:0, 10:8
+     - 6, 1
+     - shift (3:0) and mantissa (10:8) of the loop gain mant·2\ :sup:`-shift`
+   * - 0x014
+     - LOOP_THRESHOLD
+     - RW
+     - 14:0
+     - 64
+     - residual magnitude below which a correction is 0
+   * - 0x018
+     - RESEED_THRESHOLD
+     - RW
+     - 18:0
+     - 4096
+     - largest difference between estimate and tracked increment, in
+       2\ :sup:`-20` turn per pair, that keeps the tracked state
+   * - 0x01C
+     - DETECT_THRESHOLD
+     - RW
+     - 15:0
+     - 128
+     - summed magnitude that a crossing must exceed
+   * - 0x020
+     - SWATH0_GATE
+     - RW
+     - 7:0, 15:8
+     - 0, 255
+     - first (7:0) and last (15:8) segment searched for the bottom in swath 0
+   * - 0x024
+     - SWATH1_GATE
+     - RW
+     - 7:0, 15:8
+     - 0, 255
+     - the same for swath 1
+   * - 0x030
+     - SEGMENTS
+     - RO
+     - 15:0
+     - 0
+     - segments whose detection has been queued, modulo 2\ :sup:`16`
+   * - 0x034
+     - DISCARDS
+     - RO
+     - 15:0
+     - 0
+     - partial segments discarded
+   * - 0x038
+     - RESEEDS
+     - RO
+     - 15:0
+     - 0
+     - segments that seeded the tracking loop from their estimate
+   * - 0x03C
+     - DETECTIONS
+     - RO
+     - 15:0
+     - 0
+     - detections with found = 1
+
+Unused bits read 0. The counters are a snapshot of beam-domain counters, which
+the status crossing refreshes whenever it is idle, about every 10 fabric
+cycles. Reading them a few microseconds after the traffic stops gives the final
+values.
+
+Configuration and commit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration registers (0x010 to 0x024) take effect only through COMMIT.
+A write of 1 to COMMIT copies them into the committed set and sets STATUS bit 0.
+When the configuration handshake is idle, the committed set is loaded into the
+holding register, bit 0 clears and bit 1 stays set until the beam domain has
+acknowledged. A commit written while a transfer is in progress is kept pending
+and sent after it, and the newest commit wins. After STATUS reads 0, every
+segment whose first pair is accepted from then on uses the new set. A segment
+that starts during the transfer uses either the old or the new set, whole.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - What happens
+   * - ``beam_rst_n`` low
+     - All samples in flight are dropped and the segment buffer is emptied.
+       ``in_ready``, ``cb_valid`` and ``det_valid`` are 0 within one cycle
+       of the reset reaching the domain. The beam-domain counters clear.
+   * - ``beam_rst_n`` released
+     - After two ``beam_clk`` edges the clear sweep runs for 512 cycles. The
+       beam domain asks the fabric side for the last committed set. When both
+       are done, ``in_ready`` rises, and a pair offered in the first cycle of
+       ``in_ready`` is taken. The first segment of every beam is seeded.
+   * - ``fabric_rst_n`` low
+     - The registers return to their defaults. The beam domain runs on with its
+       current set. The slave returns ``hreadyout`` 1 and ``hrdata`` 0.
+   * - ``fabric_rst_n`` released
+     - The defaults become the committed set and are sent to the beam domain
+       as one set. A transfer in the first cycle after release is taken.
+   * - both held in reset
+     - The beam domain waits with ``in_ready`` 0 until the fabric side has sent
+       its set.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - write, then read of one register in the next transfer
+     - the read returns the written value
+   * - COMMIT while a transfer is in progress
+     - pending; sent when idle; the newest commit wins
+   * - configuration registers written but not committed, then a beam reset
+     - the beam domain resumes with the last committed set
+   * - fabric reset during a configuration transfer
+     - the transfer completes with consistent data; the defaults follow
+   * - beam reset during a status snapshot
+     - the fabric keeps its last snapshot; the next one carries zeroed counters
+   * - a segment and the write-back of an earlier segment with the same index
+     - the later segment waits until the write-back is done
+   * - state write and state read on one memory in one cycle
+     - the write goes first, the read next cycle
+   * - segment-buffer write and read
+     - writes use even cycles and reads odd cycles; they never meet
+   * - a tag change inside a segment
+     - the partial segment is discarded, the pair starts a new segment
+   * - the first cycle after each reset
+     - beam: a pair is taken in the first cycle of ``in_ready``; fabric: an
+       AHB-Lite transfer is taken in the first cycle after release

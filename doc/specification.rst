@@ -1,0 +1,647 @@
+Hooghly-DBF specification
+=========================
+
+Hooghly-DBF is the back end of a multibeam sonar's receive beamformer. It takes
+split-aperture beam samples from the FFT beam stage, removes each beam's Doppler
+phase ramp, and finds the bottom by the interferometric zero crossing. The block
+is implemented flat as one level, ``dbf``, on sky130hd at 80 MHz, with seven
+SRAM macros. The ports and registers are specified in the interface
+specification (Hooghly-DBF interface); this document gives the function, the
+arithmetic that the reference model and the RTL share, the pipeline, the
+memories, the clocking and the floorplan.
+
+Data flow
+---------
+
+A sample pair enters every cycle. It is written into the segment buffer while
+the Doppler estimator accumulates the lag-one conjugate product of A. When a
+segment's 256th pair is written, an iterative CORDIC turns the sum into the
+segment's phase rate. The buffered segment is then read out at one pair per
+cycle through the phase rotator. Each corrected pair goes to the
+corrected-beam output and to the detector. The residual phase rate of the
+corrected A samples closes the tracking loop. At the end of each segment the
+detector emits one detection.
+
+Throughput is one pair per cycle, 80 M pairs/s at 80 MHz. Two swaths of 256
+beams at 100 kS/s need 51.2 M pairs/s, so the block has 36% of headroom.
+
+Number formats
+--------------
+
+All samples are two's complement. Angles are binary fractions of a turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Unit
+   * - Input and output sample component
+     - 12 bits signed
+     - LSB
+   * - Phase accumulator
+     - 20 bits unsigned, wrapping
+     - 2\ :sup:`-20` turn
+   * - Increment (phase rate)
+     - 19 bits signed, saturating
+     - 2\ :sup:`-20` turn per pair
+   * - Angle inside every CORDIC
+     - 20 bits, wrapping
+     - 2\ :sup:`-20` turn
+   * - Detector phase
+     - 16 bits signed
+     - 2\ :sup:`-16` turn
+   * - Vectoring magnitude
+     - 15 bits unsigned
+     - see below
+
+The increment covers a quarter turn per pair either way, which is 90 degrees
+per sample. ``>>>`` is an arithmetic shift right, which rounds toward minus
+infinity. ``sat19(v)`` clamps v to [-2\ :sup:`18`, 2\ :sup:`18`-1]. ``sat12``
+clamps to [-2047, 2047], which is symmetric on purpose.
+
+CORDIC arithmetic
+-----------------
+
+N is the micro-rotation count, the parameter ``CORDIC_STEPS`` of the top level
+(10 to 14, default 12). Every CORDIC in the block uses the angle table
+
+    a\ :sub:`i` = round(atan(2\ :sup:`-i`) / 2π · 2\ :sup:`20`), i = 0 .. 13:
+    131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81,
+    41, 20.
+
+Vectoring mode
+~~~~~~~~~~~~~~
+
+Vectoring mode finds the angle and magnitude of a vector (x, y).
+
+1. If x and y are both zero, the angle is 0 and the magnitude is 0.
+2. Fold: if x < 0, then x = -x, y = -y and z = 2\ :sup:`19` (half a turn).
+   Otherwise z = 0.
+3. For i = 0 to N-1: if y >= 0, then x' = x + (y >>> i), y' = y - (x >>> i),
+   z' = z + a\ :sub:`i`; otherwise x' = x - (y >>> i), y' = y + (x >>> i),
+   z' = z - a\ :sub:`i`. Both updates use the old x and y.
+4. The angle is z, taken as 20 bits signed. The magnitude is the final x,
+   which is K\ :sub:`N` times the length of the vector.
+
+The gain K\ :sub:`N` is 1.64676 for every N from 10 to 14 (to six digits).
+
+Three vectoring CORDICs are in the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Input x, y
+     - Internal width
+     - Outputs
+   * - Doppler estimate (iterative)
+     - Re S, Im S, 33 bits
+     - 35 bits
+     - est = z, 20 bits signed
+   * - Residual (pipelined)
+     - Re p >>> 6, Im p >>> 6, 20 bits
+     - 22 bits
+     - ε = z, 20 bits signed; m = x >>> 5, 15 bits
+   * - Detector (pipelined)
+     - Re P >>> 4, Im P >>> 4, 20 bits
+     - 22 bits
+     - φ = z >>> 4, 16 bits signed; m = x >>> 5, 15 bits
+
+The input bounds below keep every intermediate value inside the internal
+width, so no value wraps.
+
+Rotation mode
+~~~~~~~~~~~~~
+
+Pair j is rotated by minus its phase φ\ :sub:`j` (20 bits). A and B take the same
+rotation, which shares one angle path.
+
+1. Quadrant: q = ((φ + 2\ :sup:`17`) >> 18) mod 4 and r = φ - q·2\ :sup:`18`,
+   taken as 20 bits signed, so r lies in [-2\ :sup:`17`, 2\ :sup:`17`).
+2. Each component is scaled to x = I·4, y = Q·4 (two fraction bits), and
+   pre-rotated by -q quarter turns: q = 0 gives (x, y), 1 gives (y, -x),
+   2 gives (-x, -y), 3 gives (-y, x).
+3. For i = 0 to N-1: if r >= 0, then x' = x + (y >>> i), y' = y - (x >>> i),
+   r' = r - a\ :sub:`i`; otherwise x' = x - (y >>> i), y' = y + (x >>> i),
+   r' = r + a\ :sub:`i`. The directions depend on r alone.
+4. The result (x, y) has 16 bits signed: 14 integer bits and 2 fraction bits.
+   Its length is K\ :sub:`N` times the input's.
+
+From the result the block forms three values for each component v:
+
+- the loop tap, ``tap(v) = (v + 2) >>> 2``, 14 bits signed, before gain
+  correction, because the residual angle does not depend on the CORDIC gain;
+- the gain-corrected value, ``gc(v) = (v·2487 + 2^13) >>> 14``, 13 bits signed,
+  where 2487 = round(4096 / K\ :sub:`N`) for every N from 10 to 14;
+- the output value, ``sat12(gc(v))``.
+
+A full-scale pair at 45 degrees has a length of 2896. Inside the CORDIC it
+reaches 2896 · 1.6468 = 4769, which needs the 14 integer bits. After gain
+correction it needs 13 bits, and the output saturates it to ±2047. The detector
+takes the unsaturated 13-bit values.
+
+Doppler estimator
+-----------------
+
+For the pairs k = 0 .. 255 of a segment with A samples A\ :sub:`k`, the estimator
+forms
+
+    S = Σ\ :sub:`k=1..255` A\ :sub:`k`·conj(A\ :sub:`k-1`) + c · A\ :sub:`0`·conj(A\ :sub:`prev`)
+
+where A\ :sub:`prev` is the last A sample of the beam's previous segment, read
+from ``u_send_ram``, and c is 1 when the segment has a predecessor and 0 when it
+has not. A·conj(B) is (I\ :sub:`a`\ I\ :sub:`b` + Q\ :sub:`a`\ Q\ :sub:`b`) + j
+(Q\ :sub:`a`\ I\ :sub:`b` - I\ :sub:`a`\ Q\ :sub:`b`). Each product is at most
+2·2048\ :sup:`2` = 2\ :sup:`23`, so 256 of them reach 2\ :sup:`31` and S is held in
+33 bits signed, which cannot overflow. The iterative vectoring CORDIC, one
+micro-rotation a cycle, gives est, the segment's phase rate in 2\ :sup:`-20`
+turn per pair.
+
+A segment has a predecessor when its segment number is not 0 and equals the
+stored segment number plus 1 (modulo 256). The stored number and sample are
+those of the last complete segment with the same swath and beam. After a beam
+reset the clear sweep stores segment 255 and a zero sample, so the first
+segment of every beam has no predecessor.
+
+Tracking loop
+-------------
+
+Segment start
+~~~~~~~~~~~~~
+
+The tracking state of a beam is valid when its stored valid bit is 1 and the
+segment has a predecessor. The loop is seeded, with φ\ :sub:`0` = 0 and
+inc\ :sub:`0` = sat19(est), when the state is not valid or when
+|est - inc\ :sub:`stored`| is greater than the re-seed threshold (both as
+signed values, the difference in 21 bits). Otherwise the stored state carries
+over: φ\ :sub:`0` = phase\ :sub:`stored` · 2\ :sup:`8` and inc\ :sub:`0` =
+inc\ :sub:`stored`. Every seeded segment counts in the RESEEDS counter.
+
+Pairs of a segment
+~~~~~~~~~~~~~~~~~~
+
+For the pairs j = 0 .. 255 of a segment:
+
+    φ\ :sub:`j+1` = (φ\ :sub:`j` + inc\ :sub:`j`) mod 2\ :sup:`20`
+
+    inc\ :sub:`j` = sat19(inc\ :sub:`j-1` + c\ :sub:`j-D`) for j >= 1
+
+where c\ :sub:`k` is the correction from pair k and c\ :sub:`k` = 0 for k < 1.
+D is the loop delay in pairs, D = L + 1, where L is the loop latency in cycles
+(below). Pair j is rotated by -φ\ :sub:`j`. The corrected A taps of pairs k-1 and
+k give
+
+    p\ :sub:`k` = tap(A'\ :sub:`k`) · conj(tap(A'\ :sub:`k-1`)),  k = 1 .. 255
+
+and the residual CORDIC gives ε\ :sub:`k` and m\ :sub:`k` from p\ :sub:`k` >>> 6.
+The correction is
+
+    c\ :sub:`k` = 0 when m\ :sub:`k` < loop threshold, otherwise
+    c\ :sub:`k` = (ε\ :sub:`k`·mant + round) >>> shift, with round = 2\ :sup:`shift-1` for
+    shift > 0 and 0 for shift = 0.
+
+Pair 0 has no predecessor and gives no correction, so c\ :sub:`0` = 0. The
+magnitude threshold keeps pairs that carry only noise from steering the
+increment: without it, 244 noise corrections random-walk the increment by about
+g·π/√3 a pair.
+
+Segment end
+~~~~~~~~~~~
+
+The stored state after the segment is phase\ :sub:`stored` = φ\ :sub:`256` >> 8
+(12 bits) and inc\ :sub:`stored` = inc\ :sub:`255+D`, continuing the recurrence
+above with the phase frozen, so every one of the 255 corrections reaches the
+stored state whatever gap follows the segment. The hardware does this with a
+retiring register: when the segment's last pair has entered the rotator, the
+outgoing phase and increment move to the retiring register, which takes the
+segment's remaining corrections and is written to ``u_trk_ram`` when the last
+one lands.
+
+Loop latency
+~~~~~~~~~~~~
+
+The loop latency L counts cycles from the edge at which a pair and its phase
+enter the rotator to the edge at which the pair's correction is added to the
+increment. Pair j's phase is the phase register's value when the pair enters;
+at that edge the phase register becomes φ\ :sub:`j` + inc\ :sub:`j`, where
+inc\ :sub:`j` is the increment register's value at that edge. Hence D = L + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - N = 10
+     - N = 11
+     - N = 12
+     - N = 13
+     - N = 14
+   * - Rotation CORDIC: pre-rotation stage, then three micro-rotations a stage
+     - 5
+     - 5
+     - 5
+     - 6
+     - 6
+   * - Conjugate product of successive A taps: multiply, then sum
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
+   * - Vectoring CORDIC: fold with the first two micro-rotations, then two a stage
+     - 5
+     - 6
+     - 6
+     - 7
+     - 7
+   * - Gated, scaled correction added to the increment
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+   * - L (limit 15)
+     - 13
+     - 14
+     - 14
+     - 16
+     - 16
+
+L = 1 + ceil(N/3) + 2 + ceil(N/2) + 1. The rotation CORDIC's directions depend
+on the phase alone, so its angle path runs one stage ahead of the data and the
+data path holds only adds, three a stage. A vectoring micro-rotation takes its
+direction from the previous sum, so only two fit a stage. The loop limit of 15
+cycles therefore allows N up to 12. N = 12 gives L = 14 and D = 15.
+
+The whole drain side is one stall domain, so within a segment pairs enter on
+consecutive enabled cycles and the loop delay in pairs equals L whatever the
+back-pressure.
+
+Detector
+--------
+
+For each corrected pair the detector forms P = gc(A')·conj(gc(B')), with at
+most 2896\ :sup:`2` < 2\ :sup:`23` in each component, and its CORDIC gives the
+phase φ\ :sub:`k` (16 bits) and the magnitude m\ :sub:`k` (15 bits).
+
+A crossing lies between pairs k-1 and k when
+
+- both |φ\ :sub:`k-1`| and |φ\ :sub:`k`| are below 2\ :sup:`14` (a quarter turn),
+- (φ\ :sub:`k-1` < 0) differs from (φ\ :sub:`k` < 0),
+- the segment number lies inside the swath's gate (first <= segment <= last), and
+- pair k-1 exists: for k = 0 it is the stored last pair of the beam's previous
+  segment, used only when its stored valid bit is 1 and the segment has a
+  predecessor.
+
+Its summed magnitude is s = m\ :sub:`k-1` + m\ :sub:`k` (16 bits). The detector
+keeps the crossing with the largest s among those with s greater than the
+detection threshold. On a tie the earlier crossing stays.
+
+At segment end, with w\ :sub:`a` = m\ :sub:`k-1`·|φ\ :sub:`k-1`| and
+w\ :sub:`b` = m\ :sub:`k`·|φ\ :sub:`k`|, an iterative multiplier and divider
+place the crossing where the amplitude-weighted phase crosses zero:
+
+    q = floor(256·w\ :sub:`a` / (w\ :sub:`a` + w\ :sub:`b`)), or 0 when w\ :sub:`a` + w\ :sub:`b` = 0
+
+    range = 256·(k - 1) + q, 17 bits signed, in 1/256 of a pair
+
+A crossing between the previous segment's last pair and pair 0 has a range
+from -256 to 0: its integer part is -1, counted from pair 0 of the tagged
+segment. The detection carries found = 1, the range and the amplitude s. A
+segment with no crossing gives a detection with found = 0 and range and
+amplitude 0. The detector then stores φ\ :sub:`255`, m\ :sub:`255` and a valid bit
+for the beam's next segment.
+
+Segment framing
+---------------
+
+A segment is 256 consecutive accepted pairs with the same tag (swath, beam,
+segment). The block counts pairs from the first pair after reset or after the
+previous segment ended. A pair whose tag differs from the current segment's
+before its 256th pair discards the partial segment (its buffer space and its
+estimator sum) and starts a new segment. Each discard counts in the DISCARDS
+counter. After 256 pairs the next pair always starts a new segment, even with
+the same tag. A beam reset in mid-segment therefore costs the rest of that
+segment and nothing more: the source's next pairs carry the old tag until the
+next segment, and are discarded when the tag changes.
+
+A partial segment is held until it completes or is discarded. The block does
+not flush it when the input stops.
+
+Segment buffer
+--------------
+
+The buffer is 256 words of four macros, ``u_segbuf_ram0`` to ``u_segbuf_ram3``,
+read and written in lockstep on port 0. A word holds two pairs. A segment
+occupies 128 words and starts on a word boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Bits 23:12
+     - Bits 11:0
+   * - ``u_segbuf_ram0``
+     - A I of the even pair
+     - A Q of the even pair
+   * - ``u_segbuf_ram1``
+     - B I of the even pair
+     - B Q of the even pair
+   * - ``u_segbuf_ram2``
+     - A I of the odd pair
+     - A Q of the odd pair
+   * - ``u_segbuf_ram3``
+     - B I of the odd pair
+     - B Q of the odd pair
+
+Bits 31:24 are written as 0. Cycles alternate between write slots and read
+slots, so port 0 alone carries one pair per cycle each way. The input side packs
+an even and an odd pair into a word and writes it in the next write slot. A
+segment is released to the drain when its last pair is written and its estimate
+is ready. The buffer holds two segments, so ``in_ready`` falls when 512 pairs
+are held, counting the input register. At full rate about 275 pairs are held.
+
+Read data leaves a macro after the falling edge, so it goes straight into
+capture registers at the macros' pins, which have half a cycle for the path. The
+capture registers load every cycle, outside the stall enable, and feed a
+two-word skid buffer. A read is issued only when the skid buffer has room for
+it and for every read in flight, so a stall never loses read data.
+
+Beam state
+----------
+
+Three 512 x 32 memories hold each beam's state, indexed by {swath, beam}.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Bits
+     - Field
+   * - ``u_trk_ram``
+     - 31
+     - valid
+   * -
+     - 30:19
+     - phase, φ\ :sub:`256` >> 8
+   * -
+     - 18:0
+     - increment, signed
+   * - ``u_dst_ram``
+     - 31
+     - valid
+   * -
+     - 30:16
+     - m\ :sub:`255`
+   * -
+     - 15:0
+     - φ\ :sub:`255`, signed
+   * - ``u_send_ram``
+     - 31:24
+     - segment number
+   * -
+     - 23:12
+     - A I of pair 255
+   * -
+     - 11:0
+     - A Q of pair 255
+
+``u_send_ram`` belongs to the input side: the estimator reads it at a segment's
+first pair and writes it when the segment completes. A register of the last
+write forwards the data when the next segment has the same index.
+
+``u_trk_ram`` and ``u_dst_ram`` belong to the drain side. Both are read before
+a segment starts draining and written when it ends. A segment whose index is
+still waiting for its write-back waits for the write. In the normal order the
+swaths alternate, so this never stalls. When a write and a read want port 0 in
+one cycle, the write goes first and the read follows in the next cycle.
+
+After a beam reset the clear sweep writes every index of the three memories in
+512 cycles: invalid tracking and detector state, and segment 255 with a zero
+sample. Port 1 of every macro is tied off, with its clock pin tied low.
+
+Configuration
+-------------
+
+The registers of the interface specification form one configuration set of 89
+bits. Software changes the set by writing registers and then COMMIT. Each
+segment is processed with one set, taken when the segment's first pair is
+accepted, whatever is in flight. Each unit loads that segment's values when the
+segment's first pair reaches it.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Domain
+   * - ``beam_clk``
+     - 12.5 ns (80 MHz)
+     - 50 ns
+     - everything but the AHB-Lite slave
+   * - ``fabric_clk``
+     - 20 ns (50 MHz)
+     - 50 ns
+     - AHB-Lite slave, register file, committed set
+
+The clocks are asynchronous in both modes. In ``shift`` mode ``scan_mode`` and
+``scan_en`` are held at 1 and both clocks run at 20 MHz.
+
+``beam_rst_n`` is asynchronous and is released through ``reset_sync``, a
+two-stage synchroniser. ``fabric_rst_n`` is HRESETn, released synchronously to
+``fabric_clk``, and is used directly: its release is timed as an input with the
+AHB-Lite budget, and recovery and removal are checked at every fabric register.
+In ``scan_mode`` both internal resets come straight from their pins.
+
+Crossings
+~~~~~~~~~
+
+Two four-phase handshakes cross between the domains. The configuration crossing
+carries the committed set from the fabric to the beam domain. The status
+crossing carries a snapshot of the four counters from the beam to the fabric
+domain, and repeats whenever it is idle. In each, the sender's holding register
+is not cleared by the sender's reset, and loads only while the sender's request
+is low, the synchronised acknowledge is low, and a settle count of four cycles
+after the sender's reset has run out. The receiver captures on the rising edge
+of its synchronised request, then raises its acknowledge. Each side returns its
+own level to zero after a reset, so the handshake recovers from a reset on
+either side, and a reset on the sending side never changes the data under the
+receiver's capture edge.
+
+The fabric side keeps the last committed set in the holding register. After a
+beam reset the beam domain has no configuration and asks for it with a level
+that crosses through a synchroniser. The fabric side then sends the holding
+register again without reloading it, so the beam domain resumes with the last
+committed set, never with registers that were written but not committed. A
+commit that arrives while a transfer is busy stays pending and is sent when the
+handshake is idle. A second commit before then replaces the pending one.
+
+Scan and clock gating
+---------------------
+
+Full scan uses eight chains. Chains 0 to 6 hold the beam domain and chain 7 the
+fabric domain, so no chain crosses domains, and no chain ends on a
+synchroniser's first stage. Clock gates with a test enable are instantiated
+through ``clock_gate`` (the kit's ``sdlclkp``) for the drain pipeline's stall
+enable, the iterative CORDIC and divider, and the configuration registers. In
+shift mode the test enable holds every gate open.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``dbf_input``
+     - input register, tag compare, segment framing and discard
+   * - ``dbf_doppler``
+     - lag-one product of A, 33-bit accumulator, iterative vectoring CORDIC,
+       ``u_send_ram``
+   * - ``dbf_segbuf``
+     - write packing, segment descriptors, read scheduling, capture registers,
+       skid buffer and serialiser
+   * - ``dbf_state``
+     - ``u_trk_ram`` and ``u_dst_ram`` access, clear sweep, same-index
+       interlock, start values of each segment
+   * - ``dbf_rotator``
+     - phase accumulator and increment, retiring register, dual-path rotation
+       CORDIC, gain correction, saturation
+   * - ``dbf_residual``
+     - conjugate product of successive A taps, pipelined vectoring CORDIC,
+       gated loop gain
+   * - ``dbf_vector_cordic``
+     - pipelined vectoring CORDIC, shared by the residual and the detector
+   * - ``dbf_detector``
+     - conjugate product A times conjugate B, pipelined vectoring CORDIC,
+       crossing search, iterative multiplier and divider
+   * - ``dbf_output``
+     - output registers, detection queue, stall enable
+   * - ``dbf_ahb``, ``dbf_regs``, ``dbf_cdc``
+     - AHB-Lite slave, register file, crossings and status counters
+   * - wrappers
+     - ``sram_256x32``, ``sram_512x32``, ``clock_gate``, ``sync_2ff``,
+       ``reset_sync``
+
+The drain side is one stall domain. One enable, driven from registers in
+``dbf_output``, advances it when both output stages have room. Between segments
+bubbles may enter, which flushes the last segment when the input stops.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+Signals are named as below in the RTL. Every drain-side stream moves on a cycle
+in which ``drain_en`` is 1. A per-segment field is valid from the cycle the
+segment's first pair is presented until the next first pair is presented, and
+each unit latches it when the first pair reaches it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Signals
+   * - ``dbf_segbuf`` to ``dbf_rotator``
+     - ``dr_valid``, ``dr_first``, ``dr_last``, ``dr_index[7:0]``,
+       ``dr_data[47:0]``; per segment ``dr_tag[16:0]`` ({swath, beam,
+       segment}), ``dr_phase0[19:0]``, ``dr_inc0[18:0]``,
+       ``dr_loop_shift[3:0]``, ``dr_loop_mant[2:0]``,
+       ``dr_loop_thr[14:0]``, ``dr_det_thr[15:0]``, ``dr_gate_open``,
+       ``dr_prev_valid``, ``dr_prev_phase[15:0]``, ``dr_prev_mag[14:0]``
+   * - ``dbf_rotator`` to ``dbf_residual``
+     - ``rs_valid``, ``rs_first``, ``rs_last``, ``rs_seg_id``,
+       ``rs_ai[13:0]``, ``rs_aq[13:0]``; per segment ``rs_loop_shift``,
+       ``rs_loop_mant``, ``rs_loop_thr``
+   * - ``dbf_residual`` to ``dbf_rotator``
+     - ``corr_valid``, ``corr_last``, ``corr_seg_id``, ``corr[22:0]``
+       (signed c\ :sub:`k`, added at the edge that ends the loop)
+   * - ``dbf_rotator`` to ``dbf_detector`` and ``dbf_output``
+     - ``rc_valid``, ``rc_first``, ``rc_last``, ``rc_index[7:0]``,
+       ``rc_ai[12:0]``, ``rc_aq[12:0]``, ``rc_bi[12:0]``, ``rc_bq[12:0]``
+       (gain-corrected), ``rc_data[47:0]`` (saturated), ``rc_tag[16:0]``; per
+       segment ``rc_det_thr``, ``rc_gate_open``, ``rc_prev_valid``,
+       ``rc_prev_phase``, ``rc_prev_mag``
+   * - ``dbf_rotator`` to ``dbf_state``
+     - ``trk_wr_valid``, ``trk_wr_index[8:0]``, ``trk_wr_data[31:0]``
+   * - ``dbf_detector`` to ``dbf_state``
+     - ``dst_wr_valid``, ``dst_wr_index[8:0]``, ``dst_wr_data[31:0]``
+   * - ``dbf_detector`` to ``dbf_output``
+     - ``det_push``, ``det_word[63:0]``, ``det_busy``
+   * - ``dbf_output`` to all drain units
+     - ``drain_en``
+
+``dr_valid`` with ``dr_first`` starts a segment, and the next 255 enabled
+cycles carry its other pairs, with no bubble inside a segment. ``rs_seg_id`` and
+``corr_seg_id`` toggle from one segment to the next, so a correction that lands
+after the next segment has started goes to the retiring register. The
+write-back ports of ``dbf_state`` accept a write in every cycle.
+
+Timing budget
+-------------
+
+Of the 12.5 ns period, 0.375 ns is uncertainty (3%), about 0.5 ns is the 5%
+derate, and clock-to-output, setup and the scan multiplexer take about 1 ns.
+About 10.5 ns remains for logic. A 16-bit add at the slow corner takes about
+2.5 ns, and a vectoring micro-rotation with its direction fan-out about 3.5 ns.
+Two vectoring micro-rotations, three rotation adds and the conjugate product's
+multiply stage are the expected critical paths. The segment-buffer read path
+has half a period less the macro's access time, about 4.9 ns.
+
+Port budgets count from the mean clock arrival at the registers. The ports are
+registered on both sides, so each budget leaves the logic a whole register
+stage: 12.5 - 4.5 = 8 ns on the beam input, 6.5 and 7 ns on the two outputs,
+11 ns in and 12 ns out on AHB-Lite.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core
+     - 2,570 by 1,710 um (1.5:1, 4.39 mm2), fixed at RTL freeze
+   * - Macro area
+     - 4 x 479.78 x 397.50 + 3 x 683.10 x 416.54 = 1.617 mm2
+   * - Cell area at 48% utilisation
+     - 0.49 mm2 for cells and taps after scan, the clock tree and repair
+   * - North row, 15 um below the north core edge
+     - ``u_segbuf_ram0``, ``u_segbuf_ram1``, ``u_trk_ram``, ``u_dst_ram``,
+       orientation N (R0), port-0 pins facing the band
+   * - South row, 15 um above the south core edge
+     - ``u_segbuf_ram2``, ``u_segbuf_ram3``, ``u_send_ram``, orientation FS
+       (MX), port-0 pins facing the band
+   * - Channels between macros and at row ends
+     - at least 45 um, no cells
+   * - Outer strips
+     - 15 um between each row and its core edge, no cells; they carry the
+       tie-off nets to the port-1 pins
+
+The north row's width is 2 x 479.78 + 2 x 683.10 + 5 x 45 = 2,551 um, which
+fits the core width of 2,570 um. Data flows from west to east through a band
+about 847 um high between the rows. The input logic and the buffer's write and
+capture registers lie between the four segment-buffer macros at the west end,
+next to the ``in_*`` pins at mid-height on the west edge. The rotator and
+residual loop follow in the middle, between ``u_trk_ram`` and ``u_send_ram``.
+The detector and output stages lie at the east end, next to the ``cb_*`` and
+``det_*`` pins. The south-east corner holds the AHB-Lite slave, the register
+file and every south pin. The clock root lies on the south edge.
+
+Each macro's port-0 pins lie on its lower edge (and ``csb0``, ``web0`` and, on
+the larger macro, ``clk0`` low on its west edge), and its port-1 pins on its
+upper edge. The north row stands upright (N), so its port-0 pins face south
+into the band. The south row is flipped (FS), so its port-0 pins face north.
+
+Power
+-----
+
+The grid is met4 (vertical) and met5 (horizontal) straps over met1 rails. The
+met5 straps cross the macros and join their met4 supply pins. Signals route on
+met1 to met4. The static drop limit is 3% of 1.8 V per rail, 54 mV. Expected
+power is 20 to 30 mW of logic and 28 mW for seven macros at 4 mW each, about
+30 mA.
