@@ -1,0 +1,28 @@
+// 512 x 32 SRAM wrapper
+module sram_512x32 (
+  input  logic        clk,
+  input  logic        cs,
+  input  logic        we,
+  input  logic [8:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  logic [31:0] unused_read;
+
+  // port 1 is unused and tied off
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0   (clk),
+    .csb0   (~cs),
+    .web0   (~we),
+    .wmask0 (4'hF),
+    .addr0  (addr),
+    .din0   (wdata),
+    .dout0  (rdata),
+    .clk1   (1'b0),
+    .csb1   (1'b1),
+    .addr1  (9'd0),
+    .dout1  (unused_read)
+  );
+
+endmodule
