@@ -1,0 +1,68 @@
+# Team tools
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+EQUIV ?= eqcheck
+SIM ?= poppy
+
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | tail -1)
+PNR_VERSION := $(shell $(PNR) -version 2>/dev/null | tail -1)
+EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null | tail -1)
+SIM_VERSION := $(shell $(SIM) --version 2>/dev/null | head -1)
+
+SYNTH_SCRIPTS := tools/synth.tcl
+EQUIV_SCRIPTS := tools/eqcheck.yaml.in tools/strip_ports.tcl
+EQUIV_DIR := $(BUILD)/eqcheck
+EQUIV_RESULT := $(EQUIV_DIR)/passed
+
+SYNTH_LIBS := $(BUILD)/tech/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(BUILD)/tech/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+  $(BUILD)/tech/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQUIV_LIBS = $(subst $(space),$(comma)$(space),$(foreach lib,$(SYNTH_LIBS),'inputs/$(notdir $(lib))'))
+
+.PHONY: tools-check
+
+# Check that every tool is installed
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(EQUIV) $(SIM); do \
+	  command -v $$tool >/dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools: $(SYNTH_VERSION)"
+	@echo "tools: $(PNR_VERSION)"
+	@echo "tools: $(EQUIV_VERSION)"
+	@echo "tools: $(SIM_VERSION)"
+
+# Synthesis
+# The log is kept in the reports, and the exit code travels through a file
+# because the log is also shown.
+$(BUILD)/1_synth.v: $(STAMPS)/synth.md5
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	rm -rf $(BUILD)/1_synth_stages
+	{ $(SYNTH) $(SYNTH_SCRIPTS) $(RTL_FILES) 2>&1; echo $$? > $(BUILD)/logs/1_synth.rc; } \
+	  | tee $(BUILD)/reports/synth.log
+	@exit $$(cat $(BUILD)/logs/1_synth.rc)
+	@grep -h "FLOW-040" $(BUILD)/reports/synth.log
+
+# Equivalence
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the build folder's real path with every input one folder below.
+# Scan stays off and the scan outputs, which only the layout drives, are
+# taken off both sides.
+$(EQUIV_RESULT): $(STAMPS)/equivalence.md5
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/inputs
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/inputs/reference.findings -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES)
+	tclsh tools/strip_ports.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/inputs/netlist.v $(DESIGN) scan_out
+	cp $(SYNTH_LIBS) $(EQUIV_DIR)/inputs/
+	cp -r $(BUILD)/1_synth_stages $(EQUIV_DIR)/inputs/stages
+	golden_x=$$(grep -q '^x ' $(EQUIV_DIR)/inputs/reference.findings && echo dont_care || echo free); \
+	sed -e "s/@DESIGN@/$(DESIGN)/g" -e "s/@THREADS@/$(THREADS)/" -e "s/@GOLDEN_X@/$$golden_x/" \
+	  -e "s|@LIBS@|$(EQUIV_LIBS)|" tools/eqcheck.yaml.in > $(EQUIV_DIR)/job.yaml
+	@echo "eqcheck: proving $(EQUIV_NETLIST)"
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -3 run.log; exit $$status
+	touch $@
