@@ -1,0 +1,60 @@
+# Hooghly-DBF build
+
+BUILD ?= build/dbf
+THREADS ?= 4
+export BUILD THREADS
+
+DESIGN := dbf
+STAMPS := $(BUILD)/stamps
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+TECH_OUTPUTS := $(addprefix $(BUILD)/tech/,dont_use.txt clock_cells.txt macro_pins.txt layer_rc.tcl \
+  lib/sky130_fd_sc_hd__ss_100C_1v60.lib lib/sky130_fd_sc_hd__tt_025C_1v80.lib lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+  lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+  lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef)
+
+.PHONY: all tech synth eqcheck ci clean FORCE
+
+all: synth
+
+include tools/tools.mk
+-include flow/layout.mk
+
+# Stamp the inputs of a stage by content
+# The stamp is rewritten only when the checksum of the inputs changes, so a
+# stage is redone when its inputs' content changes and never for a new date.
+define content_stamp
+	@mkdir -p $(STAMPS)
+	@{ md5sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $(basename $@)) inputs changed"; fi
+endef
+
+# Technology set-up
+tech: $(TECH_OUTPUTS)
+
+$(TECH_OUTPUTS) &: $(STAMPS)/tech.md5
+	tclsh flow/tech.tcl
+
+$(STAMPS)/tech.md5: FORCE
+	$(call content_stamp,flow/tech.tcl flow/setup.tcl,$(PDK_ROOT))
+
+# Synthesis
+synth: $(BUILD)/1_synth.v
+
+$(STAMPS)/synth.md5: FORCE | $(TECH_OUTPUTS)
+	$(call content_stamp,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPTS) flow/setup.tcl $(STAMPS)/tech.md5,$(SYNTH_VERSION))
+
+# Equivalence
+# The last netlist of the flow is the placed one, once the layout rules exist.
+EQUIV_NETLIST ?= $(if $(wildcard flow/layout.mk),$(BUILD)/3_place.v,$(BUILD)/1_synth.v)
+
+eqcheck: $(EQUIV_RESULT)
+
+$(STAMPS)/equivalence.md5: FORCE | $(EQUIV_NETLIST) $(BUILD)/1_synth.v
+	$(call content_stamp,$(EQUIV_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPTS) $(STAMPS)/synth.md5,$(SYNTH_VERSION) $(EQUIV_VERSION))
+
+# Continuous integration
+ci: eqcheck check-floorplan
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,164 @@
+# Placement of dbf
+
+source flow/setup.tcl
+
+proc stage_time {name start} {
+  puts "place: $name took [expr {[clock seconds] - $start}] s"
+}
+
+# Read views and the floorplan
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach lib $liberty($slow_corner) { read_liberty $lib }
+read_db $build/2_floorplan.odb
+read_sdc $sdc_func
+set_thread_count $threads
+file mkdir $build/reports
+
+# Set the parasitic estimates and cell limits
+source $layer_rc_file
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met3
+set_routing_layers -signal [join $signal_layers -]
+set channel [open $dont_use_file]
+set_dont_use [read $channel]
+close $channel
+
+# Bound the fanout
+# Design repair then builds buffer trees for the scan enable and the resets,
+# which reach thousands of flops.
+set_max_fanout 20 [current_design]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Keep logic out of the channel mouths
+# Soft blockages reach 30 um into the band below and above each channel, so
+# that the global placer leaves room for the wires that leave the channels and
+# the macro pins beside them.
+set mouth [expr {round(30 * $dbu)}]
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} { lappend macros [list $inst [[$inst getBBox] xMin]] }
+}
+foreach side {north south} {
+  set row {}
+  foreach item [lsort -integer -index 1 $macros] {
+    set box [[lindex $item 0] getBBox]
+    if {($side eq "north") == ([$box yMin] > $middle)} { lappend row $box }
+  }
+  for {set i 1} {$i < [llength $row]} {incr i} {
+    set west [lindex $row $i-1]
+    set east [lindex $row $i]
+    if {$side eq "north"} {
+      set edge [expr {min([$west yMin], [$east yMin])}]
+      set blockage [odb::dbBlockage_create $block [$west xMax] [expr {$edge - $mouth}] [$east xMin] $edge]
+    } else {
+      set edge [expr {max([$west yMax], [$east yMax])}]
+      set blockage [odb::dbBlockage_create $block [$west xMax] $edge [$east xMin] [expr {$edge + $mouth}]]
+    }
+    $blockage setSoft
+  }
+}
+
+# Pad the tie cells
+# A tie cell that abuts some neighbours breaks the kit's npc.2 rule, so it
+# keeps one site clear on each side at every legalisation.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Place globally
+set start [clock seconds]
+global_placement -timing_driven -density 0.5
+stage_time "global placement" $start
+
+# Stitch the scan chains
+set start [clock seconds]
+source flow/scan_stitch.tcl
+stage_time "scan stitch" $start
+global_connect
+write_db $build/3_gpl.odb
+write_def $build/3_gpl.def
+
+# Repair slew, load and fanout
+set start [clock seconds]
+estimate_parasitics -placement
+repair_tie_fanout -separation 5 $tie_cell/LO
+repair_tie_fanout -separation 5 $tie_cell/HI
+repair_design
+stage_time "design repair" $start
+
+# Legalise
+set start [clock seconds]
+detailed_placement
+stage_time "detailed placement" $start
+
+# Repair setup at the slow corner
+# The repair aims 0.5 ns past the period and leaves that much to the clock
+# tree and the routed wires.
+set start [clock seconds]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.5
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+stage_time "timing repair" $start
+
+# Report timing, area and cell count
+estimate_parasitics -placement
+set timing_report $build/reports/3_place_timing.rpt
+set summary [open $timing_report w]
+foreach clock {beam_clk fabric_clk} {
+  set worst [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 1]
+  set wns [get_property $worst slack]
+  set tns 0.0
+  foreach path [find_timing_paths -path_group $clock -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set tns [expr {$tns + [get_property $path slack]}]
+  }
+  puts $summary [format "%s func %s setup wns %.3f ns tns %.3f ns" $corner_kit($slow_corner) $clock $wns $tns]
+}
+close $summary
+report_worst_slack -max >> $timing_report
+report_tns >> $timing_report
+foreach clock {beam_clk fabric_clk} {
+  report_checks -path_group $clock -path_delay max -group_path_count 10 -format end >> $timing_report
+  report_checks -path_group $clock -path_delay max -format full_clock_expanded -fields {fanout cap slew} >> $timing_report
+}
+
+# Count cells and area over the specified core
+set cells 0
+set taps 0
+set scan_flops 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getName] eq $tap_cell} {
+    incr taps
+    set cell_area [expr {$cell_area + $area}]
+  } else {
+    incr cells
+    if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {2570.0 * 1710.0}]
+set area_report [open $build/reports/3_place_area.rpt w]
+puts $area_report "cells $cells"
+puts $area_report "scan_flops $scan_flops"
+puts $area_report "taps $taps"
+puts $area_report [format "cell_area_um2 %.0f" $cell_area]
+puts $area_report [format "macro_area_um2 %.0f" $macro_area]
+puts $area_report [format "utilisation_pct %.2f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+close $area_report
+report_design_area
+
+# Connect the supply pins of every new cell and save
+global_connect
+write_db $build/3_place.odb
+write_def $build/3_place.def
+write_verilog -remove_cells [list $tap_cell] $place_netlist

@@ -1,0 +1,256 @@
+# Scan chain stitch
+
+set beam_chains 7
+set fabric_chain 7
+set dbu [$block getDbUnitsPerMicron]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return "NULL"
+}
+
+# Trace a clock pin back to its port
+# The trace passes clock gates by their clock input and buffers and inverters
+# by their only input.
+proc clock_port {net} {
+  global clock_of_net
+  if {[info exists clock_of_net($net)]} { return $clock_of_net($net) }
+  set bterms [$net getBTerms]
+  if {[llength $bterms] > 0} {
+    set port [[lindex $bterms 0] getName]
+  } else {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { error "scan stitch: clock net [$net getName] has no driver" }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs $iterm }
+    }
+    set clock_input [$inst findITerm CLK]
+    if {$clock_input ne "NULL"} {
+      set port [clock_port [$clock_input getNet]]
+    } elseif {[llength $inputs] == 1} {
+      set port [clock_port [[lindex $inputs 0] getNet]]
+    } else {
+      error "scan stitch: cannot trace the clock through [$inst getName]"
+    }
+  }
+  set clock_of_net($net) $port
+  return $port
+}
+
+proc is_scan_flop {inst} {
+  expr {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"}
+}
+
+proc clock_pin {inst} {
+  foreach name {CLK CLK_N} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} { return $iterm }
+  }
+  error "scan stitch: [$inst getName] has no clock pin"
+}
+
+# Sort the flops by clock domain
+set flops(beam_clk) {}
+set flops(fabric_clk) {}
+foreach inst [$block getInsts] {
+  if {![is_scan_flop $inst]} continue
+  set port [clock_port [[clock_pin $inst] getNet]]
+  if {![info exists flops($port)]} {
+    error "scan stitch: [$inst getName] is clocked from $port"
+  }
+  lappend flops($port) $inst
+}
+
+# Find the first stage of every synchroniser
+# A flop is taken for a first stage when its data comes from the other clock
+# domain or from a tie cell (as in the reset synchroniser), or when it belongs
+# to a synchroniser by name and its data does not come from the same
+# synchroniser. No chain may end on one.
+proc group_of {name} {
+  regsub {[./][^./]*$} $name {} group
+  expr {$group eq $name ? "" : $group}
+}
+
+set domain_of [dict create]
+foreach port {beam_clk fabric_clk} {
+  foreach inst $flops($port) { dict set domain_of $inst $port }
+}
+
+proc is_tie {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return 0 }
+  }
+  return 1
+}
+
+proc is_first_stage {inst} {
+  global domain_of
+  set data [[$inst findITerm D] getNet]
+  if {$data eq "NULL"} { return 1 }
+  set driver [driver_of $data]
+  if {$driver eq "NULL"} { return 1 }
+  set source [$driver getInst]
+  if {[is_tie $source]} { return 1 }
+  if {[dict exists $domain_of $source] && [dict get $domain_of $source] ne [dict get $domain_of $inst]} {
+    return 1
+  }
+  set name [$inst getName]
+  expr {[string match -nocase *sync* $name] &&
+        (![dict exists $domain_of $source] || [group_of [$source getName]] ne [group_of $name])}
+}
+
+set first_stages [dict create]
+foreach inst [concat $flops(beam_clk) $flops(fabric_clk)] {
+  if {[is_first_stage $inst]} { dict set first_stages [$inst getName] 1 }
+}
+puts "scan stitch: [dict size $first_stages] flops may not end a chain"
+
+# Order flops along a U
+# The flops of one chain go up the west half of their area and come back
+# down the east half, in bands that alternate direction, so the chain starts
+# and ends near the scan pins on the south edge.
+proc placed_items {insts} {
+  lmap inst $insts {
+    set box [$inst getBBox]
+    list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+
+proc serpentine {items upward} {
+  if {[llength $items] == 0} { return {} }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set x_span [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set y_span [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y_min)}]
+  set bands [expr {max(1, int(sqrt(double($y_span) * [llength $items] / $x_span)))}]
+  set keyed {}
+  foreach item $items {
+    lassign $item inst x y
+    set band [expr {min($bands - 1, int(double($y - $y_min) * $bands / $y_span))}]
+    if {!$upward} { set band [expr {$bands - 1 - $band}] }
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $inst]
+  }
+  lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
+}
+
+proc u_order {items} {
+  set items [lsort -integer -index 1 $items]
+  set half [expr {[llength $items] / 2}]
+  concat [serpentine [lrange $items 0 $half-1] 1] [serpentine [lrange $items $half end] 0]
+}
+
+# Keep a chain from ending on a first stage
+proc fix_end {chain} {
+  global first_stages
+  set last [expr {[llength $chain] - 1}]
+  for {set i $last} {$i >= 0} {incr i -1} {
+    if {![dict exists $first_stages [[lindex $chain $i] getName]]} break
+  }
+  if {$i < 0} { error "scan stitch: a chain holds only synchroniser first stages" }
+  if {$i != $last} {
+    set keep [lindex $chain $i]
+    set chain [lreplace $chain $i $i]
+    lappend chain $keep
+  }
+  return $chain
+}
+
+# Split the beam domain into slices of equal count
+set beam_sorted [lsort -integer -index 1 [placed_items $flops(beam_clk)]]
+set count [llength $beam_sorted]
+set chains {}
+for {set i 0} {$i < $beam_chains} {incr i} {
+  set first [expr {$i * $count / $beam_chains}]
+  set last [expr {($i + 1) * $count / $beam_chains - 1}]
+  lappend chains [fix_end [u_order [lrange $beam_sorted $first $last]]]
+}
+lappend chains [fix_end [u_order [placed_items $flops(fabric_clk)]]]
+
+# Drive a scan output from a chain's last flop
+# The synthesized tie to 0 and its buffer are removed once they drive
+# nothing else.
+proc drop_if_unused {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
+        [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+    if {[$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+      odb::dbNet_destroy $net
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+      drop_if_unused [$driver getInst]
+    }
+  }
+}
+
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+proc drive_scan_out {index flop} {
+  global block buffer_master
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set port_net [$port getNet]
+  set driver [driver_of $port_net]
+  if {[llength [$port_net getITerms]] + [llength [$port_net getBTerms]] == 2 && $driver ne "NULL"} {
+    set inst [$driver getInst]
+    $driver disconnect
+    drop_if_unused $inst
+  } else {
+    $port disconnect
+    set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+    $port connect $port_net
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect [[$flop findITerm Q] getNet]
+  [$buffer findITerm X] connect $port_net
+  set box [$flop getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+# Stitch the chains
+set report [open $build/reports/scan_chains.txt w]
+puts $report "# chain index instance, one line a flop, scan_in to scan_out"
+for {set i 0} {$i < [llength $chains]} {incr i} {
+  set chain [lindex $chains $i]
+  set clock [expr {$i == $fabric_chain ? "fabric_clk" : "beam_clk"}]
+  puts $report "chain $i clock $clock length [llength $chain] in scan_in\[$i\] out scan_out\[$i\]"
+  set previous [[$block findBTerm "scan_in\[$i\]"] getNet]
+  set position 0
+  set length 0
+  set last_centre {}
+  foreach flop $chain {
+    set box [$flop getBBox]
+    set centre [list [$box xCenter] [$box yCenter]]
+    if {[llength $last_centre]} {
+      set length [expr {$length + abs([lindex $centre 0] - [lindex $last_centre 0]) +
+                        abs([lindex $centre 1] - [lindex $last_centre 1])}]
+    }
+    set last_centre $centre
+    set scan_data [$flop findITerm SCD]
+    $scan_data disconnect
+    $scan_data connect $previous
+    set previous [[$flop findITerm Q] getNet]
+    puts $report "$i $position [string map {\\ {}} [$flop getName]]"
+    incr position
+  }
+  drive_scan_out $i [lindex $chain end]
+  puts [format "scan stitch: chain %d (%s) %d flops, %.1f mm between flops" $i $clock [llength $chain] [expr {$length / $dbu / 1000.0}]]
+}
+close $report

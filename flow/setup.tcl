@@ -1,0 +1,99 @@
+# Hooghly-DBF block settings
+
+# Paths
+set design dbf
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/dbf"}]
+set pdk_root [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
+set kit_dir $pdk_root/sky130A/libs.ref/sky130_fd_sc_hd
+set sram_kit_dir $pdk_root/sky130A/libs.ref/sky130_sram_macros
+set rules_dir $pdk_root/sky130A/libs.tech/openlane
+set tech_dir $build/tech
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# Corners
+# Setup is closed at ss, hold at ff. The SRAMs have a typical view only, which
+# every corner reads under a 10% derate.
+set corners {ss tt ff}
+array set corner_kit {
+    ss ss_100C_1v60
+    tt tt_025C_1v80
+    ff ff_n40C_1v95
+}
+array set corner_rc {
+    ss max
+    tt nom
+    ff min
+}
+set slow_corner ss
+set fast_corner ff
+
+# Macros
+set sram_masters {
+    sky130_sram_1kbyte_1rw1r_32x256_8
+    sky130_sram_2kbyte_1rw1r_32x512_8
+}
+array set sram_instances {
+    u_segbuf_ram0.u_macro sky130_sram_1kbyte_1rw1r_32x256_8
+    u_segbuf_ram1.u_macro sky130_sram_1kbyte_1rw1r_32x256_8
+    u_segbuf_ram2.u_macro sky130_sram_1kbyte_1rw1r_32x256_8
+    u_segbuf_ram3.u_macro sky130_sram_1kbyte_1rw1r_32x256_8
+    u_trk_ram.u_macro     sky130_sram_2kbyte_1rw1r_32x512_8
+    u_dst_ram.u_macro     sky130_sram_2kbyte_1rw1r_32x512_8
+    u_send_ram.u_macro    sky130_sram_2kbyte_1rw1r_32x512_8
+}
+set sram_supplies {vccd1 vssd1}
+
+# Libraries
+# Cells come from the copies that flow/tech.tcl writes, the SRAMs' Liberty last
+# because the first file read sets the units.
+foreach corner $corners {
+    set liberty($corner) [list $tech_dir/lib/sky130_fd_sc_hd__$corner_kit($corner).lib]
+    foreach master $sram_masters {
+        lappend liberty($corner) $tech_dir/lib/${master}_TT_1p8V_25C.lib
+    }
+}
+set tech_lef $kit_dir/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lefs [list $kit_dir/lef/sky130_fd_sc_hd.lef $kit_dir/lef/sky130_ef_sc_hd.lef]
+set macro_lefs [lmap master $sram_masters { string cat $tech_dir/lef/$master.lef }]
+set cell_gds $kit_dir/gds/sky130_fd_sc_hd.gds
+set macro_gds [lmap master $sram_masters { string cat $sram_kit_dir/gds/$master.gds }]
+
+# Cell lists
+set dont_use_patterns {
+    sky130_fd_sc_hd__probe_*
+    sky130_fd_sc_hd__probec_*
+    sky130_fd_sc_hd__lpflow_*
+}
+set clock_cell_patterns {
+    sky130_fd_sc_hd__clkbuf_*
+    sky130_fd_sc_hd__clkinv_*
+}
+set dont_use_file $tech_dir/dont_use.txt
+set clock_cells_file $tech_dir/clock_cells.txt
+set macro_pins_file $tech_dir/macro_pins.txt
+set site unithd
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell sky130_fd_sc_hd__conb_1
+
+# Electrical limits
+set max_transition 1.2
+set sram_antenna_gate_area 0.06
+
+# Routing and parasitics
+# Pre-route estimates take the slow corner's extraction rules, since setup
+# repair is driven by them.
+set signal_layers {met1 met4}
+set supply_layers {met4 met5}
+set rc_rules $corner_rc($slow_corner)
+set layer_rc_file $tech_dir/layer_rc.tcl
+foreach corner $corners {
+    set extraction_rules($corner) $rules_dir/rules.openrcx.sky130A.$corner_rc($corner).calibre
+}
+
+# Constraints
+set sdc_func constraints/dbf_func.sdc
+set sdc_shift constraints/dbf_shift.sdc
+
+# Netlists
+set synth_netlist $build/1_synth.v
+set place_netlist $build/3_place.v
