@@ -1,0 +1,1595 @@
+// Hooghly-DBF top-level testbench
+
+`timescale 1ns/1ps
+
+module dbf_tb;
+  import dbf_model_pkg::*;
+
+  localparam int HELD_LIMIT = 512;
+  localparam int HELD_SLACK = 8;
+  localparam int PIPELINE_SLACK = 48;
+  localparam int SWEEP_CYCLES = 512;
+  localparam int READY_DEADLINE = 600;
+  localparam real ROTATION_TOLERANCE = 4.0;
+
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_COMMIT = 12'h004;
+  localparam bit [11:0] REG_STATUS = 12'h008;
+  localparam bit [11:0] REG_LOOP_GAIN = 12'h010;
+  localparam bit [11:0] REG_LOOP_THRESHOLD = 12'h014;
+  localparam bit [11:0] REG_RESEED_THRESHOLD = 12'h018;
+  localparam bit [11:0] REG_DETECT_THRESHOLD = 12'h01C;
+  localparam bit [11:0] REG_SWATH0_GATE = 12'h020;
+  localparam bit [11:0] REG_SWATH1_GATE = 12'h024;
+  localparam bit [11:0] REG_SEGMENTS = 12'h030;
+  localparam bit [11:0] REG_DISCARDS = 12'h034;
+  localparam bit [11:0] REG_RESEEDS = 12'h038;
+  localparam bit [11:0] REG_DETECTIONS = 12'h03C;
+
+  // Ports
+  logic beam_clk = 0;
+  logic fabric_clk = 0;
+  logic beam_rst_n = 1;
+  logic fabric_rst_n = 1;
+  logic in_valid = 0;
+  wire in_ready;
+  logic [47:0] in_data = 0;
+  logic [7:0] in_beam = 0;
+  logic in_swath = 0;
+  logic [7:0] in_segment = 0;
+  wire cb_valid;
+  logic cb_ready = 0;
+  wire [47:0] cb_data;
+  wire [7:0] cb_beam;
+  wire cb_swath;
+  wire [7:0] cb_segment;
+  wire cb_last;
+  wire det_valid;
+  logic det_ready = 0;
+  wire [63:0] det_data;
+  logic ahb_hsel = 0;
+  logic [11:0] ahb_haddr = 0;
+  logic [1:0] ahb_htrans = 0;
+  logic ahb_hwrite = 0;
+  logic [2:0] ahb_hsize = 0;
+  logic [2:0] ahb_hburst = 0;
+  logic [3:0] ahb_hprot = 0;
+  logic ahb_hmastlock = 0;
+  logic ahb_hready = 1;
+  logic [31:0] ahb_hwdata = 0;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [31:0] ahb_hrdata;
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic [7:0] scan_in = 0;
+  wire [7:0] scan_out;
+
+  dbf dut (
+    .beam_clk(beam_clk),
+    .fabric_clk(fabric_clk),
+    .beam_rst_n(beam_rst_n),
+    .fabric_rst_n(fabric_rst_n),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_data),
+    .in_beam(in_beam),
+    .in_swath(in_swath),
+    .in_segment(in_segment),
+    .cb_valid(cb_valid),
+    .cb_ready(cb_ready),
+    .cb_data(cb_data),
+    .cb_beam(cb_beam),
+    .cb_swath(cb_swath),
+    .cb_segment(cb_segment),
+    .cb_last(cb_last),
+    .det_valid(det_valid),
+    .det_ready(det_ready),
+    .det_data(det_data),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hmastlock(ahb_hmastlock),
+    .ahb_hready(ahb_hready),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name = "workload";
+  int seed = 1;
+  real beam_period = 12.5;
+  real watchdog_us = 400.0;
+  int failures = 0;
+  string trace_text;
+  int trace_swath = -1;
+  int trace_beam = -1;
+  int trace_segment = -1;
+  int failure_limit = 8;
+  dbf_model model;
+  random_source rng;
+  random_source stall_rng;
+
+  // Drive both resets low just after time 0 so that asynchronous resets see an edge
+  initial begin
+    #0.5;
+    beam_rst_n = 0;
+    fabric_rst_n = 0;
+  end
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", beam_period));
+    forever #(beam_period / 2.0) beam_clk = ~beam_clk;
+  end
+
+  initial begin
+    #3.1;
+    forever #10.0 fabric_clk = ~fabric_clk;
+  end
+
+  // Reporting
+  longint beam_cycle = 0;
+
+  function automatic void note(string text);
+    $display("[%9.3f us] %s", $realtime / 1000.0, text);
+  endfunction
+
+  bit stopping = 0;
+
+  function automatic void fail(string text);
+    if (stopping) return;
+    failures++;
+    $display("[%9.3f us] BENCH FAIL (beam cycle %0d): %s", $realtime / 1000.0, beam_cycle, text);
+    if (failures >= failure_limit) begin
+      $display("BENCH FAIL: stopped after %0d errors", failures);
+      stopping = 1;
+      $finish;
+    end
+  endfunction
+
+  // Beam-side state shared with the tests
+  typedef struct {
+    bit [47:0] data;
+    int swath;
+    int beam;
+    int segment;
+    int gap;
+  } source_item_t;
+
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_TOGGLE, READY_BURSTS} ready_policy_t;
+
+  source_item_t source_queue [$];
+  source_item_t offer;
+  bit offering = 0;
+  int pace = 25;
+  longint pace_slot = 0;
+  ready_policy_t cb_policy = READY_ALWAYS;
+  ready_policy_t det_policy = READY_ALWAYS;
+  int cb_percent = 50;
+  int det_percent = 50;
+  int cb_burst_left = 0;
+  int det_burst_left = 0;
+  bit cb_burst_level = 1;
+  bit det_burst_level = 1;
+
+  int beam_reset_request = 16;
+  bit beam_up = 0;
+  bit ready_late_reported = 0;
+  longint beam_assert_cycle = 0;
+  longint beam_release_cycle = 0;
+  longint fabric_release_cycle = 0;
+  bit fabric_is_up = 0;
+
+  config_t active_sets [$];
+
+  longint accepted_total = 0;
+  longint held_peak = 0;
+  longint window_start_pair = -1;
+  longint window_end_pair = -1;
+  real window_start_time = 0.0;
+  real window_end_time = 0.0;
+  real rotation_worst = 0.0;
+  longint pairs_checked = 0;
+  longint detections_checked = 0;
+  int found_checked = 0;
+
+  // Per-segment captures for the loop and rate runs
+  int capture_index = -1;
+  int capture_segment = -1;
+  real captured_rotation [PAIRS];
+  segment_record watched [$];
+  bit [47:0] observed_pairs [int][PAIRS];
+  bit [63:0] observed_detections [int];
+
+  bit last_cb_valid = 0;
+  bit last_cb_taken = 0;
+  bit [65:0] last_cb_bundle = 0;
+  bit last_det_valid = 0;
+  bit last_det_taken = 0;
+  bit [63:0] last_det_bundle = 0;
+
+  function automatic real wrap_turns(real value);
+    return value - $floor(value + 0.5);
+  endfunction
+
+  function automatic real angle_turns(real re, real im);
+    if (re == 0.0 && im == 0.0) return 0.0;
+    return $atan2(im, re) / 6.283185307179586;
+  endfunction
+
+  // Compare a corrected pair with an exact rotation of its input
+  function automatic void check_rotation(segment_record rec, int pair, bit [47:0] data);
+    real angle = -real'(rec.hypotheses[0].phases[pair]) / 1048576.0 * 6.283185307179586;
+    real c = $cos(angle);
+    real s = $sin(angle);
+    real exact [4];
+    longint seen [4];
+    exact[0] = rec.ai[pair] * c - rec.aq[pair] * s;
+    exact[1] = rec.ai[pair] * s + rec.aq[pair] * c;
+    exact[2] = rec.bi[pair] * c - rec.bq[pair] * s;
+    exact[3] = rec.bi[pair] * s + rec.bq[pair] * c;
+    seen[0] = sext(data[47:36], 12);
+    seen[1] = sext(data[35:24], 12);
+    seen[2] = sext(data[23:12], 12);
+    seen[3] = sext(data[11:0], 12);
+    for (int i = 0; i < 4; i++) begin
+      real bounded = exact[i] > 2047.0 ? 2047.0 : (exact[i] < -2047.0 ? -2047.0 : exact[i]);
+      real error = bounded - real'(seen[i]);
+      if (error < 0.0) error = -error;
+      if (error > rotation_worst) rotation_worst = error;
+      if (error > ROTATION_TOLERANCE)
+        fail($sformatf("%s pair %0d component %0d is %0d, exact rotation by %0d gives %.2f",
+                       model.tag_text(rec), pair, i, seen[i], rec.hypotheses[0].phases[pair], bounded));
+    end
+  endfunction
+
+  function automatic bit take_ready(ready_policy_t policy, int percent, ref int burst_left,
+                                    ref bit burst_level, input bit previous);
+    case (policy)
+      READY_RANDOM: return stall_rng.below(100) < percent;
+      READY_TOGGLE: return !previous;
+      READY_BURSTS: begin
+        if (burst_left <= 0) begin
+          burst_level = !burst_level;
+          burst_left = burst_level ? stall_rng.between(20, 400) : stall_rng.between(300, 2500);
+        end
+        burst_left--;
+        return burst_level;
+      end
+      default: return 1;
+    endcase
+  endfunction
+
+  // Beam-side driver and monitor: decides at each falling edge what the next rising edge transfers
+  always @(negedge beam_clk) begin
+    bit sample_in_ready, sample_cb_valid, sample_det_valid;
+    bit [65:0] cb_bundle;
+    bit [63:0] det_bundle;
+    bit cb_taken, det_taken;
+    longint since;
+    beam_cycle++;
+
+    // Reset control
+    if (beam_reset_request > 0) begin
+      if (beam_rst_n !== 1'b0) begin
+        beam_rst_n = 0;
+        beam_assert_cycle = beam_cycle;
+        model.reset();
+        beam_up = 0;
+        note("beam reset asserted");
+      end
+      beam_reset_request--;
+      if (beam_reset_request == 0) begin
+        beam_rst_n = 1;
+        beam_release_cycle = beam_cycle;
+        ready_late_reported = 0;
+        note("beam reset released");
+      end
+    end
+
+    sample_in_ready = in_ready;
+    sample_cb_valid = cb_valid;
+    sample_det_valid = det_valid;
+    cb_bundle = {cb_data, cb_swath, cb_beam, cb_segment, cb_last};
+    det_bundle = det_data;
+
+    // Reset and start-up behaviour of the handshakes
+    if (beam_rst_n !== 1'b1) begin
+      if (beam_cycle - beam_assert_cycle >= 2 && (sample_in_ready !== 1'b0 || sample_cb_valid !== 1'b0 || sample_det_valid !== 1'b0))
+        fail($sformatf("in beam reset: in_ready %b cb_valid %b det_valid %b, all must be 0",
+                       sample_in_ready, sample_cb_valid, sample_det_valid));
+    end else if (!beam_up) begin
+      since = beam_cycle - beam_release_cycle;
+      if (sample_cb_valid !== 1'b0 || sample_det_valid !== 1'b0)
+        fail($sformatf("cb_valid %b det_valid %b after beam reset release, before in_ready rose",
+                       sample_cb_valid, sample_det_valid));
+      if (sample_in_ready === 1'b1) begin
+        if (since < SWEEP_CYCLES + (scan_mode ? 0 : 2))
+          fail($sformatf("in_ready rose %0d cycles after beam reset release, inside the clear sweep", since));
+        beam_up = 1;
+        note($sformatf("in_ready rose %0d cycles after beam reset release", since));
+      end else if (fabric_is_up && !ready_late_reported && beam_cycle - (beam_release_cycle > fabric_release_cycle ? beam_release_cycle : fabric_release_cycle) > READY_DEADLINE) begin
+        fail($sformatf("in_ready still 0 %0d cycles after beam reset release with a configuration available", since));
+        ready_late_reported = 1;
+      end
+    end else begin
+      if (sample_in_ready !== 1'b1 && model.held_bound() <= HELD_LIMIT - HELD_SLACK)
+        fail($sformatf("in_ready is 0 with at most %0d pairs held", model.held_bound()));
+      if (last_cb_valid && !last_cb_taken && (sample_cb_valid !== 1'b1 || cb_bundle !== last_cb_bundle))
+        fail($sformatf("corrected pair changed before its transfer (valid %b, %017h to %017h)",
+                       sample_cb_valid, last_cb_bundle, cb_bundle));
+      if (last_det_valid && !last_det_taken && (sample_det_valid !== 1'b1 || det_bundle !== last_det_bundle))
+        fail($sformatf("detection changed before its transfer (valid %b, %016h to %016h)",
+                       sample_det_valid, last_det_bundle, det_bundle));
+    end
+
+    // Source
+    if (beam_rst_n === 1'b1 || offering) begin
+      if (!offering && source_queue.size() > 0) begin
+        bit slot;
+        slot = ((pace_slot + 1) * pace) / 25 > (pace_slot * pace) / 25;
+        if (source_queue[0].gap > 0) source_queue[0].gap--;
+        else if (slot) begin
+          offer = source_queue.pop_front();
+          offering = 1;
+        end
+      end
+      pace_slot++;
+    end
+    in_valid = offering;
+    if (offering) begin
+      in_data = offer.data;
+      in_swath = offer.swath[0];
+      in_beam = offer.beam[7:0];
+      in_segment = offer.segment[7:0];
+    end
+
+    // Output readiness
+    if (beam_cycle < 4) begin
+      cb_ready = 0;
+      det_ready = 0;
+    end else begin
+      cb_ready = take_ready(cb_policy, cb_percent, cb_burst_left, cb_burst_level, cb_ready);
+      det_ready = take_ready(det_policy, det_percent, det_burst_left, det_burst_level, det_ready);
+    end
+
+    if (beam_up && model.held_bound() > held_peak) held_peak = model.held_bound();
+
+    // Transfers at the next rising edge
+    cb_taken = 0;
+    det_taken = 0;
+    if (beam_rst_n === 1'b1) begin
+      if (in_valid && sample_in_ready === 1'b1) begin
+        if (model.held_bound() >= HELD_LIMIT + PIPELINE_SLACK)
+          fail($sformatf("pair accepted with %0d pairs not yet delivered; the buffer holds %0d",
+                         model.held_bound(), HELD_LIMIT));
+        void'(model.accept(offer.swath, offer.beam, offer.segment, offer.data, active_sets, beam_cycle));
+        offering = 0;
+        accepted_total++;
+        if (accepted_total == window_start_pair) window_start_time = $realtime;
+        if (accepted_total == window_end_pair) window_end_time = $realtime;
+      end
+      if (sample_cb_valid === 1'b1 && cb_ready) begin
+        segment_record rec;
+        int pair;
+        string message;
+        cb_taken = 1;
+        message = model.check_pair(cb_swath, cb_beam, cb_segment, cb_last, cb_data, rec, pair);
+        if (message != "") fail(message);
+        else begin
+          pairs_checked++;
+          check_rotation(rec, pair, cb_data);
+          if (rec.index == capture_index && rec.segment == capture_segment)
+            captured_rotation[pair] = wrap_turns(angle_turns(sext(cb_data[47:36], 12), sext(cb_data[35:24], 12)) -
+                                                 angle_turns(rec.ai[pair], rec.aq[pair]));
+          observed_pairs[rec.index * 256 + rec.segment][pair] = cb_data;
+          if (pair == PAIRS - 1) watched.push_back(rec);
+          if (rec.swath == trace_swath && rec.beam == trace_beam && rec.segment == trace_segment)
+            note($sformatf("trace pair %0d phase %0d increment %0d correction %0d magnitude %0d taps %0d %0d",
+                           pair, rec.hypotheses[0].phases[pair], rec.hypotheses[0].increments[pair],
+                           rec.hypotheses[0].corrections[pair], rec.hypotheses[0].residual_mag[pair],
+                           rec.hypotheses[0].taps_i[pair], rec.hypotheses[0].taps_q[pair]));
+        end
+      end
+      if (sample_det_valid === 1'b1 && det_ready) begin
+        segment_record rec;
+        string message;
+        det_taken = 1;
+        message = model.check_detection(det_data, rec);
+        if (message != "") fail(message);
+        else begin
+          detections_checked++;
+          found_checked += det_data[63];
+          observed_detections[rec.index * 256 + rec.segment] = det_data;
+          if (det_data[63] || test_name == "detect")
+            note($sformatf("detection %s%s", model.detection_text(det_data),
+                           rec.hypotheses[0].ties > 0 ? $sformatf(", %0d later crossings tie", rec.hypotheses[0].ties) : ""));
+        end
+      end
+    end
+    last_cb_valid = beam_rst_n === 1'b1 && sample_cb_valid === 1'b1;
+    last_cb_taken = cb_taken;
+    last_cb_bundle = cb_bundle;
+    last_det_valid = beam_rst_n === 1'b1 && sample_det_valid === 1'b1;
+    last_det_taken = det_taken;
+    last_det_bundle = det_bundle;
+  end
+
+  // AHB-Lite master
+  typedef struct {
+    bit write;
+    bit [11:0] address;
+    bit [2:0] size;
+    bit [31:0] data;
+    bit [1:0] trans;
+    bit select;
+    bit ready;
+    bit taken;
+  } ahb_op_t;
+
+  bit [31:0] shadow [16];
+  int fabric_reset_cycles = 0;
+  bit fabric_checks_on = 0;
+
+  function automatic ahb_op_t ahb_op(bit write, bit [11:0] address, bit [31:0] data = 0, bit [2:0] size = 2);
+    ahb_op_t op;
+    op.write = write;
+    op.address = address;
+    op.size = size;
+    op.data = data;
+    op.trans = 2'b10;
+    op.select = 1;
+    op.ready = 1;
+    op.taken = 0;
+    return op;
+  endfunction
+
+  function automatic bit [31:0] register_mask(int word);
+    case (word)
+      4: return 32'h0000_070F;
+      5: return 32'h0000_7FFF;
+      6: return 32'h0007_FFFF;
+      7, 8, 9: return 32'h0000_FFFF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic void reset_shadow();
+    foreach (shadow[i]) shadow[i] = 0;
+    shadow[4] = 32'h0000_0106;
+    shadow[5] = 64;
+    shadow[6] = 4096;
+    shadow[7] = 128;
+    shadow[8] = 32'h0000_FF00;
+    shadow[9] = 32'h0000_FF00;
+  endfunction
+
+  function automatic config_t shadow_config();
+    config_t cfg;
+    cfg.loop_shift = shadow[4][3:0];
+    cfg.loop_mant = shadow[4][10:8];
+    cfg.loop_threshold = shadow[5][14:0];
+    cfg.reseed_threshold = shadow[6][18:0];
+    cfg.detect_threshold = shadow[7][15:0];
+    cfg.gate0_first = shadow[8][7:0];
+    cfg.gate0_last = shadow[8][15:8];
+    cfg.gate1_first = shadow[9][7:0];
+    cfg.gate1_last = shadow[9][15:8];
+    return cfg;
+  endfunction
+
+  function automatic bit [3:0] byte_lanes(bit [11:0] address, bit [2:0] size);
+    case (size)
+      0: return 4'b0001 << address[1:0];
+      1: return address[1] ? 4'b1100 : 4'b0011;
+      default: return 4'b1111;
+    endcase
+  endfunction
+
+  // Register file as the bench expects it
+  function automatic void apply_write(ahb_op_t op);
+    int word = op.address[11:2];
+    bit [3:0] lanes = byte_lanes(op.address, op.size);
+    bit [31:0] lane_mask = {{8{lanes[3]}}, {8{lanes[2]}}, {8{lanes[1]}}, {8{lanes[0]}}};
+    if (word >= 4 && word <= 9)
+      shadow[word] = ((shadow[word] & ~lane_mask) | (op.data & lane_mask)) & register_mask(word);
+    if (word == 1 && lanes[0] && op.data[0]) begin
+      active_sets.push_back(shadow_config());
+      note($sformatf("commit of %s", config_text(shadow_config())));
+    end
+  endfunction
+
+  function automatic bit expected_read(bit [11:0] address, output bit [31:0] value);
+    int word = address[11:2];
+    value = 0;
+    case (word)
+      0: value = 32'h0DBF_0001;
+      1: value = 0;
+      2, 12, 13, 14, 15: return 0;
+      4, 5, 6, 7, 8, 9: value = shadow[word];
+      default: value = 0;
+    endcase
+    return 1;
+  endfunction
+
+  task automatic ahb_run(ref ahb_op_t ops [$]);
+    int count = ops.size();
+    for (int i = 0; i <= count; i++) begin
+      @(negedge fabric_clk);
+      if (i > 0 && ops[i-1].taken) begin
+        if (ops[i-1].write) begin
+          ahb_hwdata = ops[i-1].data;
+          apply_write(ops[i-1]);
+        end else begin
+          ops[i-1].data = ahb_hrdata;
+        end
+      end
+      if (i < count) begin
+        ahb_hsel = ops[i].select;
+        ahb_haddr = ops[i].address;
+        ahb_htrans = ops[i].trans;
+        ahb_hwrite = ops[i].write;
+        ahb_hsize = ops[i].size;
+        ahb_hready = ops[i].ready;
+        ahb_hburst = 3'(rng.below(8));
+        ahb_hprot = 4'(rng.below(16));
+        ahb_hmastlock = 1'(rng.below(2));
+        ops[i].taken = ops[i].select && ops[i].trans[1] && ops[i].ready && fabric_rst_n;
+      end else begin
+        ahb_hsel = 0;
+        ahb_htrans = 0;
+        ahb_hwrite = 0;
+        ahb_hready = 1;
+      end
+    end
+  endtask
+
+  task automatic reg_write(bit [11:0] address, bit [31:0] data, bit [2:0] size = 2);
+    ahb_op_t ops [$];
+    ops.push_back(ahb_op(1, address, data, size));
+    ahb_run(ops);
+  endtask
+
+  task automatic reg_read(bit [11:0] address, output bit [31:0] data);
+    ahb_op_t ops [$];
+    ops.push_back(ahb_op(0, address));
+    ahb_run(ops);
+    data = ops[0].data;
+  endtask
+
+  // Status and counters are compared only where the caller knows them to be 0
+  task automatic check_register(bit [11:0] address, string what, bit expect_zero = 0);
+    bit [31:0] seen, expected;
+    bit known;
+    known = expected_read(address, expected);
+    if (!known && !expect_zero) return;
+    reg_read(address, seen);
+    if (seen !== expected)
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, seen, expected));
+  endtask
+
+  task automatic write_config(config_t cfg);
+    reg_write(REG_LOOP_GAIN, {21'd0, 5'd0, cfg.loop_mant, 4'd0, cfg.loop_shift});
+    reg_write(REG_LOOP_THRESHOLD, {17'd0, cfg.loop_threshold});
+    reg_write(REG_RESEED_THRESHOLD, {13'd0, cfg.reseed_threshold});
+    reg_write(REG_DETECT_THRESHOLD, {16'd0, cfg.detect_threshold});
+    reg_write(REG_SWATH0_GATE, {16'd0, cfg.gate0_last, cfg.gate0_first});
+    reg_write(REG_SWATH1_GATE, {16'd0, cfg.gate1_last, cfg.gate1_first});
+  endtask
+
+  // Poll STATUS until the commit has reached the beam domain
+  task automatic wait_commit_done(int minimum_cycles = 0);
+    bit [31:0] status;
+    int polls = 0;
+    repeat (minimum_cycles) @(negedge fabric_clk);
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+      if (status[31:2] != 0) fail($sformatf("STATUS reads 0x%08h, bits 31:2 must be 0", status));
+      if (polls > 300) begin
+        fail("STATUS did not return to 0 after a commit");
+        break;
+      end
+    end while (status != 0);
+    if (active_sets.size() > 1) active_sets = active_sets[$:$];
+    note($sformatf("commit complete, active set %s", config_text(active_sets[0])));
+  endtask
+
+  task automatic commit(bit wait_done = 1);
+    reg_write(REG_COMMIT, 1);
+    if (wait_done) wait_commit_done();
+  endtask
+
+  // Fabric-side protocol checks
+  always @(negedge fabric_clk) begin
+    if (fabric_rst_n === 1'b0) fabric_reset_cycles++;
+    else fabric_reset_cycles = 0;
+    if (fabric_checks_on) begin
+      if (ahb_hreadyout !== 1'b1) fail($sformatf("ahb_hreadyout is %b", ahb_hreadyout));
+      if (ahb_hresp !== 1'b0) fail($sformatf("ahb_hresp is %b", ahb_hresp));
+      if (fabric_reset_cycles >= 3 && ahb_hrdata !== 32'h0)
+        fail($sformatf("ahb_hrdata is 0x%08h in fabric reset", ahb_hrdata));
+    end
+  end
+
+  task automatic fabric_reset(int cycles, bit [11:0] first_address, bit [31:0] first_data);
+    ahb_op_t ops [$];
+    @(negedge fabric_clk);
+    fabric_rst_n = 0;
+    fabric_is_up = 0;
+    reset_shadow();
+    note("fabric reset asserted");
+    repeat (cycles - 1) @(negedge fabric_clk);
+
+    // Release with a write in the first cycle, then read it back
+    ops.push_back(ahb_op(1, first_address, first_data));
+    ops.push_back(ahb_op(0, first_address));
+    @(negedge fabric_clk);
+    fabric_rst_n = 1;
+    fabric_is_up = 1;
+    fabric_release_cycle = beam_cycle;
+    active_sets.push_back(default_config());
+    note("fabric reset released with a transfer in the first cycle");
+    ahb_hsel = ops[0].select;
+    ahb_haddr = ops[0].address;
+    ahb_htrans = ops[0].trans;
+    ahb_hwrite = 1;
+    ahb_hsize = 2;
+    ops[0].taken = 1;
+    @(negedge fabric_clk);
+    ahb_hwdata = ops[0].data;
+    apply_write(ops[0]);
+    ahb_hwrite = 0;
+    ahb_haddr = ops[1].address;
+    @(negedge fabric_clk);
+    ops[1].data = ahb_hrdata;
+    ahb_hsel = 0;
+    ahb_htrans = 0;
+    if (ops[1].data !== (first_data & register_mask(first_address[11:2])))
+      fail($sformatf("write in the first cycle after fabric reset: 0x%03h reads 0x%08h, expected 0x%08h",
+                     first_address, ops[1].data, first_data & register_mask(first_address[11:2])));
+  endtask
+
+  // Counters after the traffic has settled
+  task automatic check_counters(string when);
+    bit [31:0] segments, discards, reseeds, detections;
+    repeat (120) @(negedge fabric_clk);
+    reg_read(REG_SEGMENTS, segments);
+    reg_read(REG_DISCARDS, discards);
+    reg_read(REG_RESEEDS, reseeds);
+    reg_read(REG_DETECTIONS, detections);
+    note($sformatf("counters %s: SEGMENTS %0d DISCARDS %0d RESEEDS %0d DETECTIONS %0d", when,
+                   segments, discards, reseeds, detections));
+    if (segments !== (model.segments & 32'hFFFF))
+      fail($sformatf("SEGMENTS reads %0d, expected %0d", segments, model.segments & 32'hFFFF));
+    if (discards !== (model.discards & 32'hFFFF))
+      fail($sformatf("DISCARDS reads %0d, expected %0d", discards, model.discards & 32'hFFFF));
+    if (reseeds < model.reseeds_low || reseeds > model.reseeds_high)
+      fail($sformatf("RESEEDS reads %0d, expected %0d..%0d", reseeds, model.reseeds_low, model.reseeds_high));
+    if (detections < model.detections_low || detections > model.detections_high)
+      fail($sformatf("DETECTIONS reads %0d, expected %0d..%0d", detections, model.detections_low,
+                     model.detections_high));
+  endtask
+
+  // Stimulus
+  beam_scene scenes [int];
+
+  function automatic beam_scene scene_of(int swath, int beam);
+    int key = swath * 256 + beam;
+    if (!scenes.exists(key)) begin
+      beam_scene scene = new(0.0015 + 0.0009 * (beam % 7) - 0.0021 * swath, 256.0 * (1 + beam % 3) + 37.3 + 61.7 * swath);
+      scene.drift = 2.0e-8 * (1 + beam % 3);
+      scene.carrier = rng.uniform();
+      scenes[key] = scene;
+    end
+    return scenes[key];
+  endfunction
+
+  task automatic queue_pairs(bit [47:0] pairs [PAIRS], int swath, int beam, int segment,
+                             int first = 0, int count = PAIRS, int gap = 0);
+    for (int k = first; k < first + count; k++) begin
+      source_item_t item;
+      item.data = pairs[k];
+      item.swath = swath;
+      item.beam = beam;
+      item.segment = segment;
+      item.gap = k == first ? gap : 0;
+      source_queue.push_back(item);
+    end
+  endtask
+
+  task automatic queue_segment(int swath, int beam, int segment, int gap = 0);
+    bit [47:0] pairs [PAIRS];
+    scene_of(swath, beam).make_segment(segment, rng, pairs);
+    queue_pairs(pairs, swath, beam, segment, 0, PAIRS, gap);
+  endtask
+
+  // Both swaths interleaved by segment
+  task automatic queue_survey(int first_beam, int beams, int first_segment, int segments);
+    for (int s = first_segment; s < first_segment + segments; s++)
+      for (int b = first_beam; b < first_beam + beams; b++) begin
+        queue_segment(0, b, s);
+        queue_segment(1, b, s);
+      end
+  endtask
+
+  task automatic wait_source_empty();
+    while (source_queue.size() > 0 || offering) @(negedge beam_clk);
+  endtask
+
+  task automatic wait_pairs_accepted(longint count);
+    while (accepted_total < count) @(negedge beam_clk);
+  endtask
+
+  task automatic wait_drained(int timeout_cycles = 20000);
+    int waited = 0;
+    wait_source_empty();
+    while (model.pending_records() > 0) begin
+      @(negedge beam_clk);
+      waited++;
+      if (waited > timeout_cycles) begin
+        fail($sformatf("outputs missing: %0d segments still wait for corrected pairs, %0d for detections",
+                       model.cb_queue.size(), model.det_queue.size()));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_beam(int cycles);
+    repeat (cycles) @(negedge beam_clk);
+  endtask
+
+  task automatic wait_beam_up();
+    int waited = 0;
+    while (!beam_up) begin
+      @(negedge beam_clk);
+      waited++;
+      if (waited > 20000) begin
+        fail("in_ready never rose");
+        break;
+      end
+    end
+  endtask
+
+  task automatic beam_reset(int cycles);
+    beam_reset_request = cycles;
+    while (beam_reset_request > 0) @(negedge beam_clk);
+  endtask
+
+  task automatic start_up(int fabric_delay = 4);
+    reset_shadow();
+    active_sets.delete();
+    active_sets.push_back(default_config());
+    repeat (fabric_delay) @(negedge fabric_clk);
+    fabric_rst_n = 1;
+    fabric_is_up = 1;
+    fabric_release_cycle = beam_cycle;
+    note("fabric reset released");
+    wait_beam_up();
+  endtask
+
+  task automatic finish_run();
+    wait_drained();
+    wait_beam(300);
+    if (model.pending_records() > 0) fail("outputs still missing at the end");
+    if (width_faults > 0)
+      note($sformatf("note: %0d model values outside the widths of the specification (first: %s)",
+                     model_width_faults(), width_note));
+    note($sformatf("checked %0d corrected pairs and %0d detections (%0d found); largest deviation from an exact rotation %.2f LSB",
+                   pairs_checked, detections_checked, found_checked, rotation_worst));
+    note($sformatf("at most %0d pairs accepted and not yet delivered", held_peak));
+    check_counters("at the end");
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", failures);
+    $finish;
+  endtask
+
+  function automatic int model_width_faults();
+    return width_faults;
+  endfunction
+
+  function automatic config_t make_config(int shift, int mant, int loop_threshold, int reseed_threshold,
+                                          int detect_threshold, int g0_first, int g0_last,
+                                          int g1_first, int g1_last);
+    config_t cfg;
+    cfg.loop_shift = shift;
+    cfg.loop_mant = mant;
+    cfg.loop_threshold = loop_threshold;
+    cfg.reseed_threshold = reseed_threshold;
+    cfg.detect_threshold = detect_threshold;
+    cfg.gate0_first = g0_first;
+    cfg.gate0_last = g0_last;
+    cfg.gate1_first = g1_first;
+    cfg.gate1_last = g1_last;
+    return cfg;
+  endfunction
+
+  // Custom segments from per-pair amplitude and interferometric phase
+  function automatic void make_pairs(real level [PAIRS], real psi [PAIRS], real rate, real start,
+                                     output bit [47:0] pairs [PAIRS]);
+    real two_pi = 6.283185307179586;
+    real carrier = start;
+    for (int k = 0; k < PAIRS; k++) begin
+      int a_i = quantize(level[k] * $cos(two_pi * carrier));
+      int a_q = quantize(level[k] * $sin(two_pi * carrier));
+      int b_i = quantize(level[k] * $cos(two_pi * (carrier - psi[k])));
+      int b_q = quantize(level[k] * $sin(two_pi * (carrier - psi[k])));
+      pairs[k] = {a_i[11:0], a_q[11:0], b_i[11:0], b_q[11:0]};
+      carrier += rate;
+    end
+  endfunction
+
+  function automatic int quantize(real value);
+    int level = (value >= 0.0) ? int'(value + 0.5) : -int'(-value + 0.5);
+    if (level > 2047) level = 2047;
+    if (level < -2048) level = -2048;
+    return level;
+  endfunction
+
+  function automatic void record_pairs(segment_record rec, output bit [47:0] pairs [PAIRS]);
+    for (int k = 0; k < PAIRS; k++)
+      pairs[k] = {rec.ai[k][11:0], rec.aq[k][11:0], rec.bi[k][11:0], rec.bq[k][11:0]};
+  endfunction
+
+  // Search a pair whose detector phase without rotation is exactly the given value
+  function automatic bit [47:0] pair_with_phase(longint target);
+    longint a_i, a_q, b_i, b_q, re, im, angle, magnitude, sign;
+    sign = target < 0 ? -1 : 1;
+    for (int radius = 300; radius < 1100; radius++)
+      for (int offset = -60; offset <= 60; offset++) begin
+        rotate(0, 1000, 0, a_i, a_q);
+        rotate(0, offset, -sign * radius, b_i, b_q);
+        a_i = gain_correct(a_i);
+        a_q = gain_correct(a_q);
+        b_i = gain_correct(b_i);
+        b_q = gain_correct(b_q);
+        re = a_i * b_i + a_q * b_q;
+        im = a_q * b_i - a_i * b_q;
+        vectoring(re >>> 4, im >>> 4, 22, angle, magnitude);
+        if ((angle >>> 4) == target) begin
+          int x = offset;
+          int y = -sign * radius;
+          return {12'd1000, 12'd0, x[11:0], y[11:0]};
+        end
+      end
+    fail($sformatf("no test pair found with detector phase %0d", target));
+    return 0;
+  endfunction
+
+  // Rotate (x, y) by minus a quarter turn per pair index
+  function automatic bit [23:0] quarter_turns(int x, int y, int index);
+    int rx, ry;
+    case (index % 4)
+      1: begin rx = y; ry = -x; end
+      2: begin rx = -x; ry = -y; end
+      3: begin rx = -y; ry = x; end
+      default: begin rx = x; ry = y; end
+    endcase
+    return {rx[11:0], ry[11:0]};
+  endfunction
+
+  function automatic segment_record find_watched(int swath, int beam, int segment);
+    foreach (watched[i])
+      if (watched[i].swath == swath && watched[i].beam == beam && watched[i].segment == segment) return watched[i];
+    return null;
+  endfunction
+
+  task automatic report_rate(string what, longint first_pair, longint last_pair);
+    real rate;
+    window_start_pair = first_pair;
+    window_end_pair = last_pair;
+    wait_pairs_accepted(last_pair);
+    rate = real'(last_pair - first_pair) / ((window_end_time - window_start_time) / 1000.0);
+    note($sformatf("%s: %0d pairs in %.3f us, %.2f M pairs/s", what, last_pair - first_pair,
+                   (window_end_time - window_start_time) / 1000.0, rate));
+  endtask
+
+  // Run 1: sustained traffic
+  task automatic test_workload();
+    longint base;
+    real rate;
+    start_up();
+    note("workload: beams 0 to 3, both swaths interleaved, segments 0 to 3, one pair per cycle");
+    base = accepted_total;
+    window_start_pair = base + 1024;
+    window_end_pair = base + 32 * PAIRS;
+    queue_survey(0, 4, 0, 4);
+    wait_pairs_accepted(window_end_pair);
+    rate = real'(window_end_pair - window_start_pair) / ((window_end_time - window_start_time) / 1000.0);
+    $display("FIGURE throughput_mpairs_per_s %.2f", rate);
+    if ((window_end_time - window_start_time) > (window_end_pair - window_start_pair) * beam_period + 0.01)
+      fail($sformatf("input took %.1f ns for %0d pairs, more than one cycle a pair",
+                     window_end_time - window_start_time, window_end_pair - window_start_pair));
+  endtask
+
+  // Run 2: corrected-beam back-pressure
+  task automatic test_cb_stall();
+    longint base;
+    start_up();
+    base = accepted_total;
+    note("cb_stall: cb_ready toggling every other cycle");
+    cb_policy = READY_TOGGLE;
+    queue_survey(0, 2, 0, 4);
+    wait_pairs_accepted(base + 8 * PAIRS);
+    note("cb_stall: cb_ready random, one cycle in two");
+    cb_policy = READY_RANDOM;
+    cb_percent = 50;
+    wait_drained();
+    note("cb_stall: cb_ready random, three cycles in four, with random input gaps");
+    cb_percent = 75;
+    for (int s = 4; s < 6; s++)
+      for (int b = 0; b < 2; b++)
+        for (int w = 0; w < 2; w++) queue_segment(w, b, s, rng.below(40));
+  endtask
+
+  // Run 3: detection back-pressure
+  task automatic test_det_stall();
+    start_up();
+    note("det_stall: det_ready low for long stretches, cb_ready random");
+    det_policy = READY_BURSTS;
+    cb_policy = READY_RANDOM;
+    cb_percent = 85;
+    queue_survey(0, 3, 0, 2);
+    wait_drained(40000);
+    note("det_stall: det_ready random");
+    det_policy = READY_RANDOM;
+    det_percent = 30;
+    queue_survey(0, 3, 2, 1);
+  endtask
+
+  // Run 4: identical samples at full rate and at 51.2 M pairs/s
+  task automatic test_rate();
+    bit [47:0] stored [int][PAIRS];
+    bit [47:0] pairs [PAIRS];
+    longint base;
+    int mismatches = 0;
+    start_up();
+    note("rate: pass 1 at one pair per cycle, outputs always ready, beams 0 to 2");
+    base = accepted_total;
+    for (int s = 0; s < 2; s++)
+      for (int b = 0; b < 3; b++)
+        for (int w = 0; w < 2; w++) begin
+          scene_of(w, b).make_segment(s, rng, pairs);
+          stored[(w * 256 + b) * 256 + s] = pairs;
+          queue_pairs(pairs, w, b, s);
+        end
+    report_rate("pass 1 input", base + 1, base + 12 * PAIRS);
+    wait_drained();
+
+    note("rate: pass 2 with the same samples on beams 8 to 10 at 51.2 M pairs/s, random output stalls");
+    pace = 16;
+    cb_policy = READY_RANDOM;
+    cb_percent = 70;
+    det_policy = READY_RANDOM;
+    det_percent = 40;
+    base = accepted_total;
+    for (int s = 0; s < 2; s++)
+      for (int b = 0; b < 3; b++)
+        for (int w = 0; w < 2; w++) queue_pairs(stored[(w * 256 + b) * 256 + s], w, b + 8, s);
+    report_rate("pass 2 input", base + 1, base + 12 * PAIRS);
+    wait_drained();
+
+    // Both passes must agree pair for pair
+    for (int s = 0; s < 2; s++)
+      for (int b = 0; b < 3; b++)
+        for (int w = 0; w < 2; w++) begin
+          int first = (w * 256 + b) * 256 + s;
+          int second = (w * 256 + b + 8) * 256 + s;
+          for (int k = 0; k < PAIRS; k++)
+            if (observed_pairs[first][k] !== observed_pairs[second][k]) mismatches++;
+          if ({observed_detections[first][63:49], observed_detections[first][40:0]} !==
+              {observed_detections[second][63:49], observed_detections[second][40:0]}) mismatches++;
+        end
+    if (mismatches > 0) fail($sformatf("rate: %0d outputs differ between the two passes", mismatches));
+    else note("rate: both passes gave identical corrected pairs and detections");
+    pace = 25;
+  endtask
+
+  // Run 5: beam reset in mid-traffic
+  task automatic test_beam_reset();
+    longint base;
+    bit [31:0] prior, during_first, during_second;
+    start_up();
+    note("beam_reset: beams 0 to 2, both swaths, segments 0 and 1");
+    base = accepted_total;
+    queue_survey(0, 3, 0, 2);
+    wait_pairs_accepted(base + 5 * PAIRS + 100);
+    reg_read(REG_SEGMENTS, prior);
+    note($sformatf("beam_reset: reset in pair 100 of the sixth segment, SEGMENTS reads %0d", prior));
+    fork
+      beam_reset(240);
+      begin
+        wait_beam(30);
+        reg_read(REG_SEGMENTS, during_first);
+        wait_beam(120);
+        reg_read(REG_SEGMENTS, during_second);
+      end
+    join
+    if (during_first !== during_second || during_first == 0)
+      fail($sformatf("SEGMENTS read %0d and %0d during the beam reset; the last snapshot must be kept",
+                     during_first, during_second));
+    wait_beam(200);
+    check_register(REG_SEGMENTS, "snapshot after the beam reset", 1);
+    check_register(REG_DISCARDS, "snapshot after the beam reset", 1);
+    check_register(REG_RESEEDS, "snapshot after the beam reset", 1);
+    check_register(REG_DETECTIONS, "snapshot after the beam reset", 1);
+    wait_beam_up();
+    note("beam_reset: the source goes on with the rest of the segment, then segment 1 of each beam");
+    wait_drained();
+    check_counters("after the first reset");
+
+    note("beam_reset: segment 2 of each beam, second reset while the last segments drain");
+    queue_survey(0, 3, 2, 1);
+    wait_source_empty();
+    wait_beam(150);
+    beam_reset(6);
+    wait_beam_up();
+    note("beam_reset: segment 3 of beams 0 and 1 after the reset");
+    queue_survey(0, 2, 3, 1);
+  endtask
+
+  // Run 6: fabric reset in mid-traffic
+  task automatic test_fabric_reset();
+    longint base;
+    config_t custom = make_config(5, 3, 40, 2500, 300, 1, 4, 0, 255);
+    config_t lost = make_config(7, 5, 120, 9000, 2000, 0, 255, 2, 3);
+    longint up_cycle;
+    note("fabric_reset: beam domain released first, fabric held in reset for 12 us");
+    start_up(600);
+    if (beam_release_cycle + SWEEP_CYCLES > fabric_release_cycle)
+      fail("fabric_reset: fabric released before the clear sweep ended");
+    write_config(custom);
+    commit();
+    base = accepted_total;
+    queue_survey(0, 2, 0, 4);
+    wait_pairs_accepted(base + 3 * PAIRS + 50);
+    note("fabric_reset: commit of a new set, then a fabric reset during its transfer");
+    write_config(lost);
+    reg_write(REG_COMMIT, 1);
+    fabric_reset(12, REG_SWATH1_GATE, 32'h0000_1234);
+    foreach (shadow[i]) check_register(12'(i * 4), "after the fabric reset");
+    reg_write(REG_SWATH1_GATE, 32'h0000_FF00);
+    note("fabric_reset: defaults sent to the beam domain");
+    wait_commit_done(100);
+    check_register(REG_ID, "after the fabric reset");
+  endtask
+
+  // Run 7: configuration commits
+  task automatic test_commit();
+    longint base;
+    ahb_op_t ops [$];
+    config_t set_a = make_config(5, 3, 40, 2500, 300, 1, 4, 0, 255);
+    config_t set_b = make_config(7, 5, 120, 9000, 2000, 0, 255, 2, 3);
+    config_t set_d = make_config(4, 1, 10, 300, 60, 0, 255, 0, 255);
+    start_up();
+    base = accepted_total;
+    queue_survey(0, 2, 0, 6);
+
+    wait_pairs_accepted(base + 2 * PAIRS + 128);
+    note("commit: new set written in mid-segment without a commit");
+    write_config(set_a);
+
+    wait_pairs_accepted(base + 5 * PAIRS + 60);
+    note("commit: the same set committed in mid-segment");
+    commit();
+
+    wait_pairs_accepted(base + 9 * PAIRS + 200);
+    note("commit: a second commit while the first is in transfer");
+    write_config(set_b);
+    ops.push_back(ahb_op(1, REG_COMMIT, 1));
+    ops.push_back(ahb_op(1, REG_LOOP_THRESHOLD, 30));
+    ops.push_back(ahb_op(1, REG_COMMIT, 1));
+    ops.push_back(ahb_op(0, REG_STATUS));
+    ops.push_back(ahb_op(0, REG_STATUS));
+    ahb_run(ops);
+    if (ops[4].data !== 32'h3)
+      fail($sformatf("STATUS reads 0x%08h two transfers after a commit during a transfer, expected 0x3", ops[4].data));
+    wait_commit_done();
+    if (active_sets[0].loop_threshold != 30) fail("commit: the newest commit must win");
+
+    wait_pairs_accepted(base + 14 * PAIRS + 30);
+    note("commit: registers written, then a beam reset before their commit");
+    write_config(set_d);
+    beam_reset(30);
+    wait_beam_up();
+    wait_pairs_accepted(accepted_total + 3 * PAIRS);
+    note("commit: the written set committed after the reset");
+    commit();
+  endtask
+
+  // Run 8: tracking loop delay and noise immunity
+  task automatic test_loop();
+    bit [47:0] pairs [PAIRS];
+    real level [PAIRS];
+    real psi [PAIRS];
+    real step [PAIRS];
+    int delay = -1;
+    segment_record noise_rec, after_rec;
+    beam_scene scene;
+    start_up();
+
+    note("loop: loop delay with gain 1, threshold 500 and one strong pair at index 100");
+    write_config(make_config(0, 1, 500, 4096, 128, 0, 255, 0, 255));
+    commit();
+    for (int k = 0; k < PAIRS; k++) begin
+      level[k] = k == 100 ? 2000.0 : 300.0;
+      psi[k] = 0.0;
+    end
+    make_pairs(level, psi, 0.002, 0.1, pairs);
+    begin
+      bit [47:0] shifted [PAIRS];
+      make_pairs(level, psi, 0.002, 0.15, shifted);
+      pairs[100] = shifted[100];
+    end
+    capture_index = 20;
+    capture_segment = 0;
+    queue_pairs(pairs, 0, 20, 0);
+    wait_drained();
+    for (int j = 0; j + 1 < PAIRS; j++) step[j] = wrap_turns(captured_rotation[j + 1] - captured_rotation[j]);
+    for (int j = 2; j + 1 < PAIRS; j++) begin
+      real change = wrap_turns(step[j] - step[j - 1]);
+      if (delay < 0 && (change > 0.02 || change < -0.02)) delay = j - 100;
+    end
+    note($sformatf("loop: the phase ramp changes at pair %0d, loop delay D = %0d pairs", delay + 100, delay));
+    if (delay != LOOP_DELAY) fail($sformatf("loop delay measured as %0d pairs, the specification gives %0d", delay, LOOP_DELAY));
+
+    note("loop: locked beam, then a segment of noise only, then the signal again");
+    write_config(make_config(6, 1, 64, 19'h7FFFF, 128, 0, 255, 0, 255));
+    commit();
+    scene = new(0.0021, 1.0e6);
+    scene.water_level = 1000.0;
+    scene.noise_level = 5.0;
+    for (int s = 0; s < 4; s++) begin
+      scene.make_segment(s, rng, pairs);
+      if (s == 2)
+        for (int k = 0; k < PAIRS; k++) begin
+          int a_i = rng.between(-60, 60), a_q = rng.between(-60, 60);
+          int b_i = rng.between(-60, 60), b_q = rng.between(-60, 60);
+          pairs[k] = {a_i[11:0], a_q[11:0], b_i[11:0], b_q[11:0]};
+        end
+      queue_pairs(pairs, 1, 30, s);
+    end
+    wait_drained();
+    noise_rec = find_watched(1, 30, 2);
+    after_rec = find_watched(1, 30, 3);
+    if (noise_rec == null || after_rec == null) fail("loop: noise segment not delivered");
+    else begin
+      hypothesis h = noise_rec.hypotheses[0];
+      longint largest = ((longint'(1) << 19) * h.cfg.loop_mant + (h.cfg.loop_shift > 0 ? longint'(1) << (h.cfg.loop_shift - 1) : 0)) >>> h.cfg.loop_shift;
+      longint bound = h.above_threshold * largest;
+      longint moved = h.inc_end - h.inc_start;
+      note($sformatf("loop: noise segment kept increment %0d, stored %0d; %0d residual magnitudes at or above the threshold, bound %0d",
+                     h.inc_start, h.inc_end, h.above_threshold, bound));
+      if (h.reseeded || after_rec.hypotheses[0].reseeded) fail("loop: the locked beam was re-seeded");
+      if (h.above_threshold != 0) fail("loop: noise pairs reached the loop threshold");
+      if ((moved < 0 ? -moved : moved) > bound) fail("loop: the stored increment left its bound");
+    end
+
+    note("loop: two segments with the default set, then replayed with thresholds at observed values");
+    write_config(default_config());
+    commit();
+    for (int s = 0; s < 2; s++) queue_segment(0, 70, s);
+    wait_drained();
+    begin
+      segment_record first = find_watched(0, 70, 0);
+      segment_record second = find_watched(0, 70, 1);
+      bit [47:0] replay [2][PAIRS];
+      longint difference = second.estimate - sext(second.hypotheses[0].start_state.trk_inc, 19);
+      longint magnitude = first.hypotheses[0].residual_mag[128];
+      segment_record check;
+      if (difference < 0) difference = -difference;
+      record_pairs(first, replay[0]);
+      record_pairs(second, replay[1]);
+
+      note($sformatf("loop: re-seed threshold equal to the difference %0d between estimate and tracked increment", difference));
+      write_config(make_config(6, 1, 64, difference, 128, 0, 255, 0, 255));
+      commit();
+      queue_pairs(replay[0], 0, 71, 0);
+      queue_pairs(replay[1], 0, 71, 1);
+      wait_drained();
+      check = find_watched(0, 71, 1);
+      if (check == null || check.hypotheses[0].reseeded) fail("loop: a difference equal to the re-seed threshold must keep the tracked state");
+
+      note($sformatf("loop: loop threshold equal to the residual magnitude %0d of pair 128", magnitude));
+      write_config(make_config(6, 1, magnitude, 4096, 128, 0, 255, 0, 255));
+      commit();
+      queue_pairs(replay[0], 0, 72, 0);
+    end
+  endtask
+
+  // Run 9: full-scale input
+  task automatic test_full_scale();
+    bit [47:0] pairs [PAIRS];
+    real rates [6] = '{0.0123, 0.0625, -0.1111, 0.249, 0.26, -0.27};
+    start_up();
+    note("full_scale: constant-phase full-scale segments 5 to 7 of one beam");
+    for (int k = 0; k < PAIRS; k++) pairs[k] = {12'h800, 12'h800, 12'h800, 12'h800};
+    for (int s = 5; s < 8; s++) queue_pairs(pairs, 0, 40, s);
+    for (int k = 0; k < PAIRS; k++) pairs[k] = {12'h800, 12'h800, 12'h7FF, 12'h7FF};
+    for (int s = 5; s < 7; s++) queue_pairs(pairs, 1, 40, s);
+    // A full-scale pair with B equal to A gives Re P at the top of its range
+    note("full_scale: crossing onto a full-scale pair with B equal to A");
+    for (int k = 0; k < PAIRS; k++) pairs[k] = {12'h800, 12'h800, 12'h800, 12'h800};
+    begin
+      int b_i = quantize(1000.0 * 1.41421356 * $cos(6.283185307179586 * (0.625 - 0.02)));
+      int b_q = quantize(1000.0 * 1.41421356 * $sin(6.283185307179586 * (0.625 - 0.02)));
+      pairs[0] = {-12'sd1000, -12'sd1000, b_i[11:0], b_q[11:0]};
+    end
+    queue_pairs(pairs, 0, 47, 0);
+
+    note("full_scale: full-scale ramps at several phase rates");
+    for (int b = 0; b < 6; b++) begin
+      beam_scene scene = new(rates[b], 100.0 + 150.0 * b);
+      scene.water_level = 2896.0;
+      scene.noise_level = 3.0;
+      scene.bottom_level = 0.0;
+      scene.slope = 0.02;
+      scene.carrier = 0.125 * b;
+      scenes[b % 2 * 256 + 41 + b] = scene;
+    end
+    for (int s = 0; s < 2; s++)
+      for (int b = 0; b < 6; b++) queue_segment(b % 2, 41 + b, s);
+  endtask
+
+  // Run 10: bottom detection
+  task automatic test_detect();
+    bit [47:0] pairs [PAIRS];
+    real level [PAIRS];
+    real psi [PAIRS];
+    start_up();
+    write_config(make_config(6, 1, 64, 4096, 200, 0, 255, 0, 255));
+    commit();
+
+    note("detect: asymmetric magnitudes across a crossing, 4000 against 40 and 40 against 4000");
+    for (int s = 0; s < 2; s++) begin
+      for (int k = 0; k < PAIRS; k++) begin
+        level[k] = 60.0;
+        psi[k] = k < 100 ? -0.1 : 0.1;
+      end
+      level[99] = s == 0 ? 1115.0 : 111.0;
+      level[100] = s == 0 ? 111.0 : 1115.0;
+      psi[99] = -0.0318;
+      psi[100] = 0.0318;
+      make_pairs(level, psi, 0.0031, 0.2 * s, pairs);
+      queue_pairs(pairs, 0, 50, s);
+    end
+
+    wait_drained();
+    begin
+      segment_record original = find_watched(0, 50, 0);
+      int amplitude = original.hypotheses[0].det_word[15:0];
+      note($sformatf("detect: the same samples with the detection threshold equal to their amplitude %0d", amplitude));
+      write_config(make_config(6, 1, 64, 4096, amplitude, 0, 255, 0, 255));
+      commit();
+      record_pairs(original, pairs);
+      queue_pairs(pairs, 0, 56, 0);
+      wait_drained();
+      write_config(make_config(6, 1, 64, 4096, 200, 0, 255, 0, 255));
+      commit();
+    end
+
+    // With 12 micro-rotations the detector phases next to a quarter turn are 16376 and 16387, and -16377 and -16387
+    note("detect: detector phases just inside and just outside a quarter turn next to a crossing");
+    for (int variant = 0; variant < 4; variant++) begin
+      longint target = variant == 0 ? 16376 : variant == 1 ? -16377 : variant == 2 ? 16387 : -16387;
+      bit [47:0] edge_pair = pair_with_phase(target);
+      for (int k = 0; k < PAIRS; k++) begin
+        level[k] = 500.0;
+        psi[k] = target < 0 ? 0.02 : -0.02;
+      end
+      make_pairs(level, psi, 0.0017, 0.4, pairs);
+      pairs[0] = edge_pair;
+      queue_pairs(pairs, 0, 100 + variant, 0);
+    end
+    wait_drained();
+    write_config(make_config(6, 1, 64, 0, 200, 0, 255, 0, 255));
+    commit();
+    for (int variant = 0; variant < 4; variant++) begin
+      longint target = variant == 0 ? 16376 : variant == 1 ? -16377 : variant == 2 ? 16387 : -16387;
+      bit [47:0] edge_pair = pair_with_phase(target);
+      for (int s = 0; s < 2; s++) begin
+        for (int k = 0; k < PAIRS; k++) begin
+          level[k] = 500.0;
+          psi[k] = (target < 0) == (s == 0) ? 0.02 : -0.02;
+        end
+        make_pairs(level, psi, 0.0017, 0.4, pairs);
+        if (s == 1) pairs[0] = edge_pair;
+        queue_pairs(pairs, 1, 100 + variant, s);
+      end
+    end
+    wait_drained();
+    write_config(make_config(6, 1, 64, 4096, 200, 0, 255, 0, 255));
+    commit();
+
+    note("detect: crossing between pair 255 and pair 0 of the next segment");
+    for (int s = 3; s < 5; s++) begin
+      for (int k = 0; k < PAIRS; k++) begin
+        level[k] = 80.0;
+        psi[k] = s == 3 ? -0.1 : 0.1;
+      end
+      if (s == 3) begin
+        level[255] = 800.0;
+        psi[255] = -0.02;
+      end else begin
+        level[0] = 900.0;
+        psi[0] = 0.03;
+      end
+      make_pairs(level, psi, -0.0047, 0.3 * s, pairs);
+      queue_pairs(pairs, 1, 51, s);
+    end
+
+    note("detect: the same boundary with no predecessor (segment 6 after 4) and with the same number twice");
+    for (int k = 0; k < PAIRS; k++) begin
+      level[k] = 80.0;
+      psi[k] = 0.1;
+    end
+    level[0] = 900.0;
+    psi[0] = 0.03;
+    make_pairs(level, psi, -0.0047, 0.7, pairs);
+    queue_pairs(pairs, 1, 51, 6);
+    queue_pairs(pairs, 1, 51, 6);
+
+    note("detect: no crossing, a crossing below the threshold, two equal crossings");
+    for (int k = 0; k < PAIRS; k++) begin
+      level[k] = 500.0;
+      psi[k] = 0.05;
+    end
+    make_pairs(level, psi, 0.001, 0.0, pairs);
+    queue_pairs(pairs, 0, 53, 0);
+    for (int k = 0; k < PAIRS; k++) begin
+      level[k] = 25.0;
+      psi[k] = k < 128 ? 0.05 : -0.05;
+    end
+    make_pairs(level, psi, 0.001, 0.256, pairs);
+    queue_pairs(pairs, 0, 53, 1);
+    for (int k = 0; k < PAIRS; k++) begin
+      level[k] = 700.0;
+      psi[k] = (k / 4) % 2 ? 0.05 : -0.05;
+    end
+    make_pairs(level, psi, 0.0, 0.0, pairs);
+    queue_pairs(pairs, 0, 53, 2);
+    wait_drained();
+
+    // Quarter-turn steps with the increment held at -2^18 by saturation give every pair the same rotation
+    note("detect: equal crossings 100 pairs apart, the earlier one must stay");
+    for (int k = 0; k < PAIRS; k++) begin
+      real turn = -0.01 * (k % 100);
+      real side = (k % 100) < 50 ? -0.05 : 0.05;
+      int v [4];
+      v[0] = quantize(700.0 * $cos(6.283185307179586 * turn));
+      v[1] = quantize(700.0 * $sin(6.283185307179586 * turn));
+      v[2] = quantize(700.0 * $cos(6.283185307179586 * (turn - side)));
+      v[3] = quantize(700.0 * $sin(6.283185307179586 * (turn - side)));
+      pairs[k] = {quarter_turns(v[0], v[1], k), quarter_turns(v[2], v[3], k)};
+    end
+    queue_pairs(pairs, 1, 53, 9);
+    wait_drained();
+
+    note("detect: swath gates 2 to 3 for swath 0 and 1 to 1 for swath 1, bottom in every segment");
+    write_config(make_config(6, 1, 64, 4096, 150, 2, 3, 1, 1));
+    commit();
+    for (int s = 0; s < 5; s++)
+      for (int w = 0; w < 2; w++) begin
+        for (int k = 0; k < PAIRS; k++) begin
+          level[k] = 100.0 + 900.0 * $exp(-((k - 128.0) / 20.0) * ((k - 128.0) / 20.0));
+          psi[k] = 0.003 * (k - 127.6 - 10 * s);
+        end
+        make_pairs(level, psi, 0.0013 * (1 + w), 0.0, pairs);
+        queue_pairs(pairs, w, 54, s);
+      end
+    wait_drained();
+
+    note("detect: detection threshold above and below every summed magnitude");
+    for (int k = 0; k < PAIRS; k++) begin
+      level[k] = 100.0 + 3.0 * k;
+      psi[k] = 0.02 * $sin(0.3 * k);
+    end
+    write_config(make_config(6, 1, 64, 4096, 16'hFFFF, 0, 255, 0, 255));
+    commit();
+    make_pairs(level, psi, 0.0021, 0.0, pairs);
+    queue_pairs(pairs, 0, 60, 0);
+    queue_pairs(pairs, 1, 60, 0);
+    wait_drained();
+    write_config(make_config(6, 1, 64, 4096, 0, 0, 255, 0, 255));
+    commit();
+    queue_pairs(pairs, 0, 61, 0);
+    queue_pairs(pairs, 1, 61, 0);
+  endtask
+
+  // Run 11: segment order, framing and counters
+  task automatic test_order();
+    bit [47:0] pairs [PAIRS];
+    int order [10] = '{0, 1, 3, 4, 4, 5, 254, 255, 0, 1};
+    start_up();
+    note("order: four consecutive segments of one beam and swath");
+    for (int s = 0; s < 4; s++) queue_segment(0, 7, s);
+
+    note("order: tag changes inside segments (beam, swath, segment) and a single stray pair");
+    scene_of(0, 8).make_segment(0, rng, pairs);
+    queue_pairs(pairs, 0, 8, 0, 0, 100);
+    queue_segment(0, 136, 0);
+    scene_of(0, 9).make_segment(1, rng, pairs);
+    queue_pairs(pairs, 0, 9, 1, 0, 200);
+    queue_segment(1, 9, 1);
+    scene_of(1, 9).make_segment(2, rng, pairs);
+    queue_pairs(pairs, 1, 9, 2, 0, 255);
+    queue_segment(1, 9, 130);
+    scene_of(0, 10).make_segment(0, rng, pairs);
+    queue_pairs(pairs, 0, 10, 0, 0, 1);
+    queue_segment(0, 10, 1);
+
+    note("order: segment numbers 0 1 3 4 4 5 254 255 0 1 on one beam");
+    foreach (order[i]) queue_segment(1, 255, order[i]);
+
+    note("order: 512 pairs with one tag form two segments");
+    queue_segment(0, 12, 5);
+    queue_segment(0, 12, 5);
+    wait_drained();
+
+    note("order: interleaved swaths with gaps at the input");
+    for (int s = 0; s < 2; s++)
+      for (int b = 200; b < 202; b++)
+        for (int w = 0; w < 2; w++) queue_segment(w, b, s, rng.below(300));
+  endtask
+
+  // Run 12: register file and AHB-Lite slave
+  task automatic test_registers();
+    ahb_op_t ops [$];
+    bit [31:0] value;
+    int unmapped [8] = '{12'h00C, 12'h028, 12'h02C, 12'h040, 12'h050, 12'h0A0, 12'h400, 12'hFFC};
+    start_up();
+
+    note("registers: identifier and defaults");
+    for (int word = 0; word < 16; word++) check_register(12'(word * 4), "default", 1);
+
+    note("registers: full-word writes, masks and reads right after writes");
+    for (int word = 4; word <= 9; word++) begin
+      bit [31:0] data = rng.next();
+      ops.delete();
+      ops.push_back(ahb_op(1, 12'(word * 4), 32'hFFFF_FFFF));
+      ops.push_back(ahb_op(0, 12'(word * 4)));
+      ops.push_back(ahb_op(1, 12'(word * 4), 32'h0));
+      ops.push_back(ahb_op(0, 12'(word * 4)));
+      ops.push_back(ahb_op(1, 12'(word * 4), data));
+      ops.push_back(ahb_op(0, 12'(word * 4)));
+      ahb_run(ops);
+      if (ops[1].data !== register_mask(word)) fail($sformatf("0x%03h reads 0x%08h after writing all ones", word * 4, ops[1].data));
+      if (ops[3].data !== 0) fail($sformatf("0x%03h reads 0x%08h after writing 0", word * 4, ops[3].data));
+      if (ops[5].data !== (data & register_mask(word))) fail($sformatf("0x%03h reads 0x%08h after writing 0x%08h", word * 4, ops[5].data, data));
+    end
+
+    note("registers: byte and halfword writes, byte reads");
+    for (int word = 4; word <= 9; word++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        bit [31:0] data = rng.next();
+        reg_write(12'(word * 4 + lane), data, 0);
+        check_register(12'(word * 4), "byte write");
+        ops.delete();
+        ops.push_back(ahb_op(0, 12'(word * 4 + lane), 0, 0));
+        ahb_run(ops);
+        if (ops[0].data !== shadow[word]) fail($sformatf("byte read of 0x%03h gives 0x%08h, expected the whole word 0x%08h", word * 4 + lane, ops[0].data, shadow[word]));
+      end
+      for (int half = 0; half < 2; half++) begin
+        reg_write(12'(word * 4 + 2 * half), rng.next(), 1);
+        check_register(12'(word * 4), "halfword write");
+      end
+    end
+
+    note("registers: unmapped addresses and read-only registers");
+    foreach (unmapped[i]) begin
+      reg_write(12'(unmapped[i]), 32'hFFFF_FFFF);
+      check_register(12'(unmapped[i]), "unmapped");
+    end
+    reg_write(REG_ID, 32'h1234_5678);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    for (int word = 12; word < 16; word++) reg_write(12'(word * 4), 32'hFFFF_FFFF);
+    for (int word = 0; word < 16; word++) check_register(12'(word * 4), "after unmapped and read-only writes");
+
+    note("registers: transfers that must be ignored (hsel 0, IDLE, BUSY, hready 0)");
+    for (int kind = 0; kind < 4; kind++) begin
+      ahb_op_t op = ahb_op(1, REG_DETECT_THRESHOLD, 32'h0000_5A5A);
+      if (kind == 0) op.select = 0;
+      if (kind == 1) op.trans = 2'b00;
+      if (kind == 2) op.trans = 2'b01;
+      if (kind == 3) op.ready = 0;
+      ops.delete();
+      ops.push_back(op);
+      ahb_run(ops);
+      check_register(REG_DETECT_THRESHOLD, "ignored transfer");
+    end
+    ops.delete();
+    ops.push_back(ahb_op(1, REG_DETECT_THRESHOLD, 32'h0000_0101));
+    ops[0].trans = 2'b11;
+    ahb_run(ops);
+    check_register(REG_DETECT_THRESHOLD, "SEQ transfer");
+
+    note("registers: COMMIT written with 0 and in its upper lanes sends nothing");
+    reg_write(REG_COMMIT, 0);
+    reg_write(REG_COMMIT + 1, 32'h0000_0100, 0);
+    reg_write(REG_COMMIT + 2, 32'h0001_0000, 1);
+    wait_fabric(4);
+    check_register(REG_STATUS, "no commit", 1);
+
+    note("registers: a set built from byte writes is committed and used");
+    reg_write(REG_LOOP_GAIN, 32'h0000_0003, 0);
+    reg_write(REG_LOOP_GAIN + 1, 32'h0000_0200, 0);
+    reg_write(REG_LOOP_THRESHOLD, 32'h0000_0030, 1);
+    reg_write(REG_RESEED_THRESHOLD + 2, 32'h0001_0000, 1);
+    reg_write(REG_RESEED_THRESHOLD, 32'h0000_0800, 1);
+    reg_write(REG_DETECT_THRESHOLD + 1, 32'h0000_0100, 0);
+    reg_write(REG_SWATH0_GATE + 1, 32'h0000_0000, 0);
+    reg_write(REG_SWATH1_GATE, 32'h0000_0001, 0);
+    ops.delete();
+    ops.push_back(ahb_op(1, REG_COMMIT, 1, 0));
+    ops.push_back(ahb_op(0, REG_STATUS));
+    ops.push_back(ahb_op(0, REG_STATUS));
+    ahb_run(ops);
+    if (ops[2].data == 0 || ops[2].data[31:2] != 0) fail($sformatf("STATUS reads 0x%08h right after a commit", ops[2].data));
+    wait_commit_done();
+    queue_survey(0, 2, 0, 2);
+    wait_drained();
+
+    note("registers: beam reset in scan mode, where it comes straight from the pin");
+    scan_mode = 1;
+    beam_reset(10);
+    wait_beam_up();
+    queue_survey(3, 1, 0, 1);
+    wait_drained();
+    scan_mode = 0;
+  endtask
+
+  task automatic wait_fabric(int cycles);
+    repeat (cycles) @(negedge fabric_clk);
+  endtask
+
+  // Run selection
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("failure_limit=%d", failure_limit));
+    if ($value$plusargs("trace=%s", trace_text)) void'($sscanf(trace_text, "%d,%d,%d", trace_swath, trace_beam, trace_segment));
+    model = new();
+    rng = new(seed * 7919 + test_name.len());
+    stall_rng = new(seed * 104729 + 17);
+    reset_shadow();
+    active_sets.push_back(default_config());
+    note($sformatf("run %s, seed %0d, beam clock %.3f ns, fabric clock 20 ns", test_name, seed, beam_period));
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog expired after %.0f us", watchdog_us));
+        $finish;
+      end
+    join_none
+    repeat (3) @(negedge fabric_clk);
+    fabric_checks_on = 1;
+    case (test_name)
+      "workload": test_workload();
+      "cb_stall": test_cb_stall();
+      "det_stall": test_det_stall();
+      "rate": test_rate();
+      "beam_reset": test_beam_reset();
+      "fabric_reset": test_fabric_reset();
+      "commit": test_commit();
+      "loop": test_loop();
+      "full_scale": test_full_scale();
+      "detect": test_detect();
+      "order": test_order();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
