@@ -13,7 +13,7 @@ TECH_OUTPUTS := $(addprefix $(BUILD)/tech/,dont_use.txt clock_cells.txt macro_pi
   lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
   lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef)
 
-.PHONY: all tech synth eqcheck ci clean FORCE
+.PHONY: all tech synth equivalence ci clean FORCE
 
 all: synth
 
@@ -48,13 +48,35 @@ $(STAMPS)/synth.md5: FORCE | $(TECH_OUTPUTS)
 # The last netlist of the flow is the placed one, once the layout rules exist.
 EQUIV_NETLIST ?= $(if $(wildcard flow/layout.mk),$(BUILD)/3_place.v,$(BUILD)/1_synth.v)
 
-eqcheck: $(EQUIV_RESULT)
+equivalence: $(EQUIV_RESULT)
 
 $(STAMPS)/equivalence.md5: FORCE | $(EQUIV_NETLIST) $(BUILD)/1_synth.v
 	$(call content_stamp,$(EQUIV_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPTS) $(STAMPS)/synth.md5,$(SYNTH_VERSION) $(EQUIV_VERSION))
 
+# Sign-off runs of continuous integration
+# Each run gets its own folder, since a run empties its folder first.
+SIGNOFF ?= signoff
+CI_STEPS := signoff-function place equivalence signoff-early check-floorplan check-floorplan-bad
+
+.PHONY: signoff-function signoff-early
+
+signoff-function:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+signoff-early: $(BUILD)/3_place.def
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def --out $(BUILD)/signoff/early
+
 # Continuous integration
-ci: eqcheck check-floorplan
+# Run every step, even after a failure, and close with the count.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)

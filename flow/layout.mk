@@ -13,11 +13,18 @@ define run_layout
 	exit $$(cat $(BUILD)/logs/$(2).rc)
 endef
 
-$(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/1_synth.v $(LAYOUT_SETTINGS) $(FLOORPLAN_SCRIPTS)
+# Stamp each stage's inputs by content
+$(STAMPS)/floorplan.md5: FORCE | $(BUILD)/1_synth.v tech
+	$(call content_stamp,$(BUILD)/1_synth.v $(LAYOUT_SETTINGS) $(FLOORPLAN_SCRIPTS),$(PNR_VERSION))
+
+$(STAMPS)/place.md5: FORCE | $(BUILD)/2_floorplan.odb
+	$(call content_stamp,$(BUILD)/2_floorplan.def $(LAYOUT_SETTINGS) $(PLACE_SCRIPTS),$(PNR_VERSION))
+
+$(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(STAMPS)/floorplan.md5
 	$(call run_layout,$(PNR) -exit flow/floorplan.tcl,2_floorplan)
 
 $(BUILD)/3_gpl.odb $(BUILD)/3_gpl.def $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/3_place.v \
-  $(BUILD)/reports/scan_chains.txt &: $(BUILD)/2_floorplan.odb $(LAYOUT_SETTINGS) $(PLACE_SCRIPTS)
+  $(BUILD)/reports/scan_chains.txt &: $(STAMPS)/place.md5
 	$(call run_layout,$(PNR) -exit flow/place.tcl,3_place)
 
 # Draw the placed layout
