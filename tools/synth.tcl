@@ -38,12 +38,17 @@ set_dont_touch $clock_gates
 puts "synth: [llength $clock_gates] clock gates kept"
 
 read_sdc -read_dir /opt/signoff $sdc_func
+
+# Keep the synthesis setup margin at every register and output
+set_path_margin -setup $synth_setup_margin -to [concat [all_registers -data_pins] [all_outputs]]
+
 synthesize -stages $build/1_synth_stages
 write_netlist -flat -paths $build/1_synth.v
 
 # Report cells, area and slack
 report_results > $reports/synth_results.txt
 report_estimate > $reports/synth_estimate.txt
+report_checks -path_count 100000 -format end > $reports/synth_endpoints.txt
 report_cell_usage > $reports/synth_cells.txt
 report_check_types > $reports/synth_design_rules.txt
 
