@@ -1,8 +1,12 @@
-# Layout: floorplan, placement, picture and floorplan check
+# Layout: floorplan to GDS, picture and floorplan check
 
 LAYOUT_SETTINGS := flow/setup.tcl $(BUILD)/tech/layer_rc.tcl $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS := flow/cts.tcl
+ROUTE_SCRIPTS := flow/route.tcl
+FINAL_SCRIPTS := flow/final.tcl flow/merge_gds.py
+KLAYOUT_VERSION = $(shell klayout -v 2>/dev/null)
 
 # Run a layout script with a log
 # The exit code travels through a file because the log is also shown.
@@ -20,6 +24,15 @@ $(STAMPS)/floorplan.md5: FORCE | $(BUILD)/1_synth.v tech
 $(STAMPS)/place.md5: FORCE | $(BUILD)/2_floorplan.odb
 	$(call content_stamp,$(BUILD)/2_floorplan.def $(LAYOUT_SETTINGS) $(PLACE_SCRIPTS),$(PNR_VERSION))
 
+$(STAMPS)/cts.md5: FORCE | $(BUILD)/3_place.odb
+	$(call content_stamp,$(BUILD)/3_place.def $(LAYOUT_SETTINGS) $(CTS_SCRIPTS),$(PNR_VERSION))
+
+$(STAMPS)/route.md5: FORCE | $(BUILD)/4_cts.odb
+	$(call content_stamp,$(BUILD)/4_cts.def $(LAYOUT_SETTINGS) $(ROUTE_SCRIPTS),$(PNR_VERSION))
+
+$(STAMPS)/final.md5: FORCE | $(BUILD)/5_route.odb
+	$(call content_stamp,$(BUILD)/5_route.def $(FINAL_SCRIPTS) flow/setup.tcl,$(PNR_VERSION) $(KLAYOUT_VERSION) $(PDK_ROOT))
+
 $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(STAMPS)/floorplan.md5
 	$(call run_layout,$(PNR) -exit flow/floorplan.tcl,2_floorplan)
 
@@ -27,19 +40,42 @@ $(BUILD)/3_gpl.odb $(BUILD)/3_gpl.def $(BUILD)/3_place.odb $(BUILD)/3_place.def 
   $(BUILD)/reports/scan_chains.txt &: $(STAMPS)/place.md5
 	$(call run_layout,$(PNR) -exit flow/place.tcl,3_place)
 
-# Draw the placed layout
+$(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(STAMPS)/cts.md5
+	$(call run_layout,$(PNR) -exit flow/cts.tcl,4_cts)
+
+$(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(STAMPS)/route.md5
+	$(call run_layout,$(PNR) -exit flow/route.tcl,5_route)
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(STAMPS)/final.md5
+	$(call run_layout,$(PNR) -exit flow/final.tcl,6_final)
+
+# Draw the placed or routed layout
 # The picture is drawn from the DEF, since the drawing tool cannot read the
 # router's database.
-$(BUILD)/reports/3_place.png: $(BUILD)/3_place.def flow/picture.tcl
-	$(call run_layout,QT_QPA_PLATFORM=offscreen STAGE=3_place openroad -no_splash -gui -exit flow/picture.tcl,picture)
+$(BUILD)/reports/%.png: $(BUILD)/%.def flow/picture.tcl
+	$(call run_layout,QT_QPA_PLATFORM=offscreen STAGE=$* openroad -no_splash -gui -exit flow/picture.tcl,picture_$*)
 
-.PHONY: floorplan place picture check-floorplan check-floorplan-bad
+.PHONY: floorplan place cts route final layout margins picture picture-final check-floorplan check-floorplan-bad
 
 floorplan: $(BUILD)/2_floorplan.odb
 
 place: $(BUILD)/3_place.odb
 
+cts: $(BUILD)/4_cts.odb
+
+route: $(BUILD)/5_route.odb
+
+final: $(BUILD)/6_final.gds
+
+layout: final
+
+# Hold each stage's setup margin to the routed timing
+margins: $(BUILD)/5_route.odb
+	BUILD=$(BUILD) tclsh flow/margins.tcl
+
 picture: $(BUILD)/reports/3_place.png
+
+picture-final: $(BUILD)/reports/6_final.png
 
 check-floorplan: $(BUILD)/3_place.def
 	BUILD=$(BUILD) openroad -no_splash -exit flow/check_floorplan.tcl

@@ -14,6 +14,15 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Blockages/*" visible true
 
+# Show the signal layers of a routed stage
+# The supply nets stay hidden, since the met4 and met5 straps would cover the
+# die.
+if {[regexp {^[56]_} $stage]} {
+  foreach layer {met1 met2 met3 met4} { gui::set_display_controls "Layers/$layer" visible true }
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+}
+
 # Save the whole die
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]

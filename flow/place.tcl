@@ -73,10 +73,27 @@ set start [clock seconds]
 global_placement -timing_driven -density 0.5
 stage_time "global placement" $start
 
+# Buffer the functional ports
+# Sign-off wants a buffer between every switching port and the logic. The
+# ports are buffered ahead of the scan stitch, whose own buffer then drives
+# each scan output.
+buffer_ports
+
 # Stitch the scan chains
 set start [clock seconds]
 source flow/scan_stitch.tcl
 stage_time "scan stitch" $start
+
+# Buffer the test inputs
+# buffer_ports leaves out the scan controls, which the functional mode holds
+# by case analysis, and the scan inputs, which have no loads before the stitch.
+foreach port [get_ports {scan_en scan_mode scan_in*}] {
+  set name [string map {[ _ ] {}} [get_name $port]]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $port] \
+    -buffer_name ${name}_buffer -net_name ${name}_buffered
+}
+
+# Save the stitched placement
 global_connect
 write_db $build/3_gpl.odb
 write_def $build/3_gpl.def
@@ -95,11 +112,9 @@ detailed_placement
 stage_time "detailed placement" $start
 
 # Repair setup at the slow corner
-# The repair aims 0.5 ns past the period and leaves that much to the clock
-# tree and the routed wires.
 set start [clock seconds]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.5
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -125,6 +140,15 @@ foreach clock {beam_clk fabric_clk} {
   report_checks -path_group $clock -path_delay max -group_path_count 10 -format end >> $timing_report
   report_checks -path_group $clock -path_delay max -format full_clock_expanded -fields {fanout cap slew} >> $timing_report
 }
+
+# List the setup slack of every endpoint
+set channel [open $build/reports/3_place_endpoints.txt w]
+foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+  set clock [get_property $path endpoint_clock]
+  puts $channel [format "%s %s %.4f" [get_full_name [get_property $path endpoint]] \
+    [expr {$clock eq "" ? "-" : [get_name $clock]}] [get_property $path slack]]
+}
+close $channel
 
 # Count cells and area over the specified core
 set cells 0

@@ -90,6 +90,23 @@ foreach corner $corners {
     set extraction_rules($corner) $rules_dir/rules.openrcx.sky130A.$corner_rc($corner).calibre
 }
 
+# Setup margins by stage
+# Each stage's repair aims this far past the period. A margin is meant to
+# cover the slack that 95% of the endpoints ending within a tenth of their
+# period after routing lose from that stage on (make margins). Synthesis
+# times wires by fanout and leaves the buffers to layout, so it reads those
+# endpoints at least 1.2 ns worse than the routed layout and keeps no margin.
+# Placement, with ideal clocks, loses about 0.8 ns to the clock tree, its
+# derates and the routed wires. A larger placement margin raised that loss
+# with it, since the clock tree stage trades slack above its own margin for
+# area. The clock tree stage loses up to 0.52 ns to the routed wires.
+# The hold margin covers the fast corner's lighter wires, which the estimates
+# leave out, and the 0.11 ns that the worst hold endpoint lost in routing.
+set synth_setup_margin 0.0
+set place_setup_margin 0.8
+set cts_setup_margin 0.6
+set hold_margin 0.15
+
 # Constraints
 set sdc_func constraints/dbf_func.sdc
 set sdc_shift constraints/dbf_shift.sdc

@@ -1,0 +1,153 @@
+# Routing of dbf
+
+source flow/setup.tcl
+
+proc stage_time {name start} {
+  puts "route: $name took [expr {[clock seconds] - $start}] s"
+}
+
+# Read views at both corners and the clock tree
+define_corners $slow_corner $fast_corner
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach corner [list $slow_corner $fast_corner] {
+  foreach lib $liberty($corner) { read_liberty -corner $corner $lib }
+}
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_thread_count $threads
+file mkdir $build/reports
+
+# Set the parasitic estimates and cell limits
+source $layer_rc_file
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met3
+set_routing_layers -signal [join $signal_layers -]
+set channel [open $dont_use_file]
+set_dont_use [read $channel]
+close $channel
+
+# Pad the tie cells for every legalisation of this stage
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Reserve routing capacity by layer
+# The lower layers lose most, since the cells' pins and the rails crowd them.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
+# Route globally
+# Without -allow_congestion the router stops the stage on overflow, which
+# must be cured before detailed routing starts.
+set start [clock seconds]
+global_route -congestion_report_file $build/reports/5_route_congestion.rpt -verbose
+stage_time "global route" $start
+
+# Repair antennas on the global routes
+# The margin keeps each net well under the ratio, since the SRAM inputs carry
+# only an assumed gate area.
+set start [clock seconds]
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+detailed_placement
+check_placement -verbose
+stage_time "antenna repair" $start
+
+# Report timing on the global routes
+estimate_parasitics -global_routing
+set timing_report $build/reports/5_route_timing.rpt
+set summary [open $timing_report w]
+foreach {corner delay check} [list $slow_corner max setup $fast_corner min hold] {
+  foreach clock {beam_clk fabric_clk} {
+    set worst [find_timing_paths -path_group $clock -scenes $corner -path_delay $delay -sort_by_slack -group_path_count 1]
+    set line [format "%s func %s %s wns %.3f ns on global routes" $corner_kit($corner) $clock $check [get_property $worst slack]]
+    puts $summary $line
+    puts "route: $line"
+  }
+}
+close $summary
+
+# Route in detail
+set start [clock seconds]
+detailed_route -output_drc $build/reports/5_route_drc_router.rpt -droute_end_iter 64 -verbose 1
+stage_time "detailed route" $start
+
+# Fill the rows and connect the supplies
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+# Check antennas and design rules
+set antennas [check_antennas -report_file $build/reports/5_route_antennas.rpt]
+drt::check_drc -output_file $build/reports/5_route_drc.rpt
+set channel [open $build/reports/5_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "route: $antennas antenna violations, $violations design rule violations"
+
+# Count cells and area over the specified core
+# Fill cells are left out, taps count as area but not as cells.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![string match sky130_fd_sc_hd__fill_* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master getName] ne $tap_cell} { incr cells }
+  }
+}
+set utilisation [expr {100 * ($cell_area + $macro_area) / (2570.0 * 1710.0)}]
+set area_report [open $build/reports/5_route_area.rpt w]
+puts $area_report "cells $cells"
+puts $area_report [format "cell_area_um2 %.0f" $cell_area]
+puts $area_report [format "utilisation_pct %.2f" $utilisation]
+close $area_report
+puts [format "route: %d cells, utilisation %.2f%%" $cells $utilisation]
+
+# Save before extraction, which drops the router's patches
+write_db $build/5_route.odb
+write_def $build/5_route.def
+
+# Extract each corner and report timing
+foreach corner [list $slow_corner $fast_corner] {
+  extract_parasitics -ext_model_file $extraction_rules($corner)
+  write_spef $build/5_route_$corner.spef
+  read_spef -corner $corner $build/5_route_$corner.spef
+}
+set summary [open $timing_report a]
+foreach {corner delay check} [list $slow_corner max setup $fast_corner min hold] {
+  foreach clock {beam_clk fabric_clk} {
+    set worst [find_timing_paths -path_group $clock -scenes $corner -path_delay $delay -sort_by_slack -group_path_count 1]
+    set tns 0.0
+    foreach path [find_timing_paths -path_group $clock -scenes $corner -path_delay $delay \
+                    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      set tns [expr {$tns + [get_property $path slack]}]
+    }
+    set line [format "%s func %s %s wns %.3f ns tns %.3f ns extracted" $corner_kit($corner) $clock $check \
+      [get_property $worst slack] $tns]
+    puts $summary $line
+    puts "route: $line"
+  }
+}
+close $summary
+foreach {corner delay} [list $slow_corner max $fast_corner min] {
+  report_checks -scenes $corner -path_delay $delay -group_path_count 10 -format end >> $timing_report
+  report_checks -scenes $corner -path_delay $delay -format full_clock_expanded -fields {fanout cap slew} >> $timing_report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+
+# List the setup slack of every endpoint
+set channel [open $build/reports/5_route_endpoints.txt w]
+foreach path [find_timing_paths -scenes $slow_corner -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+  set clock [get_property $path endpoint_clock]
+  puts $channel [format "%s %s %.4f" [get_full_name [get_property $path endpoint]] \
+    [expr {$clock eq "" ? "-" : [get_name $clock]}] [get_property $path slack]]
+}
+close $channel
