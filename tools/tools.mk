@@ -66,3 +66,18 @@ $(EQUIV_RESULT): $(STAMPS)/equivalence.md5
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -3 run.log; exit $$status
 	touch $@
+
+# Simulation
+# The simulator compiles and runs in one call, in four states, and exits 1 on
+# $error or a failed assertion. Kit cells run on their functional models
+# without specify blocks, and every flip-flop model gets a unit delay, so that
+# no clock tree of zero-delay buffers can race the data it clocks.
+SIM_OPTIONS := --threads 1 --seed 1 -nospecify +define+FUNCTIONAL +define+UNIT_DELAY=\#1
+SIM_TIMEOUT := 600
+
+# Run a testbench: top, sources, log, then plusargs and defines
+# The run is one shell command whose status is the simulator's, so a recipe
+# can test it, and a run over the time limit fails.
+simulate = (mkdir -p $(dir $(3)); \
+  { timeout $(SIM_TIMEOUT) $(SIM) sim $(SIM_OPTIONS) --top $(1) $(2) $(4) 2>&1; echo $$? > $(3).rc; } | tee $(3); \
+  exit $$(cat $(3).rc))
