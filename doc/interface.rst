@@ -164,8 +164,9 @@ Corrected beams
 
 Pairs leave in the order in which their segments were released, and within a
 segment in index order, with the input tag. The 256th pair of each segment has
-``cb_last`` set. ``cb_data`` is undefined while ``cb_valid`` is 0. Once
-``cb_valid`` is 1, it and ``cb_data`` hold until the transfer.
+``cb_last`` set. ``cb_data`` and the tags are undefined while ``cb_valid`` is
+0, but ``cb_last`` is never unknown: it is 0 after reset. Once ``cb_valid`` is
+1, it and ``cb_data`` hold until the transfer.
 
 Detections
 ----------
@@ -241,7 +242,9 @@ Register map
      - RO
      - 0, 1
      - 0
-     - bit 0: a commit is pending; bit 1: a transfer is in progress
+     - bit 0: a commit is pending; bit 1: a transfer is in progress (the
+       request is high). After reset the defaults are sent as a pending
+       commit, so STATUS reads non-zero for about ten fabric cycles
    * - 0x010
      - LOOP_GAIN
      - RW

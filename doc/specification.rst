@@ -104,9 +104,9 @@ Three vectoring CORDICs are in the block:
      - 22 bits
      - ε = z, 20 bits signed; m = x >>> 5, 15 bits
    * - Detector (pipelined)
-     - Re P >>> 4, Im P >>> 4, 20 bits
+     - Re P >>> 5, Im P >>> 5, 20 bits
      - 22 bits
-     - φ = z >>> 4, 16 bits signed; m = x >>> 5, 15 bits
+     - φ = z >>> 4, 16 bits signed; m = x >>> 4, 15 bits
 
 The input bounds below keep every intermediate value inside the internal
 width, so no value wraps.
@@ -280,9 +280,12 @@ back-pressure.
 Detector
 --------
 
-For each corrected pair the detector forms P = gc(A')·conj(gc(B')), with at
-most 2896\ :sup:`2` < 2\ :sup:`23` in each component, and its CORDIC gives the
-phase φ\ :sub:`k` (16 bits) and the magnitude m\ :sub:`k` (15 bits).
+For each corrected pair the detector forms P = gc(A')·conj(gc(B')), and its
+CORDIC gives the phase φ\ :sub:`k` (16 bits) and the magnitude m\ :sub:`k` (15
+bits). A full-scale pair that is not rotated, such as pair 0 of a seeded
+segment with A = B = -2048 - j2048, gives Re P = 2\ :sup:`23` exactly, so P is
+scaled by 2\ :sup:`-5` into the CORDIC's 20 bits. The magnitude keeps the
+scale K·|P|/512.
 
 A crossing lies between pairs k-1 and k when
 

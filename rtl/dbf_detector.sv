@@ -95,8 +95,8 @@ module dbf_detector #(
   logic [7:0]         vector_index;
 
   always_ff @(posedge gclk) begin
-    vector_x <= 20'((27'(product_ii) + 27'(product_qq)) >>> 4);
-    vector_y <= 20'((27'(product_qi) - 27'(product_iq)) >>> 4);
+    vector_x <= 20'((27'(product_ii) + 27'(product_qq)) >>> 5);
+    vector_y <= 20'((27'(product_qi) - 27'(product_iq)) >>> 5);
     vector_first <= product_first;
     vector_last <= product_last;
     vector_index <= product_index;
@@ -144,7 +144,7 @@ module dbf_detector #(
   assign pair_last = pair_side[8];
   assign pair_index = pair_side[7:0];
   assign pair_phase = 16'(pair_angle >>> 4);
-  assign pair_magnitude = 15'(pair_x >>> 5);
+  assign pair_magnitude = 15'(pair_x >>> 4);
 
   // Crossing search
 

@@ -42,7 +42,8 @@ module dbf_output (
   logic        beam_read;
   logic [1:0]  beam_count;
   logic [1:0]  beam_count_next;
-  logic [65:0] beam_slot [BEAM_DEPTH];
+  logic [64:0] beam_slot [BEAM_DEPTH];
+  logic        beam_last [BEAM_DEPTH];
   logic        beam_gclk;
 
   assign beam_push = drain_en && rc_valid;
@@ -57,7 +58,17 @@ module dbf_output (
   );
 
   always_ff @(posedge beam_gclk) begin
-    beam_slot[beam_write] <= {rc_last, rc_tag, rc_data};
+    beam_slot[beam_write] <= {rc_tag, rc_data};
+  end
+
+  // The last flags are reset, so cb_last is never unknown after reset.
+  always_ff @(posedge beam_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      beam_last[0] <= 1'b0;
+      beam_last[1] <= 1'b0;
+    end else begin
+      beam_last[beam_write] <= rc_last;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -79,7 +90,8 @@ module dbf_output (
   end
 
   // the ready input only moves the read pointer, which then selects the slot
-  assign {cb_last, cb_swath, cb_beam, cb_segment, cb_data} = beam_slot[beam_read];
+  assign {cb_swath, cb_beam, cb_segment, cb_data} = beam_slot[beam_read];
+  assign cb_last = beam_last[beam_read];
 
   // Detection queue
 

@@ -31,24 +31,24 @@ package dbf_model_pkg;
   } beam_state_t;
 
   function automatic config_t default_config();
-    config_t cfg;
-    cfg.loop_shift = 6;
-    cfg.loop_mant = 1;
-    cfg.loop_threshold = 64;
-    cfg.reseed_threshold = 4096;
-    cfg.detect_threshold = 128;
-    cfg.gate0_first = 0;
-    cfg.gate0_last = 255;
-    cfg.gate1_first = 0;
-    cfg.gate1_last = 255;
-    return cfg;
+    config_t settings;
+    settings.loop_shift = 6;
+    settings.loop_mant = 1;
+    settings.loop_threshold = 64;
+    settings.reseed_threshold = 4096;
+    settings.detect_threshold = 128;
+    settings.gate0_first = 0;
+    settings.gate0_last = 255;
+    settings.gate1_first = 0;
+    settings.gate1_last = 255;
+    return settings;
   endfunction
 
-  function automatic string config_text(config_t cfg);
+  function automatic string config_text(config_t settings);
     return $sformatf("gain %0d/2^%0d loop_thr %0d reseed_thr %0d det_thr %0d gates %0d-%0d %0d-%0d",
-                     cfg.loop_mant, cfg.loop_shift, cfg.loop_threshold, cfg.reseed_threshold,
-                     cfg.detect_threshold, cfg.gate0_first, cfg.gate0_last, cfg.gate1_first,
-                     cfg.gate1_last);
+                     settings.loop_mant, settings.loop_shift, settings.loop_threshold, settings.reseed_threshold,
+                     settings.detect_threshold, settings.gate0_first, settings.gate0_last, settings.gate1_first,
+                     settings.gate1_last);
   endfunction
 
   // Fixed-point helpers
@@ -113,7 +113,7 @@ package dbf_model_pkg;
     endcase
   endfunction
 
-  // Width violations seen by the model; the bench fails on any
+  // Count values that leave the widths of the specification
   int width_faults = 0;
   string width_note = "";
 
@@ -127,7 +127,7 @@ package dbf_model_pkg;
     end
   endfunction
 
-  // Vectoring CORDIC, returning the 20-bit angle and the final x
+  // Vector (x, y) into its 20-bit angle and final x
   function automatic void vectoring(input longint x_in, input longint y_in, input int width,
                                     output longint angle, output longint magnitude);
     longint x = x_in;
@@ -163,7 +163,7 @@ package dbf_model_pkg;
     magnitude = x;
   endfunction
 
-  // Rotation CORDIC of one component pair by minus phase
+  // Rotate one component pair by minus the phase
   function automatic void rotate(input longint phase, input longint i_in, input longint q_in,
                                  output longint i_out, output longint q_out);
     longint quadrant = ((phase + (longint'(1) << 17)) >> 18) & 3;
@@ -198,7 +198,21 @@ package dbf_model_pkg;
     q_out = y;
   endfunction
 
-  // Pseudo-random source, independent of the simulator's seed
+  // Phase and magnitude of A times conjugate B from the gain-corrected components
+  function automatic void detect_pair(input longint a_i, input longint a_q, input longint b_i, input longint b_q,
+                                      output longint phase, output longint magnitude);
+    longint re = a_i * b_i + a_q * b_q;
+    longint im = a_q * b_i - a_i * b_q;
+    longint angle, length;
+    check_width(re >>> 5, 20, 1, "detector input");
+    check_width(im >>> 5, 20, 1, "detector input");
+    vectoring(re >>> 5, im >>> 5, 22, angle, length);
+    phase = angle >>> 4;
+    magnitude = length >>> 4;
+    check_width(magnitude, 15, 0, "detector magnitude");
+  endfunction
+
+  // Pseudo-random source independent of the simulator's seed
   class random_source;
     bit [31:0] state;
 
@@ -234,7 +248,7 @@ package dbf_model_pkg;
     endfunction
   endclass
 
-  // Sonar scene of one beam: Doppler ramp, water column, bottom echo and noise
+  // Generate one beam's scene with a Doppler ramp, water column, bottom echo and noise
   class beam_scene;
     real rate;
     real drift;
@@ -265,7 +279,7 @@ package dbf_model_pkg;
       return int'(clamp(level, -2048, 2047));
     endfunction
 
-    // Next 256 pairs; the carrier runs on across calls
+    // Make the next 256 pairs, carrying the phase over from the previous call
     function void make_segment(int segment_number, random_source rng, output bit [47:0] pairs [PAIRS]);
       real two_pi = 6.283185307179586;
       for (int k = 0; k < PAIRS; k++) begin
@@ -290,7 +304,7 @@ package dbf_model_pkg;
 
   // One way a segment may have been processed
   class hypothesis;
-    config_t cfg;
+    config_t settings;
     beam_state_t start_state;
     beam_state_t end_state;
     bit [47:0] cb_words [PAIRS];
@@ -301,7 +315,7 @@ package dbf_model_pkg;
     longint increments [PAIRS];
     longint inc_start;
     longint inc_end;
-    longint residual_mag [PAIRS];
+    longint residual_magnitude [PAIRS];
     longint taps_i [PAIRS];
     longint taps_q [PAIRS];
     longint corrections [PAIRS];
@@ -322,8 +336,8 @@ package dbf_model_pkg;
     int bq [PAIRS];
     config_t configs [$];
     bit has_predecessor;
-    int prev_ai;
-    int prev_aq;
+    int previous_ai;
+    int previous_aq;
     longint sum_re;
     longint sum_im;
     longint estimate;
@@ -335,7 +349,7 @@ package dbf_model_pkg;
   endclass
 
   class dbf_model;
-    // Input side: segment-end sample memory and framing
+    // Segment-end samples and framing on the input side
     int send_segment [INDICES];
     int send_ai [INDICES];
     int send_aq [INDICES];
@@ -344,7 +358,7 @@ package dbf_model_pkg;
     segment_record build;
     int serial_count;
 
-    // Drain side: candidate beam states per index
+    // Candidate beam states on the drain side
     beam_state_t states [INDICES][$];
     segment_record latest [INDICES];
 
@@ -374,7 +388,7 @@ package dbf_model_pkg;
       return state;
     endfunction
 
-    // Clear sweep and dropped traffic
+    // Clear the state as the sweep does and drop all traffic
     function void reset();
       for (int i = 0; i < INDICES; i++) begin
         send_segment[i] = 255;
@@ -406,34 +420,34 @@ package dbf_model_pkg;
       return cb_queue.size() + det_queue.size();
     endfunction
 
-    // Upper bound of the pairs the block can still hold
+    // Bound the pairs the block can still hold
     function longint held_bound();
       return accepted_pairs - discarded_pairs - delivered_pairs;
     endfunction
 
-    // Lag-one product sum and its angle
-    function void estimate(segment_record rec);
+    // Sum the lag-one products and take their angle
+    function void estimate(segment_record record);
       longint re = 0;
       longint im = 0;
       longint angle, magnitude;
       for (int k = 1; k < PAIRS; k++) begin
-        re += longint'(rec.ai[k]) * rec.ai[k-1] + longint'(rec.aq[k]) * rec.aq[k-1];
-        im += longint'(rec.aq[k]) * rec.ai[k-1] - longint'(rec.ai[k]) * rec.aq[k-1];
+        re += longint'(record.ai[k]) * record.ai[k-1] + longint'(record.aq[k]) * record.aq[k-1];
+        im += longint'(record.aq[k]) * record.ai[k-1] - longint'(record.ai[k]) * record.aq[k-1];
       end
-      if (rec.has_predecessor) begin
-        re += longint'(rec.ai[0]) * rec.prev_ai + longint'(rec.aq[0]) * rec.prev_aq;
-        im += longint'(rec.aq[0]) * rec.prev_ai - longint'(rec.ai[0]) * rec.prev_aq;
+      if (record.has_predecessor) begin
+        re += longint'(record.ai[0]) * record.previous_ai + longint'(record.aq[0]) * record.previous_aq;
+        im += longint'(record.aq[0]) * record.previous_ai - longint'(record.ai[0]) * record.previous_aq;
       end
       check_width(re, 33, 1, "estimator sum");
       check_width(im, 33, 1, "estimator sum");
-      rec.sum_re = re;
-      rec.sum_im = im;
+      record.sum_re = re;
+      record.sum_im = im;
       vectoring(re, im, 35, angle, magnitude);
-      rec.estimate = angle;
+      record.estimate = angle;
     endfunction
 
-    // Accepted input pair; returns 1 when it completed a segment
-    function bit accept(int swath, int beam, int segment, bit [47:0] data, config_t cfgs [$],
+    // Take an accepted pair and report whether it completed a segment
+    function bit accept(int swath, int beam, int segment, bit [47:0] data, config_t candidates [$],
                         longint cycle);
       int index = swath * 256 + beam;
       accepted_pairs++;
@@ -448,7 +462,7 @@ package dbf_model_pkg;
         build.beam = beam;
         build.segment = segment;
         build.index = index;
-        build.configs = cfgs;
+        build.configs = candidates;
         build.accept_cycle = cycle;
         build_count = 0;
         building = 1;
@@ -460,10 +474,10 @@ package dbf_model_pkg;
       build_count++;
       if (build_count < PAIRS) return 0;
 
-      // Complete segment: predecessor rule and the estimate
+      // Apply the predecessor rule and estimate the phase rate
       build.has_predecessor = segment != 0 && segment == ((send_segment[index] + 1) % 256);
-      build.prev_ai = send_ai[index];
-      build.prev_aq = send_aq[index];
+      build.previous_ai = send_ai[index];
+      build.previous_aq = send_aq[index];
       estimate(build);
       send_segment[index] = segment;
       send_ai[index] = build.ai[PAIRS-1];
@@ -479,248 +493,241 @@ package dbf_model_pkg;
     endfunction
 
     // Process one segment from one start state with one set
-    function hypothesis process(segment_record rec, beam_state_t state, config_t cfg);
-      hypothesis hyp = new();
-      longint phase, inc, est_diff;
-      longint rot_ai [PAIRS], rot_aq [PAIRS], rot_bi [PAIRS], rot_bq [PAIRS];
-      longint det_phase [PAIRS], det_mag [PAIRS];
-      longint corr [PAIRS];
+    function hypothesis process(segment_record record, beam_state_t state, config_t settings);
+      hypothesis outcome = new();
+      longint phase, inc, estimate_difference;
+      longint rotated_ai [PAIRS], rotated_aq [PAIRS], rotated_bi [PAIRS], rotated_bq [PAIRS];
+      longint detector_phase [PAIRS], detector_magnitude [PAIRS];
+      longint correction [PAIRS];
       longint re, im, angle, magnitude;
-      longint gai, gaq, gbi, gbq;
-      bit gate_open, have_prev, found;
-      longint best_sum, best_k, prev_phase, prev_mag, sum, w_a, w_b, q, range_value;
+      longint corrected_ai, corrected_aq, corrected_bi, corrected_bq;
+      bit gate_open, has_previous, found;
+      longint best_sum, best_pair, previous_phase, previous_magnitude, sum, w_a, w_b, q, range_value;
       longint threshold;
-      hyp.cfg = cfg;
-      hyp.start_state = state;
+      outcome.settings = settings;
+      outcome.start_state = state;
 
       // Seed or carry over the tracking state
-      est_diff = rec.estimate - sext(state.trk_inc, 19);
-      if (!(state.trk_valid && rec.has_predecessor) || magnitude_of(est_diff) > cfg.reseed_threshold) begin
-        hyp.reseeded = 1;
+      estimate_difference = record.estimate - sext(state.trk_inc, 19);
+      if (!(state.trk_valid && record.has_predecessor) || magnitude_of(estimate_difference) > settings.reseed_threshold) begin
+        outcome.reseeded = 1;
         phase = 0;
-        inc = sat19(rec.estimate);
+        inc = sat19(record.estimate);
       end else begin
-        hyp.reseeded = 0;
+        outcome.reseeded = 0;
         phase = longint'(state.trk_phase) << 8;
         inc = sext(state.trk_inc, 19);
       end
-      hyp.inc_start = inc;
-      hyp.above_threshold = 0;
-      threshold = cfg.loop_threshold;
+      outcome.inc_start = inc;
+      outcome.above_threshold = 0;
+      threshold = settings.loop_threshold;
 
       // Rotate, form corrections and advance the loop
       for (int j = 0; j < PAIRS; j++) begin
-        corr[j] = 0;
-        hyp.residual_mag[j] = 0;
+        correction[j] = 0;
+        outcome.residual_magnitude[j] = 0;
       end
       for (int j = 0; j < PAIRS; j++) begin
-        hyp.phases[j] = phase;
-        rotate(phase, rec.ai[j], rec.aq[j], rot_ai[j], rot_aq[j]);
-        rotate(phase, rec.bi[j], rec.bq[j], rot_bi[j], rot_bq[j]);
-        hyp.taps_i[j] = tap(rot_ai[j]);
-        hyp.taps_q[j] = tap(rot_aq[j]);
+        outcome.phases[j] = phase;
+        rotate(phase, record.ai[j], record.aq[j], rotated_ai[j], rotated_aq[j]);
+        rotate(phase, record.bi[j], record.bq[j], rotated_bi[j], rotated_bq[j]);
+        outcome.taps_i[j] = tap(rotated_ai[j]);
+        outcome.taps_q[j] = tap(rotated_aq[j]);
         if (j >= 1) begin
-          longint ti = tap(rot_ai[j]);
-          longint tq = tap(rot_aq[j]);
-          longint pi = tap(rot_ai[j-1]);
-          longint pq = tap(rot_aq[j-1]);
-          check_width(ti, 14, 1, "tap");
-          check_width(tq, 14, 1, "tap");
-          re = ti * pi + tq * pq;
-          im = tq * pi - ti * pq;
+          longint tap_i = tap(rotated_ai[j]);
+          longint tap_q = tap(rotated_aq[j]);
+          longint previous_i = tap(rotated_ai[j-1]);
+          longint previous_q = tap(rotated_aq[j-1]);
+          check_width(tap_i, 14, 1, "tap");
+          check_width(tap_q, 14, 1, "tap");
+          re = tap_i * previous_i + tap_q * previous_q;
+          im = tap_q * previous_i - tap_i * previous_q;
           check_width(re >>> 6, 20, 1, "residual input");
           check_width(im >>> 6, 20, 1, "residual input");
           vectoring(re >>> 6, im >>> 6, 22, angle, magnitude);
           magnitude = magnitude >>> 5;
           check_width(magnitude, 15, 0, "residual magnitude");
-          hyp.residual_mag[j] = magnitude;
+          outcome.residual_magnitude[j] = magnitude;
           if (magnitude >= threshold) begin
-            longint mant = longint'(cfg.loop_mant);
-            int shift = int'(cfg.loop_shift);
-            longint round_term = shift > 0 ? (longint'(1) << (shift - 1)) : 0;
-            corr[j] = (angle * mant + round_term) >>> shift;
-            hyp.above_threshold++;
+            longint mantissa = longint'(settings.loop_mant);
+            int shift = int'(settings.loop_shift);
+            longint rounding = shift > 0 ? (longint'(1) << (shift - 1)) : 0;
+            correction[j] = (angle * mantissa + rounding) >>> shift;
+            outcome.above_threshold++;
           end
         end
-        if (j >= 1 && j - LOOP_DELAY >= 1) inc = sat19(inc + corr[j - LOOP_DELAY]);
-        hyp.increments[j] = inc;
+        if (j >= 1 && j - LOOP_DELAY >= 1) inc = sat19(inc + correction[j - LOOP_DELAY]);
+        outcome.increments[j] = inc;
         phase = (phase + inc) & ((longint'(1) << 20) - 1);
       end
 
       // Retire the remaining corrections with the phase frozen
-      for (int j = PAIRS; j < PAIRS + LOOP_DELAY; j++) inc = sat19(inc + corr[j - LOOP_DELAY]);
-      hyp.inc_end = inc;
-      for (int j = 0; j < PAIRS; j++) hyp.corrections[j] = corr[j];
-      hyp.end_state = state;
-      hyp.end_state.trk_valid = 1;
-      hyp.end_state.trk_phase = phase >> 8;
-      hyp.end_state.trk_inc = inc[18:0];
+      for (int j = PAIRS; j < PAIRS + LOOP_DELAY; j++) inc = sat19(inc + correction[j - LOOP_DELAY]);
+      outcome.inc_end = inc;
+      for (int j = 0; j < PAIRS; j++) outcome.corrections[j] = correction[j];
+      outcome.end_state = state;
+      outcome.end_state.trk_valid = 1;
+      outcome.end_state.trk_phase = phase >> 8;
+      outcome.end_state.trk_inc = inc[18:0];
 
-      // Corrected pairs and detector phases
+      // Form the corrected pairs and detector phases
       for (int j = 0; j < PAIRS; j++) begin
-        gai = gain_correct(rot_ai[j]);
-        gaq = gain_correct(rot_aq[j]);
-        gbi = gain_correct(rot_bi[j]);
-        gbq = gain_correct(rot_bq[j]);
-        check_width(gai, 13, 1, "gain-corrected value");
-        check_width(gaq, 13, 1, "gain-corrected value");
-        check_width(gbi, 13, 1, "gain-corrected value");
-        check_width(gbq, 13, 1, "gain-corrected value");
-        hyp.cb_words[j] = pack_pair(sat12(gai), sat12(gaq), sat12(gbi), sat12(gbq));
-        re = gai * gbi + gaq * gbq;
-        im = gaq * gbi - gai * gbq;
-        check_width(re >>> 4, 20, 1, "detector input");
-        check_width(im >>> 4, 20, 1, "detector input");
-        vectoring(re >>> 4, im >>> 4, 22, angle, magnitude);
-        det_phase[j] = angle >>> 4;
-        det_mag[j] = magnitude >>> 5;
-        check_width(det_mag[j], 15, 0, "detector magnitude");
+        corrected_ai = gain_correct(rotated_ai[j]);
+        corrected_aq = gain_correct(rotated_aq[j]);
+        corrected_bi = gain_correct(rotated_bi[j]);
+        corrected_bq = gain_correct(rotated_bq[j]);
+        check_width(corrected_ai, 13, 1, "gain-corrected value");
+        check_width(corrected_aq, 13, 1, "gain-corrected value");
+        check_width(corrected_bi, 13, 1, "gain-corrected value");
+        check_width(corrected_bq, 13, 1, "gain-corrected value");
+        outcome.cb_words[j] = pack_pair(sat12(corrected_ai), sat12(corrected_aq), sat12(corrected_bi), sat12(corrected_bq));
+        detect_pair(corrected_ai, corrected_aq, corrected_bi, corrected_bq, detector_phase[j], detector_magnitude[j]);
       end
 
-      // Crossing search
-      if (rec.swath == 0) gate_open = rec.segment >= cfg.gate0_first && rec.segment <= cfg.gate0_last;
-      else gate_open = rec.segment >= cfg.gate1_first && rec.segment <= cfg.gate1_last;
+      // Search the crossings
+      if (record.swath == 0) gate_open = record.segment >= settings.gate0_first && record.segment <= settings.gate0_last;
+      else gate_open = record.segment >= settings.gate1_first && record.segment <= settings.gate1_last;
       found = 0;
       best_sum = 0;
-      best_k = 0;
+      best_pair = 0;
       for (int k = 0; k < PAIRS; k++) begin
         if (k == 0) begin
-          have_prev = state.dst_valid && rec.has_predecessor;
-          prev_phase = sext(state.dst_phase, 16);
-          prev_mag = state.dst_mag;
+          has_previous = state.dst_valid && record.has_predecessor;
+          previous_phase = sext(state.dst_phase, 16);
+          previous_magnitude = state.dst_mag;
         end else begin
-          have_prev = 1;
-          prev_phase = det_phase[k-1];
-          prev_mag = det_mag[k-1];
+          has_previous = 1;
+          previous_phase = detector_phase[k-1];
+          previous_magnitude = detector_magnitude[k-1];
         end
-        if (!gate_open || !have_prev) continue;
-        if (magnitude_of(prev_phase) >= 16384 || magnitude_of(det_phase[k]) >= 16384) continue;
-        if ((prev_phase < 0) == (det_phase[k] < 0)) continue;
-        sum = prev_mag + det_mag[k];
-        if (sum <= cfg.detect_threshold) continue;
+        if (!gate_open || !has_previous) continue;
+        if (magnitude_of(previous_phase) >= 16384 || magnitude_of(detector_phase[k]) >= 16384) continue;
+        if ((previous_phase < 0) == (detector_phase[k] < 0)) continue;
+        sum = previous_magnitude + detector_magnitude[k];
+        if (sum <= settings.detect_threshold) continue;
         if (!found || sum > best_sum) begin
           found = 1;
           best_sum = sum;
-          best_k = k;
-          hyp.ties = 0;
-        end else if (sum == best_sum) hyp.ties++;
+          best_pair = k;
+          outcome.ties = 0;
+        end else if (sum == best_sum) outcome.ties++;
       end
 
-      // Interpolated range of the kept crossing
-      hyp.found = found;
+      // Interpolate the range of the kept crossing
+      outcome.found = found;
       if (found) begin
-        if (best_k == 0) begin
-          prev_phase = sext(state.dst_phase, 16);
-          prev_mag = state.dst_mag;
+        if (best_pair == 0) begin
+          previous_phase = sext(state.dst_phase, 16);
+          previous_magnitude = state.dst_mag;
         end else begin
-          prev_phase = det_phase[best_k-1];
-          prev_mag = det_mag[best_k-1];
+          previous_phase = detector_phase[best_pair-1];
+          previous_magnitude = detector_magnitude[best_pair-1];
         end
-        w_a = prev_mag * magnitude_of(prev_phase);
-        w_b = det_mag[best_k] * magnitude_of(det_phase[best_k]);
+        w_a = previous_magnitude * magnitude_of(previous_phase);
+        w_b = detector_magnitude[best_pair] * magnitude_of(detector_phase[best_pair]);
         q = (w_a + w_b == 0) ? 0 : (256 * w_a) / (w_a + w_b);
-        range_value = 256 * (best_k - 1) + q;
-        hyp.det_word = {1'b1, 13'd0, rec.swath[0], rec.beam[7:0], rec.segment[7:0],
+        range_value = 256 * (best_pair - 1) + q;
+        outcome.det_word = {1'b1, 13'd0, record.swath[0], record.beam[7:0], record.segment[7:0],
                         range_value[16:0], best_sum[15:0]};
       end else begin
-        hyp.det_word = {1'b0, 13'd0, rec.swath[0], rec.beam[7:0], rec.segment[7:0], 17'd0, 16'd0};
+        outcome.det_word = {1'b0, 13'd0, record.swath[0], record.beam[7:0], record.segment[7:0], 17'd0, 16'd0};
       end
 
-      hyp.end_state.dst_valid = 1;
-      hyp.end_state.dst_phase = det_phase[PAIRS-1][15:0];
-      hyp.end_state.dst_mag = det_mag[PAIRS-1][14:0];
-      return hyp;
+      outcome.end_state.dst_valid = 1;
+      outcome.end_state.dst_phase = detector_phase[PAIRS-1][15:0];
+      outcome.end_state.dst_mag = detector_magnitude[PAIRS-1][14:0];
+      return outcome;
     endfunction
 
-    // Distinct end states of the surviving hypotheses
-    function void publish_states(segment_record rec);
-      if (latest[rec.index] != rec) return;
-      states[rec.index].delete();
-      foreach (rec.hypotheses[h]) begin
+    // Publish the distinct end states of the surviving hypotheses
+    function void publish_states(segment_record record);
+      if (latest[record.index] != record) return;
+      states[record.index].delete();
+      foreach (record.hypotheses[h]) begin
         bit seen = 0;
-        foreach (states[rec.index][s]) if (states[rec.index][s] == rec.hypotheses[h].end_state) seen = 1;
-        if (!seen) states[rec.index].push_back(rec.hypotheses[h].end_state);
+        foreach (states[record.index][s]) if (states[record.index][s] == record.hypotheses[h].end_state) seen = 1;
+        if (!seen) states[record.index].push_back(record.hypotheses[h].end_state);
       end
     endfunction
 
-    function void evaluate(segment_record rec);
-      rec.hypotheses.delete();
-      foreach (states[rec.index][s]) begin
-        foreach (rec.configs[c]) begin
-          rec.hypotheses.push_back(process(rec, states[rec.index][s], rec.configs[c]));
+    function void evaluate(segment_record record);
+      record.hypotheses.delete();
+      foreach (states[record.index][s]) begin
+        foreach (record.configs[c]) begin
+          record.hypotheses.push_back(process(record, states[record.index][s], record.configs[c]));
         end
       end
-      rec.evaluated = 1;
-      latest[rec.index] = rec;
-      publish_states(rec);
+      record.evaluated = 1;
+      latest[record.index] = record;
+      publish_states(record);
     endfunction
 
-    function void ensure(segment_record rec);
-      while (!rec.evaluated && eval_queue.size() > 0) evaluate(eval_queue.pop_front());
+    function void ensure(segment_record record);
+      while (!record.evaluated && eval_queue.size() > 0) evaluate(eval_queue.pop_front());
     endfunction
 
-    // Counters once a segment has left both outputs
-    function void retire(segment_record rec);
+    // Count a segment once it has left both outputs
+    function void retire(segment_record record);
       bit any_reseed = 0, all_reseed = 1, any_found = 0, all_found = 1;
-      foreach (rec.hypotheses[h]) begin
-        any_reseed |= rec.hypotheses[h].reseeded;
-        all_reseed &= rec.hypotheses[h].reseeded;
-        any_found |= rec.hypotheses[h].found;
-        all_found &= rec.hypotheses[h].found;
+      foreach (record.hypotheses[h]) begin
+        any_reseed |= record.hypotheses[h].reseeded;
+        all_reseed &= record.hypotheses[h].reseeded;
+        any_found |= record.hypotheses[h].found;
+        all_found &= record.hypotheses[h].found;
       end
       reseeds_low += all_reseed;
       reseeds_high += any_reseed;
       detections_low += all_found;
       detections_high += any_found;
-      retired.push_back(rec);
+      retired.push_back(record);
     endfunction
 
-    function string tag_text(segment_record rec);
-      return $sformatf("swath %0d beam %0d segment %0d", rec.swath, rec.beam, rec.segment);
+    function string tag_text(segment_record record);
+      return $sformatf("swath %0d beam %0d segment %0d", record.swath, record.beam, record.segment);
     endfunction
 
-    // Corrected pair seen at the output
+    // Check a corrected pair seen at the output
     function string check_pair(int swath, int beam, int segment, bit last, bit [47:0] data,
-                               output segment_record rec, output int pair);
+                               output segment_record record, output int pair);
       hypothesis survivors [$];
-      rec = null;
+      record = null;
       pair = 0;
       if (cb_queue.size() == 0)
         return $sformatf("unexpected corrected pair (swath %0d beam %0d segment %0d data %012h)",
                          swath, beam, segment, data);
-      rec = cb_queue[0];
-      ensure(rec);
-      pair = rec.cb_count;
-      if (swath != rec.swath || beam != rec.beam || segment != rec.segment)
+      record = cb_queue[0];
+      ensure(record);
+      pair = record.cb_count;
+      if (swath != record.swath || beam != record.beam || segment != record.segment)
         return $sformatf("corrected pair %0d tag: expected %s, seen swath %0d beam %0d segment %0d",
-                         pair, tag_text(rec), swath, beam, segment);
+                         pair, tag_text(record), swath, beam, segment);
       if (last != (pair == PAIRS - 1))
-        return $sformatf("%s pair %0d: cb_last expected %0d, seen %0d", tag_text(rec), pair,
+        return $sformatf("%s pair %0d: cb_last expected %0d, seen %0d", tag_text(record), pair,
                          pair == PAIRS - 1, last);
-      foreach (rec.hypotheses[h]) if (rec.hypotheses[h].cb_words[pair] == data) survivors.push_back(rec.hypotheses[h]);
+      foreach (record.hypotheses[h]) if (record.hypotheses[h].cb_words[pair] == data) survivors.push_back(record.hypotheses[h]);
       if (survivors.size() == 0) begin
-        bit [47:0] expected = rec.hypotheses[0].cb_words[pair];
-        advance_pair(rec);
+        bit [47:0] expected = record.hypotheses[0].cb_words[pair];
+        advance_pair(record);
         return $sformatf("%s pair %0d: expected A %0d,%0d B %0d,%0d (%012h), seen A %0d,%0d B %0d,%0d (%012h)",
-                         tag_text(rec), pair,
+                         tag_text(record), pair,
                          sext(expected[47:36], 12), sext(expected[35:24], 12),
                          sext(expected[23:12], 12), sext(expected[11:0], 12), expected,
                          sext(data[47:36], 12), sext(data[35:24], 12),
                          sext(data[23:12], 12), sext(data[11:0], 12), data);
       end
-      rec.hypotheses = survivors;
-      publish_states(rec);
-      advance_pair(rec);
+      record.hypotheses = survivors;
+      publish_states(record);
+      advance_pair(record);
       return "";
     endfunction
 
     // Move on to the next pair, also after a mismatch so that later pairs stay aligned
-    function void advance_pair(segment_record rec);
-      rec.cb_count++;
+    function void advance_pair(segment_record record);
+      record.cb_count++;
       delivered_pairs++;
-      if (rec.cb_count == PAIRS) begin
+      if (record.cb_count == PAIRS) begin
         void'(cb_queue.pop_front());
-        if (rec.det_done) retire(rec);
+        if (record.det_done) retire(record);
       end
     endfunction
 
@@ -729,32 +736,32 @@ package dbf_model_pkg;
                        word[63], word[49], word[48:41], word[40:33], sext(word[32:16], 17), word[15:0]);
     endfunction
 
-    // Detection seen at the output
-    function string check_detection(bit [63:0] data, output segment_record rec);
+    // Check a detection seen at the output
+    function string check_detection(bit [63:0] data, output segment_record record);
       hypothesis survivors [$];
-      rec = null;
+      record = null;
       if (det_queue.size() == 0)
         return $sformatf("unexpected detection (%s)", detection_text(data));
-      rec = det_queue[0];
-      ensure(rec);
-      foreach (rec.hypotheses[h]) if (rec.hypotheses[h].det_word == data) survivors.push_back(rec.hypotheses[h]);
+      record = det_queue[0];
+      ensure(record);
+      foreach (record.hypotheses[h]) if (record.hypotheses[h].det_word == data) survivors.push_back(record.hypotheses[h]);
       if (survivors.size() == 0) begin
-        string message = $sformatf("detection of %s: expected %s (%016h), seen %s (%016h)", tag_text(rec),
-                                   detection_text(rec.hypotheses[0].det_word), rec.hypotheses[0].det_word,
+        string message = $sformatf("detection of %s: expected %s (%016h), seen %s (%016h)", tag_text(record),
+                                   detection_text(record.hypotheses[0].det_word), record.hypotheses[0].det_word,
                                    detection_text(data), data);
-        survivors = rec.hypotheses;
-        rec.det_done = 1;
+        survivors = record.hypotheses;
+        record.det_done = 1;
         delivered_detections++;
         void'(det_queue.pop_front());
-        if (rec.cb_count == PAIRS) retire(rec);
+        if (record.cb_count == PAIRS) retire(record);
         return message;
       end
-      rec.hypotheses = survivors;
-      publish_states(rec);
-      rec.det_done = 1;
+      record.hypotheses = survivors;
+      publish_states(record);
+      record.det_done = 1;
       delivered_detections++;
       void'(det_queue.pop_front());
-      if (rec.cb_count == PAIRS) retire(rec);
+      if (record.cb_count == PAIRS) retire(record);
       return "";
     endfunction
   endclass
