@@ -117,8 +117,8 @@ module dbf_tb;
   int trace_segment = -1;
   int failure_limit = 8;
   dbf_model model;
-  random_source rng;
-  random_source stall_rng;
+  random_source stimulus;
+  random_source stall_random;
 
   // Drive both resets low just after time 0 so that asynchronous resets see an edge
   initial begin
@@ -185,6 +185,7 @@ module dbf_tb;
 
   int beam_reset_request = 16;
   bit beam_up = 0;
+  longint beam_up_cycle = 0;
   bit ready_late_reported = 0;
   longint beam_assert_cycle = 0;
   longint beam_release_cycle = 0;
@@ -229,16 +230,16 @@ module dbf_tb;
   endfunction
 
   // Compare a corrected pair with an exact rotation of its input
-  function automatic void check_rotation(segment_record rec, int pair, bit [47:0] data);
-    real angle = -real'(rec.hypotheses[0].phases[pair]) / 1048576.0 * 6.283185307179586;
+  function automatic void check_rotation(segment_record record, int pair, bit [47:0] data);
+    real angle = -real'(record.hypotheses[0].phases[pair]) / 1048576.0 * 6.283185307179586;
     real c = $cos(angle);
     real s = $sin(angle);
     real exact [4];
     longint seen [4];
-    exact[0] = rec.ai[pair] * c - rec.aq[pair] * s;
-    exact[1] = rec.ai[pair] * s + rec.aq[pair] * c;
-    exact[2] = rec.bi[pair] * c - rec.bq[pair] * s;
-    exact[3] = rec.bi[pair] * s + rec.bq[pair] * c;
+    exact[0] = record.ai[pair] * c - record.aq[pair] * s;
+    exact[1] = record.ai[pair] * s + record.aq[pair] * c;
+    exact[2] = record.bi[pair] * c - record.bq[pair] * s;
+    exact[3] = record.bi[pair] * s + record.bq[pair] * c;
     seen[0] = sext(data[47:36], 12);
     seen[1] = sext(data[35:24], 12);
     seen[2] = sext(data[23:12], 12);
@@ -250,19 +251,19 @@ module dbf_tb;
       if (error > rotation_worst) rotation_worst = error;
       if (error > ROTATION_TOLERANCE)
         fail($sformatf("%s pair %0d component %0d is %0d, exact rotation by %0d gives %.2f",
-                       model.tag_text(rec), pair, i, seen[i], rec.hypotheses[0].phases[pair], bounded));
+                       model.tag_text(record), pair, i, seen[i], record.hypotheses[0].phases[pair], bounded));
     end
   endfunction
 
   function automatic bit take_ready(ready_policy_t policy, int percent, ref int burst_left,
                                     ref bit burst_level, input bit previous);
     case (policy)
-      READY_RANDOM: return stall_rng.below(100) < percent;
+      READY_RANDOM: return stall_random.below(100) < percent;
       READY_TOGGLE: return !previous;
       READY_BURSTS: begin
         if (burst_left <= 0) begin
           burst_level = !burst_level;
-          burst_left = burst_level ? stall_rng.between(20, 400) : stall_rng.between(300, 2500);
+          burst_left = burst_level ? stall_random.between(20, 400) : stall_random.between(300, 2500);
         end
         burst_left--;
         return burst_level;
@@ -271,7 +272,9 @@ module dbf_tb;
     endcase
   endfunction
 
-  // Beam-side driver and monitor: decides at each falling edge what the next rising edge transfers
+  // Drive and monitor the beam side
+  // Inputs change at the falling edge, where the bench also decides what the next rising edge
+  // transfers, so that no rising edge races the bench in RTL or in a netlist.
   always @(negedge beam_clk) begin
     bit sample_in_ready, sample_cb_valid, sample_det_valid;
     bit [65:0] cb_bundle;
@@ -280,7 +283,7 @@ module dbf_tb;
     longint since;
     beam_cycle++;
 
-    // Reset control
+    // Apply a requested beam reset
     if (beam_reset_request > 0) begin
       if (beam_rst_n !== 1'b0) begin
         beam_rst_n = 0;
@@ -304,7 +307,7 @@ module dbf_tb;
     cb_bundle = {cb_data, cb_swath, cb_beam, cb_segment, cb_last};
     det_bundle = det_data;
 
-    // Reset and start-up behaviour of the handshakes
+    // Check the handshakes in and after reset
     if (beam_rst_n !== 1'b1) begin
       if (beam_cycle - beam_assert_cycle >= 2 && (sample_in_ready !== 1'b0 || sample_cb_valid !== 1'b0 || sample_det_valid !== 1'b0))
         fail($sformatf("in beam reset: in_ready %b cb_valid %b det_valid %b, all must be 0",
@@ -318,6 +321,7 @@ module dbf_tb;
         if (since < SWEEP_CYCLES + (scan_mode ? 0 : 2))
           fail($sformatf("in_ready rose %0d cycles after beam reset release, inside the clear sweep", since));
         beam_up = 1;
+        beam_up_cycle = beam_cycle;
         note($sformatf("in_ready rose %0d cycles after beam reset release", since));
       end else if (fabric_is_up && !ready_late_reported && beam_cycle - (beam_release_cycle > fabric_release_cycle ? beam_release_cycle : fabric_release_cycle) > READY_DEADLINE) begin
         fail($sformatf("in_ready still 0 %0d cycles after beam reset release with a configuration available", since));
@@ -334,7 +338,7 @@ module dbf_tb;
                        sample_det_valid, last_det_bundle, det_bundle));
     end
 
-    // Source
+    // Offer the next pair
     if (beam_rst_n === 1'b1 || offering) begin
       if (!offering && source_queue.size() > 0) begin
         bit slot;
@@ -355,7 +359,7 @@ module dbf_tb;
       in_segment = offer.segment[7:0];
     end
 
-    // Output readiness
+    // Drive the ready inputs
     if (beam_cycle < 4) begin
       cb_ready = 0;
       det_ready = 0;
@@ -366,7 +370,7 @@ module dbf_tb;
 
     if (beam_up && model.held_bound() > held_peak) held_peak = model.held_bound();
 
-    // Transfers at the next rising edge
+    // Record the transfers of the next rising edge
     cb_taken = 0;
     det_taken = 0;
     if (beam_rst_n === 1'b1) begin
@@ -381,40 +385,40 @@ module dbf_tb;
         if (accepted_total == window_end_pair) window_end_time = $realtime;
       end
       if (sample_cb_valid === 1'b1 && cb_ready) begin
-        segment_record rec;
+        segment_record record;
         int pair;
         string message;
         cb_taken = 1;
-        message = model.check_pair(cb_swath, cb_beam, cb_segment, cb_last, cb_data, rec, pair);
+        message = model.check_pair(cb_swath, cb_beam, cb_segment, cb_last, cb_data, record, pair);
         if (message != "") fail(message);
         else begin
           pairs_checked++;
-          check_rotation(rec, pair, cb_data);
-          if (rec.index == capture_index && rec.segment == capture_segment)
+          check_rotation(record, pair, cb_data);
+          if (record.index == capture_index && record.segment == capture_segment)
             captured_rotation[pair] = wrap_turns(angle_turns(sext(cb_data[47:36], 12), sext(cb_data[35:24], 12)) -
-                                                 angle_turns(rec.ai[pair], rec.aq[pair]));
-          observed_pairs[rec.index * 256 + rec.segment][pair] = cb_data;
-          if (pair == PAIRS - 1) watched.push_back(rec);
-          if (rec.swath == trace_swath && rec.beam == trace_beam && rec.segment == trace_segment)
+                                                 angle_turns(record.ai[pair], record.aq[pair]));
+          observed_pairs[record.index * 256 + record.segment][pair] = cb_data;
+          if (pair == PAIRS - 1) watched.push_back(record);
+          if (record.swath == trace_swath && record.beam == trace_beam && record.segment == trace_segment)
             note($sformatf("trace pair %0d phase %0d increment %0d correction %0d magnitude %0d taps %0d %0d",
-                           pair, rec.hypotheses[0].phases[pair], rec.hypotheses[0].increments[pair],
-                           rec.hypotheses[0].corrections[pair], rec.hypotheses[0].residual_mag[pair],
-                           rec.hypotheses[0].taps_i[pair], rec.hypotheses[0].taps_q[pair]));
+                           pair, record.hypotheses[0].phases[pair], record.hypotheses[0].increments[pair],
+                           record.hypotheses[0].corrections[pair], record.hypotheses[0].residual_magnitude[pair],
+                           record.hypotheses[0].taps_i[pair], record.hypotheses[0].taps_q[pair]));
         end
       end
       if (sample_det_valid === 1'b1 && det_ready) begin
-        segment_record rec;
+        segment_record record;
         string message;
         det_taken = 1;
-        message = model.check_detection(det_data, rec);
+        message = model.check_detection(det_data, record);
         if (message != "") fail(message);
         else begin
           detections_checked++;
           found_checked += det_data[63];
-          observed_detections[rec.index * 256 + rec.segment] = det_data;
+          observed_detections[record.index * 256 + record.segment] = det_data;
           if (det_data[63] || test_name == "detect")
             note($sformatf("detection %s%s", model.detection_text(det_data),
-                           rec.hypotheses[0].ties > 0 ? $sformatf(", %0d later crossings tie", rec.hypotheses[0].ties) : ""));
+                           record.hypotheses[0].ties > 0 ? $sformatf(", %0d later crossings tie", record.hypotheses[0].ties) : ""));
         end
       end
     end
@@ -476,17 +480,17 @@ module dbf_tb;
   endfunction
 
   function automatic config_t shadow_config();
-    config_t cfg;
-    cfg.loop_shift = shadow[4][3:0];
-    cfg.loop_mant = shadow[4][10:8];
-    cfg.loop_threshold = shadow[5][14:0];
-    cfg.reseed_threshold = shadow[6][18:0];
-    cfg.detect_threshold = shadow[7][15:0];
-    cfg.gate0_first = shadow[8][7:0];
-    cfg.gate0_last = shadow[8][15:8];
-    cfg.gate1_first = shadow[9][7:0];
-    cfg.gate1_last = shadow[9][15:8];
-    return cfg;
+    config_t settings;
+    settings.loop_shift = shadow[4][3:0];
+    settings.loop_mant = shadow[4][10:8];
+    settings.loop_threshold = shadow[5][14:0];
+    settings.reseed_threshold = shadow[6][18:0];
+    settings.detect_threshold = shadow[7][15:0];
+    settings.gate0_first = shadow[8][7:0];
+    settings.gate0_last = shadow[8][15:8];
+    settings.gate1_first = shadow[9][7:0];
+    settings.gate1_last = shadow[9][15:8];
+    return settings;
   endfunction
 
   function automatic bit [3:0] byte_lanes(bit [11:0] address, bit [2:0] size);
@@ -497,7 +501,7 @@ module dbf_tb;
     endcase
   endfunction
 
-  // Register file as the bench expects it
+  // Update the expected register file
   function automatic void apply_write(ahb_op_t op);
     int word = op.address[11:2];
     bit [3:0] lanes = byte_lanes(op.address, op.size);
@@ -542,9 +546,9 @@ module dbf_tb;
         ahb_hwrite = ops[i].write;
         ahb_hsize = ops[i].size;
         ahb_hready = ops[i].ready;
-        ahb_hburst = 3'(rng.below(8));
-        ahb_hprot = 4'(rng.below(16));
-        ahb_hmastlock = 1'(rng.below(2));
+        ahb_hburst = 3'(stimulus.below(8));
+        ahb_hprot = 4'(stimulus.below(16));
+        ahb_hmastlock = 1'(stimulus.below(2));
         ops[i].taken = ops[i].select && ops[i].trans[1] && ops[i].ready && fabric_rst_n;
       end else begin
         ahb_hsel = 0;
@@ -579,13 +583,13 @@ module dbf_tb;
       fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, seen, expected));
   endtask
 
-  task automatic write_config(config_t cfg);
-    reg_write(REG_LOOP_GAIN, {21'd0, 5'd0, cfg.loop_mant, 4'd0, cfg.loop_shift});
-    reg_write(REG_LOOP_THRESHOLD, {17'd0, cfg.loop_threshold});
-    reg_write(REG_RESEED_THRESHOLD, {13'd0, cfg.reseed_threshold});
-    reg_write(REG_DETECT_THRESHOLD, {16'd0, cfg.detect_threshold});
-    reg_write(REG_SWATH0_GATE, {16'd0, cfg.gate0_last, cfg.gate0_first});
-    reg_write(REG_SWATH1_GATE, {16'd0, cfg.gate1_last, cfg.gate1_first});
+  task automatic write_config(config_t settings);
+    reg_write(REG_LOOP_GAIN, {21'd0, 5'd0, settings.loop_mant, 4'd0, settings.loop_shift});
+    reg_write(REG_LOOP_THRESHOLD, {17'd0, settings.loop_threshold});
+    reg_write(REG_RESEED_THRESHOLD, {13'd0, settings.reseed_threshold});
+    reg_write(REG_DETECT_THRESHOLD, {16'd0, settings.detect_threshold});
+    reg_write(REG_SWATH0_GATE, {16'd0, settings.gate0_last, settings.gate0_first});
+    reg_write(REG_SWATH1_GATE, {16'd0, settings.gate1_last, settings.gate1_first});
   endtask
 
   // Poll STATUS until the commit has reached the beam domain
@@ -611,7 +615,7 @@ module dbf_tb;
     if (wait_done) wait_commit_done();
   endtask
 
-  // Fabric-side protocol checks
+  // Check the slave's responses
   always @(negedge fabric_clk) begin
     if (fabric_rst_n === 1'b0) fabric_reset_cycles++;
     else fabric_reset_cycles = 0;
@@ -625,6 +629,8 @@ module dbf_tb;
 
   task automatic fabric_reset(int cycles, bit [11:0] first_address, bit [31:0] first_data);
     ahb_op_t ops [$];
+    bit [31:0] segments_before;
+    reg_read(REG_SEGMENTS, segments_before);
     @(negedge fabric_clk);
     fabric_rst_n = 0;
     fabric_is_up = 0;
@@ -632,9 +638,10 @@ module dbf_tb;
     note("fabric reset asserted");
     repeat (cycles - 1) @(negedge fabric_clk);
 
-    // Release with a write in the first cycle, then read it back
+    // Release with a write in the first cycle, then read it back and read a counter
     ops.push_back(ahb_op(1, first_address, first_data));
     ops.push_back(ahb_op(0, first_address));
+    ops.push_back(ahb_op(0, REG_SEGMENTS));
     @(negedge fabric_clk);
     fabric_rst_n = 1;
     fabric_is_up = 1;
@@ -654,14 +661,22 @@ module dbf_tb;
     ahb_haddr = ops[1].address;
     @(negedge fabric_clk);
     ops[1].data = ahb_hrdata;
+    ahb_haddr = ops[2].address;
+    @(negedge fabric_clk);
+    ops[2].data = ahb_hrdata;
     ahb_hsel = 0;
     ahb_htrans = 0;
+
+    // Counters return to 0 in the reset and are refreshed later, so the old snapshot must not reappear
+    if (ops[2].data != 0 && ops[2].data <= segments_before)
+      fail($sformatf("SEGMENTS reads %0d after the fabric reset, the snapshot from before it was %0d",
+                     ops[2].data, segments_before));
     if (ops[1].data !== (first_data & register_mask(first_address[11:2])))
       fail($sformatf("write in the first cycle after fabric reset: 0x%03h reads 0x%08h, expected 0x%08h",
                      first_address, ops[1].data, first_data & register_mask(first_address[11:2])));
   endtask
 
-  // Counters after the traffic has settled
+  // Compare the counters once the traffic has settled
   task automatic check_counters(string when);
     bit [31:0] segments, discards, reseeds, detections;
     repeat (120) @(negedge fabric_clk);
@@ -690,7 +705,7 @@ module dbf_tb;
     if (!scenes.exists(key)) begin
       beam_scene scene = new(0.0015 + 0.0009 * (beam % 7) - 0.0021 * swath, 256.0 * (1 + beam % 3) + 37.3 + 61.7 * swath);
       scene.drift = 2.0e-8 * (1 + beam % 3);
-      scene.carrier = rng.uniform();
+      scene.carrier = stimulus.uniform();
       scenes[key] = scene;
     end
     return scenes[key];
@@ -711,11 +726,11 @@ module dbf_tb;
 
   task automatic queue_segment(int swath, int beam, int segment, int gap = 0);
     bit [47:0] pairs [PAIRS];
-    scene_of(swath, beam).make_segment(segment, rng, pairs);
+    scene_of(swath, beam).make_segment(segment, stimulus, pairs);
     queue_pairs(pairs, swath, beam, segment, 0, PAIRS, gap);
   endtask
 
-  // Both swaths interleaved by segment
+  // Queue both swaths interleaved by segment
   task automatic queue_survey(int first_beam, int beams, int first_segment, int segments);
     for (int s = first_segment; s < first_segment + segments; s++)
       for (int b = first_beam; b < first_beam + beams; b++) begin
@@ -785,7 +800,7 @@ module dbf_tb;
     if (model.pending_records() > 0) fail("outputs still missing at the end");
     if (width_faults > 0)
       note($sformatf("note: %0d model values outside the widths of the specification (first: %s)",
-                     model_width_faults(), width_note));
+                     width_faults, width_note));
     note($sformatf("checked %0d corrected pairs and %0d detections (%0d found); largest deviation from an exact rotation %.2f LSB",
                    pairs_checked, detections_checked, found_checked, rotation_worst));
     note($sformatf("at most %0d pairs accepted and not yet delivered", held_peak));
@@ -795,27 +810,23 @@ module dbf_tb;
     $finish;
   endtask
 
-  function automatic int model_width_faults();
-    return width_faults;
-  endfunction
-
   function automatic config_t make_config(int shift, int mant, int loop_threshold, int reseed_threshold,
                                           int detect_threshold, int g0_first, int g0_last,
                                           int g1_first, int g1_last);
-    config_t cfg;
-    cfg.loop_shift = shift;
-    cfg.loop_mant = mant;
-    cfg.loop_threshold = loop_threshold;
-    cfg.reseed_threshold = reseed_threshold;
-    cfg.detect_threshold = detect_threshold;
-    cfg.gate0_first = g0_first;
-    cfg.gate0_last = g0_last;
-    cfg.gate1_first = g1_first;
-    cfg.gate1_last = g1_last;
-    return cfg;
+    config_t settings;
+    settings.loop_shift = shift;
+    settings.loop_mant = mant;
+    settings.loop_threshold = loop_threshold;
+    settings.reseed_threshold = reseed_threshold;
+    settings.detect_threshold = detect_threshold;
+    settings.gate0_first = g0_first;
+    settings.gate0_last = g0_last;
+    settings.gate1_first = g1_first;
+    settings.gate1_last = g1_last;
+    return settings;
   endfunction
 
-  // Custom segments from per-pair amplitude and interferometric phase
+  // Build a segment from per-pair amplitude and interferometric phase
   function automatic void make_pairs(real level [PAIRS], real psi [PAIRS], real rate, real start,
                                      output bit [47:0] pairs [PAIRS]);
     real two_pi = 6.283185307179586;
@@ -837,27 +848,21 @@ module dbf_tb;
     return level;
   endfunction
 
-  function automatic void record_pairs(segment_record rec, output bit [47:0] pairs [PAIRS]);
+  function automatic void record_pairs(segment_record record, output bit [47:0] pairs [PAIRS]);
     for (int k = 0; k < PAIRS; k++)
-      pairs[k] = {rec.ai[k][11:0], rec.aq[k][11:0], rec.bi[k][11:0], rec.bq[k][11:0]};
+      pairs[k] = {record.ai[k][11:0], record.aq[k][11:0], record.bi[k][11:0], record.bq[k][11:0]};
   endfunction
 
   // Search a pair whose detector phase without rotation is exactly the given value
   function automatic bit [47:0] pair_with_phase(longint target);
-    longint a_i, a_q, b_i, b_q, re, im, angle, magnitude, sign;
+    longint a_i, a_q, b_i, b_q, phase, magnitude, sign;
     sign = target < 0 ? -1 : 1;
     for (int radius = 300; radius < 1100; radius++)
       for (int offset = -60; offset <= 60; offset++) begin
         rotate(0, 1000, 0, a_i, a_q);
         rotate(0, offset, -sign * radius, b_i, b_q);
-        a_i = gain_correct(a_i);
-        a_q = gain_correct(a_q);
-        b_i = gain_correct(b_i);
-        b_q = gain_correct(b_q);
-        re = a_i * b_i + a_q * b_q;
-        im = a_q * b_i - a_i * b_q;
-        vectoring(re >>> 4, im >>> 4, 22, angle, magnitude);
-        if ((angle >>> 4) == target) begin
+        detect_pair(gain_correct(a_i), gain_correct(a_q), gain_correct(b_i), gain_correct(b_q), phase, magnitude);
+        if (phase == target) begin
           int x = offset;
           int y = -sign * radius;
           return {12'd1000, 12'd0, x[11:0], y[11:0]};
@@ -895,7 +900,7 @@ module dbf_tb;
                    (window_end_time - window_start_time) / 1000.0, rate));
   endtask
 
-  // Run 1: sustained traffic
+  // Measure throughput under sustained traffic
   task automatic test_workload();
     longint base;
     real rate;
@@ -908,12 +913,14 @@ module dbf_tb;
     wait_pairs_accepted(window_end_pair);
     rate = real'(window_end_pair - window_start_pair) / ((window_end_time - window_start_time) / 1000.0);
     $display("FIGURE throughput_mpairs_per_s %.2f", rate);
+    $display("FIGURE steady_start_ns %.1f", window_start_time);
+    $display("FIGURE steady_end_ns %.1f", window_end_time);
     if ((window_end_time - window_start_time) > (window_end_pair - window_start_pair) * beam_period + 0.01)
       fail($sformatf("input took %.1f ns for %0d pairs, more than one cycle a pair",
                      window_end_time - window_start_time, window_end_pair - window_start_pair));
   endtask
 
-  // Run 2: corrected-beam back-pressure
+  // Stall the corrected-beam output
   task automatic test_cb_stall();
     longint base;
     start_up();
@@ -930,10 +937,10 @@ module dbf_tb;
     cb_percent = 75;
     for (int s = 4; s < 6; s++)
       for (int b = 0; b < 2; b++)
-        for (int w = 0; w < 2; w++) queue_segment(w, b, s, rng.below(40));
+        for (int w = 0; w < 2; w++) queue_segment(w, b, s, stimulus.below(40));
   endtask
 
-  // Run 3: detection back-pressure
+  // Stall the detection output
   task automatic test_det_stall();
     start_up();
     note("det_stall: det_ready low for long stretches, cb_ready random");
@@ -948,7 +955,7 @@ module dbf_tb;
     queue_survey(0, 3, 2, 1);
   endtask
 
-  // Run 4: identical samples at full rate and at 51.2 M pairs/s
+  // Send identical samples at full rate and at 51.2 M pairs/s
   task automatic test_rate();
     bit [47:0] stored [int][PAIRS];
     bit [47:0] pairs [PAIRS];
@@ -960,7 +967,7 @@ module dbf_tb;
     for (int s = 0; s < 2; s++)
       for (int b = 0; b < 3; b++)
         for (int w = 0; w < 2; w++) begin
-          scene_of(w, b).make_segment(s, rng, pairs);
+          scene_of(w, b).make_segment(s, stimulus, pairs);
           stored[(w * 256 + b) * 256 + s] = pairs;
           queue_pairs(pairs, w, b, s);
         end
@@ -980,7 +987,7 @@ module dbf_tb;
     report_rate("pass 2 input", base + 1, base + 12 * PAIRS);
     wait_drained();
 
-    // Both passes must agree pair for pair
+    // Compare both passes pair for pair
     for (int s = 0; s < 2; s++)
       for (int b = 0; b < 3; b++)
         for (int w = 0; w < 2; w++) begin
@@ -996,7 +1003,7 @@ module dbf_tb;
     pace = 25;
   endtask
 
-  // Run 5: beam reset in mid-traffic
+  // Reset the beam domain in mid-traffic
   task automatic test_beam_reset();
     longint base;
     bit [31:0] prior, during_first, during_second;
@@ -1035,11 +1042,14 @@ module dbf_tb;
     wait_beam(150);
     beam_reset(6);
     wait_beam_up();
-    note("beam_reset: segment 3 of beams 0 and 1 after the reset");
-    queue_survey(0, 2, 3, 1);
+    note("beam_reset: segments 255, 128 and 1 as the first of their beams after the reset");
+    queue_segment(0, 0, 255);
+    queue_segment(1, 0, 128);
+    queue_segment(0, 1, 1);
+    queue_segment(1, 1, 2);
   endtask
 
-  // Run 6: fabric reset in mid-traffic
+  // Reset the fabric domain in mid-traffic
   task automatic test_fabric_reset();
     longint base;
     config_t custom = make_config(5, 3, 40, 2500, 300, 1, 4, 0, 255);
@@ -1047,8 +1057,11 @@ module dbf_tb;
     longint up_cycle;
     note("fabric_reset: beam domain released first, fabric held in reset for 12 us");
     start_up(600);
-    if (beam_release_cycle + SWEEP_CYCLES > fabric_release_cycle)
-      fail("fabric_reset: fabric released before the clear sweep ended");
+    if (beam_up_cycle <= fabric_release_cycle)
+      fail($sformatf("in_ready rose in beam cycle %0d, before the fabric reset was released in cycle %0d",
+                     beam_up_cycle, fabric_release_cycle));
+    note($sformatf("fabric_reset: in_ready rose %0d cycles after the fabric reset was released",
+                   beam_up_cycle - fabric_release_cycle));
     write_config(custom);
     commit();
     base = accepted_total;
@@ -1057,7 +1070,7 @@ module dbf_tb;
     note("fabric_reset: commit of a new set, then a fabric reset during its transfer");
     write_config(lost);
     reg_write(REG_COMMIT, 1);
-    fabric_reset(12, REG_SWATH1_GATE, 32'h0000_1234);
+    fabric_reset(300, REG_SWATH1_GATE, 32'h0000_1234);
     foreach (shadow[i]) check_register(12'(i * 4), "after the fabric reset");
     reg_write(REG_SWATH1_GATE, 32'h0000_FF00);
     note("fabric_reset: defaults sent to the beam domain");
@@ -1065,7 +1078,7 @@ module dbf_tb;
     check_register(REG_ID, "after the fabric reset");
   endtask
 
-  // Run 7: configuration commits
+  // Commit configuration sets in mid-traffic
   task automatic test_commit();
     longint base;
     ahb_op_t ops [$];
@@ -1108,7 +1121,7 @@ module dbf_tb;
     commit();
   endtask
 
-  // Run 8: tracking loop delay and noise immunity
+  // Measure the loop delay and the noise immunity
   task automatic test_loop();
     bit [47:0] pairs [PAIRS];
     real level [PAIRS];
@@ -1151,11 +1164,11 @@ module dbf_tb;
     scene.water_level = 1000.0;
     scene.noise_level = 5.0;
     for (int s = 0; s < 4; s++) begin
-      scene.make_segment(s, rng, pairs);
+      scene.make_segment(s, stimulus, pairs);
       if (s == 2)
         for (int k = 0; k < PAIRS; k++) begin
-          int a_i = rng.between(-60, 60), a_q = rng.between(-60, 60);
-          int b_i = rng.between(-60, 60), b_q = rng.between(-60, 60);
+          int a_i = stimulus.between(-60, 60), a_q = stimulus.between(-60, 60);
+          int b_i = stimulus.between(-60, 60), b_q = stimulus.between(-60, 60);
           pairs[k] = {a_i[11:0], a_q[11:0], b_i[11:0], b_q[11:0]};
         end
       queue_pairs(pairs, 1, 30, s);
@@ -1165,14 +1178,14 @@ module dbf_tb;
     after_rec = find_watched(1, 30, 3);
     if (noise_rec == null || after_rec == null) fail("loop: noise segment not delivered");
     else begin
-      hypothesis h = noise_rec.hypotheses[0];
-      longint largest = ((longint'(1) << 19) * h.cfg.loop_mant + (h.cfg.loop_shift > 0 ? longint'(1) << (h.cfg.loop_shift - 1) : 0)) >>> h.cfg.loop_shift;
-      longint bound = h.above_threshold * largest;
-      longint moved = h.inc_end - h.inc_start;
+      hypothesis outcome = noise_rec.hypotheses[0];
+      longint largest = ((longint'(1) << 19) * outcome.settings.loop_mant + (outcome.settings.loop_shift > 0 ? longint'(1) << (outcome.settings.loop_shift - 1) : 0)) >>> outcome.settings.loop_shift;
+      longint bound = outcome.above_threshold * largest;
+      longint moved = outcome.inc_end - outcome.inc_start;
       note($sformatf("loop: noise segment kept increment %0d, stored %0d; %0d residual magnitudes at or above the threshold, bound %0d",
-                     h.inc_start, h.inc_end, h.above_threshold, bound));
-      if (h.reseeded || after_rec.hypotheses[0].reseeded) fail("loop: the locked beam was re-seeded");
-      if (h.above_threshold != 0) fail("loop: noise pairs reached the loop threshold");
+                     outcome.inc_start, outcome.inc_end, outcome.above_threshold, bound));
+      if (outcome.reseeded || after_rec.hypotheses[0].reseeded) fail("loop: the locked beam was re-seeded");
+      if (outcome.above_threshold != 0) fail("loop: noise pairs reached the loop threshold");
       if ((moved < 0 ? -moved : moved) > bound) fail("loop: the stored increment left its bound");
     end
 
@@ -1186,7 +1199,7 @@ module dbf_tb;
       segment_record second = find_watched(0, 70, 1);
       bit [47:0] replay [2][PAIRS];
       longint difference = second.estimate - sext(second.hypotheses[0].start_state.trk_inc, 19);
-      longint magnitude = first.hypotheses[0].residual_mag[128];
+      longint magnitude = first.hypotheses[0].residual_magnitude[128];
       segment_record check;
       if (difference < 0) difference = -difference;
       record_pairs(first, replay[0]);
@@ -1208,9 +1221,11 @@ module dbf_tb;
     end
   endtask
 
-  // Run 9: full-scale input
+  // Drive full-scale input
   task automatic test_full_scale();
     bit [47:0] pairs [PAIRS];
+    real level [PAIRS];
+    real psi [PAIRS];
     real rates [6] = '{0.0123, 0.0625, -0.1111, 0.249, 0.26, -0.27};
     start_up();
     note("full_scale: constant-phase full-scale segments 5 to 7 of one beam");
@@ -1218,14 +1233,14 @@ module dbf_tb;
     for (int s = 5; s < 8; s++) queue_pairs(pairs, 0, 40, s);
     for (int k = 0; k < PAIRS; k++) pairs[k] = {12'h800, 12'h800, 12'h7FF, 12'h7FF};
     for (int s = 5; s < 7; s++) queue_pairs(pairs, 1, 40, s);
-    // A full-scale pair with B equal to A gives Re P at the top of its range
-    note("full_scale: crossing onto a full-scale pair with B equal to A");
-    for (int k = 0; k < PAIRS; k++) pairs[k] = {12'h800, 12'h800, 12'h800, 12'h800};
-    begin
-      int b_i = quantize(1000.0 * 1.41421356 * $cos(6.283185307179586 * (0.625 - 0.02)));
-      int b_q = quantize(1000.0 * 1.41421356 * $sin(6.283185307179586 * (0.625 - 0.02)));
-      pairs[0] = {-12'sd1000, -12'sd1000, b_i[11:0], b_q[11:0]};
+    // Pair 0 of a seeded segment is not rotated, so a full-scale pair with B equal to A gives Re P = 2^23
+    note("full_scale: crossing from an unrotated full-scale pair with B equal to A");
+    for (int k = 0; k < PAIRS; k++) begin
+      level[k] = 1000.0;
+      psi[k] = 0.02;
     end
+    make_pairs(level, psi, 0.003, 0.1, pairs);
+    pairs[0] = {12'h800, 12'h800, 12'h800, 12'h800};
     queue_pairs(pairs, 0, 47, 0);
 
     note("full_scale: full-scale ramps at several phase rates");
@@ -1242,7 +1257,7 @@ module dbf_tb;
       for (int b = 0; b < 6; b++) queue_segment(b % 2, 41 + b, s);
   endtask
 
-  // Run 10: bottom detection
+  // Place bottom crossings
   task automatic test_detect();
     bit [47:0] pairs [PAIRS];
     real level [PAIRS];
@@ -1366,12 +1381,12 @@ module dbf_tb;
     for (int k = 0; k < PAIRS; k++) begin
       real turn = -0.01 * (k % 100);
       real side = (k % 100) < 50 ? -0.05 : 0.05;
-      int v [4];
-      v[0] = quantize(700.0 * $cos(6.283185307179586 * turn));
-      v[1] = quantize(700.0 * $sin(6.283185307179586 * turn));
-      v[2] = quantize(700.0 * $cos(6.283185307179586 * (turn - side)));
-      v[3] = quantize(700.0 * $sin(6.283185307179586 * (turn - side)));
-      pairs[k] = {quarter_turns(v[0], v[1], k), quarter_turns(v[2], v[3], k)};
+      int values [4];
+      values[0] = quantize(700.0 * $cos(6.283185307179586 * turn));
+      values[1] = quantize(700.0 * $sin(6.283185307179586 * turn));
+      values[2] = quantize(700.0 * $cos(6.283185307179586 * (turn - side)));
+      values[3] = quantize(700.0 * $sin(6.283185307179586 * (turn - side)));
+      pairs[k] = {quarter_turns(values[0], values[1], k), quarter_turns(values[2], values[3], k)};
     end
     queue_pairs(pairs, 1, 53, 9);
     wait_drained();
@@ -1407,7 +1422,7 @@ module dbf_tb;
     queue_pairs(pairs, 1, 61, 0);
   endtask
 
-  // Run 11: segment order, framing and counters
+  // Vary segment order and framing
   task automatic test_order();
     bit [47:0] pairs [PAIRS];
     int order [10] = '{0, 1, 3, 4, 4, 5, 254, 255, 0, 1};
@@ -1416,16 +1431,16 @@ module dbf_tb;
     for (int s = 0; s < 4; s++) queue_segment(0, 7, s);
 
     note("order: tag changes inside segments (beam, swath, segment) and a single stray pair");
-    scene_of(0, 8).make_segment(0, rng, pairs);
+    scene_of(0, 8).make_segment(0, stimulus, pairs);
     queue_pairs(pairs, 0, 8, 0, 0, 100);
     queue_segment(0, 136, 0);
-    scene_of(0, 9).make_segment(1, rng, pairs);
+    scene_of(0, 9).make_segment(1, stimulus, pairs);
     queue_pairs(pairs, 0, 9, 1, 0, 200);
     queue_segment(1, 9, 1);
-    scene_of(1, 9).make_segment(2, rng, pairs);
+    scene_of(1, 9).make_segment(2, stimulus, pairs);
     queue_pairs(pairs, 1, 9, 2, 0, 255);
     queue_segment(1, 9, 130);
-    scene_of(0, 10).make_segment(0, rng, pairs);
+    scene_of(0, 10).make_segment(0, stimulus, pairs);
     queue_pairs(pairs, 0, 10, 0, 0, 1);
     queue_segment(0, 10, 1);
 
@@ -1440,10 +1455,10 @@ module dbf_tb;
     note("order: interleaved swaths with gaps at the input");
     for (int s = 0; s < 2; s++)
       for (int b = 200; b < 202; b++)
-        for (int w = 0; w < 2; w++) queue_segment(w, b, s, rng.below(300));
+        for (int w = 0; w < 2; w++) queue_segment(w, b, s, stimulus.below(300));
   endtask
 
-  // Run 12: register file and AHB-Lite slave
+  // Exercise the register file and the AHB-Lite slave
   task automatic test_registers();
     ahb_op_t ops [$];
     bit [31:0] value;
@@ -1455,7 +1470,7 @@ module dbf_tb;
 
     note("registers: full-word writes, masks and reads right after writes");
     for (int word = 4; word <= 9; word++) begin
-      bit [31:0] data = rng.next();
+      bit [31:0] data = stimulus.next();
       ops.delete();
       ops.push_back(ahb_op(1, 12'(word * 4), 32'hFFFF_FFFF));
       ops.push_back(ahb_op(0, 12'(word * 4)));
@@ -1472,7 +1487,7 @@ module dbf_tb;
     note("registers: byte and halfword writes, byte reads");
     for (int word = 4; word <= 9; word++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        bit [31:0] data = rng.next();
+        bit [31:0] data = stimulus.next();
         reg_write(12'(word * 4 + lane), data, 0);
         check_register(12'(word * 4), "byte write");
         ops.delete();
@@ -1481,7 +1496,7 @@ module dbf_tb;
         if (ops[0].data !== shadow[word]) fail($sformatf("byte read of 0x%03h gives 0x%08h, expected the whole word 0x%08h", word * 4 + lane, ops[0].data, shadow[word]));
       end
       for (int half = 0; half < 2; half++) begin
-        reg_write(12'(word * 4 + 2 * half), rng.next(), 1);
+        reg_write(12'(word * 4 + 2 * half), stimulus.next(), 1);
         check_register(12'(word * 4), "halfword write");
       end
     end
@@ -1516,8 +1531,8 @@ module dbf_tb;
 
     note("registers: COMMIT written with 0 and in its upper lanes sends nothing");
     reg_write(REG_COMMIT, 0);
-    reg_write(REG_COMMIT + 1, 32'h0000_0100, 0);
-    reg_write(REG_COMMIT + 2, 32'h0001_0000, 1);
+    reg_write(REG_COMMIT + 1, 32'h0000_01FF, 0);
+    reg_write(REG_COMMIT + 2, 32'h0001_FFFF, 1);
     wait_fabric(4);
     check_register(REG_STATUS, "no commit", 1);
 
@@ -1553,15 +1568,15 @@ module dbf_tb;
     repeat (cycles) @(negedge fabric_clk);
   endtask
 
-  // Run selection
+  // Select and run the test
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("failure_limit=%d", failure_limit));
     if ($value$plusargs("trace=%s", trace_text)) void'($sscanf(trace_text, "%d,%d,%d", trace_swath, trace_beam, trace_segment));
     model = new();
-    rng = new(seed * 7919 + test_name.len());
-    stall_rng = new(seed * 104729 + 17);
+    stimulus = new(seed * 7919 + test_name.len());
+    stall_random = new(seed * 104729 + 17);
     reset_shadow();
     active_sets.push_back(default_config());
     note($sformatf("run %s, seed %0d, beam clock %.3f ns, fabric clock 20 ns", test_name, seed, beam_period));
