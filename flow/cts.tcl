@@ -35,8 +35,8 @@ set channel [open $clock_cells_file]
 set clock_cells [string trim [read $channel]]
 close $channel
 
-# Pad the tie cells for every legalisation of this stage
-set_placement_padding -masters $tie_cell -left 1 -right 1
+# Pad the cells that break npc.2 for every legalisation of this stage
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # Build both trees
 # The tree builder balances the SRAM clock pins with the registers of

@@ -55,7 +55,8 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gd
 $(BUILD)/reports/%.png: $(BUILD)/%.def flow/picture.tcl
 	$(call run_layout,QT_QPA_PLATFORM=offscreen STAGE=$* openroad -no_splash -gui -exit flow/picture.tcl,picture_$*)
 
-.PHONY: floorplan place cts route final layout margins picture picture-final check-floorplan check-floorplan-bad
+.PHONY: floorplan place cts route final layout margins margins-bad picture picture-final check-floorplan check-floorplan-bad \
+  fit-rc check-rc check-rc-bad check-clocks check-clocks-bad
 
 floorplan: $(BUILD)/2_floorplan.odb
 
@@ -72,6 +73,65 @@ layout: final
 # Hold each stage's setup margin to the routed timing
 margins: $(BUILD)/5_route.odb
 	BUILD=$(BUILD) tclsh flow/margins.tcl
+
+# Show that the margins check fails when the clock tree stage was 1 ns too hopeful
+margins-bad: $(BUILD)/5_route.odb
+	mkdir -p $(BUILD)/scratch/margins
+	cp $(addprefix $(BUILD)/reports/,synth_endpoints.txt 3_place_endpoints.txt 5_route_endpoints.txt) $(BUILD)/scratch/margins/
+	awk 'NF == 3 { $$3 = sprintf("%.4f", $$3 + 1.0) } { print }' $(BUILD)/reports/4_cts_endpoints.txt \
+	  > $(BUILD)/scratch/margins/4_cts_endpoints.txt
+	@if MARGINS_DIR=$(BUILD)/scratch/margins BUILD=$(BUILD) tclsh flow/margins.tcl > $(BUILD)/logs/margins_bad.log 2>&1; then \
+	  cat $(BUILD)/logs/margins_bad.log; echo "check: the hopeful clock tree stage passed"; exit 1; \
+	fi
+	@cat $(BUILD)/logs/margins_bad.log
+	@grep -q "^margins: FAIL cts" $(BUILD)/logs/margins_bad.log \
+	  || { echo "check: the check failed, but not on the clock tree stage"; exit 1; }
+	@echo "check: the hopeful clock tree stage was caught"
+
+# Fit the layer RC to the routed extraction
+# The fit is written into the flow, where the technology set-up takes it up.
+RC_RUN ?= the routed run of commit $(shell git describe --always --dirty 2>/dev/null)
+
+fit-rc: $(BUILD)/6_final.odb
+	$(call run_layout,RC_RUN="$(RC_RUN)" $(PNR) -exit flow/fit_rc.tcl,fit_rc)
+
+# Hold the layer values in use to a fresh fit
+check-rc: $(BUILD)/6_final.odb
+	$(call run_layout,$(PNR) -exit flow/check_rc.tcl,check_rc)
+
+# Show that the check fails on a met2 capacitance 10% high
+check-rc-bad: $(BUILD)/6_final.odb
+	mkdir -p $(BUILD)/scratch $(BUILD)/logs
+	awk '$$1 == "set_layer_rc" && $$3 == "met2" { $$7 = sprintf("%.4e", $$7 * 1.1) } { print }' \
+	  $(BUILD)/tech/layer_rc.tcl > $(BUILD)/scratch/layer_rc_high.tcl
+	@if RC_USED=$(BUILD)/scratch/layer_rc_high.tcl BUILD=$(BUILD) THREADS=$(THREADS) $(PNR) -exit flow/check_rc.tcl \
+	    > $(BUILD)/logs/check_rc_bad.log 2>&1; then \
+	  grep "^rc:" $(BUILD)/logs/check_rc_bad.log; echo "check: the high met2 capacitance passed"; exit 1; \
+	fi
+	@grep "^rc:" $(BUILD)/logs/check_rc_bad.log
+	@grep -q "^rc: met2 .*capacitance.* off$$" $(BUILD)/logs/check_rc_bad.log \
+	  || { echo "check: the check failed, but not on met2"; exit 1; }
+	@echo "check: the high met2 capacitance was caught"
+
+# Hold utilisation, skew and insertion delay of the routed layout
+check-clocks: $(BUILD)/6_final.odb
+	$(call run_layout,$(PNR) -exit flow/check_clocks.tcl,check_clocks)
+
+# Show that the check fails with the large buffers of the beam clock tree
+# swapped for the smallest
+check-clocks-bad: $(BUILD)/6_final.odb
+	mkdir -p $(BUILD)/scratch $(BUILD)/logs
+	sed -E 's/^( *- clkbuf_[^ ]*beam_clk sky130_fd_sc_hd__clkbuf)_(16|8) /\1_1 /' $(BUILD)/6_final.def \
+	  > $(BUILD)/scratch/weak_clock_buffers.def
+	@if cmp -s $(BUILD)/6_final.def $(BUILD)/scratch/weak_clock_buffers.def; then echo "check: no large clock buffer found"; exit 1; fi
+	@if CLOCKS_DEF=$(BUILD)/scratch/weak_clock_buffers.def BUILD=$(BUILD) THREADS=$(THREADS) $(PNR) -exit flow/check_clocks.tcl \
+	    > $(BUILD)/logs/check_clocks_bad.log 2>&1; then \
+	  grep "^clocks:" $(BUILD)/logs/check_clocks_bad.log; echo "check: the weak clock buffers passed"; exit 1; \
+	fi
+	@grep "^clocks:" $(BUILD)/logs/check_clocks_bad.log
+	@grep -q "^clocks: FAIL beam_clk" $(BUILD)/logs/check_clocks_bad.log \
+	  || { echo "check: the check failed, but not on beam_clk"; exit 1; }
+	@echo "check: the weak clock buffers were caught"
 
 picture: $(BUILD)/reports/3_place.png
 

@@ -28,7 +28,9 @@ for name, (number, fill_number) in metals.items():
 for name, number in cuts.items():
     lines.append(f"{name} NET,SPNET,VIA {number} {cut}")
 lines.append("DIEAREA ALL 235 4")
-map_path = os.path.splitext(gds_out)[0] + ".map"
+# KLayout takes relative LEF and map paths from the DEF's folder, so every
+# path is made absolute first.
+map_path = os.path.abspath(os.path.splitext(gds_out)[0] + ".map")
 with open(map_path, "w") as channel:
     channel.write("\n".join(lines) + "\n")
 
@@ -37,7 +39,7 @@ with open(map_path, "w") as channel:
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.map_file = map_path
-config.lef_files = lef_files.split(",")
+config.lef_files = [os.path.abspath(path) for path in lef_files.split(",")]
 config.read_lef_with_def = False
 config.macro_resolution_mode = 2
 options.lefdef_config = config

@@ -63,10 +63,9 @@ foreach side {north south} {
   }
 }
 
-# Pad the tie cells
-# A tie cell that abuts some neighbours breaks the kit's npc.2 rule, so it
-# keeps one site clear on each side at every legalisation.
-set_placement_padding -masters $tie_cell -left 1 -right 1
+# Pad the cells that break npc.2 when they abut
+# They keep one site clear on each side at every legalisation.
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # Place globally
 set start [clock seconds]

@@ -28,8 +28,8 @@ set channel [open $dont_use_file]
 set_dont_use [read $channel]
 close $channel
 
-# Pad the tie cells for every legalisation of this stage
-set_placement_padding -masters $tie_cell -left 1 -right 1
+# Pad the cells that break npc.2 for every legalisation of this stage
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # Reserve routing capacity by layer
 # The lower layers lose most, since the cells' pins and the rails crowd them.

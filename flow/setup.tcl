@@ -52,8 +52,14 @@ foreach corner $corners {
         lappend liberty($corner) $tech_dir/lib/${master}_TT_1p8V_25C.lib
     }
 }
-set tech_lef $kit_dir/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lefs [list $kit_dir/lef/sky130_fd_sc_hd.lef $kit_dir/lef/sky130_ef_sc_hd.lef]
+# The technology and cell LEFs are the installed flow's sky130hd views of the
+# kit, which sign-off reads the layout with. The kit's own cell LEF has no
+# diffusion areas on output pins, so antenna repair against it left six nets
+# that sign-off's antenna check found over the ratio.
+set platform_lef_dir $::env(FLOW_HOME)/platforms/sky130hd/lef
+set kit_tech_lef $kit_dir/techlef/sky130_fd_sc_hd__nom.tlef
+set tech_lef $platform_lef_dir/sky130_fd_sc_hd.tlef
+set cell_lefs [list $platform_lef_dir/sky130_fd_sc_hd_merged.lef]
 set macro_lefs [lmap master $sram_masters { string cat $tech_dir/lef/$master.lef }]
 set cell_gds $kit_dir/gds/sky130_fd_sc_hd.gds
 set macro_gds [lmap master $sram_masters { string cat $sram_kit_dir/gds/$master.gds }]
@@ -75,17 +81,25 @@ set site unithd
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1
 
+# Cells kept one site apart from their neighbours
+# The tie cell and and2_0 each break the kit's npc.2 rule when they abut some
+# neighbours (and2_0 beside o21ai_0 and o21ai_1 in the first routed run).
+set padded_cells [list $tie_cell sky130_fd_sc_hd__and2_0]
+
 # Electrical limits
 set max_transition 1.2
 set sram_antenna_gate_area 0.06
 
 # Routing and parasitics
-# Pre-route estimates take the slow corner's extraction rules, since setup
-# repair is driven by them.
+# Pre-route estimates take the layer values fitted to this block's routed
+# extraction at the slow corner (make fit-rc), since setup repair is driven by
+# them. Until a fit exists they are derived from the slow corner's rules.
 set signal_layers {met1 met4}
 set supply_layers {met4 met5}
 set rc_rules $corner_rc($slow_corner)
 set layer_rc_file $tech_dir/layer_rc.tcl
+set layer_rc_kit_file $tech_dir/layer_rc_kit.tcl
+set layer_rc_fitted_file flow/layer_rc_fitted.tcl
 foreach corner $corners {
     set extraction_rules($corner) $rules_dir/rules.openrcx.sky130A.$corner_rc($corner).calibre
 }

@@ -140,9 +140,11 @@ foreach master $sram_masters {
     puts "tech: $master.lef, gate area on $count inputs"
 }
 
-# Read pitch, width and via resistance from the technology abstract
+# Read pitch, width and via resistance from the kit's technology abstract
+# The flow's own abstract has the same pitches and widths but no cut
+# resistances.
 set layer ""
-foreach line [split [read_text $tech_lef] \n] {
+foreach line [split [read_text $kit_tech_lef] \n] {
     if {[regexp {^LAYER (\S+)} $line -> layer]} continue
     if {[regexp {^END } $line]} { set layer "" }
     if {$layer eq ""} continue
@@ -173,6 +175,23 @@ foreach layer {met1 met2 met3 met4 met5} {
 foreach via {mcon via via2 via3 via4} {
     lappend lines [format "set_layer_rc -via %s -resistance %.4e" $via [expr {$cut_resistance($via) / 1000.0}]]
 }
-write_text $layer_rc_file [join $lines \n]\n
-puts "tech: [file tail $layer_rc_file] from [file tail $rules_file]"
+write_text $layer_rc_kit_file [join $lines \n]\n
+puts "tech: [file tail $layer_rc_kit_file] from [file tail $rules_file]"
+
+# Choose the pre-route layer values
+# A fit to this block's routed extraction replaces the kit-derived values,
+# which stay behind as the starting point of the next fit.
+if {[file exists $layer_rc_fitted_file]} {
+    set fitted [read_text $layer_rc_fitted_file]
+    foreach name {met1 met2 met3 met4 met5 mcon via via2 via3 via4} {
+        if {![regexp -line "^set_layer_rc -(layer|via) $name -resistance \\S+" $fitted]} {
+            error "tech: $layer_rc_fitted_file sets no value for $name"
+        }
+    }
+    write_text $layer_rc_file $fitted
+    puts "tech: [file tail $layer_rc_file] from $layer_rc_fitted_file"
+} else {
+    write_text $layer_rc_file [join $lines \n]\n
+    puts "tech: [file tail $layer_rc_file] from [file tail $rules_file], no fit yet"
+}
 puts "tech: done"

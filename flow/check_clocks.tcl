@@ -1,0 +1,182 @@
+# Clock trees and utilisation of the routed layout
+
+source flow/setup.tcl
+
+set failures 0
+proc fail {message} {
+  global failures
+  puts "clocks: FAIL $message"
+  incr failures
+}
+
+# Limits
+# The specification's floorplan sizes the cells and taps for 48% utilisation
+# of the core, with the macros.
+# Skew among all sinks of a clock, SRAM clock pins included, is held to the
+# setup uncertainty of 3% of its period, because the timing budget sets
+# nothing aside for skew beyond it. That is stricter than holding only the
+# registers on port paths to 3% around their mean.
+# Insertion delay is bounded for the parent. There the whole tree lies off the
+# common clock path of every port path, so the 5% early and late derates turn
+# a tenth of the insertion delay into skew at the ports, which must also stay
+# within the 3% uncertainty. The bound is therefore 30% of the period, 3.75 ns
+# for beam_clk and 6 ns for fabric_clk, at every corner.
+set utilisation_limit 48.0
+set skew_share 0.03
+set insertion_share 0.30
+
+# Read views at both corners and the final layout
+set def_file [expr {[info exists ::env(CLOCKS_DEF)] ? $::env(CLOCKS_DEF) : ""}]
+set layout [expr {$def_file eq "" ? "$build/6_final.odb" : $def_file}]
+set inputs [list $layout]
+foreach corner [list $slow_corner $fast_corner] { lappend inputs $build/5_route_$corner.spef }
+foreach path $inputs {
+  if {![file exists $path]} {
+    puts "clocks: FAIL, $path is missing"
+    exit 1
+  }
+}
+puts "clocks: reading $layout"
+define_corners $slow_corner $fast_corner
+foreach corner [list $slow_corner $fast_corner] {
+  foreach lib $liberty($corner) { read_liberty -corner $corner $lib }
+}
+if {$def_file eq ""} {
+  read_db $layout
+} else {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+  read_def $layout
+}
+set ::clock_tree_built 1
+read_sdc $sdc_func
+foreach corner [list $slow_corner $fast_corner] {
+  read_spef -corner $corner $build/5_route_$corner.spef
+}
+
+# Measure utilisation over the specified core
+# Fill cells are left out, taps count. The core is the specification's
+# 2,570 by 1,710 um, as in the stage reports, because a layout read from DEF
+# knows only its rows, which stop at the macros.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_area [expr {2570.0 * 1710.0}]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match sky130_fd_sc_hd__fill_* [$master getName]]} continue
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+set utilisation [expr {100 * ($cell_area + $macro_area) / $core_area}]
+set message [format "utilisation %.2f%% of the %.0f um2 core (%d cells and taps %.0f um2, macros %.0f um2), limit %.0f%%" \
+  $utilisation $core_area $cells $cell_area $macro_area $utilisation_limit]
+if {$utilisation > $utilisation_limit} {
+  fail $message
+} else {
+  puts "clocks: ok   $message"
+}
+
+# Find each sink's latency of the edge that clocks it
+# The latency is the middle of the early and late arrival, so the derates do
+# not show as skew. A register on the falling edge has half a period taken off.
+proc sink_latency {pin clock edge corner half_period} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+  set head [expr {$edge eq "rise" ? "($clock ^)" : "($clock v)"}]
+  set at [string first $head $text]
+  if {$at < 0} { return "" }
+  set fields [string range $text [expr {$at + [string length $head]}] end]
+  if {![regexp {^\s*r\s+(\S+)\s+f\s+(\S+)} $fields -> rise fall]} { return "" }
+  foreach window [list $rise $fall] {
+    if {[scan $window %f:%f early late] == 2} {
+      set latency [expr {($early + $late) / 2}]
+      return [expr {$edge eq "rise" ? $latency : $latency - $half_period}]
+    }
+  }
+  return ""
+}
+
+# Measure skew and insertion delay of each clock at each corner
+set report [open $build/reports/6_final_clocks.rpt w]
+puts $report [format "%-10s %-14s %6s %8s %8s %8s %8s %8s %8s" clock corner sinks min_ns mean_ns max_ns skew_ns skew_max insert_max]
+foreach clock {beam_clk fabric_clk} {
+  set period [get_property [get_clocks $clock] period]
+  set half_period [expr {$period / 2}]
+  set skew_limit [expr {$skew_share * $period}]
+  set insertion_limit [expr {$insertion_share * $period}]
+  # List the clock pins that the clock reaches
+  # The SRAMs' port-1 clock pins are tied low and left out.
+  set sinks {}
+  set tied 0
+  foreach edge {rise fall} {
+    foreach pin [all_registers -clock $clock -${edge}_clock $clock -edge_triggered -clock_pins] {
+      if {$clock in [lmap reaching [get_property $pin clocks] { get_name $reaching }]} {
+        lappend sinks [list $pin $edge]
+      } else {
+        incr tied
+      }
+    }
+  }
+  puts "clocks: $clock reaches [llength $sinks] clock pins, $tied more are tied off"
+  if {[llength $sinks] == 0} {
+    fail "$clock reaches no register"
+    continue
+  }
+  foreach corner [list $slow_corner $fast_corner] {
+    set latencies {}
+    set unclocked 0
+    set latest ""
+    set latest_latency -1e9
+    foreach sink $sinks {
+      lassign $sink pin edge
+      set latency [sink_latency $pin $clock $edge $corner $half_period]
+      if {$latency eq ""} {
+        incr unclocked
+        continue
+      }
+      lappend latencies $latency
+      if {$latency > $latest_latency} {
+        set latest_latency $latency
+        set latest [get_full_name $pin]
+      }
+    }
+    if {[llength $latencies] == 0} {
+      fail "$clock has no propagated arrival at $corner_kit($corner)"
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$latencies]
+    set high [tcl::mathfunc::max {*}$latencies]
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set skew [expr {$high - $low}]
+    puts $report [format "%-10s %-14s %6d %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f" $clock $corner_kit($corner) \
+      [llength $latencies] $low $mean $high $skew $skew_limit $insertion_limit]
+    set figures [format "%s %s: %d sinks, insertion delay %.3f to %.3f ns (mean %.3f, latest %s), skew %.3f ns" \
+      $clock $corner_kit($corner) [llength $latencies] $low $high $mean $latest $skew]
+    puts "clocks: $figures"
+    if {$unclocked > 0} { fail "$clock $corner_kit($corner): $unclocked sinks have no clock arrival" }
+    if {$skew > $skew_limit} {
+      fail [format "%s %s skew %.3f ns over the limit of %.3f ns" $clock $corner_kit($corner) $skew $skew_limit]
+    } else {
+      puts [format "clocks: ok   %s %s skew %.3f ns, limit %.3f ns" $clock $corner_kit($corner) $skew $skew_limit]
+    }
+    if {$high > $insertion_limit} {
+      fail [format "%s %s insertion delay %.3f ns over the limit of %.3f ns" $clock $corner_kit($corner) $high $insertion_limit]
+    } else {
+      puts [format "clocks: ok   %s %s insertion delay %.3f ns, limit %.3f ns" $clock $corner_kit($corner) $high $insertion_limit]
+    }
+  }
+}
+close $report
+
+if {$failures > 0} {
+  puts "clocks: FAIL, $failures limits missed in $layout"
+  exit 1
+}
+puts [format "clocks: PASS, utilisation %.2f%%, skew and insertion delay of both clocks within their limits" $utilisation]
