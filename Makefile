@@ -8,7 +8,7 @@ DESIGN := dbf
 STAMPS := $(BUILD)/stamps
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-TECH_OUTPUTS := $(addprefix $(BUILD)/tech/,dont_use.txt clock_cells.txt macro_pins.txt layer_rc.tcl \
+TECH_OUTPUTS := $(addprefix $(BUILD)/tech/,dont_use.txt clock_cells.txt macro_pins.txt layer_rc.tcl layer_rc_kit.tcl \
   lib/sky130_fd_sc_hd__ss_100C_1v60.lib lib/sky130_fd_sc_hd__tt_025C_1v80.lib lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
   lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
   lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef)
@@ -19,6 +19,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/layout.mk
+include tests/tests.mk
 
 # Stamp the inputs of a stage by content
 # The stamp is rewritten only when the checksum of the inputs changes, so a
@@ -36,7 +37,7 @@ $(TECH_OUTPUTS) &: $(STAMPS)/tech.md5
 	tclsh flow/tech.tcl
 
 $(STAMPS)/tech.md5: FORCE
-	$(call content_stamp,flow/tech.tcl flow/setup.tcl,$(PDK_ROOT))
+	$(call content_stamp,flow/tech.tcl flow/setup.tcl $(wildcard flow/layer_rc_fitted.tcl),$(PDK_ROOT))
 
 # Synthesis
 synth: $(BUILD)/1_synth.v
@@ -61,10 +62,35 @@ CI_STEPS := signoff-function place equivalence signoff-early check-floorplan che
 .PHONY: signoff-function signoff-early
 
 signoff-function:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
 
 signoff-early: $(BUILD)/3_place.def
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def --out $(BUILD)/signoff/early
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --early $(BUILD)/3_place.def --out $(BUILD)/signoff/early
+
+# Sign-off of the layout
+# The layout is made first. Sign-off's whole run and the own checks, each with
+# its negative case, then run even after a failure, and the count closes.
+SIGNOFF_STEPS := signoff-full check-scan check-scan-bad check-xprop check-xprop-bad \
+  check-rc check-rc-bad check-clocks check-clocks-bad margins margins-bad
+
+.PHONY: signoff signoff-full
+
+signoff-full:
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(BUILD)/signoff/full
+
+signoff:
+	@if ! $(MAKE) --no-print-directory layout; then \
+	  echo "signoff: FAIL layout"; echo "0 passed, 1 failed"; exit 1; \
+	fi; \
+	echo "signoff: PASS layout"; \
+	passed=1; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then echo "signoff: PASS $$step"; passed=$$((passed + 1)); \
+	  else echo "signoff: FAIL $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Continuous integration
 # Run every step, even after a failure, and close with the count.

@@ -2,10 +2,14 @@
 include = "signoff/dbf.limits.toml"
 design = "design.json"
 
+# Build folder, which make passes as -D build=$(BUILD)
+[vars]
+build = "build/dbf"
+
 [files]
-synth = "build/dbf/1_synth.v"
-def = "build/dbf/6_final.def"
-gds = "build/dbf/6_final.gds"
+synth = "$build/1_synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -15,11 +19,29 @@ sdc = ["constraints/dbf_func.sdc"]
 name = "shift"
 sdc = ["constraints/dbf_shift.sdc"]
 
+# The SRAM LEFs are the run-time copies with antenna gate area on the inputs
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$build/tech/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$build/tech/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name = ["u_*_ram*.u_macro/addr0[*]", "u_*_ram*.u_macro/addr1[*]", "u_*_ram*.u_macro/wmask0[*]"]
+reason = "the kit's SRAM views limit the transition on address and mask pins to 0.04 ns, which no cell meets; the pins are held to the constraints' 1.2 ns"
+
+# Ports that the slave does not use
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the AHB-Lite slave has no wait states and never returns an error, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "burst, protection and lock attributes and the sequential bit of HTRANS do not change a no-wait-state slave's response; no register has bits above 18"
 
 # Beam reset: asynchronous, released through reset_sync
 [[crossing]]
