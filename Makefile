@@ -62,7 +62,7 @@ CI_STEPS := signoff-function place equivalence signoff-early check-floorplan che
 .PHONY: signoff-function signoff-early
 
 signoff-function:
-	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 signoff-early: $(BUILD)/3_place.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --early $(BUILD)/3_place.def --out $(BUILD)/signoff/early
