@@ -648,3 +648,33 @@ met5 straps cross the macros and join their met4 supply pins. Signals route on
 met1 to met4. The static drop limit is 3% of 1.8 V per rail, 54 mV. Expected
 power is 20 to 30 mW of logic and 28 mW for seven macros at 4 mW each, about
 30 mA.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 091abf0. Later RTL changes need a reason from a
+report, a review or a failing test. At freeze the routed block (run R2) has
+370,630 um2 of cells without taps and fill, and 413,000 um2 with taps, beside
+1,616,466 um2 of macros.
+
+At 48% utilisation and 1.5:1 that area would give a core of about 2,518 by
+1,679 um. The north macro row needs 2,551 um (four macros and five 45 um
+channels), so the core keeps the width of 2,570 um and the height of
+1,710 um, at 46.2% utilisation, below the 48% top of the range. The outline
+is fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (mm2)
+   * - Core
+     - 2,570.00
+     - 1,710.00
+     - 4.395
+   * - Die, with 10.12 um (east, west) and 10.88 um (north, south) for pins
+     - 2,590.24
+     - 1,731.76
+     - 4.486
