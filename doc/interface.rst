@@ -191,7 +191,7 @@ has left the rotator, in segment order.
      - segment
    * - 32:16
      - range, signed, in 1/256 of a pair, counted from pair 0 of the tagged
-       segment (-256 .. -1 for a crossing from the previous segment)
+       segment (-256 to 0 for a crossing from the previous segment)
    * - 15:0
      - amplitude, the summed magnitude of the two pairs
 
