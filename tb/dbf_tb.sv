@@ -6,7 +6,6 @@ module dbf_tb;
   import dbf_model_pkg::*;
 
   localparam int HELD_LIMIT = 512;
-  localparam int HELD_SLACK = 8;
   localparam int PIPELINE_SLACK = 48;
   localparam int SWEEP_CYCLES = 512;
   localparam int READY_DEADLINE = 600;
@@ -167,7 +166,7 @@ module dbf_tb;
     int gap;
   } source_item_t;
 
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_TOGGLE, READY_BURSTS} ready_policy_t;
+  typedef enum int {READY_ALWAYS, READY_LOW, READY_RANDOM, READY_TOGGLE, READY_BURSTS} ready_policy_t;
 
   source_item_t source_queue [$];
   source_item_t offer;
@@ -196,6 +195,7 @@ module dbf_tb;
 
   longint accepted_total = 0;
   longint held_peak = 0;
+  longint entering_discard = 0;
   longint window_start_pair = -1;
   longint window_end_pair = -1;
   real window_start_time = 0.0;
@@ -258,6 +258,7 @@ module dbf_tb;
   function automatic bit take_ready(ready_policy_t policy, int percent, ref int burst_left,
                                     ref bit burst_level, input bit previous);
     case (policy)
+      READY_LOW: return 0;
       READY_RANDOM: return stall_random.below(100) < percent;
       READY_TOGGLE: return !previous;
       READY_BURSTS: begin
@@ -289,6 +290,7 @@ module dbf_tb;
         beam_rst_n = 0;
         beam_assert_cycle = beam_cycle;
         model.reset();
+        entering_discard = 0;
         beam_up = 0;
         note("beam reset asserted");
       end
@@ -328,8 +330,9 @@ module dbf_tb;
         ready_late_reported = 1;
       end
     end else begin
-      if (sample_in_ready !== 1'b1 && model.held_bound() <= HELD_LIMIT - HELD_SLACK)
-        fail($sformatf("in_ready is 0 with at most %0d pairs held", model.held_bound()));
+      // A discarded partial segment still counts while the pair that ends it is in the input register
+      if (sample_in_ready !== 1'b1 && model.held_bound() + entering_discard < HELD_LIMIT)
+        fail($sformatf("in_ready is 0 with at most %0d pairs held", model.held_bound() + entering_discard));
       if (last_cb_valid && !last_cb_taken && (sample_cb_valid !== 1'b1 || cb_bundle !== last_cb_bundle))
         fail($sformatf("corrected pair changed before its transfer (valid %b, %017h to %017h)",
                        sample_cb_valid, last_cb_bundle, cb_bundle));
@@ -373,12 +376,15 @@ module dbf_tb;
     // Record the transfers of the next rising edge
     cb_taken = 0;
     det_taken = 0;
+    entering_discard = 0;
     if (beam_rst_n === 1'b1) begin
       if (in_valid && sample_in_ready === 1'b1) begin
+        longint discarded_before = model.discarded_pairs;
         if (model.held_bound() >= HELD_LIMIT + PIPELINE_SLACK)
           fail($sformatf("pair accepted with %0d pairs not yet delivered; the buffer holds %0d",
                          model.held_bound(), HELD_LIMIT));
         void'(model.accept(offer.swath, offer.beam, offer.segment, offer.data, active_sets, beam_cycle));
+        entering_discard = model.discarded_pairs - discarded_before;
         offering = 0;
         accepted_total++;
         if (accepted_total == window_start_pair) window_start_time = $realtime;
@@ -712,22 +718,22 @@ module dbf_tb;
   endfunction
 
   task automatic queue_pairs(bit [47:0] pairs [PAIRS], int swath, int beam, int segment,
-                             int first = 0, int count = PAIRS, int gap = 0);
+                             int first = 0, int count = PAIRS, int gap = 0, int spacing = 0);
     for (int k = first; k < first + count; k++) begin
       source_item_t item;
       item.data = pairs[k];
       item.swath = swath;
       item.beam = beam;
       item.segment = segment;
-      item.gap = k == first ? gap : 0;
+      item.gap = k == first ? gap : spacing;
       source_queue.push_back(item);
     end
   endtask
 
-  task automatic queue_segment(int swath, int beam, int segment, int gap = 0);
+  task automatic queue_segment(int swath, int beam, int segment, int gap = 0, int spacing = 0);
     bit [47:0] pairs [PAIRS];
     scene_of(swath, beam).make_segment(segment, stimulus, pairs);
-    queue_pairs(pairs, swath, beam, segment, 0, PAIRS, gap);
+    queue_pairs(pairs, swath, beam, segment, 0, PAIRS, gap, spacing);
   endtask
 
   // Queue both swaths interleaved by segment
@@ -739,8 +745,20 @@ module dbf_tb;
       end
   endtask
 
-  task automatic wait_source_empty();
-    while (source_queue.size() > 0 || offering) @(negedge beam_clk);
+  task automatic wait_source_empty(int timeout_cycles = 10000);
+    longint last_total = accepted_total;
+    int idle = 0;
+    while (source_queue.size() > 0 || offering) begin
+      @(negedge beam_clk);
+      if (accepted_total != last_total) begin
+        last_total = accepted_total;
+        idle = 0;
+      end else if (++idle > timeout_cycles) begin
+        fail($sformatf("input stalled: no pair taken for %0d cycles, in_ready %b, %0d pairs held",
+                       timeout_cycles, in_ready, model.held_bound()));
+        break;
+      end
+    end
   endtask
 
   task automatic wait_pairs_accepted(longint count);
@@ -938,6 +956,12 @@ module dbf_tb;
     for (int s = 4; s < 6; s++)
       for (int b = 0; b < 2; b++)
         for (int w = 0; w < 2; w++) queue_segment(w, b, s, stimulus.below(40));
+    wait_drained();
+
+    // A lagging drain makes every segment wait for the previous one's state write-back
+    note("cb_stall: six consecutive segments of one beam, cb_ready toggling every other cycle");
+    cb_policy = READY_TOGGLE;
+    for (int s = 0; s < 6; s++) queue_segment(1, 9, s);
   endtask
 
   // Stall the detection output
@@ -1262,6 +1286,7 @@ module dbf_tb;
     bit [47:0] pairs [PAIRS];
     real level [PAIRS];
     real psi [PAIRS];
+    longint base;
     start_up();
     write_config(make_config(6, 1, 64, 4096, 200, 0, 255, 0, 255));
     commit();
@@ -1391,6 +1416,27 @@ module dbf_tb;
     queue_pairs(pairs, 1, 53, 9);
     wait_drained();
 
+    // The detector still searches the first segment's last pairs when the second one enters
+    note("detect: detection threshold raised between two segments drained back to back, crossing at the last pair");
+    for (int k = 0; k < PAIRS; k++) begin
+      level[k] = 500.0;
+      psi[k] = k < PAIRS - 1 ? -0.05 : 0.05;
+    end
+    make_pairs(level, psi, 0.0019, 0.0, pairs);
+    cb_policy = READY_LOW;
+    base = accepted_total;
+    queue_pairs(pairs, 0, 62, 0);
+    queue_pairs(pairs, 1, 62, 0);
+    wait_pairs_accepted(base + 32);
+    write_config(make_config(6, 1, 64, 4096, 16'hFFFF, 0, 255, 0, 255));
+    commit();
+    if (accepted_total >= base + PAIRS) fail("detect: the commit ended after the second segment started");
+    wait_pairs_accepted(base + PAIRS + 128);
+    cb_policy = READY_ALWAYS;
+    wait_drained();
+    write_config(make_config(6, 1, 64, 4096, 200, 0, 255, 0, 255));
+    commit();
+
     note("detect: swath gates 2 to 3 for swath 0 and 1 to 1 for swath 1, bottom in every segment");
     write_config(make_config(6, 1, 64, 4096, 150, 2, 3, 1, 1));
     commit();
@@ -1425,6 +1471,8 @@ module dbf_tb;
   // Vary segment order and framing
   task automatic test_order();
     bit [47:0] pairs [PAIRS];
+    real level [PAIRS];
+    real psi [PAIRS];
     int order [10] = '{0, 1, 3, 4, 4, 5, 254, 255, 0, 1};
     start_up();
     note("order: four consecutive segments of one beam and swath");
@@ -1444,12 +1492,27 @@ module dbf_tb;
     queue_pairs(pairs, 0, 10, 0, 0, 1);
     queue_segment(0, 10, 1);
 
-    note("order: segment numbers 0 1 3 4 4 5 254 255 0 1 on one beam");
-    foreach (order[i]) queue_segment(1, 255, order[i]);
+    note("order: segment numbers 0 1 3 4 4 5 254 255 0 1 on one beam, one idle input cycle between pairs");
+    foreach (order[i]) queue_segment(1, 255, order[i], 0, 1);
 
     note("order: 512 pairs with one tag form two segments");
     queue_segment(0, 12, 5);
     queue_segment(0, 12, 5);
+    wait_drained();
+
+    // Back to back, so each estimate ends while the next segment's sum builds up
+    note("order: a segment with zero A samples, a ramp, then a segment whose first 64 A samples are zero");
+    for (int k = 0; k < PAIRS; k++) begin
+      level[k] = 600.0;
+      psi[k] = 0.1;
+    end
+    make_pairs(level, psi, 0.004, 0.2, pairs);
+    for (int k = 0; k < PAIRS; k++) pairs[k][47:24] = 0;
+    queue_pairs(pairs, 0, 14, 0);
+    queue_segment(0, 15, 0);
+    make_pairs(level, psi, -0.003, 0.6, pairs);
+    for (int k = 0; k < 64; k++) pairs[k][47:24] = 0;
+    queue_pairs(pairs, 0, 16, 0);
     wait_drained();
 
     note("order: interleaved swaths with gaps at the input");
