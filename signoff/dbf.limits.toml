@@ -71,3 +71,12 @@ macro_mw = { "sky130_sram_1kbyte_1rw1r_32x256_8" = 4.0, "sky130_sram_2kbyte_1rw1
 [[goal]]
 figure = "bench_throughput_mpairs_per_s"
 min = 80.0
+
+# Outline, fixed at RTL freeze: 48% utilisation of the core by cells, taps and
+# macros (2.029 mm2 at freeze, routed), about 1.5:1, plus the pin margin. That
+# gives a core of about 2,518 x 1,679 um and a die of about 4.317 mm2; the
+# window holds utilisation between about 47.9% and 48.7%.
+[[goal]]
+figure = "die_area_um2"
+min = 4.26e6
+max = 4.33e6
