@@ -608,32 +608,53 @@ Floorplan
    * - Item
      - Value
    * - Core
-     - 2,570 by 1,710 um (1.5:1, 4.39 mm2), fixed at RTL freeze
+     - 2,518 by 1,679 um (1.5:1, 4.228 mm2), fixed at RTL freeze
    * - Macro area
      - 4 x 479.78 x 397.50 + 3 x 683.10 x 416.54 = 1.617 mm2
-   * - Cell area at 48% utilisation
-     - 0.49 mm2 for cells and taps after scan, the clock tree and repair
-   * - North row, 15 um below the north core edge
+   * - Cells and taps
+     - about 0.41 mm2 after scan, the clock tree and repair, 48% utilisation
+       with the macros
+   * - North row, 15 to 22 um below the north core edge
      - ``u_segbuf_ram0``, ``u_segbuf_ram1``, ``u_trk_ram``, ``u_dst_ram``,
        orientation N (R0), port-0 pins facing the band
-   * - South row, 15 um above the south core edge
+   * - South row, 15 to 22 um above the south core edge
      - ``u_segbuf_ram2``, ``u_segbuf_ram3``, ``u_send_ram``, orientation FS
        (MX), port-0 pins facing the band
    * - Channels between macros and at row ends
-     - at least 45 um, no cells
+     - at least 35 um, no cells (38.4 um as placed)
    * - Outer strips
-     - 15 um between each row and its core edge, no cells; they carry the
-       tie-off nets to the port-1 pins
+     - between each row and its core edge, no cells; they carry the tie-off
+       nets to the port-1 pins
 
-The north row's width is 2 x 479.78 + 2 x 683.10 + 5 x 45 = 2,551 um, which
-fits the core width of 2,570 um. Data flows from west to east through a band
-about 847 um high between the rows. The input logic and the buffer's write and
-capture registers lie between the four segment-buffer macros at the west end,
-next to the ``in_*`` pins at mid-height on the west edge. The rotator and
-residual loop follow in the middle, between ``u_trk_ram`` and ``u_send_ram``.
-The detector and output stages lie at the east end, next to the ``cb_*`` and
-``det_*`` pins. The south-east corner holds the AHB-Lite slave, the register
-file and every south pin. The clock root lies on the south edge.
+The north row spreads its four macros evenly, so the row ends and the three
+channels share the spare width of 2,518 - 2 x 479.78 - 2 x 683.10 = 192.2 um,
+38.4 um each. The south row's macros stand under the first three north ones.
+A channel carries only the port-1 tie-offs of the macros beside it, at most
+one met4 strap pair of the grid and, in the south channel west of
+``u_send_ram``, the two clock roots. About 25 nets at the met2 and met3 pitch
+and a strap pair need under 25 um, so 35 um is the smallest channel that the
+floorplan check accepts. Each row's outer edge is put at the first height of
+0.8 um above a multiple of 6.9 um that leaves at least 15 um to the core edge,
+where macros of this kind have routed cleanly.
+
+The macros stay in two rows with the segment buffer at the west end. The
+input pins are on the west edge, and the buffer's write side and capture
+registers lie between the four segment-buffer macros. The beam-state macros
+``u_trk_ram`` and ``u_dst_ram`` sit north of the rotator, residual loop and
+detector, which read and write them, and ``u_send_ram`` sits south of the
+rotator. A single row of seven macros would not fit the core width, and moving
+a beam-state macro into the south row would leave no corner for the AHB-Lite
+slave and the south pins.
+
+Data flows from west to east through a band about 800 um high between the
+rows. The rotator and residual loop follow the segment buffer in the middle,
+the detector and output stages lie at the east end next to the ``cb_*`` and
+``det_*`` pins, and the south-east corner holds the AHB-Lite slave, the
+register file and every south pin. The clock root lies on the south edge. The
+placed layout follows that order from west to east without region
+constraints. The west end of the band is sparsely used, because the input and
+segment-buffer logic is small (about 43,000 um2) beside the rotator, residual
+loop and detector (about 210,000 um2), which cluster in the middle and east.
 
 Each macro's port-0 pins lie on its lower edge (and ``csb0``, ``web0`` and, on
 the larger macro, ``clk0`` low on its west edge), and its port-1 pins on its
@@ -653,15 +674,17 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 091abf0. Later RTL changes need a reason from a
-report, a review or a failing test. At freeze the routed block (run R2) has
+report, a review or a failing test. At freeze the routed block (run R2) had
 370,630 um2 of cells without taps and fill, and 413,000 um2 with taps, beside
 1,616,466 um2 of macros.
 
-At 48% utilisation and 1.5:1 that area would give a core of about 2,518 by
-1,679 um. The north macro row needs 2,551 um (four macros and five 45 um
-channels), so the core keeps the width of 2,570 um and the height of
-1,710 um, at 46.2% utilisation, below the 48% top of the range. The outline
-is fixed as follows.
+The outline follows from that area at 48% utilisation and 1.5:1. Cells, taps
+and macros of 2,029,466 um2 at 48% need a core of 4.228 mm2, which at 1.5:1 is
+2,518 by 1,679 um. The die adds a pin margin of about 10 um on each side,
+rounded up to whole sites and rows. The die area may lie between 4.26 and
+4.33 mm2, which holds utilisation between about 47.9% and 48.7% for the frozen
+design's area. Synthesis and repair change the routed cell area by a few
+percent from run to run, so the routed utilisation is held to that window.
 
 .. list-table::
    :header-rows: 1
@@ -671,10 +694,10 @@ is fixed as follows.
      - Height (um)
      - Area (mm2)
    * - Core
-     - 2,570.00
-     - 1,710.00
-     - 4.395
+     - 2,518.00
+     - 1,679.00
+     - 4.228
    * - Die, with 10.12 um (east, west) and 10.88 um (north, south) for pins
-     - 2,590.24
-     - 1,731.76
-     - 4.486
+     - 2,538.24
+     - 1,700.76
+     - 4.317

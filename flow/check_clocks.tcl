@@ -10,8 +10,8 @@ proc fail {message} {
 }
 
 # Limits
-# The specification's floorplan sizes the cells and taps for 48% utilisation
-# of the core, with the macros.
+# The specification's outline gives 48% utilisation of the core with the
+# macros, and its die-area window holds 47.9% to 48.7% for the frozen design.
 # Skew among all sinks of a clock, SRAM clock pins included, is held to the
 # setup uncertainty of 3% of its period, because the timing budget sets
 # nothing aside for skew beyond it. That is stricter than holding only the
@@ -21,7 +21,7 @@ proc fail {message} {
 # a tenth of the insertion delay into skew at the ports, which must also stay
 # within the 3% uncertainty. The bound is therefore 30% of the period, 3.75 ns
 # for beam_clk and 6 ns for fabric_clk, at every corner.
-set utilisation_limit 48.0
+set utilisation_window {47.9 48.7}
 set skew_share 0.03
 set insertion_share 0.30
 
@@ -29,7 +29,7 @@ set insertion_share 0.30
 set def_file [expr {[info exists ::env(CLOCKS_DEF)] ? $::env(CLOCKS_DEF) : ""}]
 set layout [expr {$def_file eq "" ? "$build/6_final.odb" : $def_file}]
 set inputs [list $layout]
-foreach corner [list $slow_corner $fast_corner] { lappend inputs $build/5_route_$corner.spef }
+foreach corner [list $slow_corner $fast_corner] { lappend inputs $build/5_eco_$corner.spef }
 foreach path $inputs {
   if {![file exists $path]} {
     puts "clocks: FAIL, $path is missing"
@@ -48,19 +48,19 @@ if {$def_file eq ""} {
   foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
   read_def $layout
 }
+foreach corner [list $slow_corner $fast_corner] {
+  read_spef -corner $corner $build/5_eco_$corner.spef
+}
 set ::clock_tree_built 1
 read_sdc $sdc_func
-foreach corner [list $slow_corner $fast_corner] {
-  read_spef -corner $corner $build/5_route_$corner.spef
-}
 
 # Measure utilisation over the specified core
 # Fill cells are left out, taps count. The core is the specification's
-# 2,570 by 1,710 um, as in the stage reports, because a layout read from DEF
+# outline, as in the stage reports, because a layout read from DEF
 # knows only its rows, which stop at the macros.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core_area [expr {2570.0 * 1710.0}]
+set core_area [expr {$core_width * $core_height}]
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
@@ -76,9 +76,10 @@ foreach inst [$block getInsts] {
   }
 }
 set utilisation [expr {100 * ($cell_area + $macro_area) / $core_area}]
-set message [format "utilisation %.2f%% of the %.0f um2 core (%d cells and taps %.0f um2, macros %.0f um2), limit %.0f%%" \
-  $utilisation $core_area $cells $cell_area $macro_area $utilisation_limit]
-if {$utilisation > $utilisation_limit} {
+lassign $utilisation_window utilisation_low utilisation_high
+set message [format "utilisation %.2f%% of the %.0f um2 core (%d cells and taps %.0f um2, macros %.0f um2), window %.1f%% to %.1f%%" \
+  $utilisation $core_area $cells $cell_area $macro_area $utilisation_low $utilisation_high]
+if {$utilisation < $utilisation_low || $utilisation > $utilisation_high} {
   fail $message
 } else {
   puts "clocks: ok   $message"

@@ -23,8 +23,6 @@ proc um {value} { expr {double($value) / $::dbu} }
 proc dbu {value} { expr {round($value * $::dbu)} }
 
 # Find the core inside the pin margin
-set core_width 2570.0
-set core_height 1710.0
 set die [$block getDieArea]
 set margin_x [expr {([um [$die dx]] - $core_width) / 2}]
 set margin_y [expr {([um [$die dy]] - $core_height) / 2}]
@@ -44,7 +42,7 @@ set core_ury [expr {$core_lly + $core_height}]
 # Check each macro's row and orientation
 set strip 15.0
 set track_period 6.9
-set min_channel 45.0
+set min_channel 35.0
 set rows {
   north R0 {u_segbuf_ram0 u_segbuf_ram1 u_trk_ram u_dst_ram}
   south MX {u_segbuf_ram2 u_segbuf_ram3 u_send_ram}

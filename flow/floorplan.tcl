@@ -28,8 +28,6 @@ proc dbu {microns} { expr {round($microns * $::dbu)} }
 # Size core and die
 # The die adds a pin margin of about 10 um on each side, rounded up to whole
 # sites and rows so that rows and tracks start on the same grid.
-set core_width 2570.0
-set core_height 1710.0
 set margin_x [snap_up 10.0 $site_width]
 set margin_y [snap_up 10.0 $row_height]
 set core_llx $margin_x
@@ -81,9 +79,11 @@ proc macro_height {inst} { expr {double([[$inst getMaster] getHeight]) / $::dbu}
 
 # Space the north row evenly
 # The north row is the wider one, and its four macros share the spare width
-# equally among the two row ends and the three channels.
+# equally among the two row ends and the three channels. A channel carries a
+# met4 strap pair, the port-1 tie-offs of the macros beside it and, in one
+# south channel, the clock roots, which 35 um holds with room to spare.
 set strip 15.0
-set min_channel 45.0
+set min_channel 35.0
 set macro_total 0.0
 foreach inst $north_row { set macro_total [expr {$macro_total + [macro_width $inst]}] }
 set channel [expr {($core_width - $macro_total) / ([llength $north_row] + 1)}]

@@ -102,7 +102,7 @@ set start [clock seconds]
 estimate_parasitics -placement
 repair_tie_fanout -separation 5 $tie_cell/LO
 repair_tie_fanout -separation 5 $tie_cell/HI
-repair_design
+repair_design_with_test_inputs
 stage_time "design repair" $start
 
 # Legalise
@@ -169,7 +169,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {2570.0 * 1710.0}]
+set core_area [expr {$core_width * $core_height}]
 set area_report [open $build/reports/3_place_area.rpt w]
 puts $area_report "cells $cells"
 puts $area_report "scan_flops $scan_flops"

@@ -87,13 +87,29 @@ proc is_tie {inst} {
   return 1
 }
 
+# Walk back through buffers and inverters
+# Timing-driven placement may put an inverter pair between a tie cell and the
+# flop that it feeds.
+proc data_source {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} { return "NULL" }
+  set inst [$driver getInst]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { lappend inputs $iterm }
+  }
+  if {[llength $inputs] == 1 && [$inst findITerm CLK] eq "NULL" && [$inst findITerm CLK_N] eq "NULL"} {
+    return [data_source [[lindex $inputs 0] getNet]]
+  }
+  return $inst
+}
+
 proc is_first_stage {inst} {
   global domain_of
   set data [[$inst findITerm D] getNet]
   if {$data eq "NULL"} { return 1 }
-  set driver [driver_of $data]
-  if {$driver eq "NULL"} { return 1 }
-  set source [$driver getInst]
+  set source [data_source $data]
+  if {$source eq "NULL"} { return 1 }
   if {[is_tie $source]} { return 1 }
   if {[dict exists $domain_of $source] && [dict get $domain_of $source] ne [dict get $domain_of $inst]} {
     return 1

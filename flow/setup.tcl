@@ -27,6 +27,11 @@ array set corner_rc {
 set slow_corner ss
 set fast_corner ff
 
+# Outline
+# The core is the specification's outline, fixed at RTL freeze.
+set core_width 2518.0
+set core_height 1679.0
+
 # Macros
 set sram_masters {
     sky130_sram_1kbyte_1rw1r_32x256_8
@@ -100,30 +105,40 @@ set rc_rules $corner_rc($slow_corner)
 set layer_rc_file $tech_dir/layer_rc.tcl
 set layer_rc_kit_file $tech_dir/layer_rc_kit.tcl
 set layer_rc_fitted_file flow/layer_rc_fitted.tcl
+set cut_resistance_file $tech_dir/cut_resistance.tcl
 foreach corner $corners {
     set extraction_rules($corner) $rules_dir/rules.openrcx.sky130A.$corner_rc($corner).calibre
 }
 
 # Setup margins by stage
-# Each stage's repair aims this far past the period. A margin is meant to
-# cover the slack that 95% of the endpoints ending within a tenth of their
-# period after routing lose from that stage on (make margins). Synthesis
-# times wires by fanout and leaves the buffers to layout, so it reads those
-# endpoints at least 1.2 ns worse than the routed layout and keeps no margin.
-# Placement, with ideal clocks, loses about 0.8 ns to the clock tree, its
-# derates and the routed wires. A larger placement margin raised that loss
-# with it, since the clock tree stage trades slack above its own margin for
-# area. The clock tree stage loses up to 0.52 ns to the routed wires.
-# The hold margin covers the fast corner's lighter wires, which the estimates
-# leave out, and the 0.11 ns that the worst hold endpoint lost in routing.
-set synth_setup_margin 0.0
-set place_setup_margin 0.8
-set cts_setup_margin 0.6
+# Each stage's repair aims this far past the period. The margins of
+# synthesis, placement and the clock tree cover the slack that 95% of the
+# endpoints lose from that stage to sign-off (make margins); the
+# specification derives them from that loss. Routing and the ECO repair on
+# routed wires and keep small margins. The hold margin covers the fast
+# corner's lighter routed wires, which the estimates leave out.
+set synth_setup_margin 1.6
+set place_setup_margin 0.65
+set cts_setup_margin 0.35
+set route_setup_margin 0.2
 set hold_margin 0.15
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
 
 # Constraints
 set sdc_func constraints/dbf_func.sdc
 set sdc_shift constraints/dbf_shift.sdc
+set test_inputs {scan_en scan_mode}
+
+# Repair slew and load with the test inputs free
+# The functional mode holds the test inputs by case analysis, and design
+# repair then leaves their nets alone, though sign-off limits their slew in
+# every mode. The scan enable reaches every flop.
+proc repair_design_with_test_inputs {args} {
+  unset_case_analysis [get_ports $::test_inputs]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports $::test_inputs]
+}
 
 # Netlists
 set synth_netlist $build/1_synth.v
