@@ -8,7 +8,7 @@ DESIGN := dbf
 STAMPS := $(BUILD)/stamps
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-TECH_OUTPUTS := $(addprefix $(BUILD)/tech/,dont_use.txt clock_cells.txt macro_pins.txt layer_rc.tcl layer_rc_kit.tcl \
+TECH_OUTPUTS := $(addprefix $(BUILD)/tech/,dont_use.txt clock_cells.txt macro_pins.txt layer_rc.tcl layer_rc_kit.tcl cut_resistance.tcl \
   lib/sky130_fd_sc_hd__ss_100C_1v60.lib lib/sky130_fd_sc_hd__tt_025C_1v80.lib lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
   lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
   lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef)
@@ -19,6 +19,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/handoff.mk
 include tests/tests.mk
 
 # Stamp the inputs of a stage by content

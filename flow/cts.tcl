@@ -49,15 +49,20 @@ report_cts -out_file $build/reports/4_cts_tree.rpt
 stage_time "clock tree synthesis" $start
 
 # Read the constraints again over the built tree
-# The port budgets then count from the mean arrival at the registers.
+# The port budgets then count from the mean arrival at the registers, which
+# the constraints measure on the tree's estimated wires as they are read.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_func
 
 # Repair setup at the slow corner and hold at the fast one
+# Setup repair neither sizes down nor removes buffers. Left free, it spent
+# the slack that placement had kept above this stage's margin on area, up to
+# 2.8 ns at the enables of the segment buffer's skid registers.
 set start [clock seconds]
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_design_with_test_inputs
+repair_timing -setup -setup_margin $cts_setup_margin -skip_size_down -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 stage_time "timing repair" $start
 
@@ -158,7 +163,7 @@ foreach inst [$block getInsts] {
     if {[$master getName] ne $tap_cell} { incr cells }
   }
 }
-set utilisation [expr {100 * ($cell_area + $macro_area) / (2570.0 * 1710.0)}]
+set utilisation [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set area_report [open $build/reports/4_cts_area.rpt w]
 puts $area_report "cells $cells"
 puts $area_report [format "cell_area_um2 %.0f" $cell_area]

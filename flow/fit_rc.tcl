@@ -6,7 +6,7 @@ proc setting {name default} {
   expr {[info exists ::env($name)] ? $::env($name) : $default}
 }
 
-set spef_file [setting RC_SPEF $build/5_route_$slow_corner.spef]
+set spef_file [setting RC_SPEF $build/5_eco_$slow_corner.spef]
 set routed_db [setting RC_DB $build/6_final.odb]
 if {![info exists rc_fit_file]} { set rc_fit_file [setting RC_FIT_OUT $layer_rc_fitted_file] }
 set run_name [setting RC_RUN $build]
@@ -62,8 +62,11 @@ while {[gets $channel line] >= 0} {
         if {[regexp {^(\*\d+)\s+(\S+)} $line -> key name]} {
           set spef_name($key) [string map {\\ {}} $name]
         }
-      } elseif {$section eq "res" && [llength [split $line]] == 4} {
-        set net_res($net) [expr {$net_res($net) + [lindex [split $line] 3] * $resistance_scale}]
+      } elseif {$section eq "res"} {
+        set words [regexp -all -inline {\S+} $line]
+        if {[llength $words] == 4} {
+          set net_res($net) [expr {$net_res($net) + [lindex $words 3] * $resistance_scale}]
+        }
       }
     }
   }

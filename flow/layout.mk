@@ -5,8 +5,10 @@ FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pd
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS := flow/cts.tcl
 ROUTE_SCRIPTS := flow/route.tcl
+ECO_SCRIPTS := flow/eco.tcl
 FINAL_SCRIPTS := flow/final.tcl flow/merge_gds.py
 KLAYOUT_VERSION = $(shell klayout -v 2>/dev/null)
+OPENROAD_VERSION = $(shell openroad -version 2>/dev/null)
 
 # Run a layout script with a log
 # The exit code travels through a file because the log is also shown.
@@ -30,8 +32,13 @@ $(STAMPS)/cts.md5: FORCE | $(BUILD)/3_place.odb
 $(STAMPS)/route.md5: FORCE | $(BUILD)/4_cts.odb
 	$(call content_stamp,$(BUILD)/4_cts.def $(LAYOUT_SETTINGS) $(ROUTE_SCRIPTS),$(PNR_VERSION))
 
-$(STAMPS)/final.md5: FORCE | $(BUILD)/5_route.odb
-	$(call content_stamp,$(BUILD)/5_route.def $(FINAL_SCRIPTS) flow/setup.tcl,$(PNR_VERSION) $(KLAYOUT_VERSION) $(PDK_ROOT))
+$(STAMPS)/eco.md5: FORCE | $(BUILD)/5_route.odb $(BUILD)/5_route_ss.spef
+	$(call content_stamp,$(BUILD)/5_route.def $(BUILD)/5_route_ss.spef $(BUILD)/5_route_ff.spef \
+	  $(LAYOUT_SETTINGS) $(ECO_SCRIPTS),$(PNR_VERSION))
+
+$(STAMPS)/final.md5: FORCE | $(BUILD)/5_eco.odb $(BUILD)/5_eco_ss.spef
+	$(call content_stamp,$(BUILD)/5_eco.def $(BUILD)/5_eco_ss.spef $(BUILD)/5_eco_ff.spef \
+	  $(LAYOUT_SETTINGS) $(FINAL_SCRIPTS),$(PNR_VERSION) $(KLAYOUT_VERSION) $(PDK_ROOT))
 
 $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(STAMPS)/floorplan.md5
 	$(call run_layout,$(PNR) -exit flow/floorplan.tcl,2_floorplan)
@@ -46,8 +53,24 @@ $(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(STAMPS)/cts.md5
 $(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(STAMPS)/route.md5
 	$(call run_layout,$(PNR) -exit flow/route.tcl,5_route)
 
+$(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(STAMPS)/eco.md5
+	$(call run_layout,$(PNR) -exit flow/eco.tcl,5_eco)
+
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(STAMPS)/final.md5
 	$(call run_layout,$(PNR) -exit flow/final.tcl,6_final)
+
+# Extract a routed stage at every corner
+# The open tool that sign-off extracts with reads the stage's DEF.
+define extraction
+$(STAMPS)/extract_$(1).md5: FORCE | $(BUILD)/$(1).def
+	$$(call content_stamp,$(BUILD)/$(1).def flow/setup.tcl flow/extract.tcl $(BUILD)/tech/cut_resistance.tcl,$$(OPENROAD_VERSION))
+
+$(BUILD)/$(1)_ss.spef $(BUILD)/$(1)_tt.spef $(BUILD)/$(1)_ff.spef &: $(STAMPS)/extract_$(1).md5
+	$$(call run_layout,STAGE=$(1) openroad -no_splash -exit flow/extract.tcl,extract_$(1))
+endef
+
+$(eval $(call extraction,5_route))
+$(eval $(call extraction,5_eco))
 
 # Draw the placed or routed layout
 # The picture is drawn from the DEF, since the drawing tool cannot read the
@@ -55,7 +78,7 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gd
 $(BUILD)/reports/%.png: $(BUILD)/%.def flow/picture.tcl
 	$(call run_layout,QT_QPA_PLATFORM=offscreen STAGE=$* openroad -no_splash -gui -exit flow/picture.tcl,picture_$*)
 
-.PHONY: floorplan place cts route final layout margins margins-bad picture picture-final check-floorplan check-floorplan-bad \
+.PHONY: floorplan place cts route eco final layout margins margins-bad picture picture-final check-floorplan check-floorplan-bad \
   fit-rc check-rc check-rc-bad check-clocks check-clocks-bad
 
 floorplan: $(BUILD)/2_floorplan.odb
@@ -66,18 +89,22 @@ cts: $(BUILD)/4_cts.odb
 
 route: $(BUILD)/5_route.odb
 
+eco: $(BUILD)/5_eco.odb
+
 final: $(BUILD)/6_final.gds
 
 layout: final
 
-# Hold each stage's setup margin to the routed timing
-margins: $(BUILD)/5_route.odb
+# Hold each stage's setup margin to sign-off's timing
+# Sign-off's whole run must have written its slacks first.
+margins: $(BUILD)/6_final.odb
 	BUILD=$(BUILD) tclsh flow/margins.tcl
 
 # Show that the margins check fails when the clock tree stage was 1 ns too hopeful
-margins-bad: $(BUILD)/5_route.odb
+margins-bad: $(BUILD)/6_final.odb
 	mkdir -p $(BUILD)/scratch/margins
-	cp $(addprefix $(BUILD)/reports/,synth_endpoints.txt 3_place_endpoints.txt 5_route_endpoints.txt) $(BUILD)/scratch/margins/
+	cp $(addprefix $(BUILD)/reports/,synth_endpoints.txt 3_place_endpoints.txt 6_final_setup_endpoints.txt) \
+	  $(BUILD)/scratch/margins/
 	awk 'NF == 3 { $$3 = sprintf("%.4f", $$3 + 1.0) } { print }' $(BUILD)/reports/4_cts_endpoints.txt \
 	  > $(BUILD)/scratch/margins/4_cts_endpoints.txt
 	@if MARGINS_DIR=$(BUILD)/scratch/margins BUILD=$(BUILD) tclsh flow/margins.tcl > $(BUILD)/logs/margins_bad.log 2>&1; then \

@@ -45,6 +45,22 @@ set start [clock seconds]
 global_route -congestion_report_file $build/reports/5_route_congestion.rpt -verbose
 stage_time "global route" $start
 
+# Repair timing on the global routes
+# Until now every signal wire was timed with met2's resistance, though long
+# nets route on met3 and met4 at a seventh of it. The estimate overstated
+# their delay, which hid hold misses on the fast corner, so hold is repaired
+# again once each net has its layers.
+set start [clock seconds]
+global_route -start_incremental
+estimate_parasitics -global_routing
+read_sdc $sdc_func
+repair_timing -setup -setup_margin $route_setup_margin -skip_size_down -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_route_congestion_repair.rpt
+check_placement -verbose
+stage_time "timing repair" $start
+
 # Repair antennas on the global routes
 # The margin keeps each net well under the ratio, since the SRAM inputs carry
 # only an assumed gate area.
@@ -103,7 +119,7 @@ foreach inst [$block getInsts] {
     if {[$master getName] ne $tap_cell} { incr cells }
   }
 }
-set utilisation [expr {100 * ($cell_area + $macro_area) / (2570.0 * 1710.0)}]
+set utilisation [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set area_report [open $build/reports/5_route_area.rpt w]
 puts $area_report "cells $cells"
 puts $area_report [format "cell_area_um2 %.0f" $cell_area]
@@ -111,43 +127,6 @@ puts $area_report [format "utilisation_pct %.2f" $utilisation]
 close $area_report
 puts [format "route: %d cells, utilisation %.2f%%" $cells $utilisation]
 
-# Save before extraction, which drops the router's patches
+# Save
 write_db $build/5_route.odb
 write_def $build/5_route.def
-
-# Extract each corner and report timing
-foreach corner [list $slow_corner $fast_corner] {
-  extract_parasitics -ext_model_file $extraction_rules($corner)
-  write_spef $build/5_route_$corner.spef
-  read_spef -corner $corner $build/5_route_$corner.spef
-}
-set summary [open $timing_report a]
-foreach {corner delay check} [list $slow_corner max setup $fast_corner min hold] {
-  foreach clock {beam_clk fabric_clk} {
-    set worst [find_timing_paths -path_group $clock -scenes $corner -path_delay $delay -sort_by_slack -group_path_count 1]
-    set tns 0.0
-    foreach path [find_timing_paths -path_group $clock -scenes $corner -path_delay $delay \
-                    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-      set tns [expr {$tns + [get_property $path slack]}]
-    }
-    set line [format "%s func %s %s wns %.3f ns tns %.3f ns extracted" $corner_kit($corner) $clock $check \
-      [get_property $worst slack] $tns]
-    puts $summary $line
-    puts "route: $line"
-  }
-}
-close $summary
-foreach {corner delay} [list $slow_corner max $fast_corner min] {
-  report_checks -scenes $corner -path_delay $delay -group_path_count 10 -format end >> $timing_report
-  report_checks -scenes $corner -path_delay $delay -format full_clock_expanded -fields {fanout cap slew} >> $timing_report
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
-
-# List the setup slack of every endpoint
-set channel [open $build/reports/5_route_endpoints.txt w]
-foreach path [find_timing_paths -scenes $slow_corner -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-  set clock [get_property $path endpoint_clock]
-  puts $channel [format "%s %s %.4f" [get_full_name [get_property $path endpoint]] \
-    [expr {$clock eq "" ? "-" : [get_name $clock]}] [get_property $path slack]]
-}
-close $channel

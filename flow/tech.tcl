@@ -178,6 +178,13 @@ foreach via {mcon via via2 via3 via4} {
 write_text $layer_rc_kit_file [join $lines \n]\n
 puts "tech: [file tail $layer_rc_kit_file] from [file tail $rules_file]"
 
+# Write the cut resistances for the routed extraction
+set lines [list "# Cut resistances in ohms from [file tail $kit_tech_lef]"]
+foreach via {mcon via via2 via3 via4} {
+    lappend lines "set cut_resistance($via) $cut_resistance($via)"
+}
+write_text $cut_resistance_file [join $lines \n]\n
+
 # Choose the pre-route layer values
 # A fit to this block's routed extraction replaces the kit-derived values,
 # which stay behind as the starting point of the next fit.
