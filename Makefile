@@ -72,12 +72,15 @@ signoff-early: $(BUILD)/3_place.def
 # The layout is made first. Sign-off's whole run and the own checks, each with
 # its negative case, then run even after a failure, and the count closes.
 SIGNOFF_STEPS := signoff-full check-scan check-scan-bad check-xprop check-xprop-bad \
-  check-rc check-rc-bad check-clocks check-clocks-bad margins margins-bad
+  check-rc check-rc-bad check-clocks check-clocks-bad margins margins-bad handoff handoff-bad
 
 .PHONY: signoff signoff-full
 
+# SIGNOFF_FLAGS=--release applies the release bars, --record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-full:
-	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(BUILD)/signoff/full
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 
 signoff:
 	@if ! $(MAKE) --no-print-directory layout; then \

@@ -1,0 +1,92 @@
+# Hand-off views of the routed block
+
+STA ?= sta
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,dbf.gds dbf.lef dbf.v dbf_physical.v dbf_top.v pins.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),dbf_$(corner).spef))
+HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dbf_$(corner).lib)
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/dbf_$(mode).sdc $(HANDOFF)/readback/sdc_$(mode)_layout.txt)
+MODEL_SDC := $(addprefix $(HANDOFF)/model_sdc/,$(notdir $(CONSTRAINTS)))
+
+.PHONY: handoff handoff-bad
+
+# Copy the constraints without port drivers for the timing models
+# A driving cell on the clock ports would be counted into every arc of a
+# model, so the lines go. The copies sit side by side, because a mode
+# sources the common file from its own folder.
+$(MODEL_SDC) &: $(CONSTRAINTS)
+	@mkdir -p $(HANDOFF)/model_sdc
+	@removed=0; for sdc in $(CONSTRAINTS); do \
+	  sed '/^[[:space:]]*set_driving_cell/d' $$sdc > $(HANDOFF)/model_sdc/$$(basename $$sdc); \
+	  removed=$$((removed + $$(grep -c '^[[:space:]]*set_driving_cell' $$sdc))); \
+	done; \
+	if grep -q set_driving_cell $(MODEL_SDC); then echo "handoff: FAIL, a driving cell is left in $(HANDOFF)/model_sdc"; exit 1; fi; \
+	echo "handoff: copied the constraints without $$removed set_driving_cell lines"
+
+# Write the GDS, abstract, netlists and parasitics
+$(HANDOFF_VIEWS) &: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/5_eco_$(corner).spef) \
+  flow/handoff_views.tcl flow/setup.tcl
+	@echo "handoff: writing the views of $(BUILD)/6_final.odb"
+	$(call run_layout,$(PNR) -exit flow/handoff_views.tcl,handoff_views)
+
+# Write each mode's constraints over the built tree
+$(HANDOFF)/dbf_%.sdc $(HANDOFF)/readback/sdc_%_layout.txt: $(HANDOFF_VIEWS) $(CONSTRAINTS) flow/handoff_sdc.tcl
+	@echo "handoff: writing the $* constraints"
+	$(call run_layout,MODE=$* $(PNR) -exit flow/handoff_sdc.tcl,handoff_sdc_$*)
+
+# Write each corner's timing model in a session of its own
+$(HANDOFF)/dbf_%.lib: $(HANDOFF)/dbf_%.spef $(MODEL_SDC) flow/handoff_model.tcl
+	@echo "handoff: writing the $* timing model"
+	$(call run_layout,CORNER=$* $(PNR) -exit flow/handoff_model.tcl,handoff_model_$*)
+
+# Compare each model with the flat block
+# The abstract and the model are read by the layout tool in a top that holds
+# the block alone. The report is kept after a failure, so the rule leaves a
+# mark of its own on success.
+$(HANDOFF)/compare_%.passed: $(HANDOFF)/dbf_%.lib $(HANDOFF_VIEWS) $(MODEL_SDC) flow/handoff_compare.tcl
+	@echo "handoff: timing the flat block at $*"
+	@rm -f $@
+	$(call run_layout,CORNER=$* SIDE=flat $(PNR) -exit flow/handoff_compare.tcl,handoff_flat_$*)
+	@echo "handoff: timing the $* model"
+	$(call run_layout,CORNER=$* SIDE=model $(PNR) -exit flow/handoff_compare.tcl,handoff_compare_$*)
+	touch $@
+
+# Read the netlist, parasitics and each mode's constraints with the timer
+$(HANDOFF)/readback/sdc_%.passed: $(HANDOFF)/dbf_%.sdc $(HANDOFF)/readback/sdc_%_layout.txt $(HANDOFF_VIEWS) \
+  flow/handoff_readback.tcl
+	@echo "handoff: reading back the $* constraints"
+	@rm -f $@
+	$(call run_layout,MODE=$* $(STA) -no_splash -exit flow/handoff_readback.tcl,handoff_readback_$*)
+	touch $@
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODELS) $(HANDOFF_SDC) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/compare_$(corner).passed) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/readback/sdc_$(mode).passed)
+	@for view in $(filter-out %.passed,$^); do \
+	  test -s $$view || { echo "handoff: FAIL, $$view is missing or empty"; exit 1; }; \
+	done
+	@echo "handoff: PASS, views in $(HANDOFF)"
+
+# Show that the comparison fails on a model whose setup checks are 50 ps short
+handoff-bad: $(HANDOFF)/compare_tt.passed
+	mkdir -p $(HANDOFF)/scratch
+	awk '/timing_type *:/ { setup = /setup_rising/ } \
+	  setup && /^ *(values\(|")/ { line = ""; rest = $$0; \
+	    while (match(rest, /-?[0-9]+\.[0-9]+/)) { \
+	      line = line substr(rest, 1, RSTART - 1) sprintf("%.5f", substr(rest, RSTART, RLENGTH) - 0.05); \
+	      rest = substr(rest, RSTART + RLENGTH) } \
+	    $$0 = line rest } \
+	  { print }' $(HANDOFF)/dbf_tt.lib > $(HANDOFF)/scratch/dbf_tt_short_setup.lib
+	@if cmp -s $(HANDOFF)/dbf_tt.lib $(HANDOFF)/scratch/dbf_tt_short_setup.lib; then echo "check: no setup check found"; exit 1; fi
+	@if BUILD=$(BUILD) THREADS=$(THREADS) CORNER=tt SIDE=model MODEL_LIB=$(HANDOFF)/scratch/dbf_tt_short_setup.lib \
+	    COMPARE_REPORT=$(HANDOFF)/scratch/compare_tt_short_setup.rpt $(PNR) -exit flow/handoff_compare.tcl \
+	    > $(BUILD)/logs/handoff_bad.log 2>&1; then \
+	  grep "^handoff:" $(BUILD)/logs/handoff_bad.log; echo "check: the short setup checks passed"; exit 1; \
+	fi
+	@grep "^handoff:" $(BUILD)/logs/handoff_bad.log
+	@grep -q "over tolerance" $(HANDOFF)/scratch/compare_tt_short_setup.rpt \
+	  && ! grep -E " (hold|late|early) .*over tolerance" $(HANDOFF)/scratch/compare_tt_short_setup.rpt \
+	  || { echo "check: the check failed, but not on the setup checks alone"; exit 1; }
+	@echo "check: the short setup checks were caught"

@@ -1,0 +1,87 @@
+# Hand-off netlist, parasitics and constraints of dbf read by the timer
+
+source flow/setup.tcl
+
+set handoff $build/handoff
+set mode $::env(MODE)
+
+# Tolerance
+# The timer and the layout tool price clock reconvergence on a budget taken
+# against a reference register a little differently (23 ps at ff on a scan
+# output), so the worst slacks may differ by 50 ps.
+set tolerance 0.050
+
+proc fail {message} {
+  puts "handoff: FAIL, $message"
+  exit 1
+}
+
+set inputs [list $handoff/dbf.v $handoff/dbf_$mode.sdc $handoff/readback/sdc_${mode}_layout.txt]
+foreach corner $corners { lappend inputs $handoff/dbf_$corner.spef }
+foreach path $inputs {
+  if {![file exists $path]} { fail "$path is missing" }
+}
+
+# Read the netlist at every corner
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $liberty($corner) { read_liberty -corner $corner $lib }
+}
+read_verilog $handoff/dbf.v
+if {![link_design $design]} { fail "the netlist can't be linked" }
+
+# Read the parasitics of each corner
+foreach corner $corners {
+  puts "handoff: reading $handoff/dbf_$corner.spef"
+  if {[catch {read_spef -corner $corner $handoff/dbf_$corner.spef} message]} {
+    fail "$handoff/dbf_$corner.spef can't be read: $message"
+  }
+}
+# Allow only drivers that have no load to go without parasitics
+# Unused SRAM outputs, carry-outs and tie outputs drive no wire, so the
+# extraction leaves them out.
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+  fail "no annotation count"
+}
+set loaded 0
+foreach line [split $text \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    puts "handoff: $name drives a load without parasitics"
+    incr loaded
+  }
+}
+puts "handoff: $unannotated drivers without parasitics, $loaded of them with a load, $partial in part"
+if {$loaded + $partial > 0} { fail "$loaded loaded drivers without and $partial with partial parasitics" }
+
+# Read the mode's constraints
+if {[catch {read_sdc $handoff/dbf_$mode.sdc} message]} { fail "$handoff/dbf_$mode.sdc can't be read: $message" }
+set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+if {$clocks ne {beam_clk fabric_clk}} { fail "the constraints define the clocks $clocks" }
+
+# Compare the worst slacks with the layout tool's from the source constraints
+set failures 0
+set channel [open $handoff/readback/sdc_${mode}_layout.txt]
+set results [open $handoff/readback/sdc_${mode}.txt w]
+foreach line [split [string trim [read $channel]] \n] {
+  lassign $line - corner delay layout_slack
+  set paths [find_timing_paths -corner $corner -path_delay $delay -sort_by_slack -group_path_count 1]
+  if {![llength $paths]} { fail "no $delay path at $corner" }
+  set slack [get_property [lindex $paths 0] slack]
+  set difference [expr {$slack - $layout_slack}]
+  set status [expr {abs($difference) > $tolerance ? "over tolerance" : "ok"}]
+  if {$status ne "ok"} { incr failures }
+  set line [format "%s %s %s timer %.4f layout %.4f difference %.4f %s" $mode $corner $delay $slack $layout_slack $difference $status]
+  puts $results $line
+  puts "handoff: $line"
+}
+close $channel
+close $results
+if {$failures} { fail "$failures worst slacks of the $mode constraints differ by more than $tolerance ns" }
+puts "handoff: PASS $mode constraints and parasitics read back"
