@@ -205,7 +205,9 @@ always OKAY. A transfer is taken when ``hsel``, ``htrans[1]`` and ``hready`` are
 1. ``hburst``, ``hprot`` and ``hmastlock`` are ignored. A write of a byte or a
 halfword updates only its byte lanes, and a read returns the whole word.
 Addresses are word addresses; ``haddr[1:0]`` selects lanes only. An address
-that is not in the map reads 0 and ignores writes.
+that is not in the map reads 0 and ignores writes. ``ahb_hrdata`` is 0 in every
+cycle that is not the data phase of a taken read, so the read bus moves only
+for reads.
 
 A write updates its register at the end of its data phase. A read in the
 transfer that immediately follows a write to the same register returns the

@@ -379,7 +379,8 @@ module dbf_tb;
     entering_discard = 0;
     if (beam_rst_n === 1'b1) begin
       if (in_valid && sample_in_ready === 1'b1) begin
-        longint discarded_before = model.discarded_pairs;
+        longint discarded_before;
+        discarded_before = model.discarded_pairs;
         if (model.held_bound() >= HELD_LIMIT + PIPELINE_SLACK)
           fail($sformatf("pair accepted with %0d pairs not yet delivered; the buffer holds %0d",
                          model.held_bound(), HELD_LIMIT));
@@ -621,6 +622,13 @@ module dbf_tb;
     if (wait_done) wait_commit_done();
   endtask
 
+  // Mark the data phase of a taken read
+  bit read_data_phase = 0;
+
+  always @(posedge fabric_clk)
+    read_data_phase <= fabric_rst_n === 1'b1 && ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 &&
+                       ahb_hready === 1'b1 && ahb_hwrite === 1'b0;
+
   // Check the slave's responses
   always @(negedge fabric_clk) begin
     if (fabric_rst_n === 1'b0) fabric_reset_cycles++;
@@ -630,6 +638,8 @@ module dbf_tb;
       if (ahb_hresp !== 1'b0) fail($sformatf("ahb_hresp is %b", ahb_hresp));
       if (fabric_reset_cycles >= 3 && ahb_hrdata !== 32'h0)
         fail($sformatf("ahb_hrdata is 0x%08h in fabric reset", ahb_hrdata));
+      if (fabric_rst_n === 1'b1 && !read_data_phase && ahb_hrdata !== 32'h0)
+        fail($sformatf("ahb_hrdata is 0x%08h outside the data phase of a read", ahb_hrdata));
     end
   end
 
@@ -1591,6 +1601,22 @@ module dbf_tb;
     ops[0].trans = 2'b11;
     ahb_run(ops);
     check_register(REG_DETECT_THRESHOLD, "SEQ transfer");
+
+    note("registers: reads that must be ignored (hsel 0, IDLE, BUSY, hready 0) leave ahb_hrdata at 0");
+    for (int kind = 0; kind < 4; kind++) begin
+      ahb_op_t op = ahb_op(0, REG_ID);
+      if (kind == 0) op.select = 0;
+      if (kind == 1) op.trans = 2'b00;
+      if (kind == 2) op.trans = 2'b01;
+      if (kind == 3) op.ready = 0;
+      ops.delete();
+      ops.push_back(ahb_op(0, REG_ID));
+      ops.push_back(op);
+      ops.push_back(ahb_op(0, REG_ID));
+      ahb_run(ops);
+      if (ops[0].data !== 32'h0DBF_0001 || ops[2].data !== 32'h0DBF_0001)
+        fail($sformatf("ID reads 0x%08h and 0x%08h around an ignored read", ops[0].data, ops[2].data));
+    end
 
     note("registers: COMMIT written with 0 and in its upper lanes sends nothing");
     reg_write(REG_COMMIT, 0);
