@@ -72,13 +72,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODELS) $(HANDOFF_SDC) \
 # Show that the comparison fails on a model whose setup checks are 50 ps short
 handoff-bad: $(HANDOFF)/compare_tt.passed
 	mkdir -p $(HANDOFF)/scratch
-	awk '/timing_type *:/ { setup = /setup_rising/ } \
-	  setup && /^ *(values\(|")/ { line = ""; rest = $$0; \
-	    while (match(rest, /-?[0-9]+\.[0-9]+/)) { \
-	      line = line substr(rest, 1, RSTART - 1) sprintf("%.5f", substr(rest, RSTART, RLENGTH) - 0.05); \
-	      rest = substr(rest, RSTART + RLENGTH) } \
-	    $$0 = line rest } \
-	  { print }' $(HANDOFF)/dbf_tt.lib > $(HANDOFF)/scratch/dbf_tt_short_setup.lib
+	awk -f tests/cases/short_setup.awk $(HANDOFF)/dbf_tt.lib > $(HANDOFF)/scratch/dbf_tt_short_setup.lib
 	@if cmp -s $(HANDOFF)/dbf_tt.lib $(HANDOFF)/scratch/dbf_tt_short_setup.lib; then echo "check: no setup check found"; exit 1; fi
 	@if BUILD=$(BUILD) THREADS=$(THREADS) CORNER=tt SIDE=model MODEL_LIB=$(HANDOFF)/scratch/dbf_tt_short_setup.lib \
 	    COMPARE_REPORT=$(HANDOFF)/scratch/compare_tt_short_setup.rpt $(PNR) -exit flow/handoff_compare.tcl \

@@ -105,8 +105,7 @@ margins-bad: $(BUILD)/6_final.odb
 	mkdir -p $(BUILD)/scratch/margins
 	cp $(addprefix $(BUILD)/reports/,synth_endpoints.txt 3_place_endpoints.txt 6_final_setup_endpoints.txt) \
 	  $(BUILD)/scratch/margins/
-	awk 'NF == 3 { $$3 = sprintf("%.4f", $$3 + 1.0) } { print }' $(BUILD)/reports/4_cts_endpoints.txt \
-	  > $(BUILD)/scratch/margins/4_cts_endpoints.txt
+	awk -f tests/cases/hopeful_stage.awk $(BUILD)/reports/4_cts_endpoints.txt > $(BUILD)/scratch/margins/4_cts_endpoints.txt
 	@if MARGINS_DIR=$(BUILD)/scratch/margins BUILD=$(BUILD) tclsh flow/margins.tcl > $(BUILD)/logs/margins_bad.log 2>&1; then \
 	  cat $(BUILD)/logs/margins_bad.log; echo "check: the hopeful clock tree stage passed"; exit 1; \
 	fi
@@ -129,8 +128,7 @@ check-rc: $(BUILD)/6_final.odb
 # Show that the check fails on a met2 capacitance 10% high
 check-rc-bad: $(BUILD)/6_final.odb
 	mkdir -p $(BUILD)/scratch $(BUILD)/logs
-	awk '$$1 == "set_layer_rc" && $$3 == "met2" { $$7 = sprintf("%.4e", $$7 * 1.1) } { print }' \
-	  $(BUILD)/tech/layer_rc.tcl > $(BUILD)/scratch/layer_rc_high.tcl
+	awk -f tests/cases/high_met2_capacitance.awk $(BUILD)/tech/layer_rc.tcl > $(BUILD)/scratch/layer_rc_high.tcl
 	@if RC_USED=$(BUILD)/scratch/layer_rc_high.tcl BUILD=$(BUILD) THREADS=$(THREADS) $(PNR) -exit flow/check_rc.tcl \
 	    > $(BUILD)/logs/check_rc_bad.log 2>&1; then \
 	  grep "^rc:" $(BUILD)/logs/check_rc_bad.log; echo "check: the high met2 capacitance passed"; exit 1; \
@@ -148,8 +146,7 @@ check-clocks: $(BUILD)/6_final.odb
 # swapped for the smallest
 check-clocks-bad: $(BUILD)/6_final.odb
 	mkdir -p $(BUILD)/scratch $(BUILD)/logs
-	sed -E 's/^( *- clkbuf_[^ ]*beam_clk sky130_fd_sc_hd__clkbuf)_(16|8) /\1_1 /' $(BUILD)/6_final.def \
-	  > $(BUILD)/scratch/weak_clock_buffers.def
+	sed -E -f tests/cases/weak_clock_buffers.sed $(BUILD)/6_final.def > $(BUILD)/scratch/weak_clock_buffers.def
 	@if cmp -s $(BUILD)/6_final.def $(BUILD)/scratch/weak_clock_buffers.def; then echo "check: no large clock buffer found"; exit 1; fi
 	@if CLOCKS_DEF=$(BUILD)/scratch/weak_clock_buffers.def BUILD=$(BUILD) THREADS=$(THREADS) $(PNR) -exit flow/check_clocks.tcl \
 	    > $(BUILD)/logs/check_clocks_bad.log 2>&1; then \
@@ -170,7 +167,7 @@ check-floorplan: $(BUILD)/3_place.def
 # Show that the check fails on a flipped macro
 check-floorplan-bad: $(BUILD)/3_place.def
 	mkdir -p $(BUILD)/scratch
-	sed -E 's/^( *- [^ ]*u_dst_ram[^ ]* sky130_sram_[^ ]* .*\) )N( .*)$$/\1FS\2/' $< > $(BUILD)/scratch/flipped_macro.def
+	sed -E -f tests/cases/flip_macro.sed $< > $(BUILD)/scratch/flipped_macro.def
 	if CHECK_DEF=$(BUILD)/scratch/flipped_macro.def BUILD=$(BUILD) openroad -no_splash -exit flow/check_floorplan.tcl; then \
 	  echo "check: the flipped macro passed"; exit 1; \
 	else \

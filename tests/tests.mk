@@ -51,7 +51,7 @@ check-xprop: $(BUILD)/1_synth.v
 # Show that the check fails on RTL whose cb_valid register lost its reset
 check-xprop-bad:
 	mkdir -p $(BUILD)/scratch
-	sed "/if (!rst_n) begin/,/end else begin/{/^ *cb_valid <= 1'b0;$$/d}" rtl/dbf_output.sv > $(BUILD)/scratch/dbf_output.sv
+	sed -f tests/cases/drop_cb_valid_reset.sed rtl/dbf_output.sv > $(BUILD)/scratch/dbf_output.sv
 	@if cmp -s rtl/dbf_output.sv $(BUILD)/scratch/dbf_output.sv; then echo "check: the reset was not found"; exit 1; fi
 	@if $(call simulate,xprop_tb,$(SIM_MODELS) $(patsubst rtl/dbf_output.sv,$(BUILD)/scratch/dbf_output.sv,$(RTL_FILES)) \
 	    tests/xprop/xprop_tb.sv,$(BUILD)/logs/check_xprop_bad.log); then \
