@@ -45,7 +45,7 @@ edge sits 0.8 um above a multiple of 6.9 um, which leaves outer strips of
      - FS
      - 1115.96, 28.40
 
-.. image:: dbf_placed.png
+.. image:: dbf_placed_r2.png
    :width: 600
 
 The logic gathers in the band east of the segment buffer, with the tracking

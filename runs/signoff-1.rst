@@ -5,7 +5,7 @@ Both runs take the flow through the clock tree, routing, fill and the GDS
 merge (``make layout``), then run ``signoff run signoff/dbf.toml`` whole. R2
 also wrote ``runs/signoff.csv`` (``--record``).
 
-.. image:: dbf_routed.png
+.. image:: dbf_routed_r2.png
    :width: 600
 
 R1
