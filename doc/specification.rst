@@ -599,6 +599,59 @@ registered on both sides, so each budget leaves the logic a whole register
 stage: 12.5 - 4.5 = 8 ns on the beam input, 6.5 and 7 ns on the two outputs,
 11 ns in and 12 ns out on AHB-Lite.
 
+Stage margins
+-------------
+
+Each stage of the flow repairs setup until every endpoint has its stage's
+margin in hand. A margin must cover what the endpoints lose from that stage to
+sign-off, and 95% of the endpoints must land at sign-off within their stage's
+margin. The loss of an endpoint is its slack at the stage less its slack at
+sign-off, in the ``func`` mode at the slow corner. The bar is judged on every
+endpoint that the stage and sign-off both time, as this requirement names
+them. Endpoints within a tenth of the period at sign-off are reported apart,
+because they show where a miss would come from, but they are too few (61 to
+75) to carry a 95% figure. Synthesis times only register and output
+endpoints, and reports its slack after its own margin, which is added back.
+
+Each margin is set at or above the 95th percentile of its stage's loss in the
+routed run, rounded up to 0.05 ns. The loss at placement has three parts, the
+clock tree, routing and changes in the logic after placement. Over every
+endpoint of run R5 the mean loss of 0.18 ns splits into 0.11 ns from
+propagated clocks (skew, and the 5% derates on the clock paths below their
+common point), 0.07 ns from the clock tree stage to sign-off (routed wires
+against estimates) and 0.003 ns from repair and legalisation. The worst 5% of
+endpoints lose 0.60 ns, of which routing takes 0.32 ns and the clock tree
+0.20 ns. Before setup repair at the clock tree stage was kept from sizing down
+and removing buffers, that stage spent the slack that placement had kept above
+its own margin for area, so a larger placement margin raised the placement
+loss by the same amount. Synthesis times wires by fanout, leaves the buffer
+trees of wide enables to layout and knows nothing of the macros' places, so its
+loss is largest on enables and on paths to the SRAMs that have slack to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin (ns)
+     - 95th percentile of the loss (ns)
+     - Endpoints within the margin
+   * - Synthesis
+     - 1.60
+     - 1.436
+     - 96.3% of 8,425
+   * - Placement
+     - 0.65
+     - 0.498
+     - 99.3% of 14,013
+   * - Clock tree
+     - 0.35
+     - 0.288
+     - 97.5% of 14,013
+
+The figures are from run R5 (``make margins``). Routing repairs on global
+routes with a margin of 0.2 ns and the ECO stage on the routed extraction with
+0.05 ns, and both repair hold to 0.15 ns and 0.05 ns.
+
 Floorplan
 ---------
 
