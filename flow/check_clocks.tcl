@@ -105,7 +105,10 @@ proc sink_latency {pin clock edge corner half_period} {
 }
 
 # Measure skew and insertion delay of each clock at each corner
-set report [open $build/reports/6_final_clocks.rpt w]
+# A layout given as DEF is a negative case, whose table stays out of the
+# reports.
+file mkdir $build/scratch
+set report [open [expr {$def_file eq "" ? "$build/reports/6_final_clocks.rpt" : "$build/scratch/clocks_of_def.rpt"}] w]
 puts $report [format "%-10s %-14s %6s %8s %8s %8s %8s %8s %8s" clock corner sinks min_ns mean_ns max_ns skew_ns skew_max insert_max]
 foreach clock {beam_clk fabric_clk} {
   set period [get_property [get_clocks $clock] period]
