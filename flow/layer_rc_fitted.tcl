@@ -1,4 +1,4 @@
-# Layer RC fitted by flow/fit_rc.tcl to the routed run of the new outline (R3 inputs), 37470 nets of 5_eco_ss.spef
+# Layer RC fitted by flow/fit_rc.tcl to run R4, the first routed run extracted as sign-off does, 37470 nets of 5_eco_ss.spef
 set_layer_rc -layer met1 -resistance 1.6693e-03 -capacitance 1.6756e-04
 set_layer_rc -layer met2 -resistance 1.6677e-03 -capacitance 1.4417e-04
 set_layer_rc -layer met3 -resistance 2.3340e-04 -capacitance 1.5800e-04
