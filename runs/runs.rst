@@ -2,9 +2,12 @@ Runs
 ====
 
 One row for each run that decided something. Slack is at ss_100C_1v60 in the
-``func`` mode unless the row says otherwise. Placement figures are timed with
-ideal clocks and estimated wires, before the clock tree and routing. A dash
-means the run did not reach the stage that gives the figure.
+``func`` mode unless the row says otherwise. Rows that reached sign-off give
+its worst setup and hold slack over both modes and every corner, and the
+utilisation of cells, taps and macros over the specified core. Placement
+figures are timed with ideal clocks and estimated wires, before the clock tree
+and routing. A dash means the run did not reach the stage that gives the
+figure.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +23,7 @@ means the run did not reach the stage that gives the figure.
      - Area
      - Record
    * - S1
-     - RTL of 2026-12-22, N = 12
+     - 2dc8797 (RTL of 48345c4, N = 12)
      - synthesis
      - +0.02 (estimate)
      - 0
@@ -30,7 +33,7 @@ means the run did not reach the stage that gives the figure.
      - 30,422 cells, 310,165 um2 of logic
      - ``synth-1.rst``
    * - P1
-     - RTL of S1, first constraints
+     - RTL of S1, the first constraints before 45ce70c
      - placement
      - +1.33 beam, +6.41 fabric
      - 0
@@ -40,7 +43,7 @@ means the run did not reach the stage that gives the figure.
      - 45.91%, 33,307 cells
      - ``place-1.rst``
    * - P2
-     - RTL of S1, scan ports at 10 ns in func
+     - 45ce70c (scan ports at 10 ns in func)
      - placement
      - +0.43 beam, +6.41 fabric
      - 0
@@ -69,3 +72,55 @@ means the run did not reach the stage that gives the figure.
      - 0
      - 370,630 um2 of cells, 46.18%
      - ``signoff-1.rst``
+   * - R3
+     - 420578b with the outline of 66a8251
+     - sign-off, timing group
+     - +0.352
+     - 0
+     - +0.056
+     - 0
+     - 0 (router)
+     - 47.96%, 34,795 cells
+     - ``signoff-2.rst``
+   * - R4
+     - c997729 with R3's layer values, synthesis margin 1.35 ns, no free
+       test inputs
+     - routed, layer RC fit (``make fit-rc``)
+     - +0.197 (flow)
+     - 0
+     - +0.137 (flow)
+     - 0
+     - 0 (router)
+     - 48.14%, 36,087 cells
+     - ``signoff-2.rst``
+   * - R4a
+     - c997729 without free test inputs, synthesis margin 1.35 ns
+     - sign-off, timing group
+     - +0.292
+     - 0
+     - +0.146
+     - 0
+     - 0 (router)
+     - 48.05%, 36,053 cells
+     - ``signoff-2.rst``
+   * - R4b
+     - c997729 without free test inputs
+     - sign-off, timing group: electrical fails
+     - +0.404
+     - 0
+     - +0.132
+     - 0
+     - 0 (router)
+     - 48.10%, 36,222 cells
+     - ``signoff-2.rst``
+   * - R5
+     - c997729
+     - sign-off, whole: SIGNOFF PASS
+     - +0.180
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 373,429 um2 of cells, 48.01%
+     - ``signoff-2.rst``
+
