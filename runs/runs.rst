@@ -123,4 +123,24 @@ figure.
      - 0
      - 373,429 um2 of cells, 48.01%
      - ``signoff-2.rst``
+   * - R6
+     - 8ff105c, clean checkout, ``make signoff``
+     - sign-off, whole: SIGNOFF PASS, 14 of 14 steps
+     - +0.180
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 373,429 um2 of cells, 48.01%
+     - ``release-1.0.rst``
+   * - R7
+     - dd73788, clean checkout, ``make signoff`` with ``--release``
+     - sign-off, whole, release bars: SIGNOFF PASS, 14 of 14 steps
+     - +0.180
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 373,429 um2 of cells, 48.01%
+     - ``release-1.0.rst``
 
