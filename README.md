@@ -90,8 +90,8 @@ It runs the sign-off groups that need only the sources (lock, design, bench,
 coverage, mutants), the flow through placement, the equivalence proof of the
 placed netlist, sign-off's early run on the placed DEF, and the floorplan check
 with its negative case. It needs `signoff`, the four team tools, Verilator,
-OpenROAD and OpenSTA, and took 3 minutes 46 seconds in a clean clone with an
-empty home folder.
+OpenROAD and OpenSTA. In a clean clone of commit 144f148 with an empty home
+folder, `.ci/run` passed (`6 passed, 0 failed`) in 4 minutes 39 seconds.
 
 ## Build
 
