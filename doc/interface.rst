@@ -295,7 +295,8 @@ Register map
      - RO
      - 15:0
      - 0
-     - partial segments discarded
+     - partial segments discarded; from release 1.1 the count stops at 0xFFFF
+       and holds until a beam reset (release 1.0 wraps modulo 2\ :sup:`16`)
    * - 0x038
      - RESEEDS
      - RO

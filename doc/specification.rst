@@ -483,6 +483,25 @@ committed set, never with registers that were written but not committed. A
 commit that arrives while a transfer is busy stays pending and is sent when the
 handshake is idle. A second commit before then replaces the pending one.
 
+Status counters
+~~~~~~~~~~~~~~~
+
+The beam domain keeps four 16-bit counters, which a beam reset clears and the
+status crossing copies to the fabric domain as one snapshot. SEGMENTS counts
+each segment whose detection has been queued, DISCARDS each partial segment
+that a tag change discards, RESEEDS each segment that seeded the tracking loop,
+and DETECTIONS each detection with found = 1. SEGMENTS, RESEEDS and DETECTIONS
+count modulo 2\ :sup:`16`, since software takes rates from the differences of
+two readings. From release 1.1, DISCARDS saturates: it stops at 0xFFFF and
+holds there, whatever further discards come, until a beam reset clears it, so
+that a long run of faults upstream never reads as few or none. In release 1.0
+DISCARDS wraps modulo 2\ :sup:`16` like the others.
+
+A fabric reset clears the snapshot, and a beam reset leaves it as it was: reads
+during a beam reset and just after it return the last snapshot, until the
+crossing, which restarts a settle count of four beam cycles after the release,
+brings the cleared counters across.
+
 Scan and clock gating
 ---------------------
 
