@@ -6,7 +6,8 @@ export BUILD THREADS
 
 DESIGN := dbf
 STAMPS := $(BUILD)/stamps
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 TECH_OUTPUTS := $(addprefix $(BUILD)/tech/,dont_use.txt clock_cells.txt macro_pins.txt layer_rc.tcl layer_rc_kit.tcl cut_resistance.tcl \
   lib/sky130_fd_sc_hd__ss_100C_1v60.lib lib/sky130_fd_sc_hd__tt_025C_1v80.lib lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
@@ -21,6 +22,9 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/handoff.mk
 include tests/tests.mk
+ifndef ECO_BASE
+include flow/functional_eco.mk
+endif
 
 # Stamp the inputs of a stage by content
 # The stamp is rewritten only when the checksum of the inputs changes, so a
@@ -58,7 +62,8 @@ $(STAMPS)/equivalence.md5: FORCE | $(EQUIV_NETLIST) $(BUILD)/1_synth.v
 # Sign-off runs of continuous integration
 # Each run gets its own folder, since a run empties its folder first.
 SIGNOFF ?= signoff
-CI_STEPS := signoff-function place equivalence signoff-early check-floorplan check-floorplan-bad
+CI_STEPS := signoff-function place equivalence signoff-early check-floorplan check-floorplan-bad \
+  $(ECO_CI_STEPS)
 
 .PHONY: signoff-function signoff-early
 
@@ -72,7 +77,8 @@ signoff-early: $(BUILD)/3_place.def
 # The layout is made first. Sign-off's whole run and the own checks, each with
 # its negative case, then run even after a failure, and the count closes.
 SIGNOFF_STEPS := signoff-full check-scan check-scan-bad check-xprop check-xprop-bad \
-  check-rc check-rc-bad check-clocks check-clocks-bad margins margins-bad handoff handoff-bad
+  check-rc check-rc-bad check-clocks check-clocks-bad margins margins-bad handoff handoff-bad \
+  $(ECO_SIGNOFF_STEPS)
 
 .PHONY: signoff signoff-full
 

@@ -28,7 +28,10 @@ File                                Contents
 ``constraints/dbf_common.sdc``      Derates, port drivers and loads, port budgets and exceptions common to both modes
 ``constraints/dbf_func.sdc``        Functional clocks, uncertainty, case analysis and scan port budgets
 ``constraints/dbf_shift.sdc``       Shift clocks, uncertainty, case analysis and scan port budgets
-``signoff/dbf.toml``                Sign-off's files, modes with their constraints, and macro views
+``signoff/dbf.toml``                Sign-off's design and files for release 1.0
+``signoff/dbf.common.toml``         Sign-off's modes with their constraints, macro views, crossings and port settings, shared by every release
+``signoff/dbf-1.1.toml``            Sign-off of release 1.1's functional ECO, with its ``[frozen]`` table and goals
+``eco/1.1``                         Patches and register list of release 1.1
 ``flow/check_floorplan.tcl``        Macro rows, orientation and scan chains of the placed DEF
 ``flow/check_clocks.tcl``           Utilisation, skew and insertion delay limits by clock name
 ``flow/handoff_compare.tcl``        The block's interfaces, for the timing model comparison
@@ -55,6 +58,8 @@ File                                                            Contents
 ``flow/extract.tcl``                                            Routed extraction at each corner
 ``flow/merge_gds.py``, ``flow/picture.tcl``                     GDS merge and layout pictures
 ``flow/fit_rc.tcl``, ``check_rc.tcl``, ``margins.tcl``          Layer RC fit and check, stage margin check
+``flow/functional_eco.mk``, ``functional_eco_stages.mk``,       Functional ECO on a routed database, and the
+``functional_eco.tcl``, ``timing_check.tcl``                    timing check that decides the timing ECO
 ``flow/handoff_views.tcl``, ``handoff_sdc.tcl``,                Hand-off views, constraints, models and
 ``handoff_model.tcl``, ``handoff_readback.tcl``                 read-back
 ``tools/``                                                      Tool make include and synthesis script
@@ -231,6 +236,75 @@ routing and fill follow, and the result is saved as ``5_eco.odb`` and
 Setup repair in the clock tree, routing and ECO stages skips sizing down and
 buffer removal. Left free, a later stage gives back as area the slack that an
 earlier one kept above its margin.
+
+Functional ECO
+--------------
+
+A functional ECO changes a signed-off block's logic on its routed database,
+without a rebuild. Use it for a late change to a few registers' next-state
+logic. The frozen release's RTL, bench, constraints and layout scripts stay as
+they are, so that ``make layout`` still rebuilds its database exactly, and the
+change lives in ``eco/RELEASE``:
+
+===========================  ================================================================
+File                         Contents
+===========================  ================================================================
+``*.patch``                  Changes to the RTL, the reference model, the bench and
+                             ``design.json``, for ``patch -p1`` against the frozen sources
+``registers.txt``            The registers whose next state the patch changes, by RTL name
+===========================  ================================================================
+
+``flow/functional_eco.mk`` copies the sources and ``design.json`` to
+``$(BUILD)-RELEASE/src``, applies the patches there and runs the layout's make
+in that build folder with ``ECO_BASE`` naming the release's build. In that mode
+the stages up to routing are replaced by ``flow/functional_eco_stages.mk``.
+
+1. Synthesis runs on the patched copy with the release's script and settings.
+2. ``flow/functional_eco.tcl`` reads the release's ``6_final.odb`` and the
+   patched netlist. For each listed register it traces the next-state cone in
+   the patched netlist back to registers, macros and input ports.
+3. The cone's gates are copied into the database under numbered names
+   (``eco_1_1_cell_N``), since gate and net names of two syntheses do not
+   match. Registers are found by their RTL names, and an input port's cone
+   joins after the port's input buffer. Each register's ``D`` pin moves to its
+   new cone.
+4. Gates left without loads are removed, together with antenna diodes on their
+   nets, back to the next register, macro or port.
+5. Fill cells are taken out and every other cell is locked while the new
+   cells, which start at the mean place of the cells they join, are legalised
+   into free sites.
+6. The nets whose pins changed lose their wires. Incremental global routing,
+   antenna repair, detailed routing, fill and supply connection follow. The
+   script fails if any cell of the start has moved or changed size.
+7. The result is saved as ``5_route.odb`` and extracted at every corner.
+   ``flow/timing_check.tcl`` times it, and ``flow/eco.tcl``, the release's
+   timing ECO, runs only where setup, hold, slew or capacitance misses.
+   Otherwise the patched layout is copied to ``5_eco.odb``.
+8. ``flow/final.tcl`` writes the ECO's database, DEF, netlist and GDS in its own
+   build folder.
+
+``reports/functional_eco.txt`` lists the registers, the cells added and
+removed, the fill cells changed and the nets routed again. The router also
+moves a few wires of neighbouring nets where the new wires crowd them, and
+sign-off counts those with the rerouted nets.
+
+The ECO has its own sign-off configuration, ``signoff/NAME-RELEASE.toml``. It
+includes the same shared settings and locked limits, points ``design`` at the
+patched ``design.json`` and ``files.synth`` at the patched netlist, so the
+equivalence check proves the ECO netlist against the changed RTL. Its
+``[frozen]`` table starts from the release's final DEF and keeps ports, pins,
+pin order, outline, placement and clock tree. The removed gates are listed
+under ``except``, and goals bound ``cells_moved``, ``cells_added`` and
+``nets_rerouted``.
+
+For a new block, or a new release of this one, you write the patches, the
+register list and the sign-off configuration, and set ``ECO_RELEASE``. The
+script needs no change as long as the patch changes existing registers only.
+A patch that adds or removes registers, or changes a register's clock or
+reset, is a new layout rather than a functional ECO. ``make eco-layout``
+builds the ECO, ``make signoff-eco-full`` runs its sign-off, and ``make
+eco-check-scan`` and the other ``eco-`` targets run the own checks in its
+build.
 
 Hand-off views
 --------------

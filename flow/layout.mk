@@ -20,6 +20,9 @@ define run_layout
 endef
 
 # Stamp each stage's inputs by content
+# A functional ECO's build starts from another build's final database, so
+# its routed stage comes from the ECO script in place of the layout stages.
+ifndef ECO_BASE
 $(STAMPS)/floorplan.md5: FORCE | $(BUILD)/1_synth.v tech
 	$(call content_stamp,$(BUILD)/1_synth.v $(LAYOUT_SETTINGS) $(FLOORPLAN_SCRIPTS),$(PNR_VERSION))
 
@@ -36,10 +39,6 @@ $(STAMPS)/eco.md5: FORCE | $(BUILD)/5_route.odb $(BUILD)/5_route_ss.spef
 	$(call content_stamp,$(BUILD)/5_route.def $(BUILD)/5_route_ss.spef $(BUILD)/5_route_ff.spef \
 	  $(LAYOUT_SETTINGS) $(ECO_SCRIPTS),$(PNR_VERSION))
 
-$(STAMPS)/final.md5: FORCE | $(BUILD)/5_eco.odb $(BUILD)/5_eco_ss.spef
-	$(call content_stamp,$(BUILD)/5_eco.def $(BUILD)/5_eco_ss.spef $(BUILD)/5_eco_ff.spef \
-	  $(LAYOUT_SETTINGS) $(FINAL_SCRIPTS),$(PNR_VERSION) $(KLAYOUT_VERSION) $(PDK_ROOT))
-
 $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(STAMPS)/floorplan.md5
 	$(call run_layout,$(PNR) -exit flow/floorplan.tcl,2_floorplan)
 
@@ -55,6 +54,14 @@ $(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(STAMPS)/route.md5
 
 $(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(STAMPS)/eco.md5
 	$(call run_layout,$(PNR) -exit flow/eco.tcl,5_eco)
+
+else
+include flow/functional_eco_stages.mk
+endif
+
+$(STAMPS)/final.md5: FORCE | $(BUILD)/5_eco.odb $(BUILD)/5_eco_ss.spef
+	$(call content_stamp,$(BUILD)/5_eco.def $(BUILD)/5_eco_ss.spef $(BUILD)/5_eco_ff.spef \
+	  $(LAYOUT_SETTINGS) $(FINAL_SCRIPTS),$(PNR_VERSION) $(KLAYOUT_VERSION) $(PDK_ROOT))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(STAMPS)/final.md5
 	$(call run_layout,$(PNR) -exit flow/final.tcl,6_final)

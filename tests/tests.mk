@@ -49,11 +49,13 @@ check-xprop: $(BUILD)/1_synth.v
 	echo "xprop: PASS in both runs"
 
 # Show that the check fails on RTL whose cb_valid register lost its reset
+OUTPUT_RTL := $(filter %/dbf_output.sv,$(RTL_FILES))
+
 check-xprop-bad:
 	mkdir -p $(BUILD)/scratch
-	sed -f tests/cases/drop_cb_valid_reset.sed rtl/dbf_output.sv > $(BUILD)/scratch/dbf_output.sv
-	@if cmp -s rtl/dbf_output.sv $(BUILD)/scratch/dbf_output.sv; then echo "check: the reset was not found"; exit 1; fi
-	@if $(call simulate,xprop_tb,$(SIM_MODELS) $(patsubst rtl/dbf_output.sv,$(BUILD)/scratch/dbf_output.sv,$(RTL_FILES)) \
+	sed -f tests/cases/drop_cb_valid_reset.sed $(OUTPUT_RTL) > $(BUILD)/scratch/dbf_output.sv
+	@if cmp -s $(OUTPUT_RTL) $(BUILD)/scratch/dbf_output.sv; then echo "check: the reset was not found"; exit 1; fi
+	@if $(call simulate,xprop_tb,$(SIM_MODELS) $(patsubst %/dbf_output.sv,$(BUILD)/scratch/dbf_output.sv,$(RTL_FILES)) \
 	    tests/xprop/xprop_tb.sv,$(BUILD)/logs/check_xprop_bad.log); then \
 	  echo "check: the missing reset passed"; exit 1; \
 	fi
