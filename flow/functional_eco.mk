@@ -71,12 +71,13 @@ ECO_BENCH_LOG := $(ECO_BUILD)/logs/bench_on_release_before.log
 
 eco-bench-release: eco-sources $(SRAM_MODELS)
 	@echo "eco: running the patched bench's $(ECO_NEW_TEST) test on the unpatched RTL"
-	@if $(call simulate,dbf_tb,$(BENCH_MODELS) $(RTL_FILES) $(addprefix $(ECO_SOURCES)/,$(BENCH_FILES)),$(ECO_BENCH_LOG),+test=$(ECO_NEW_TEST) +period_ns=12.5); then \
+	@if $(call simulate,dbf_tb,$(BENCH_MODELS) $(RTL_FILES) $(addprefix $(ECO_SOURCES)/,$(BENCH_FILES)),$(ECO_BENCH_LOG),+test=$(ECO_NEW_TEST) +period_ns=12.5) \
+	    && tail -1 $(ECO_BENCH_LOG) | grep -q "BENCH PASS"; then \
 	  echo "check: the $(ECO_NEW_TEST) test passed on the unpatched RTL"; exit 1; \
 	fi
-	@grep -q "BENCH FAIL.*DISCARDS\|DISCARDS.*expected" $(ECO_BENCH_LOG) \
+	@grep -q "BENCH FAIL.*DISCARDS reads" $(ECO_BENCH_LOG) \
 	  || { echo "check: the run failed, but not on DISCARDS"; exit 1; }
-	@grep -m3 "DISCARDS" $(ECO_BENCH_LOG)
+	@grep -m3 "BENCH FAIL" $(ECO_BENCH_LOG)
 	@echo "check: the unpatched RTL was caught"
 
 # Run the long test that wraps SEGMENTS on the patched RTL
@@ -99,3 +100,6 @@ ECO_SIGNOFF_STEPS := eco-layout eco-equivalence signoff-eco-full eco-check-scan 
 # Prove the ECO's final netlist equal to the patched RTL
 eco-equivalence: eco-layout
 	$(ECO_MAKE) equivalence EQUIV_NETLIST=$(ECO_BUILD)/6_final.v
+
+# The hand-off covers every release
+handoff: eco-handoff

@@ -21,6 +21,8 @@ $(BUILD)/reports/scan_chains.txt: $(ECO_BASE)/reports/scan_chains.txt
 	mkdir -p $(dir $@)
 	cp $< $@
 
+check-scan check-scan-bad: $(BUILD)/reports/scan_chains.txt
+
 $(STAMPS)/eco.md5: FORCE | $(BUILD)/5_route.odb $(BUILD)/5_route_ss.spef
 	$(call content_stamp,$(BUILD)/5_route.def $(BUILD)/5_route_ss.spef $(BUILD)/5_route_ff.spef \
 	  $(LAYOUT_SETTINGS) $(ECO_SCRIPTS) flow/timing_check.tcl,$(PNR_VERSION))
