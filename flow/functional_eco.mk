@@ -14,7 +14,7 @@ BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 SRAM_MODELS := $(addprefix $(ECO_BUILD)/sim/,sky130_sram_1kbyte_1rw1r_32x256_8.v sky130_sram_2kbyte_1rw1r_32x512_8.v)
 BENCH_MODELS := $(filter-out %sram_1kbyte_1rw1r_32x256_8.v %sram_2kbyte_1rw1r_32x512_8.v,$(SIM_MODELS)) $(SRAM_MODELS)
 
-.PHONY: eco-sources eco-layout eco-equivalence eco-handoff eco-handoff-bad signoff-eco-function signoff-eco-full eco-bench-release eco-wrap
+.PHONY: eco-picture eco-sources eco-layout eco-equivalence eco-handoff eco-handoff-bad signoff-eco-function signoff-eco-full eco-bench-release eco-wrap
 
 # Copy the sources and apply the patches
 $(ECO_BUILD)/stamps/sources.md5: FORCE
@@ -72,7 +72,7 @@ ECO_BENCH_LOG := $(ECO_BUILD)/logs/bench_on_release_before.log
 eco-bench-release: eco-sources $(SRAM_MODELS)
 	@echo "eco: running the patched bench's $(ECO_NEW_TEST) test on the unpatched RTL"
 	@if $(call simulate,dbf_tb,$(BENCH_MODELS) $(RTL_FILES) $(addprefix $(ECO_SOURCES)/,$(BENCH_FILES)),$(ECO_BENCH_LOG),+test=$(ECO_NEW_TEST) +period_ns=12.5) \
-	    && tail -1 $(ECO_BENCH_LOG) | grep -q "BENCH PASS"; then \
+	    && grep "^BENCH" $(ECO_BENCH_LOG) | tail -1 | grep -q "^BENCH PASS"; then \
 	  echo "check: the $(ECO_NEW_TEST) test passed on the unpatched RTL"; exit 1; \
 	fi
 	@grep -q "BENCH FAIL.*DISCARDS reads" $(ECO_BENCH_LOG) \
@@ -87,12 +87,13 @@ eco-wrap: eco-sources $(SRAM_MODELS)
 	@echo "eco: running the wrap test on the patched RTL"
 	@$(call simulate,dbf_tb,$(BENCH_MODELS) $(addprefix $(ECO_SOURCES)/,$(RTL_FILES) $(BENCH_FILES)),$(ECO_WRAP_LOG),+test=wrap +period_ns=12.5) \
 	  || { echo "eco: FAIL, see $(ECO_WRAP_LOG)"; exit 1; }
-	@tail -1 $(ECO_WRAP_LOG) | grep -q "BENCH PASS" || { echo "eco: FAIL, the wrap test gave no verdict"; exit 1; }
+	@grep "^BENCH" $(ECO_WRAP_LOG) | tail -1 | grep -q "^BENCH PASS" || { echo "eco: FAIL, the wrap test gave no verdict"; exit 1; }
+	@grep "^\[.*wrap: 655[0-9]0 segments" $(ECO_WRAP_LOG)
 
 # Steps of the ECO in continuous integration and in the whole sign-off
 # The stage margins are left out, since the ECO has no placement or clock
 # tree stage of its own.
-ECO_CI_STEPS := signoff-eco-function eco-bench-release
+ECO_CI_STEPS := signoff-eco-function eco-bench-release eco-wrap
 ECO_SIGNOFF_STEPS := eco-layout eco-equivalence signoff-eco-full eco-check-scan eco-check-scan-bad eco-check-xprop eco-check-xprop-bad \
   eco-check-rc eco-check-rc-bad eco-check-clocks eco-check-clocks-bad eco-handoff eco-handoff-bad \
   eco-bench-release eco-wrap
@@ -103,3 +104,10 @@ eco-equivalence: eco-layout
 
 # The hand-off covers every release
 handoff: eco-handoff
+
+# Draw the new cells in their part of the routed layout
+$(ECO_BUILD)/reports/6_final_eco.png: flow/picture_eco.tcl | eco-layout
+	BUILD=$(ECO_BUILD) ECO_PREFIX=eco_$(subst .,_,$(ECO_RELEASE)) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui -exit flow/picture_eco.tcl
+
+eco-picture: $(ECO_BUILD)/reports/6_final_eco.png
