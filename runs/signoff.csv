@@ -15,3 +15,19 @@ dbf,setup_slack_ns,0.179637
 dbf,synth_cells,32876
 dbf,timed_endpoints,29159
 dbf,wire_length_um,1.47648e+06
+dbf-1.1,bench_steady_end_ns,109025
+dbf-1.1,bench_steady_start_ns,19425
+dbf-1.1,bench_throughput_mpairs_per_s,80
+dbf-1.1,cell_area_um2,373448
+dbf-1.1,core_area_um2,3.17054e+06
+dbf-1.1,die_area_um2,4.31694e+06
+dbf-1.1,excepted_endpoints,1172
+dbf-1.1,exceptions,14
+dbf-1.1,hold_slack_ns,0.138139
+dbf-1.1,max_delays_ns,10
+dbf-1.1,period_ns,12.5
+dbf-1.1,power_mw,81.599
+dbf-1.1,setup_slack_ns,0.179936
+dbf-1.1,synth_cells,32453
+dbf-1.1,timed_endpoints,29159
+dbf-1.1,wire_length_um,1.47772e+06
