@@ -206,6 +206,23 @@ Sign-off passed R5 with 0.180 ns of setup slack at ss_100C_1v60 and 0.138 ns
 of hold slack at ff_n40C_1v95 in the func mode, and 4.626 ns of setup slack at
 ss_100C_1v60 in the shift mode.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one register's behaviour. DISCARDS (0x034) stops at
+0xFFFF and holds there until a beam reset clears it, where release 1.0 wraps
+modulo 2\ :sup:`16`. SEGMENTS, RESEEDS and DETECTIONS still wrap, and the
+status crossing and its snapshot are as before.
+
+The change was made as a functional ECO on release 1.0's routed database, so
+the pins, the outline, the placement of every cell of 1.0, the clock trees and
+the power grid are unchanged. Only the next-state logic of the discard counter
+was replaced, by 39 new cells in free sites. The views have the same names and
+the same ports as 1.0's and come from ``make handoff`` in the ECO's build
+folder (``build/dbf-1.1/handoff``). Take 1.1's timing models and parasitics
+together with its netlist and GDS, since the patched nets' parasitics and the
+counter's timing arcs differ slightly from 1.0's.
+
 Estimates
 ---------
 
