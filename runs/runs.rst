@@ -143,4 +143,13 @@ figure.
      - 0
      - 373,429 um2 of cells, 48.01%
      - ``release-1.0.rst``
-
+   * - E1
+     - 47216eb, release 1.1 as a functional ECO on the layout of R7
+     - sign-off of ``dbf-1.1``, whole: 30 passed, record failed (no rows yet)
+     - +0.180
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 373,448 um2 of cells, 39 cells added, 35 removed, none moved
+     - ``eco-1.rst``
