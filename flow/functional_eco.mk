@@ -103,7 +103,9 @@ eco-equivalence: eco-layout
 	$(ECO_MAKE) equivalence EQUIV_NETLIST=$(ECO_BUILD)/6_final.v
 
 # The hand-off covers every release
-handoff: eco-handoff
+# The ECO's views come first, as an order-only prerequisite, since the
+# hand-off's recipe checks each of its prerequisites as a view file.
+handoff: | eco-handoff
 
 # Draw the new cells in their part of the routed layout
 $(ECO_BUILD)/reports/6_final_eco.png: flow/picture_eco.tcl | eco-layout
