@@ -1,7 +1,7 @@
 Release 1.0: runs R6 and R7
 ===========================
 
-Release 1.0 of ``dbf`` is built from commit dd73788 and tagged ``v1.0``. Both
+Release 1.0 of ``dbf`` is built from commit dd73788, by which it is named. Both
 runs below started from a fresh clone of the repository, with an empty build
 folder and an empty home folder, and ran ``make signoff THREADS=8``. It builds
 every stage from the RTL to the GDS, runs sign-off's whole run, every own check
