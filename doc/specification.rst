@@ -746,7 +746,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 091abf0. Later RTL changes need a reason from a
-report, a review or a failing test. At freeze the routed block (run R2) had
+report, a review or a failing test. A change after release is made as a
+functional ECO: the frozen RTL stays as it is, and the change is a patch that
+the build applies to a copy (release 1.1's saturating DISCARDS count, see
+Status counters). At freeze the routed block (run R2) had
 370,630 um2 of cells without taps and fill, and 413,000 um2 with taps, beside
 1,616,466 um2 of macros.
 

@@ -153,3 +153,25 @@ figure.
      - 0
      - 373,448 um2 of cells, 39 cells added, 35 removed, none moved
      - ``eco-1.rst``
+   * - F1
+     - 242c180, clean checkout, ``make signoff`` with ``--release``
+     - 1.0 signed off; the hand-off step failed on the ECO's phony
+       prerequisite, stopped in the ECO's sign-off
+     - +0.180
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - as R7
+     - ``release-1.1.rst``
+   * - F2
+     - 54f74f4, clean checkout, ``make signoff`` with ``--release``
+     - both releases, release bars: SIGNOFF PASS for ``dbf`` and
+       ``dbf-1.1``, 29 of 29 steps
+     - +0.180 (1.0), +0.180 (1.1)
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 1.0 as R7; 1.1 39 cells added, 35 removed, none moved
+     - ``release-1.1.rst``

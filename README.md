@@ -10,58 +10,76 @@ at 80 MHz, with about 36,000 placed cells and seven SRAM macros, on a die of
 
 ![Routed layout of dbf](runs/dbf_routed.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 is built from commit dd73788 and tagged `v1.0`. From a clean
-checkout of that commit, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` (run
-R7) rebuilt every stage and ran sign-off's whole run with the release bars,
-which ended `SIGNOFF PASS dbf: 30 passed`. Every own check, every negative case
-and the hand-off views passed (`14 passed, 0 failed`). R7's layout is the same,
-DEF for DEF, as that of runs R5 and R6, from which the committed pictures and
-`runs/signoff.csv` come. The figures below are R7's on commit dd73788. Later
-commits change only documents and run records (`runs/release-1.0.rst`).
+| Release | Built from | Change |
+|---|---|---|
+| 1.0 | commit dd73788 | first release |
+| 1.1 | commit 54f74f4 | DISCARDS stops at 0xFFFF until a beam reset, as a functional ECO on 1.0's routed layout |
 
-The block is **signed off**. Nothing is on the pending list. The RTL is frozen
-at commit 091abf0.
+Release 1.0 stays buildable as it was: its RTL, bench, constraints and layout
+scripts are unchanged, and `make layout` rebuilds its `6_final.def` with the
+same checksum as the release 1.0 run R7 (runs E1 and F2). Release 1.1 is the
+patches in `eco/1.1` applied to a copy of the sources, and the functional ECO
+of `flow/functional_eco.tcl` on 1.0's final database (flow library guide,
+section Functional ECO). The repository carries no release tag, so each
+release is named by its commit.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Setup, both clocks, both modes, every corner | 12.5 ns and 20 ns | worst slack +0.180 ns | R7 sign-off |
-| Hold, both modes, every corner | 0.05 ns uncertainty | worst slack +0.138 ns | R7 sign-off |
-| Throughput | 80 M pairs/s | 80.00 M pairs/s | R7, bench `workload` |
-| Tracking loop latency | 15 cycles or fewer | 14 cycles (N = 12) | bench `loop` |
-| Size | about 35,000 cells | 32,876 synthesized, 35,916 placed | R7 |
-| Die area (goal) | 4.26 to 4.33 mm2 | 4.317 mm2 | R7 sign-off |
-| Utilisation | 48%, about 1.5:1 | 48.01%, core 2,518 x 1,679 um | R7, `check-clocks` |
-| Clock skew | 3% of the period | 0.265 ns beam, 0.040 ns fabric at ss | R7, `check-clocks` |
-| Scan | full scan, 8 chains | 8 chains shift, domains apart | R7, `check-scan` |
-| Static IR drop | 3% per rail (54 mV) | 0.9 mV (0.05%), estimate | R7 sign-off |
-| Power | | 81.6 mW on the workload, estimate | R7 sign-off |
-| DRC, LVS, antennas | clean | clean | R7 sign-off |
-| Equivalence, RTL check, gate-level runs | pass | pass | R7 sign-off |
-| Coverage | sign-off's bars | pass | R7 sign-off |
-| Mutants caught | 85% of all, 70% of control | 96.7% (29 of 30), 85% (17 of 20) | R7 sign-off |
-| Pre-route layer R and C | within 5% of the routed extraction | worst 2.0% | R7, `check-rc` |
-| Stage setup margins | 95% of endpoints within margin | synthesis 96.3%, placement 99.3%, clock tree 97.5% | R7, `margins` |
-| Hand-off timing models | within 20 ps of flat timing | within 5 ps at ss, tt, ff | R7, `handoff` |
-| Control outputs after reset | never unknown | none unknown | R7, `check-xprop` |
+From a clean checkout of commit 54f74f4, `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` (run F2) rebuilt release 1.0, then the ECO, and ran
+sign-off's whole run with the release bars on both configurations. Both ended
+in `SIGNOFF PASS`: `dbf: 30 passed` and `dbf-1.1: 31 passed`, with `[frozen]`
+holding ports, pins, pin order, outline, placement and clock tree. Every own
+check and negative case of both releases passed (`29 passed, 0 failed`), in
+41 minutes on 8 threads. The figures below are F2's. Later commits change only documents and run
+records (run record F2).
+
+Both releases are **signed off**. Nothing is on the pending list. The RTL of
+1.0 is frozen at commit 091abf0.
+
+| Target | Specification | 1.0 | 1.1 | Run |
+|---|---|---|---|---|
+| Setup, both clocks, both modes, every corner | 12.5 ns and 20 ns | worst slack +0.180 ns | +0.180 ns | F2 sign-off |
+| Hold, both modes, every corner | 0.05 ns uncertainty | worst slack +0.138 ns | +0.138 ns | F2 sign-off |
+| Throughput | 80 M pairs/s | 80.00 M pairs/s | 80.00 M pairs/s | F2, bench `workload` |
+| Tracking loop latency | 15 cycles or fewer | 14 cycles (N = 12) | unchanged | bench `loop` |
+| Size | about 35,000 cells | 32,876 synthesized, 35,916 placed | 32,453 synthesized, 35,920 placed | F2 |
+| Die area (goal) | 4.26 to 4.33 mm2 | 4.317 mm2 | 4.317 mm2 | F2 sign-off |
+| Utilisation | 48%, about 1.5:1 | 48.01%, core 2,518 x 1,679 um | 48.01% | F2, `check-clocks` |
+| Clock skew | 3% of the period | 0.265 ns beam, 0.040 ns fabric at ss | 0.265 ns beam, 0.039 ns fabric | F2, `check-clocks` |
+| Scan | full scan, 8 chains | 8 chains shift, domains apart | the same chains | F2, `check-scan` |
+| Static IR drop | 3% per rail (54 mV) | 0.9 mV (0.05%), estimate | 0.9 mV, estimate | F2 sign-off |
+| Power | | 81.6 mW on the workload, estimate | 81.6 mW, estimate | F2 sign-off |
+| DRC, LVS, antennas | clean | clean | clean | F2 sign-off |
+| Equivalence, RTL check, gate-level runs | pass | pass | pass, against the patched RTL | F2 sign-off |
+| Coverage | sign-off's bars | pass | pass | F2 sign-off |
+| Mutants caught | 85% of all, 70% of control | 96.7% (29 of 30), 85% (17 of 20) | 96.7% (29 of 30), 90% (18 of 20) | F2 sign-off |
+| Pre-route layer R and C | within 5% of the routed extraction | worst 2.0% | worst 2.0% | F2, `check-rc` |
+| Stage setup margins | 95% of endpoints within margin | synthesis 96.3%, placement 99.3%, clock tree 97.5% | no stages of its own | F2, `margins` |
+| Hand-off timing models | within 20 ps of flat timing | within 5 ps at ss, tt, ff | within 5 ps at ss, tt, ff | F2, `handoff` |
+| Control outputs after reset | never unknown | none unknown | none unknown | F2, `check-xprop` |
+| ECO: cells moved (goal) | 0 | | 0 | F2 sign-off, `frozen` |
+| ECO: cells added (goal) | at most 39, the cone | | 39 (35 removed) | F2 sign-off |
+| ECO: nets routed again (goal) | at most 110 | | 101 | F2 sign-off |
 
 Both correlation figures, the layer R and C and the stage margins, hold on the
 same run as `SIGNOFF PASS`. Power and IR drop rest on the SRAMs' typical-only
 views and 4 mW per macro, so they are estimates; so are the timing of paths
 through the SRAMs and the timing models' minimum periods. The level is flat,
-so flat timing across a hierarchy does not apply.
+so flat timing across a hierarchy does not apply. The ECO's bounds are derived
+in the run record of E1.
 
 Known weaknesses:
 
-- Four mutants survive. Analysis finds each equivalent to the RTL in every
-  behaviour that the specification defines: `dbf_input` `frame_valid`
-  without reset and `dbf_estimate_cordic` `busy` without reset (the reset
-  synchroniser flushes both, and a stale value lands only in the clear sweep),
-  `dbf_residual` `entry_mantissa` loaded on the inverted condition (the same
-  value is held for all 256 pairs of a segment), and `dbf_state`
-  `pending_track[1]` stuck at 0 (the detector's write-back, from the same
-  pair through a pipeline of equal length, lands in the same cycle).
+- Mutants survive in both releases. Analysis finds each equivalent to the RTL
+  in every behaviour that the specification defines: `dbf_input`
+  `frame_valid` without reset and `dbf_estimate_cordic` `busy` without reset
+  (the reset synchroniser flushes both, and a stale value lands only in the
+  clear sweep), `dbf_residual` `entry_mantissa` loaded on the inverted
+  condition (the same value is held for all 256 pairs of a segment), and, in
+  1.0's draw, `dbf_state` `pending_track[1]` stuck at 0 (the detector's
+  write-back, from the same pair through a pipeline of equal length, lands in
+  the same cycle).
 - The bench checks that `in_ready` is 1 whenever fewer than 512 pairs are
   held, exactly, but bounds its fall only within 48 pairs, because the
   specification does not define when a pair stops being held.
@@ -70,7 +88,16 @@ Known weaknesses:
   (specification, Stage margins).
 - The bench has not been run by its own runner on a gate-level netlist, since
   the kit's cell models race in Verilator; sign-off's gate-level runs pass on
-  the synthesized and final netlists.
+  the synthesized and final netlists of both releases.
+- The ECO's router moved the wires of ten nets that the patch did not touch,
+  one of them a clock leaf, where the new wires needed their tracks. Sign-off
+  counts them in `nets_rerouted`, and the clock tree's cells and sinks are
+  unchanged.
+- Wrapping SEGMENTS takes 16.8 million pairs, so it is the long test `wrap`
+  (about a minute in the simulator, in CI and `make signoff`) rather than one
+  of sign-off's twelve runs. It uses constant data on seeded segments only.
+- The bench reads DISCARDS during traffic against any count of the last 40
+  fabric cycles, four times the snapshot's refresh interval.
 
 ## Tools
 
@@ -89,9 +116,10 @@ The test command, which `.ci/run` calls:
 It runs the sign-off groups that need only the sources (lock, design, bench,
 coverage, mutants), the flow through placement, the equivalence proof of the
 placed netlist, sign-off's early run on the placed DEF, and the floorplan check
-with its negative case. It needs `signoff`, the four team tools, Verilator,
-OpenROAD and OpenSTA. In a clean clone of commit 144f148 with an empty home
-folder, `.ci/run` passed (`6 passed, 0 failed`) in 4 minutes 39 seconds.
+with its negative case. For release 1.1 it applies the patches and runs
+sign-off's lock, design and bench on the patched copy, the new `discards` test
+on 1.0's RTL, which must fail on DISCARDS, and the long `wrap` test. It needs
+`signoff`, the four team tools, Verilator, OpenROAD, OpenSTA and `patch`. @CI@
 
 ## Build
 
@@ -109,7 +137,11 @@ folder, `.ci/run` passed (`6 passed, 0 failed`) in 4 minutes 39 seconds.
 | `make equivalence` | proof of `3_place.v` against the RTL |
 | `make check-floorplan` | the floorplan and scan targets held to the placed DEF |
 | `make handoff` | GDS, LEF abstract, Liberty models at ss, tt and ff, netlists, SPEF, SDC of each mode, read back and compared (`build/dbf/handoff`) |
-| `make signoff` | the layout, the whole sign-off run, every own check and the hand-off views |
+| `make signoff` | both releases: the layout, the whole sign-off run, every own check and the hand-off views |
+| `make eco-layout` | release 1.1: the patched copy in `build/dbf-1.1/src`, its synthesis and the functional ECO on 1.0's `6_final.odb`, with `6_final.odb`, `.def`, `.v`, `.gds` in `build/dbf-1.1` and the change list in `reports/functional_eco.txt` |
+| `make signoff-eco-full`, `eco-equivalence` | release 1.1's whole sign-off run and the equivalence proof of its final netlist |
+| `make eco-check-scan` and the other `eco-` checks, `eco-handoff` | own checks and hand-off views of release 1.1, each with its `-bad` negative case |
+| `make eco-bench-release`, `eco-wrap`, `eco-picture` | the new test on 1.0's RTL, the long wrap test, and the ECO's new cells as PNG |
 | `make check-scan`, `check-xprop`, `check-rc`, `check-clocks`, `margins`, `handoff` | own checks, each with a `-bad` negative case |
 | `make fit-rc` | a new layer RC fit from the routed extraction (`flow/layer_rc_fitted.tcl`) |
 
@@ -128,5 +160,6 @@ passes `--release` or `--record` to sign-off's whole run.
 | `flow/` | technology set-up, layout stages, ECO, extraction, checks and hand-off views |
 | `tests/` | scan shift and four-state benches; `tests/cases` holds the edits that make each negative case (no test file is taken from elsewhere, so there is no `tests/fixtures`) |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configurations of both releases, their shared settings, locked limits, pending items |
+| `eco/` | each release's patches against the frozen sources and its list of changed registers |
 | `runs/` | run table, run records, pictures and recorded sign-off figures |
