@@ -31,8 +31,8 @@ sign-off's whole run with the release bars on both configurations. Both ended
 in `SIGNOFF PASS`: `dbf: 30 passed` and `dbf-1.1: 31 passed`, with `[frozen]`
 holding ports, pins, pin order, outline, placement and clock tree. Every own
 check and negative case of both releases passed (`29 passed, 0 failed`), in
-41 minutes on 8 threads. The figures below are F2's. Later commits change only documents and run
-records (run record F2).
+41 minutes on 8 threads. The figures below are F2's. Later commits change only documents, run records
+and the packages that `.ci/run` installs (run record F2).
 
 Both releases are **signed off**. Nothing is on the pending list. The RTL of
 1.0 is frozen at commit 091abf0.
