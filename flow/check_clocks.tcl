@@ -10,20 +10,9 @@ proc fail {message} {
 }
 
 # Limits
-# The specification's outline gives 48% utilisation of the core with the
-# macros, and its die-area window holds 47.9% to 48.7% for the frozen design.
-# Skew among all sinks of a clock, SRAM clock pins included, is held to the
-# setup uncertainty of 3% of its period, because the timing budget sets
-# nothing aside for skew beyond it. That is stricter than holding only the
-# registers on port paths to 3% around their mean.
-# Insertion delay is bounded for the parent. There the whole tree lies off the
-# common clock path of every port path, so the 5% early and late derates turn
-# a tenth of the insertion delay into skew at the ports, which must also stay
-# within the 3% uncertainty. The bound is therefore 30% of the period, 3.75 ns
-# for beam_clk and 6 ns for fabric_clk, at every corner.
-set utilisation_window {47.9 48.7}
-set skew_share 0.03
-set insertion_share 0.30
+# The block's settings give the utilisation window and the shares of each
+# clock's period that skew and insertion delay may take.
+lassign $utilisation_window utilisation_low utilisation_high
 
 # Read views at both corners and the final layout
 set def_file [expr {[info exists ::env(CLOCKS_DEF)] ? $::env(CLOCKS_DEF) : ""}]
@@ -66,7 +55,7 @@ set macro_area 0.0
 set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match sky130_fd_sc_hd__fill_* [$master getName]]} continue
+  if {[string match $fill_pattern [$master getName]]} continue
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -76,7 +65,6 @@ foreach inst [$block getInsts] {
   }
 }
 set utilisation [expr {100 * ($cell_area + $macro_area) / $core_area}]
-lassign $utilisation_window utilisation_low utilisation_high
 set message [format "utilisation %.2f%% of the %.0f um2 core (%d cells and taps %.0f um2, macros %.0f um2), window %.1f%% to %.1f%%" \
   $utilisation $core_area $cells $cell_area $macro_area $utilisation_low $utilisation_high]
 if {$utilisation < $utilisation_low || $utilisation > $utilisation_high} {
@@ -110,7 +98,7 @@ proc sink_latency {pin clock edge corner half_period} {
 file mkdir $build/scratch
 set report [open [expr {$def_file eq "" ? "$build/reports/6_final_clocks.rpt" : "$build/scratch/clocks_of_def.rpt"}] w]
 puts $report [format "%-10s %-14s %6s %8s %8s %8s %8s %8s %8s" clock corner sinks min_ns mean_ns max_ns skew_ns skew_max insert_max]
-foreach clock {beam_clk fabric_clk} {
+foreach clock [lmap clock [all_clocks] { get_name $clock }] {
   set period [get_property [get_clocks $clock] period]
   set half_period [expr {$period / 2}]
   set skew_limit [expr {$skew_share * $period}]
@@ -183,4 +171,4 @@ if {$failures > 0} {
   puts "clocks: FAIL, $failures limits missed in $layout"
   exit 1
 }
-puts [format "clocks: PASS, utilisation %.2f%%, skew and insertion delay of both clocks within their limits" $utilisation]
+puts [format "clocks: PASS, utilisation %.2f%%, skew and insertion delay of every clock within their limits" $utilisation]

@@ -1,4 +1,4 @@
-# Floorplan check of dbf
+# Floorplan and scan check
 
 source flow/setup.tcl
 
@@ -39,122 +39,16 @@ set core_lly [expr {[um [$die yMin]] + $margin_y}]
 set core_urx [expr {$core_llx + $core_width}]
 set core_ury [expr {$core_lly + $core_height}]
 
-# Check each macro's row and orientation
-set strip 15.0
-set track_period 6.9
-set min_channel 35.0
-set rows {
-  north R0 {u_segbuf_ram0 u_segbuf_ram1 u_trk_ram u_dst_ram}
-  south MX {u_segbuf_ram2 u_segbuf_ram3 u_send_ram}
-}
-
-proc find_macro {name} {
-  set found {}
-  foreach inst [$::block getInsts] {
-    if {[$inst isBlock] && [string match *$name* [$inst getName]]} { lappend found $inst }
-  }
-  if {[llength $found] != 1} {
-    fail "[llength $found] macros match *$name*"
-    return "NULL"
-  }
-  return [lindex $found 0]
-}
-
+# Count the macros
 set macro_count 0
 foreach inst [$block getInsts] {
   if {[$inst isBlock]} { incr macro_count }
 }
-if {$macro_count != 7} { fail "$macro_count macros, not 7" }
+set sram_count [array size sram_instances]
+if {$macro_count != $sram_count} { fail "$macro_count macros, not $sram_count" }
 
-array set def_orient {R0 N MX FS}
-foreach {side orient names} $rows {
-  set before $failures
-  set row($side) {}
-  foreach name $names {
-    set inst [find_macro $name]
-    if {$inst eq "NULL"} continue
-    set box [$inst getBBox]
-    if {[$inst getOrient] ne $orient} {
-      fail "$name is placed $def_orient([$inst getOrient]), not $def_orient($orient)"
-    }
-    if {$side eq "north"} {
-      set gap [expr {$core_ury - [um [$box yMax]]}]
-    } else {
-      set gap [expr {[um [$box yMin]] - $core_lly}]
-    }
-    if {$gap < $strip - 0.005 || $gap > $strip + $track_period} {
-      fail [format "%s stands %.2f um from the %s core edge" $name $gap $side]
-    }
-    if {[llength $row($side)] > 0 && [[[lindex $row($side) end] getBBox] xMax] >= [$box xMin]} {
-      fail "$name is not east of the macro before it in the $side row"
-    }
-    lappend row($side) $inst
-  }
-  if {$failures == $before} {
-    pass "$side row: [join $names {, }], west to east, $def_orient($orient)"
-  }
-}
-
-# Build the keep-outs
-# Each keep-out is a channel, a row end or an outer strip. A channel runs
-# from the core edge to the inner edge of the taller of its two macros.
-set keep_outs {}
-proc add_keep_out {label llx lly urx ury} {
-  global keep_outs min_channel
-  if {$urx - $llx < $min_channel - 0.005 && ![string match strip* $label]} {
-    fail [format "%s is %.2f um wide" $label [expr {$urx - $llx}]]
-  }
-  lappend keep_outs [list $label [dbu $llx] [dbu $lly] [dbu $urx] [dbu $ury]]
-}
-
-foreach side {north south} {
-  set macros $row($side)
-  if {[llength $macros] == 0} continue
-  set west $core_llx
-  set west_inner [expr {$side eq "north" ? $core_ury : $core_lly}]
-  set gap "row end"
-  foreach inst $macros {
-    set box [$inst getBBox]
-    set name [$inst getName]
-    if {$side eq "north"} {
-      set inner [um [$box yMin]]
-      add_keep_out "strip above $name" [um [$box xMin]] [um [$box yMax]] [um [$box xMax]] $core_ury
-      add_keep_out "$gap west of $name" $west [expr {min($inner, $west_inner)}] [um [$box xMin]] $core_ury
-    } else {
-      set inner [um [$box yMax]]
-      add_keep_out "strip below $name" [um [$box xMin]] $core_lly [um [$box xMax]] [um [$box yMin]]
-      add_keep_out "$gap west of $name" $west $core_lly [um [$box xMin]] [expr {max($inner, $west_inner)}]
-    }
-    set west [um [$box xMax]]
-    set west_inner $inner
-    set gap channel
-  }
-  if {$side eq "north"} {
-    add_keep_out "row end east of $name" $west $inner $core_urx $core_ury
-  } else {
-    add_keep_out "row end east of $name" $west $core_lly [expr {$west + $min_channel}] $inner
-  }
-}
-
-# Check that no cell stands in a keep-out
-set intruders 0
-foreach inst [$block getInsts] {
-  if {[$inst isBlock]} continue
-  set box [$inst getBBox]
-  foreach keep_out $keep_outs {
-    lassign $keep_out label llx lly urx ury
-    if {[$box xMin] < $urx && [$box xMax] > $llx && [$box yMin] < $ury && [$box yMax] > $lly} {
-      if {$intruders < 10} { fail "[$inst getName] stands in the $label" }
-      incr intruders
-      break
-    }
-  }
-}
-if {$intruders == 0} {
-  pass "no cell in [llength $keep_outs] channels, row ends and strips"
-} else {
-  fail "$intruders cells in channels, row ends or strips"
-}
+# Check the block's macro rows, keep-outs and pin edges
+source $floorplan_check
 
 # Check the supply pins
 set open_supplies 0
@@ -177,12 +71,12 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {![string match *fill* [$master getName]] && ![string match *decap* [$master getName]]} {
+  } elseif {![string match $fill_pattern [$master getName]] && ![string match $decap_pattern [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
 set utilisation [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-set target 48.0
+set target $utilisation_target
 set message [format "utilisation %.2f%% (cells and taps %.0f um2, macros %.0f um2)" $utilisation $cell_area $macro_area]
 if {$utilisation >= $target} {
   fail "$message, target below $target%"
@@ -190,88 +84,12 @@ if {$utilisation >= $target} {
   pass $message
 }
 
-# Check each pin's edge and layer
-set band_bottom $core_lly
-foreach inst $row(south) { set band_bottom [expr {max($band_bottom, [um [[$inst getBBox] yMax]])}] }
-set band_top $core_ury
-foreach inst $row(north) { set band_top [expr {min($band_top, [um [[$inst getBBox] yMin]])}] }
-set south_end $core_llx
-foreach inst $row(south) { set south_end [expr {max($south_end, [um [[$inst getBBox] xMax]])}] }
-set third [expr {$core_width / 3}]
-
-proc pin_place {bterm} {
-  foreach pin [$bterm getBPins] {
-    foreach box [$pin getBoxes] {
-      return [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return {}
-}
-
-set misplaced 0
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] ne "SIGNAL"} continue
-  set place [pin_place $bterm]
-  if {[llength $place] == 0} {
-    fail "pin $name is not placed"
-    incr misplaced
-    continue
-  }
-  lassign $place layer llx lly urx ury
-  set x [um [expr {($llx + $urx) / 2}]]
-  set y [um [expr {($lly + $ury) / 2}]]
-  if {$llx <= [$die xMin]} {
-    set edge west
-  } elseif {$urx >= [$die xMax]} {
-    set edge east
-  } elseif {$lly <= [$die yMin]} {
-    set edge south
-  } elseif {$ury >= [$die yMax]} {
-    set edge north
-  } else {
-    set edge inside
-  }
-  set problem ""
-  switch -glob -- $name {
-    in_* {
-      if {$edge ne "west" || $y < $band_bottom || $y > $band_top} { set problem "not at mid-height on the west edge" }
-    }
-    cb_* - det_* {
-      if {$edge ne "east"} { set problem "not on the east edge" }
-    }
-    ahb_* - fabric_rst_n {
-      if {$edge ne "south" || $x < $south_end} { set problem "not in the south-east corner" }
-    }
-    beam_clk - fabric_clk {
-      if {$edge ne "south" || abs($x - ($core_llx + $core_urx) / 2) > $third / 2} {
-        set problem "not near the middle of the south edge"
-      }
-    }
-    beam_rst_n - scan_* {
-      if {$edge ne "south"} { set problem "not on the south edge" }
-    }
-    default {
-      set problem "has no edge assigned"
-    }
-  }
-  if {$layer ni {met2 met3}} {
-    append problem " on $layer"
-  }
-  if {$problem ne ""} {
-    if {$misplaced < 10} { fail "pin $name ($edge, $layer) $problem" }
-    incr misplaced
-  }
-}
-if {$misplaced == 0} {
-  pass "[llength [$block getBTerms]] pins on their edges, on met2 and met3"
-} else {
-  fail "$misplaced pins misplaced"
-}
-
 # Trace nets through buffers and inverters
+lassign $scan_pins scan_data_pin scan_enable_pin
+set scan_outputs [lmap chain $scan_chains { lindex $chain 1 }]
+
 proc is_scan_flop {inst} {
-  expr {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"}
+  expr {[$inst findITerm $::scan_data_pin] ne "NULL" && [$inst findITerm $::scan_enable_pin] ne "NULL"}
 }
 
 proc single_path {inst} {
@@ -320,12 +138,12 @@ proc source_port {net} {
 proc scan_loads {net} {
   set found {}
   foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+    if {[$bterm getName] in $::scan_outputs} { lappend found [list port [$bterm getName]] }
   }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SCD" && [is_scan_flop $inst]} {
+    if {[[$iterm getMTerm] getName] eq $::scan_data_pin && [is_scan_flop $inst]} {
       lappend found [list flop $inst]
     } elseif {![is_scan_flop $inst]} {
       set output [single_path $inst]
@@ -369,28 +187,28 @@ proc first_stage {inst} {
   expr {[string match -nocase *sync* $name] && (!$flop_source || [group_of [$source getName]] ne [group_of $name])}
 }
 
-# Check the eight chains
+# Check the chains
 set scan_flops 0
 set unenabled 0
 foreach inst [$block getInsts] {
   if {![is_scan_flop $inst]} continue
   incr scan_flops
-  set enable [[$inst findITerm SCE] getNet]
-  if {$enable eq "NULL" || [source_port $enable] ne "scan_en"} { incr unenabled }
+  set enable [[$inst findITerm $scan_enable_pin] getNet]
+  if {$enable eq "NULL" || [source_port $enable] ne $scan_enable} { incr unenabled }
 }
 if {$unenabled > 0} {
-  fail "$unenabled scan flops have no scan_en on SCE"
+  fail "$unenabled scan flops have no $scan_enable on $scan_enable_pin"
 } else {
-  pass "scan_en drives SCE of all $scan_flops scan flops"
+  pass "$scan_enable drives $scan_enable_pin of all $scan_flops scan flops"
 }
 
 set chained 0
-set lengths {}
-for {set i 0} {$i < 8} {incr i} {
-  set domain [expr {$i == 7 ? "fabric_clk" : "beam_clk"}]
-  set bterm [$block findBTerm "scan_in\[$i\]"]
+set lengths [dict create]
+for {set i 0} {$i < [llength $scan_chains]} {incr i} {
+  lassign [lindex $scan_chains $i] scan_input scan_output domain
+  set bterm [$block findBTerm $scan_input]
   if {$bterm eq "NULL"} {
-    fail "scan_in\[$i\] is missing"
+    fail "$scan_input is missing"
     continue
   }
   set net [$bterm getNet]
@@ -401,7 +219,7 @@ for {set i 0} {$i < 8} {incr i} {
   while {$length <= $scan_flops} {
     set loads [scan_loads $net]
     if {[llength $loads] != 1} {
-      set ending "[llength $loads] scan loads after [expr {$last eq "NULL" ? "scan_in\[$i\]" : [$last getName]}]"
+      set ending "[llength $loads] scan loads after [expr {$last eq "NULL" ? $scan_input : [$last getName]}]"
       break
     }
     lassign [lindex $loads 0] kind item
@@ -415,32 +233,35 @@ for {set i 0} {$i < 8} {incr i} {
     set net [[$last findITerm Q] getNet]
   }
   incr chained $length
-  lappend lengths $length
-  if {$ending ne "scan_out\[$i\]"} {
-    fail "chain $i ends at $ending, not scan_out\[$i\]"
+  dict lappend lengths $domain $length
+  if {$ending ne $scan_output} {
+    fail "chain $i ends at $ending, not $scan_output"
   } elseif {$crossings > 0} {
     fail "chain $i holds $crossings flops outside $domain"
   } elseif {$last ne "NULL" && [first_stage $last]} {
     fail "chain $i ends on the synchroniser stage [$last getName]"
   } else {
-    pass "chain $i: $length flops of $domain, scan_in\[$i\] to scan_out\[$i\]"
+    pass "chain $i: $length flops of $domain, $scan_input to $scan_output"
   }
 }
-set beam_lengths [lrange $lengths 0 6]
-if {[llength $beam_lengths] == 7 &&
-    [tcl::mathfunc::max {*}$beam_lengths] - [tcl::mathfunc::min {*}$beam_lengths] > 1} {
-  fail "beam chains are unbalanced: $beam_lengths"
+dict for {domain domain_lengths} $lengths {
+  if {[tcl::mathfunc::max {*}$domain_lengths] - [tcl::mathfunc::min {*}$domain_lengths] > 1} {
+    fail "the chains of $domain are unbalanced: $domain_lengths"
+  }
 }
 if {$chained != $scan_flops} {
   fail "[expr {$scan_flops - $chained}] of $scan_flops scan flops are in no chain"
 }
 
 # Check the signal layers
-set top_level [[[ord::get_db_tech] findLayer met4] getRoutingLevel]
+# Signals stay below the layer of the block's supply pins, which the parent's
+# grid joins.
+set pin_layer [lindex $supply_layers end]
+set pin_level [[[ord::get_db_tech] findLayer $pin_layer] getRoutingLevel]
 set highest [lindex $signal_layers end]
 set max_level [[[ord::get_db_tech] findLayer $highest] getRoutingLevel]
-if {$max_level > $top_level} {
-  fail "the settings route signals up to $highest, above met4"
+if {$max_level >= $pin_level} {
+  fail "the settings route signals up to $highest, not below the supply pins on $pin_layer"
 } else {
   pass "signals route on [join $signal_layers { to }]"
 }

@@ -54,27 +54,27 @@ proc compare {name quantity flow_value fit_value judged} {
   puts [format "rc: %-5s %-11s %12.4e %12.4e %+7.1f%% %s" $name $quantity $flow_value $fit_value \
     [expr {100 * $deviation}] $verdict]
 }
-foreach name {met1 met2 met3 met4 mcon via via2 via3} {
-  set quantities [expr {[string match met* $name] ? {resistance capacitance} : {resistance}}]
+foreach name [concat $fit_layers $fit_vias] {
+  set quantities [expr {$name in $fit_layers ? {resistance capacitance} : {resistance}}]
   foreach quantity $quantities {
     if {![dict exists $used $name $quantity]} {
       puts "rc: FAIL, the flow sets no $quantity for $name"
       incr failures
       continue
     }
-    compare $name $quantity [dict get $used $name $quantity] [dict get $fresh $name $quantity] [string match met* $name]
+    compare $name $quantity [dict get $used $name $quantity] [dict get $fresh $name $quantity] [expr {$name in $fit_layers}]
   }
 }
 
 # Compare the vias as a whole
-# An mcon and a via cut stand together at nearly every pin, so the fit
+# The two lowest cuts stand together at nearly every pin, so the fit
 # separates their values poorly and they move between runs in opposite
 # directions. Their resistance summed over the routed run's cuts is what an
 # estimate sees, and that is held to the tolerance.
 set flow_total 0.0
 set fit_total 0.0
 set cuts 0
-foreach name {mcon via via2 via3} {
+foreach name $fit_vias {
   if {![dict exists $used $name resistance]} continue
   set flow_total [expr {$flow_total + $layer_total($name) * [dict get $used $name resistance]}]
   set fit_total [expr {$fit_total + $layer_total($name) * [dict get $fresh $name resistance]}]

@@ -1,4 +1,4 @@
-# Routed extraction of dbf
+# Routed extraction
 
 source flow/setup.tcl
 set stage $::env(STAGE)

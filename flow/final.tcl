@@ -1,4 +1,4 @@
-# Final database, netlist, GDS and timing of dbf
+# Final database, netlist, GDS and timing
 
 source flow/setup.tcl
 
@@ -21,7 +21,7 @@ write_def $build/6_final.def
 set physical_cells [list $tap_cell]
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    if {[string match sky130_fd_sc_hd__fill_* [$master getName]]} { lappend physical_cells [$master getName] }
+    if {[string match $fill_pattern [$master getName]]} { lappend physical_cells [$master getName] }
   }
 }
 write_verilog -remove_cells $physical_cells $build/6_final.v
@@ -34,7 +34,11 @@ set status [catch {
     -rd layout_def=$build/6_final.def \
     -rd lef_files=[join [concat [list $tech_lef] $cell_lefs $macro_lefs] ,] \
     -rd gds_files=[join [concat [list $cell_gds] $macro_gds] ,] \
-    -rd gds_out=$build/6_final.gds >@ stdout 2>@ stderr
+    -rd gds_out=$build/6_final.gds \
+    -rd gds_metals=[join [lmap {name numbers} $gds_metals { join [concat $name $numbers] : }] ,] \
+    -rd gds_cuts=[join [lmap {name number} $gds_cuts { string cat $name : $number }] ,] \
+    -rd gds_datatypes=[join [lmap {name number} $gds_datatypes { string cat $name : $number }] ,] \
+    -rd gds_die_area=[join $gds_die_area :] >@ stdout 2>@ stderr
 } message]
 if {$status} {
   error "final: the GDS merge failed: $message"
@@ -52,7 +56,7 @@ read_sdc $sdc_func
 set timing_report $build/reports/6_final_timing.rpt
 set summary [open $timing_report w]
 foreach {corner delay check} [list $slow_corner max setup $fast_corner min hold] {
-  foreach clock {beam_clk fabric_clk} {
+  foreach clock [lmap clock [all_clocks] { get_name $clock }] {
     set worst [find_timing_paths -path_group $clock -scenes $corner -path_delay $delay -sort_by_slack -group_path_count 1]
     set tns 0.0
     foreach path [find_timing_paths -path_group $clock -scenes $corner -path_delay $delay \

@@ -15,11 +15,11 @@ foreach path [list $spef_file $routed_db $layer_rc_kit_file] {
 }
 
 # Regressors
-# No signal routes on met5 or through via4, so those keep the kit-derived
-# values.
-set fit_layers {met1 met2 met3 met4}
-set fit_vias {mcon via via2 via3}
-array set cut_above {li1 mcon met1 via met2 via2 met3 via3 met4 via4}
+# Layers above the highest signal layer, and the cuts to them, carry no
+# signal wire and keep the kit-derived values.
+set fit_layers [layer_range {*}$signal_layers]
+set fit_vias [lrange $cut_layers 0 [expr {[lsearch -exact $routing_layers [lindex $signal_layers end]] - 1}]]
+foreach layer [lrange $routing_layers 0 end-1] via $cut_layers { set cut_above($layer) $via }
 
 # Read each net's total capacitance and resistance from the extraction
 # The resistance is the sum over the net's resistors, which is the wire and
@@ -251,13 +251,13 @@ proc read_layer_rc {path} {
   close $channel
   return $values
 }
-set kit [read_layer_rc $layer_rc_kit_file]
+set kit_values [read_layer_rc $layer_rc_kit_file]
 
 # Compare with the kit and write the table
 puts [format "fit: %-5s %10s %12s %12s %7s %12s %12s %7s" layer length_mm kit_r fit_r ratio kit_c fit_c ratio]
-set lines [list "# Layer RC fitted by flow/fit_rc.tcl to $run_name, $used nets of [file tail $spef_file]"]
-foreach layer {met1 met2 met3 met4 met5} {
-  lassign [dict get $kit $layer] kit_res kit_cap
+set lines [list "# Layer RC fitted to $run_name, $used nets of [file tail $spef_file]"]
+foreach layer [lrange $routing_layers 1 end] {
+  lassign [dict get $kit_values $layer] kit_res kit_cap
   if {[info exists fitted_cap($layer)]} {
     set res $fitted_res($layer)
     set cap $fitted_cap($layer)
@@ -269,8 +269,8 @@ foreach layer {met1 met2 met3 met4 met5} {
   }
   lappend lines [format "set_layer_rc -layer %s -resistance %.4e -capacitance %.4e" $layer $res $cap]
 }
-foreach via {mcon via via2 via3 via4} {
-  set kit_res [lindex [dict get $kit $via] 0]
+foreach via $cut_layers {
+  set kit_res [lindex [dict get $kit_values $via] 0]
   if {[info exists fitted_res($via)]} {
     set res $fitted_res($via)
     puts [format "fit: %-5s %10d %12.4e %12.4e %7.3f" $via [expr {round($layer_total($via))}] $kit_res $res [expr {$res / $kit_res}]]

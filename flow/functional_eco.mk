@@ -3,7 +3,7 @@
 # own build folder, which then runs the layout's make with ECO_BASE set, so
 # that its routed stage is the ECO script on this build's final database.
 
-ECO_RELEASE ?= 1.1
+ifneq ($(ECO_RELEASE),)
 ECO_BUILD ?= $(BUILD)-$(ECO_RELEASE)
 ECO_SOURCES := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_RELEASE)/*.patch))
@@ -11,10 +11,13 @@ ECO_CONFIG := signoff/$(DESIGN)-$(ECO_RELEASE).toml
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SOURCES)/design.json \
   ECO_BASE=$(BUILD) ECO_REGISTERS=eco/$(ECO_RELEASE)/registers.txt ECO_PREFIX=eco_$(subst .,_,$(ECO_RELEASE))
 BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
-SRAM_MODELS := $(addprefix $(ECO_BUILD)/sim/,sky130_sram_1kbyte_1rw1r_32x256_8.v sky130_sram_2kbyte_1rw1r_32x512_8.v)
-BENCH_MODELS := $(filter-out %sram_1kbyte_1rw1r_32x256_8.v %sram_2kbyte_1rw1r_32x512_8.v,$(SIM_MODELS)) $(SRAM_MODELS)
+BENCH_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' design.json)
+MACRO_MODELS := $(call setting,macro_models)
+SRAM_MODELS := $(addprefix $(ECO_BUILD)/sim/,$(notdir $(MACRO_MODELS)))
+BENCH_MODELS := $(filter-out $(MACRO_MODELS),$(SIM_MODELS)) $(SRAM_MODELS)
 
-.PHONY: eco-picture eco-sources eco-layout eco-equivalence eco-handoff eco-handoff-bad signoff-eco-function signoff-eco-full eco-bench-release eco-wrap
+.PHONY: eco-picture eco-sources eco-layout eco-equivalence eco-handoff eco-handoff-bad signoff-eco-function \
+  signoff-eco-full
 
 # Copy the sources and apply the patches
 $(ECO_BUILD)/stamps/sources.md5: FORCE
@@ -60,43 +63,23 @@ eco-handoff-bad: eco-layout
 # Copy the kit's SRAM models without their access messages
 # The models print every read and write, which would fill the long runs'
 # logs, so the run-time copies set VERBOSE to 0.
-$(ECO_BUILD)/sim/%.v: $(KIT_VERILOG)/sky130_sram_macros/verilog/%.v
+$(ECO_BUILD)/sim/%.v: $(sort $(dir $(MACRO_MODELS)))%.v
 	@mkdir -p $(dir $@)
 	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
 	@grep -q 'parameter VERBOSE = 0 ;' $@ || { echo "eco: the SRAM model $< has no VERBOSE parameter"; rm $@; exit 1; }
 
-# Show that the new bench test fails on the RTL of the release before
-ECO_NEW_TEST ?= discards
-ECO_BENCH_LOG := $(ECO_BUILD)/logs/bench_on_release_before.log
-
-eco-bench-release: eco-sources $(SRAM_MODELS)
-	@echo "eco: running the patched bench's $(ECO_NEW_TEST) test on the unpatched RTL"
-	@if $(call simulate,dbf_tb,$(BENCH_MODELS) $(RTL_FILES) $(addprefix $(ECO_SOURCES)/,$(BENCH_FILES)),$(ECO_BENCH_LOG),+test=$(ECO_NEW_TEST) +period_ns=12.5) \
-	    && grep "^BENCH" $(ECO_BENCH_LOG) | tail -1 | grep -q "^BENCH PASS"; then \
-	  echo "check: the $(ECO_NEW_TEST) test passed on the unpatched RTL"; exit 1; \
-	fi
-	@grep -q "BENCH FAIL.*DISCARDS reads" $(ECO_BENCH_LOG) \
-	  || { echo "check: the run failed, but not on DISCARDS"; exit 1; }
-	@grep -m3 "BENCH FAIL" $(ECO_BENCH_LOG)
-	@echo "check: the unpatched RTL was caught"
-
-# Run the long test that wraps SEGMENTS on the patched RTL
-ECO_WRAP_LOG := $(ECO_BUILD)/logs/bench_wrap.log
-
-eco-wrap: eco-sources $(SRAM_MODELS)
-	@echo "eco: running the wrap test on the patched RTL"
-	@$(call simulate,dbf_tb,$(BENCH_MODELS) $(addprefix $(ECO_SOURCES)/,$(RTL_FILES) $(BENCH_FILES)),$(ECO_WRAP_LOG),+test=wrap +period_ns=12.5) \
-	  || { echo "eco: FAIL, see $(ECO_WRAP_LOG)"; exit 1; }
-	@grep "^BENCH" $(ECO_WRAP_LOG) | tail -1 | grep -q "^BENCH PASS" || { echo "eco: FAIL, the wrap test gave no verdict"; exit 1; }
-	@grep "^\[.*wrap: 655[0-9]0 segments" $(ECO_WRAP_LOG)
+# Tests of the release
+# The release's own make include names its new tests as ECO_TEST_STEPS.
+ECO_TEST_STEPS :=
+include $(wildcard eco/$(ECO_RELEASE)/tests.mk)
 
 # Steps of the ECO in continuous integration and in the whole sign-off
 # The stage margins are left out, since the ECO has no placement or clock
 # tree stage of its own.
-ECO_CI_STEPS := signoff-eco-function eco-bench-release eco-wrap
+ECO_CI_STEPS := signoff-eco-function $(ECO_TEST_STEPS)
 ECO_SIGNOFF_STEPS := eco-layout eco-equivalence signoff-eco-full eco-check-scan eco-check-scan-bad eco-check-xprop eco-check-xprop-bad \
   eco-check-rc eco-check-rc-bad eco-check-clocks eco-check-clocks-bad eco-handoff eco-handoff-bad \
-  eco-bench-release eco-wrap
+  $(ECO_TEST_STEPS)
 
 # Prove the ECO's final netlist equal to the patched RTL
 eco-equivalence: eco-layout
@@ -113,3 +96,4 @@ $(ECO_BUILD)/reports/6_final_eco.png: flow/picture_eco.tcl | eco-layout
 	  openroad -no_splash -gui -exit flow/picture_eco.tcl
 
 eco-picture: $(ECO_BUILD)/reports/6_final_eco.png
+endif

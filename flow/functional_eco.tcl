@@ -23,8 +23,8 @@ set_thread_count $threads
 file mkdir $build/reports
 
 source $layer_rc_file
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met3
+set_wire_rc -signal -layer $estimate_signal_layer
+set_wire_rc -clock -layer $estimate_clock_layer
 set_routing_layers -signal [join $signal_layers -]
 set_placement_padding -masters $padded_cells -left 1 -right 1
 
@@ -219,7 +219,7 @@ proc database_net {driver} {
 set input_buffer_masters {}
 foreach lib [$db getLibs] {
   foreach master [$lib getMasters] {
-    if {[string match sky130_fd_sc_hd__buf_* [$master getName]]} { lappend input_buffer_masters [$master getName] }
+    if {[string match $buffer_pattern [$master getName]]} { lappend input_buffer_masters [$master getName] }
   }
 }
 
@@ -415,7 +415,7 @@ puts "functional eco: [dict size $rerouted] nets to route again"
 # Antenna diodes are placed with the old cells still locked.
 set start [clock seconds]
 global_route -end_incremental -congestion_report_file $build/reports/functional_eco_congestion.rpt
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+repair_antennas $diode_cell -ratio_margin 30
 foreach inst [$block getInsts] {
   if {![dict exists $before_cells [$inst getName]] && ![dict exists $new_names [$inst getName]]} {
     dict set new_names [$inst getName] 1
@@ -433,14 +433,14 @@ detailed_route -output_drc $build/reports/functional_eco_drc_router.rpt -droute_
 stage_time "routing" $start
 
 # Fill the rows and connect the supplies
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+filler_placement $fill_cells
 foreach inst $locked { $inst setPlacementStatus PLACED }
 global_connect
 check_placement -verbose
 
 # Check that no cell of the start moved
 # Fill cells only follow the free sites and are counted apart.
-proc is_fill {master} { string match sky130_fd_sc_hd__fill_* $master }
+proc is_fill {master} { string match $::fill_pattern $master }
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

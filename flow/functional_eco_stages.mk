@@ -35,7 +35,7 @@ $(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(STAMPS)/eco.md5
 	  cp $(BUILD)/5_route.odb $(BUILD)/5_eco.odb && cp $(BUILD)/5_route.def $(BUILD)/5_eco.def; \
 	else \
 	  echo "functional eco: timing misses, running the timing ECO"; \
-	  { BUILD=$(BUILD) THREADS=$(THREADS) $(PNR) -exit flow/eco.tcl 2>&1; echo $$? > $(BUILD)/logs/5_eco.rc; } \
+	  { BUILD=$(BUILD) THREADS=$(THREADS) $(PNR) -exit $(BLOCK_DIR)/eco.tcl 2>&1; echo $$? > $(BUILD)/logs/5_eco.rc; } \
 	    | tee $(BUILD)/logs/5_eco.log; \
 	  exit $$(cat $(BUILD)/logs/5_eco.rc); \
 	fi

@@ -2,12 +2,13 @@
 
 STA ?= sta
 HANDOFF := $(BUILD)/handoff
-HANDOFF_CORNERS := ss tt ff
-HANDOFF_MODES := func shift
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,dbf.gds dbf.lef dbf.v dbf_physical.v dbf_top.v pins.txt \
-  $(foreach corner,$(HANDOFF_CORNERS),dbf_$(corner).spef))
-HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dbf_$(corner).lib)
-HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/dbf_$(mode).sdc $(HANDOFF)/readback/sdc_$(mode)_layout.txt)
+HANDOFF_CORNERS := $(call setting,corners)
+HANDOFF_MODES := $(call setting,modes)
+TYPICAL_CORNER := $(call setting,typical_corner)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,$(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_physical.v $(DESIGN)_top.v pins.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).spef))
+HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc $(HANDOFF)/readback/sdc_$(mode)_layout.txt)
 MODEL_SDC := $(addprefix $(HANDOFF)/model_sdc/,$(notdir $(CONSTRAINTS)))
 
 .PHONY: handoff handoff-bad
@@ -27,17 +28,17 @@ $(MODEL_SDC) &: $(CONSTRAINTS)
 
 # Write the GDS, abstract, netlists and parasitics
 $(HANDOFF_VIEWS) &: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/5_eco_$(corner).spef) \
-  flow/handoff_views.tcl flow/setup.tcl
+  flow/handoff_views.tcl $(SETTINGS)
 	@echo "handoff: writing the views of $(BUILD)/6_final.odb"
 	$(call run_layout,$(PNR) -exit flow/handoff_views.tcl,handoff_views)
 
 # Write each mode's constraints over the built tree
-$(HANDOFF)/dbf_%.sdc $(HANDOFF)/readback/sdc_%_layout.txt: $(HANDOFF_VIEWS) $(CONSTRAINTS) flow/handoff_sdc.tcl
+$(HANDOFF)/$(DESIGN)_%.sdc $(HANDOFF)/readback/sdc_%_layout.txt: $(HANDOFF_VIEWS) $(CONSTRAINTS) flow/handoff_sdc.tcl
 	@echo "handoff: writing the $* constraints"
 	$(call run_layout,MODE=$* $(PNR) -exit flow/handoff_sdc.tcl,handoff_sdc_$*)
 
 # Write each corner's timing model in a session of its own
-$(HANDOFF)/dbf_%.lib: $(HANDOFF)/dbf_%.spef $(MODEL_SDC) flow/handoff_model.tcl
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(MODEL_SDC) flow/handoff_model.tcl
 	@echo "handoff: writing the $* timing model"
 	$(call run_layout,CORNER=$* $(PNR) -exit flow/handoff_model.tcl,handoff_model_$*)
 
@@ -45,7 +46,7 @@ $(HANDOFF)/dbf_%.lib: $(HANDOFF)/dbf_%.spef $(MODEL_SDC) flow/handoff_model.tcl
 # The abstract and the model are read by the layout tool in a top that holds
 # the block alone. The report is kept after a failure, so the rule leaves a
 # mark of its own on success.
-$(HANDOFF)/compare_%.passed: $(HANDOFF)/dbf_%.lib $(HANDOFF_VIEWS) $(MODEL_SDC) flow/handoff_compare.tcl
+$(HANDOFF)/compare_%.passed: $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF_VIEWS) $(MODEL_SDC) flow/handoff_compare.tcl
 	@echo "handoff: timing the flat block at $*"
 	@rm -f $@
 	$(call run_layout,CORNER=$* SIDE=flat $(PNR) -exit flow/handoff_compare.tcl,handoff_flat_$*)
@@ -54,7 +55,7 @@ $(HANDOFF)/compare_%.passed: $(HANDOFF)/dbf_%.lib $(HANDOFF_VIEWS) $(MODEL_SDC) 
 	touch $@
 
 # Read the netlist, parasitics and each mode's constraints with the timer
-$(HANDOFF)/readback/sdc_%.passed: $(HANDOFF)/dbf_%.sdc $(HANDOFF)/readback/sdc_%_layout.txt $(HANDOFF_VIEWS) \
+$(HANDOFF)/readback/sdc_%.passed: $(HANDOFF)/$(DESIGN)_%.sdc $(HANDOFF)/readback/sdc_%_layout.txt $(HANDOFF_VIEWS) \
   flow/handoff_readback.tcl
 	@echo "handoff: reading back the $* constraints"
 	@rm -f $@
@@ -70,17 +71,17 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODELS) $(HANDOFF_SDC) \
 	@echo "handoff: PASS, views in $(HANDOFF)"
 
 # Show that the comparison fails on a model whose setup checks are 50 ps short
-handoff-bad: $(HANDOFF)/compare_tt.passed
+handoff-bad: $(HANDOFF)/compare_$(TYPICAL_CORNER).passed
 	mkdir -p $(HANDOFF)/scratch
-	awk -f tests/cases/short_setup.awk $(HANDOFF)/dbf_tt.lib > $(HANDOFF)/scratch/dbf_tt_short_setup.lib
-	@if cmp -s $(HANDOFF)/dbf_tt.lib $(HANDOFF)/scratch/dbf_tt_short_setup.lib; then echo "check: no setup check found"; exit 1; fi
-	@if BUILD=$(BUILD) THREADS=$(THREADS) CORNER=tt SIDE=model MODEL_LIB=$(HANDOFF)/scratch/dbf_tt_short_setup.lib \
-	    COMPARE_REPORT=$(HANDOFF)/scratch/compare_tt_short_setup.rpt $(PNR) -exit flow/handoff_compare.tcl \
+	awk -f tests/cases/short_setup.awk $(HANDOFF)/$(DESIGN)_$(TYPICAL_CORNER).lib > $(HANDOFF)/scratch/$(DESIGN)_$(TYPICAL_CORNER)_short_setup.lib
+	@if cmp -s $(HANDOFF)/$(DESIGN)_$(TYPICAL_CORNER).lib $(HANDOFF)/scratch/$(DESIGN)_$(TYPICAL_CORNER)_short_setup.lib; then echo "check: no setup check found"; exit 1; fi
+	@if BUILD=$(BUILD) THREADS=$(THREADS) CORNER=$(TYPICAL_CORNER) SIDE=model MODEL_LIB=$(HANDOFF)/scratch/$(DESIGN)_$(TYPICAL_CORNER)_short_setup.lib \
+	    COMPARE_REPORT=$(HANDOFF)/scratch/compare_$(TYPICAL_CORNER)_short_setup.rpt $(PNR) -exit flow/handoff_compare.tcl \
 	    > $(BUILD)/logs/handoff_bad.log 2>&1; then \
 	  grep "^handoff:" $(BUILD)/logs/handoff_bad.log; echo "check: the short setup checks passed"; exit 1; \
 	fi
 	@grep "^handoff:" $(BUILD)/logs/handoff_bad.log
-	@grep -q "over tolerance" $(HANDOFF)/scratch/compare_tt_short_setup.rpt \
-	  && ! grep -E " (hold|late|early) .*over tolerance" $(HANDOFF)/scratch/compare_tt_short_setup.rpt \
+	@grep -q "over tolerance" $(HANDOFF)/scratch/compare_$(TYPICAL_CORNER)_short_setup.rpt \
+	  && ! grep -E " (hold|late|early) .*over tolerance" $(HANDOFF)/scratch/compare_$(TYPICAL_CORNER)_short_setup.rpt \
 	  || { echo "check: the check failed, but not on the setup checks alone"; exit 1; }
 	@echo "check: the short setup checks were caught"

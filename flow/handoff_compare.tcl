@@ -1,11 +1,11 @@
-# Timing model of dbf against the flat block
+# Timing model against the flat block
 
 source flow/setup.tcl
 
 set handoff $build/handoff
 set corner $::env(CORNER)
 set side $::env(SIDE)
-set model_lib [expr {[info exists ::env(MODEL_LIB)] ? $::env(MODEL_LIB) : "$handoff/dbf_$corner.lib"}]
+set model_lib [expr {[info exists ::env(MODEL_LIB)] ? $::env(MODEL_LIB) : "$handoff/${design}_$corner.lib"}]
 set flat_results $handoff/readback/flat_$corner.txt
 set report [expr {[info exists ::env(COMPARE_REPORT)] ? $::env(COMPARE_REPORT) : "$handoff/compare_$corner.rpt"}]
 file mkdir $handoff/readback
@@ -18,22 +18,9 @@ file mkdir $handoff/readback
 # load between two of their points.
 set tolerance 0.020
 
-# Interfaces: name, clock, inputs, outputs
-set interfaces {
-  "beam input" beam_clk {in_valid in_data[*] in_beam[*] in_swath in_segment[*]} {in_ready}
-  "corrected beams" beam_clk {cb_ready} {cb_valid cb_data[*] cb_beam[*] cb_swath cb_segment[*] cb_last}
-  "detections" beam_clk {det_ready} {det_valid det_data[*]}
-  "AHB-Lite slave" fabric_clk
-    {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hready
-    ahb_hwdata[*] fabric_rst_n} {ahb_hreadyout ahb_hresp ahb_hrdata[*]}
-  "beam scan chains" beam_clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}
-    {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
-  "fabric scan chain" fabric_clk {scan_in[7]} {scan_out[7]}
-}
-set skipped {
-  beam_clk "clock" fabric_clk "clock" scan_mode "held by case analysis" scan_en "held by case analysis"
-  beam_rst_n "bounded by set_max_delay only"
-}
+# Interfaces and ports left out, from the block's settings
+set interfaces $handoff_interfaces
+set skipped $handoff_skipped
 
 proc fail {message} {
   puts "handoff: FAIL, $message"
@@ -95,12 +82,12 @@ proc path_summary {paths} {
 if {$side eq "flat"} {
   # Read the flat block as the model was written
   set model_sdc $handoff/model_sdc/[file tail $sdc_func]
-  require [list $build/6_final.odb $model_sdc $handoff/dbf_$corner.spef]
+  require [list $build/6_final.odb $model_sdc $handoff/${design}_$corner.spef]
   foreach lib $liberty($corner) { read_liberty $lib }
   read_db $build/6_final.odb
   set ::clock_tree_built 1
   read_sdc $model_sdc
-  read_spef $handoff/dbf_$corner.spef
+  read_spef $handoff/${design}_$corner.spef
 
   # Replace the port budgets
   foreach {interface clock inputs outputs} $interfaces {
@@ -121,7 +108,7 @@ if {$side eq "flat"} {
 }
 
 # Read the flat results
-require [list $flat_results $handoff/dbf.lef $handoff/dbf_top.v $handoff/pins.txt $model_lib]
+require [list $flat_results $handoff/$design.lef $handoff/${design}_top.v $handoff/pins.txt $model_lib]
 set periods {}
 set flat {}
 set channel [open $flat_results]
@@ -135,11 +122,11 @@ close $channel
 if {![dict size $periods] || ![dict size $flat]} { fail "$flat_results holds no clocks or ports" }
 
 # Read the abstract and the model into a top that holds the block alone
-puts "handoff: reading $handoff/dbf.lef and $model_lib"
+puts "handoff: reading $handoff/$design.lef and $model_lib"
 read_lef $tech_lef
-if {[catch {read_lef $handoff/dbf.lef} message]} { fail "the abstract can't be read: $message" }
+if {[catch {read_lef $handoff/$design.lef} message]} { fail "the abstract can't be read: $message" }
 if {[catch {read_liberty $model_lib} message]} { fail "the model can't be read: $message" }
-read_verilog $handoff/dbf_top.v
+read_verilog $handoff/${design}_top.v
 if {[catch {link_design ${design}_top} message]} { fail "the top can't be linked: $message" }
 if {![llength [get_lib_cells -quiet */$design]]} { fail "no Liberty cell $design" }
 
@@ -181,7 +168,7 @@ set blocked {}
 foreach obstruction [$master getObstructions] {
   lappend blocked [[$obstruction getTechLayer] getName]
 }
-foreach layer {met1 met2 met3 met4} {
+foreach layer [layer_range {*}$signal_layers] {
   if {$layer ni $blocked} { fail "the abstract has no obstruction on $layer" }
 }
 set lib_pins [llength [get_lib_pins */$design/*]]
@@ -216,7 +203,7 @@ foreach entry [port_slacks] {
 # Compare port by port
 set failures 0
 set channel [open $report w]
-puts $channel "dbf timing model at $corner against the flat block, functional mode"
+puts $channel "$design timing model at $corner against the flat block, functional mode"
 puts $channel "model $model_lib, tolerance [format %.3f $tolerance] ns"
 puts $channel "Slacks in ns with zero port budgets, no uncertainty and 0.02 pF on every output."
 puts $channel "A positive difference means the model is optimistic. sram marks a flat path through an SRAM."

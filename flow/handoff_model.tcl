@@ -1,10 +1,10 @@
-# Timing model of dbf at one corner
+# Timing model at one corner
 
 source flow/setup.tcl
 
 set handoff $build/handoff
 set corner $::env(CORNER)
-set inputs [list $build/6_final.odb $handoff/model_sdc/[file tail $sdc_func] $handoff/dbf_$corner.spef]
+set inputs [list $build/6_final.odb $handoff/model_sdc/[file tail $sdc_func] $handoff/${design}_$corner.spef]
 foreach path $inputs {
   if {![file exists $path]} {
     puts "handoff: FAIL, $path is missing"
@@ -23,8 +23,8 @@ set ::clock_tree_built 1
 # A driving cell on the clock port would be counted into every arc of the
 # model, and the top adds its own driver again.
 read_sdc $handoff/model_sdc/[file tail $sdc_func]
-read_spef $handoff/dbf_$corner.spef
+read_spef $handoff/${design}_$corner.spef
 
 # Write the model
-write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/dbf_$corner.lib
-puts "handoff: wrote $handoff/dbf_$corner.lib"
+write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
+puts "handoff: wrote $handoff/${design}_$corner.lib"

@@ -1,4 +1,4 @@
-# Hand-off netlist, parasitics and constraints of dbf read by the timer
+# Hand-off netlist, parasitics and constraints read by the timer
 
 source flow/setup.tcl
 
@@ -16,8 +16,8 @@ proc fail {message} {
   exit 1
 }
 
-set inputs [list $handoff/dbf.v $handoff/dbf_$mode.sdc $handoff/readback/sdc_${mode}_layout.txt]
-foreach corner $corners { lappend inputs $handoff/dbf_$corner.spef }
+set inputs [list $handoff/$design.v $handoff/${design}_$mode.sdc $handoff/readback/sdc_${mode}_layout.txt]
+foreach corner $corners { lappend inputs $handoff/${design}_$corner.spef }
 foreach path $inputs {
   if {![file exists $path]} { fail "$path is missing" }
 }
@@ -27,14 +27,14 @@ define_corners {*}$corners
 foreach corner $corners {
   foreach lib $liberty($corner) { read_liberty -corner $corner $lib }
 }
-read_verilog $handoff/dbf.v
+read_verilog $handoff/$design.v
 if {![link_design $design]} { fail "the netlist can't be linked" }
 
 # Read the parasitics of each corner
 foreach corner $corners {
-  puts "handoff: reading $handoff/dbf_$corner.spef"
-  if {[catch {read_spef -corner $corner $handoff/dbf_$corner.spef} message]} {
-    fail "$handoff/dbf_$corner.spef can't be read: $message"
+  puts "handoff: reading $handoff/${design}_$corner.spef"
+  if {[catch {read_spef -corner $corner $handoff/${design}_$corner.spef} message]} {
+    fail "$handoff/${design}_$corner.spef can't be read: $message"
   }
 }
 # Allow only drivers that have no load to go without parasitics
@@ -61,9 +61,9 @@ puts "handoff: $unannotated drivers without parasitics, $loaded of them with a l
 if {$loaded + $partial > 0} { fail "$loaded loaded drivers without and $partial with partial parasitics" }
 
 # Read the mode's constraints
-if {[catch {read_sdc $handoff/dbf_$mode.sdc} message]} { fail "$handoff/dbf_$mode.sdc can't be read: $message" }
-set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
-if {$clocks ne {beam_clk fabric_clk}} { fail "the constraints define the clocks $clocks" }
+if {[catch {read_sdc $handoff/${design}_$mode.sdc} message]} { fail "$handoff/${design}_$mode.sdc can't be read: $message" }
+set defined_clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+if {$defined_clocks ne [lsort $clocks]} { fail "the constraints define the clocks $defined_clocks, not [lsort $clocks]" }
 
 # Compare the worst slacks with the layout tool's from the source constraints
 set failures 0

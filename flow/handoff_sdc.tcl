@@ -1,4 +1,4 @@
-# Hand-off constraints of one dbf mode
+# Hand-off constraints of one mode
 
 source flow/setup.tcl
 
@@ -6,7 +6,7 @@ set handoff $build/handoff
 set mode $::env(MODE)
 set sdc [expr {$mode eq "shift" ? $sdc_shift : $sdc_func}]
 set inputs [list $build/6_final.odb $sdc]
-foreach corner [list $slow_corner $fast_corner] { lappend inputs $handoff/dbf_$corner.spef }
+foreach corner [list $slow_corner $fast_corner] { lappend inputs $handoff/${design}_$corner.spef }
 foreach path $inputs {
   if {![file exists $path]} {
     puts "handoff: FAIL, $path is missing"
@@ -25,12 +25,12 @@ read_db $build/6_final.odb
 set ::clock_tree_built 1
 read_sdc $sdc
 foreach corner [list $slow_corner $fast_corner] {
-  read_spef -corner $corner $handoff/dbf_$corner.spef
+  read_spef -corner $corner $handoff/${design}_$corner.spef
 }
 
 # Write the mode's constraints
-write_sdc $handoff/dbf_$mode.sdc
-puts "handoff: wrote $handoff/dbf_$mode.sdc"
+write_sdc $handoff/${design}_$mode.sdc
+puts "handoff: wrote $handoff/${design}_$mode.sdc"
 
 # Keep the worst slacks for the read-back
 file mkdir $handoff/readback

@@ -1,4 +1,4 @@
-# Hand-off views of dbf
+# Hand-off views
 
 source flow/setup.tcl
 
@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Copy the GDS with every pin shape also on the drawing datatype
-# Pin shapes on datatype 16 alone leave the top's wires open in the sign-off
+# Pin shapes on the pin datatype alone leave the top's wires open in the sign-off
 # decks. The final merge copies them already, so this only fills gaps.
 puts "handoff: copying the GDS"
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
@@ -30,13 +30,14 @@ layout.read(sys.argv[1])
 top = layout.top_cell()
 missing = 0
 pins = 0
-for number in range(67, 73):
-    source = layout.find_layer(number, 16)
+pin_datatype, drawing_datatype = int(sys.argv[3]), int(sys.argv[4])
+for number in sorted({int(item) for item in sys.argv[5].split(",")}):
+    source = layout.find_layer(number, pin_datatype)
     if source is None:
         continue
     shapes = db.Region(top.shapes(source))
     pins += shapes.count()
-    target = layout.layer(number, 20)
+    target = layout.layer(number, drawing_datatype)
     gaps = shapes - db.Region(top.shapes(target))
     missing += gaps.count()
     for polygon in gaps.each():
@@ -44,7 +45,9 @@ for number in range(67, 73):
 layout.write(sys.argv[2])
 print(f"{top.name} {pins} {missing}")
 }
-set status [catch {exec $python - $build/6_final.gds $handoff/dbf.gds << $gds_script 2>@ stderr} result]
+set metal_numbers [join [lmap {name numbers} $gds_metals { lindex $numbers 0 }] ,]
+set status [catch {exec $python - $build/6_final.gds $handoff/$design.gds [dict get $gds_datatypes pin] \
+  [dict get $gds_datatypes drawing] $metal_numbers << $gds_script 2>@ stderr} result]
 if {$status || [scan [lindex [split [string trim $result] \n] end] "%s %d %d" top_cell pin_shapes copied] != 3} {
   puts "handoff: FAIL, the GDS copy failed: $result"
   exit 1
@@ -53,12 +56,13 @@ if {$top_cell ne $design || $pin_shapes == 0} {
   puts "handoff: FAIL, the GDS top cell $top_cell holds $pin_shapes pin shapes"
   exit 1
 }
-puts "handoff: wrote $handoff/dbf.gds, $pin_shapes pin shapes, $copied copied to datatype 20"
+puts "handoff: wrote $handoff/$design.gds, $pin_shapes pin shapes, $copied copied to the drawing datatype"
 
 # Write the abstract
-# Signal layers met1 to met4 are blocked over the whole block. The met5
-# straps are the supply pins, which the chip grid joins, so met5 carries no
-# obstruction of its own.
+# Every layer up to the highest signal layer is blocked over the whole block.
+# The straps above are the supply pins, which the chip grid joins, so their
+# layer carries no obstruction of its own.
+set blocked_layers [layer_range [lindex $routing_layers 0] [lindex $signal_layers end]]
 write_abstract_lef -bloat_occupied_layers $handoff/abstract_full.lef
 set channel [open $handoff/abstract_full.lef]
 set lines [split [read $channel] \n]
@@ -71,16 +75,16 @@ foreach line $lines {
   if {[regexp {^\s*OBS\s*$} $line]} { set section obs }
   if {$section eq "obs" && [regexp {^\s*END\s*$} $line]} { set section "" ; set skipping 0 }
   if {$section eq "obs" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-    set skipping [expr {$layer ni {li1 met1 met2 met3 met4}}]
+    set skipping [expr {$layer ni $blocked_layers}]
     if {$skipping} { incr dropped }
   }
   if {!$skipping} { lappend kept $line }
 }
-set channel [open $handoff/dbf.lef w]
+set channel [open $handoff/$design.lef w]
 puts -nonewline $channel [join $kept \n]
 close $channel
 file delete $handoff/abstract_full.lef
-puts "handoff: wrote $handoff/dbf.lef, $dropped obstruction layers above met4 left out"
+puts "handoff: wrote $handoff/$design.lef, $dropped obstruction layers above [lindex $blocked_layers end] left out"
 
 # List the signal pins by layer and side for the read-back
 set die [$block getDieArea]
@@ -108,14 +112,14 @@ set physical_cells {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
     set name [$master getName]
-    if {$name eq $tap_cell || [string match sky130_fd_sc_hd__fill_* $name] || [string match sky130_fd_sc_hd__decap_* $name]} {
+    if {$name eq $tap_cell || [string match $fill_pattern $name] || [string match $decap_pattern $name]} {
       lappend physical_cells $name
     }
   }
 }
-write_verilog -remove_cells $physical_cells $handoff/dbf.v
-write_verilog -include_pwr_gnd $handoff/dbf_physical.v
-puts "handoff: wrote $handoff/dbf.v and $handoff/dbf_physical.v"
+write_verilog -remove_cells $physical_cells $handoff/$design.v
+write_verilog -include_pwr_gnd $handoff/${design}_physical.v
+puts "handoff: wrote $handoff/$design.v and $handoff/${design}_physical.v"
 
 # Write a top that holds the block alone, for the read-back
 set ports [dict create]
@@ -126,7 +130,7 @@ foreach bterm [$block getBTerms] {
   regexp {^(.*)\[([0-9]+)\]$} $name -> name index
   dict lappend ports $name [list [string tolower [$bterm getIoType]] $index]
 }
-set channel [open $handoff/dbf_top.v w]
+set channel [open $handoff/${design}_top.v w]
 puts $channel "module ${design}_top ([join [dict keys $ports] {, }]);"
 dict for {name bits} $ports {
   set direction [lindex $bits 0 0]
@@ -152,6 +156,6 @@ foreach corner $corners {
     puts "handoff: FAIL, $source is missing"
     exit 1
   }
-  file copy -force $source $handoff/dbf_$corner.spef
-  puts "handoff: wrote $handoff/dbf_$corner.spef"
+  file copy -force $source $handoff/${design}_$corner.spef
+  puts "handoff: wrote $handoff/${design}_$corner.spef"
 }

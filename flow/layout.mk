@@ -1,11 +1,12 @@
 # Layout: floorplan to GDS, picture and floorplan check
 
-LAYOUT_SETTINGS := flow/setup.tcl $(BUILD)/tech/layer_rc.tcl $(wildcard constraints/*.sdc)
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
+# The block brings its floorplan, pins, grid, clock tree and timing ECO.
+LAYOUT_SETTINGS := $(SETTINGS) $(BUILD)/tech/layer_rc.tcl $(CONSTRAINTS)
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl $(addprefix $(BLOCK_DIR)/,floorplan.tcl pins.tcl pdn.tcl)
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS := flow/cts.tcl
+CTS_SCRIPTS := $(BLOCK_DIR)/cts.tcl
 ROUTE_SCRIPTS := flow/route.tcl
-ECO_SCRIPTS := flow/eco.tcl
+ECO_SCRIPTS := $(BLOCK_DIR)/eco.tcl
 FINAL_SCRIPTS := flow/final.tcl flow/merge_gds.py
 KLAYOUT_VERSION = $(shell klayout -v 2>/dev/null)
 OPENROAD_VERSION = $(shell openroad -version 2>/dev/null)
@@ -47,13 +48,13 @@ $(BUILD)/3_gpl.odb $(BUILD)/3_gpl.def $(BUILD)/3_place.odb $(BUILD)/3_place.def 
 	$(call run_layout,$(PNR) -exit flow/place.tcl,3_place)
 
 $(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(STAMPS)/cts.md5
-	$(call run_layout,$(PNR) -exit flow/cts.tcl,4_cts)
+	$(call run_layout,$(PNR) -exit $(BLOCK_DIR)/cts.tcl,4_cts)
 
 $(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(STAMPS)/route.md5
 	$(call run_layout,$(PNR) -exit flow/route.tcl,5_route)
 
 $(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(STAMPS)/eco.md5
-	$(call run_layout,$(PNR) -exit flow/eco.tcl,5_eco)
+	$(call run_layout,$(PNR) -exit $(BLOCK_DIR)/eco.tcl,5_eco)
 
 else
 include flow/functional_eco_stages.mk
@@ -70,7 +71,7 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gd
 # The open tool that sign-off extracts with reads the stage's DEF.
 define extraction
 $(STAMPS)/extract_$(1).md5: FORCE | $(BUILD)/$(1).def
-	$$(call content_stamp,$(BUILD)/$(1).def flow/setup.tcl flow/extract.tcl $(BUILD)/tech/cut_resistance.tcl,$$(OPENROAD_VERSION))
+	$$(call content_stamp,$(BUILD)/$(1).def $(SETTINGS) flow/extract.tcl $(BUILD)/tech/cut_resistance.tcl,$$(OPENROAD_VERSION))
 
 $(BUILD)/$(1)_ss.spef $(BUILD)/$(1)_tt.spef $(BUILD)/$(1)_ff.spef &: $(STAMPS)/extract_$(1).md5
 	$$(call run_layout,STAGE=$(1) openroad -no_splash -exit flow/extract.tcl,extract_$(1))
@@ -132,36 +133,42 @@ fit-rc: $(BUILD)/6_final.odb
 check-rc: $(BUILD)/6_final.odb
 	$(call run_layout,$(PNR) -exit flow/check_rc.tcl,check_rc)
 
-# Show that the check fails on a met2 capacitance 10% high
+# Show that the check fails on one layer's capacitance 10% high
+BAD_RC_LAYER := $(call setting,bad_rc_layer)
+
 check-rc-bad: $(BUILD)/6_final.odb
 	mkdir -p $(BUILD)/scratch $(BUILD)/logs
-	awk -f tests/cases/high_met2_capacitance.awk $(BUILD)/tech/layer_rc.tcl > $(BUILD)/scratch/layer_rc_high.tcl
+	awk -v layer=$(BAD_RC_LAYER) -f tests/cases/high_capacitance.awk $(BUILD)/tech/layer_rc.tcl > $(BUILD)/scratch/layer_rc_high.tcl
+	@if cmp -s $(BUILD)/tech/layer_rc.tcl $(BUILD)/scratch/layer_rc_high.tcl; then echo "check: no layer $(BAD_RC_LAYER) found"; exit 1; fi
 	@if RC_USED=$(BUILD)/scratch/layer_rc_high.tcl BUILD=$(BUILD) THREADS=$(THREADS) $(PNR) -exit flow/check_rc.tcl \
 	    > $(BUILD)/logs/check_rc_bad.log 2>&1; then \
-	  grep "^rc:" $(BUILD)/logs/check_rc_bad.log; echo "check: the high met2 capacitance passed"; exit 1; \
+	  grep "^rc:" $(BUILD)/logs/check_rc_bad.log; echo "check: the high $(BAD_RC_LAYER) capacitance passed"; exit 1; \
 	fi
 	@grep "^rc:" $(BUILD)/logs/check_rc_bad.log
-	@grep -q "^rc: met2 .*capacitance.* off$$" $(BUILD)/logs/check_rc_bad.log \
-	  || { echo "check: the check failed, but not on met2"; exit 1; }
-	@echo "check: the high met2 capacitance was caught"
+	@grep -q "^rc: $(BAD_RC_LAYER) .*capacitance.* off$$" $(BUILD)/logs/check_rc_bad.log \
+	  || { echo "check: the check failed, but not on $(BAD_RC_LAYER)"; exit 1; }
+	@echo "check: the high $(BAD_RC_LAYER) capacitance was caught"
 
 # Hold utilisation, skew and insertion delay of the routed layout
 check-clocks: $(BUILD)/6_final.odb
 	$(call run_layout,$(PNR) -exit flow/check_clocks.tcl,check_clocks)
 
-# Show that the check fails with the large buffers of the beam clock tree
+# Show that the check fails with the large buffers of one clock's tree
 # swapped for the smallest
+BAD_CLOCK := $(call setting,bad_clock)
+
 check-clocks-bad: $(BUILD)/6_final.odb
 	mkdir -p $(BUILD)/scratch $(BUILD)/logs
-	sed -E -f tests/cases/weak_clock_buffers.sed $(BUILD)/6_final.def > $(BUILD)/scratch/weak_clock_buffers.def
+	awk -v clock=$(BAD_CLOCK) -v strong="$(call setting,strong_clock_buffers)" -v weak=$(call setting,weak_clock_buffer) \
+	  -f tests/cases/weak_clock_buffers.awk $(BUILD)/6_final.def > $(BUILD)/scratch/weak_clock_buffers.def
 	@if cmp -s $(BUILD)/6_final.def $(BUILD)/scratch/weak_clock_buffers.def; then echo "check: no large clock buffer found"; exit 1; fi
 	@if CLOCKS_DEF=$(BUILD)/scratch/weak_clock_buffers.def BUILD=$(BUILD) THREADS=$(THREADS) $(PNR) -exit flow/check_clocks.tcl \
 	    > $(BUILD)/logs/check_clocks_bad.log 2>&1; then \
 	  grep "^clocks:" $(BUILD)/logs/check_clocks_bad.log; echo "check: the weak clock buffers passed"; exit 1; \
 	fi
 	@grep "^clocks:" $(BUILD)/logs/check_clocks_bad.log
-	@grep -q "^clocks: FAIL beam_clk" $(BUILD)/logs/check_clocks_bad.log \
-	  || { echo "check: the check failed, but not on beam_clk"; exit 1; }
+	@grep -q "^clocks: FAIL $(BAD_CLOCK)" $(BUILD)/logs/check_clocks_bad.log \
+	  || { echo "check: the check failed, but not on $(BAD_CLOCK)"; exit 1; }
 	@echo "check: the weak clock buffers were caught"
 
 picture: $(BUILD)/reports/3_place.png
@@ -172,9 +179,12 @@ check-floorplan: $(BUILD)/3_place.def
 	BUILD=$(BUILD) openroad -no_splash -exit flow/check_floorplan.tcl
 
 # Show that the check fails on a flipped macro
+BAD_MACRO := $(call setting,bad_macro)
+
 check-floorplan-bad: $(BUILD)/3_place.def
 	mkdir -p $(BUILD)/scratch
-	sed -E -f tests/cases/flip_macro.sed $< > $(BUILD)/scratch/flipped_macro.def
+	awk -v instance=$(BAD_MACRO) -f tests/cases/flip_macro.awk $< > $(BUILD)/scratch/flipped_macro.def
+	@if cmp -s $< $(BUILD)/scratch/flipped_macro.def; then echo "check: no macro $(BAD_MACRO) found"; exit 1; fi
 	if CHECK_DEF=$(BUILD)/scratch/flipped_macro.def BUILD=$(BUILD) openroad -no_splash -exit flow/check_floorplan.tcl; then \
 	  echo "check: the flipped macro passed"; exit 1; \
 	else \

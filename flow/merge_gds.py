@@ -1,21 +1,26 @@
-# GDS merge of dbf
+# GDS merge
 
 import os
 import sys
 
 import pya
 
-# Number the sky130 layers of each metal, its fill and each cut
-metals = {
-    "li1": (67, 56),
-    "met1": (68, 36),
-    "met2": (69, 41),
-    "met3": (70, 34),
-    "met4": (71, 51),
-    "met5": (72, 59),
-}
-cuts = {"mcon": 67, "via": 68, "via2": 69, "via3": 70, "via4": 71}
-drawing, pin, label, cut, fill = 20, 16, 5, 44, 28
+# Read the kit's layer numbers
+# Each metal has a layer number and a fill datatype, each cut a layer number.
+metals = {}
+for item in gds_metals.split(","):
+    name, number, fill_number = item.split(":")
+    metals[name] = (int(number), int(fill_number))
+cuts = {}
+for item in gds_cuts.split(","):
+    name, number = item.split(":")
+    cuts[name] = int(number)
+datatypes = {}
+for item in gds_datatypes.split(","):
+    name, number = item.split(":")
+    datatypes[name] = int(number)
+drawing, pin, label, cut, fill = (datatypes[name] for name in ("drawing", "pin", "label", "cut", "fill"))
+die_layer, die_datatype = gds_die_area.split(":")
 
 # Write the layer map
 # Metal fill goes to each layer's own fill datatype, never to the drawing.
@@ -27,7 +32,7 @@ for name, (number, fill_number) in metals.items():
     lines.append(f"NAME {name}/PIN {number} {label}")
 for name, number in cuts.items():
     lines.append(f"{name} NET,SPNET,VIA {number} {cut}")
-lines.append("DIEAREA ALL 235 4")
+lines.append(f"DIEAREA ALL {die_layer} {die_datatype}")
 # KLayout takes relative LEF and map paths from the DEF's folder, so every
 # path is made absolute first.
 map_path = os.path.abspath(os.path.splitext(gds_out)[0] + ".map")

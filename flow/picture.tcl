@@ -1,4 +1,4 @@
-# Layout picture of dbf
+# Layout picture
 
 source flow/setup.tcl
 
@@ -15,10 +15,9 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Blockages/*" visible true
 
 # Show the signal layers of a routed stage
-# The supply nets stay hidden, since the met4 and met5 straps would cover the
-# die.
+# The supply nets stay hidden, since their straps would cover the die.
 if {[regexp {^[56]_} $stage]} {
-  foreach layer {met1 met2 met3 met4} { gui::set_display_controls "Layers/$layer" visible true }
+  foreach layer [layer_range {*}$signal_layers] { gui::set_display_controls "Layers/$layer" visible true }
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
 }

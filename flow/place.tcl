@@ -1,4 +1,4 @@
-# Placement of dbf
+# Placement
 
 source flow/setup.tcl
 
@@ -17,8 +17,8 @@ file mkdir $build/reports
 
 # Set the parasitic estimates and cell limits
 source $layer_rc_file
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met3
+set_wire_rc -signal -layer $estimate_signal_layer
+set_wire_rc -clock -layer $estimate_clock_layer
 set_routing_layers -signal [join $signal_layers -]
 set channel [open $dont_use_file]
 set_dont_use [read $channel]
@@ -86,9 +86,16 @@ stage_time "scan stitch" $start
 # Buffer the test inputs
 # buffer_ports leaves out the scan controls, which the functional mode holds
 # by case analysis, and the scan inputs, which have no loads before the stitch.
-foreach port [get_ports {scan_en scan_mode scan_in*}] {
+# The scan inputs take the netlist's port order, in which the buffers are
+# created and later legalised.
+set scan_inputs [lmap chain $scan_chains { lindex $chain 0 }]
+set test_ports [get_ports $test_inputs]
+foreach port [get_ports *] {
+  if {[get_name $port] in $scan_inputs} { lappend test_ports $port }
+}
+foreach port $test_ports {
   set name [string map {[ _ ] {}} [get_name $port]]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects $port] \
+  insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] \
     -buffer_name ${name}_buffer -net_name ${name}_buffered
 }
 
@@ -122,8 +129,9 @@ stage_time "timing repair" $start
 # Report timing, area and cell count
 estimate_parasitics -placement
 set timing_report $build/reports/3_place_timing.rpt
+set clock_names [lmap clock [all_clocks] { get_name $clock }]
 set summary [open $timing_report w]
-foreach clock {beam_clk fabric_clk} {
+foreach clock $clock_names {
   set worst [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 1]
   set wns [get_property $worst slack]
   set tns 0.0
@@ -135,7 +143,7 @@ foreach clock {beam_clk fabric_clk} {
 close $summary
 report_worst_slack -max >> $timing_report
 report_tns >> $timing_report
-foreach clock {beam_clk fabric_clk} {
+foreach clock $clock_names {
   report_checks -path_group $clock -path_delay max -group_path_count 10 -format end >> $timing_report
   report_checks -path_group $clock -path_delay max -format full_clock_expanded -fields {fanout cap slew} >> $timing_report
 }
@@ -165,7 +173,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   } else {
     incr cells
-    if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
+    if {[$inst findITerm [lindex $scan_pins 0]] ne "NULL"} { incr scan_flops }
     set cell_area [expr {$cell_area + $area}]
   }
 }

@@ -1,4 +1,4 @@
-# Routing of dbf
+# Routing
 
 source flow/setup.tcl
 
@@ -21,8 +21,8 @@ file mkdir $build/reports
 
 # Set the parasitic estimates and cell limits
 source $layer_rc_file
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met3
+set_wire_rc -signal -layer $estimate_signal_layer
+set_wire_rc -clock -layer $estimate_clock_layer
 set_routing_layers -signal [join $signal_layers -]
 set channel [open $dont_use_file]
 set_dont_use [read $channel]
@@ -33,10 +33,9 @@ set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # Reserve routing capacity by layer
 # The lower layers lose most, since the cells' pins and the rails crowd them.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+foreach {layer adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Route globally
 # Without -allow_congestion the router stops the stage on overflow, which
@@ -46,8 +45,8 @@ global_route -congestion_report_file $build/reports/5_route_congestion.rpt -verb
 stage_time "global route" $start
 
 # Repair timing on the global routes
-# Until now every signal wire was timed with met2's resistance, though long
-# nets route on met3 and met4 at a seventh of it. The estimate overstated
+# Until now every signal wire was timed with the estimate layer's
+# resistance, though long nets route on the upper layers at a seventh of it. The estimate overstated
 # their delay, which hid hold misses on the fast corner, so hold is repaired
 # again once each net has its layers.
 set start [clock seconds]
@@ -65,7 +64,7 @@ stage_time "timing repair" $start
 # The margin keeps each net well under the ratio, since the SRAM inputs carry
 # only an assumed gate area.
 set start [clock seconds]
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+repair_antennas $diode_cell -ratio_margin 30
 detailed_placement
 check_placement -verbose
 stage_time "antenna repair" $start
@@ -75,7 +74,7 @@ estimate_parasitics -global_routing
 set timing_report $build/reports/5_route_timing.rpt
 set summary [open $timing_report w]
 foreach {corner delay check} [list $slow_corner max setup $fast_corner min hold] {
-  foreach clock {beam_clk fabric_clk} {
+  foreach clock [lmap clock [all_clocks] { get_name $clock }] {
     set worst [find_timing_paths -path_group $clock -scenes $corner -path_delay $delay -sort_by_slack -group_path_count 1]
     set line [format "%s func %s %s wns %.3f ns on global routes" $corner_kit($corner) $clock $check [get_property $worst slack]]
     puts $summary $line
@@ -90,7 +89,7 @@ detailed_route -output_drc $build/reports/5_route_drc_router.rpt -droute_end_ite
 stage_time "detailed route" $start
 
 # Fill the rows and connect the supplies
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
@@ -114,7 +113,7 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {![string match sky130_fd_sc_hd__fill_* [$master getName]]} {
+  } elseif {![string match $fill_pattern [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
     if {[$master getName] ne $tap_cell} { incr cells }
   }

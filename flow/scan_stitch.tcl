@@ -1,8 +1,7 @@
 # Scan chain stitch
 
-set beam_chains 7
-set fabric_chain 7
 set dbu [$block getDbUnitsPerMicron]
+lassign $scan_pins scan_data_pin scan_enable_pin
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -42,7 +41,7 @@ proc clock_port {net} {
 }
 
 proc is_scan_flop {inst} {
-  expr {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"}
+  expr {[$inst findITerm $::scan_data_pin] ne "NULL" && [$inst findITerm $::scan_enable_pin] ne "NULL"}
 }
 
 proc clock_pin {inst} {
@@ -54,8 +53,8 @@ proc clock_pin {inst} {
 }
 
 # Sort the flops by clock domain
-set flops(beam_clk) {}
-set flops(fabric_clk) {}
+set domains [lsort -unique [lmap chain $scan_chains { lindex $chain 2 }]]
+foreach domain $domains { set flops($domain) {} }
 foreach inst [$block getInsts] {
   if {![is_scan_flop $inst]} continue
   set port [clock_port [[clock_pin $inst] getNet]]
@@ -76,8 +75,8 @@ proc group_of {name} {
 }
 
 set domain_of [dict create]
-foreach port {beam_clk fabric_clk} {
-  foreach inst $flops($port) { dict set domain_of $inst $port }
+foreach domain $domains {
+  foreach inst $flops($domain) { dict set domain_of $inst $domain }
 }
 
 proc is_tie {inst} {
@@ -120,8 +119,10 @@ proc is_first_stage {inst} {
 }
 
 set first_stages [dict create]
-foreach inst [concat $flops(beam_clk) $flops(fabric_clk)] {
-  if {[is_first_stage $inst]} { dict set first_stages [$inst getName] 1 }
+foreach domain $domains {
+  foreach inst $flops($domain) {
+    if {[is_first_stage $inst]} { dict set first_stages [$inst getName] 1 }
+  }
 }
 puts "scan stitch: [dict size $first_stages] flops may not end a chain"
 
@@ -155,7 +156,7 @@ proc serpentine {items upward} {
   lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
 }
 
-proc u_order {items} {
+proc order_along_u {items} {
   set items [lsort -integer -index 1 $items]
   set half [expr {[llength $items] / 2}]
   concat [serpentine [lrange $items 0 $half-1] 1] [serpentine [lrange $items $half end] 0]
@@ -177,16 +178,23 @@ proc fix_end {chain} {
   return $chain
 }
 
-# Split the beam domain into slices of equal count
-set beam_sorted [lsort -integer -index 1 [placed_items $flops(beam_clk)]]
-set count [llength $beam_sorted]
-set chains {}
-for {set i 0} {$i < $beam_chains} {incr i} {
-  set first [expr {$i * $count / $beam_chains}]
-  set last [expr {($i + 1) * $count / $beam_chains - 1}]
-  lappend chains [fix_end [u_order [lrange $beam_sorted $first $last]]]
+# Split each domain into slices of equal count from west to east
+# A domain's slices go to its chains in the order that the settings list them.
+foreach domain $domains {
+  set sorted($domain) [lsort -integer -index 1 [placed_items $flops($domain)]]
+  set domain_chains($domain) [llength [lsearch -all -exact -index 2 $scan_chains $domain]]
+  set taken($domain) 0
 }
-lappend chains [fix_end [u_order [placed_items $flops(fabric_clk)]]]
+set chains {}
+foreach chain $scan_chains {
+  set domain [lindex $chain 2]
+  set count [llength $sorted($domain)]
+  set slices $domain_chains($domain)
+  set first [expr {$taken($domain) * $count / $slices}]
+  set last [expr {($taken($domain) + 1) * $count / $slices - 1}]
+  incr taken($domain)
+  lappend chains [fix_end [order_along_u [lrange $sorted($domain) $first $last]]]
+}
 
 # Drive a scan output from a chain's last flop
 # The synthesized tie to 0 and its buffer are removed once they drive
@@ -217,10 +225,11 @@ proc drop_if_unused {inst} {
   }
 }
 
-set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
-proc drive_scan_out {index flop} {
+set buffer_master [[ord::get_db] findMaster $scan_out_buffer]
+proc drive_scan_out {index port_name flop} {
   global block buffer_master
-  set port [$block findBTerm "scan_out\[$index\]"]
+  set port [$block findBTerm $port_name]
+  set base [regsub {\[.*$} $port_name ""]
   set port_net [$port getNet]
   set driver [driver_of $port_net]
   if {[llength [$port_net getITerms]] + [llength [$port_net getBTerms]] == 2 && $driver ne "NULL"} {
@@ -229,10 +238,10 @@ proc drive_scan_out {index flop} {
     drop_if_unused $inst
   } else {
     $port disconnect
-    set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+    set port_net [odb::dbNet_create $block "${base}_net_$index"]
     $port connect $port_net
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  set buffer [odb::dbInst_create $block $buffer_master "${base}_buffer_$index"]
   [$buffer findITerm A] connect [[$flop findITerm Q] getNet]
   [$buffer findITerm X] connect $port_net
   set box [$flop getBBox]
@@ -242,12 +251,12 @@ proc drive_scan_out {index flop} {
 
 # Stitch the chains
 set report [open $build/reports/scan_chains.txt w]
-puts $report "# chain index instance, one line a flop, scan_in to scan_out"
+puts $report "# chain index instance, one line a flop, scan input to scan output"
 for {set i 0} {$i < [llength $chains]} {incr i} {
   set chain [lindex $chains $i]
-  set clock [expr {$i == $fabric_chain ? "fabric_clk" : "beam_clk"}]
-  puts $report "chain $i clock $clock length [llength $chain] in scan_in\[$i\] out scan_out\[$i\]"
-  set previous [[$block findBTerm "scan_in\[$i\]"] getNet]
+  lassign [lindex $scan_chains $i] scan_input scan_output clock
+  puts $report "chain $i clock $clock length [llength $chain] in $scan_input out $scan_output"
+  set previous [[$block findBTerm $scan_input] getNet]
   set position 0
   set length 0
   set last_centre {}
@@ -259,14 +268,14 @@ for {set i 0} {$i < [llength $chains]} {incr i} {
                         abs([lindex $centre 1] - [lindex $last_centre 1])}]
     }
     set last_centre $centre
-    set scan_data [$flop findITerm SCD]
+    set scan_data [$flop findITerm $scan_data_pin]
     $scan_data disconnect
     $scan_data connect $previous
     set previous [[$flop findITerm Q] getNet]
     puts $report "$i $position [string map {\\ {}} [$flop getName]]"
     incr position
   }
-  drive_scan_out $i [lindex $chain end]
+  drive_scan_out $i $scan_output [lindex $chain end]
   puts [format "scan stitch: chain %d (%s) %d flops, %.1f mm between flops" $i $clock [llength $chain] [expr {$length / $dbu / 1000.0}]]
 }
 close $report

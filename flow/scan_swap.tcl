@@ -4,15 +4,15 @@
 # commands. Every flip-flop is rebuilt as its scan twin of the same drive under
 # the same name, so that the equivalence check still pairs the registers. The
 # scan input loops back to the flop's own output until the chains are stitched.
-set scan_enable [[$block findBTerm scan_en] getNet]
+set enable_net [[$block findBTerm $scan_enable] getNet]
+lassign $scan_pins scan_data_pin scan_enable_pin
 set swapped [dict create]
 
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$} $master_name -> cell]} {
-    continue
-  }
-  set twin [[ord::get_db] findMaster sky130_fd_sc_hd__s$cell]
+  set twin_name [scan_twin $master_name]
+  if {$twin_name eq ""} continue
+  set twin [[ord::get_db] findMaster $twin_name]
   if {$twin eq "NULL"} {
     error "scan swap: $master_name has no scan twin"
   }
@@ -35,8 +35,8 @@ foreach inst [$block getInsts] {
     set output [odb::dbNet_create $block "$name.scan_q"]
     [$scan_flop findITerm Q] connect $output
   }
-  [$scan_flop findITerm SCD] connect $output
-  [$scan_flop findITerm SCE] connect $scan_enable
+  [$scan_flop findITerm $scan_data_pin] connect $output
+  [$scan_flop findITerm $scan_enable_pin] connect $enable_net
   dict incr swapped [$twin getName]
 }
 

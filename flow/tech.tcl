@@ -55,7 +55,7 @@ file mkdir $tech_dir/lib $tech_dir/lef
 puts "tech: writing into $tech_dir"
 
 # List the cells to bar
-set slow_lines [split [read_text $kit_dir/lib/sky130_fd_sc_hd__$corner_kit($slow_corner).lib] \n]
+set slow_lines [split [read_text $kit_dir/lib/$cell_liberty_name($slow_corner)] \n]
 set cells {}
 foreach line $slow_lines {
     if {[regexp {^    cell \("([^"]+)"\)} $line -> name]} { lappend cells $name }
@@ -75,13 +75,13 @@ puts "tech: clock tree cells [join $clock_cells { }]"
 # lowered to it.
 foreach cell $dont_use { set barred($cell) 1 }
 foreach corner $corners {
-    set name sky130_fd_sc_hd__$corner_kit($corner).lib
+    set name $cell_liberty_name($corner)
     if {$corner eq $slow_corner} {
         set source_lines $slow_lines
     } else {
         set source_lines [split [read_text $kit_dir/lib/$name] \n]
     }
-    set lines [list "/* Hooghly-DBF copy: do-not-use cells marked, max transition $max_transition ns */"]
+    set lines [list "/* Run-time copy: do-not-use cells marked, max transition $max_transition ns */"]
     set tightened 0
     foreach line $source_lines {
         if {[regexp {^(\s*(?:default_)?max_transition\s*:\s*)([0-9.eE+-]+)(.*)$} $line -> head limit tail]
@@ -105,11 +105,11 @@ unset slow_lines source_lines lines
 # Sign-off holds them to the constraints' limit by name.
 set macro_pins {}
 foreach master $sram_masters {
-    set name ${master}_TT_1p8V_25C.lib
+    set name [file tail [macro_view $master lib]]
     set lines {}
     set group ""
     set dropped {}
-    foreach line [split [read_text $sram_kit_dir/lib/$name] \n] {
+    foreach line [split [read_text [macro_view $master lib]] \n] {
         if {[regexp {^\s*(?:bus|pin)\s*\(\s*([^)\[\s]+)} $line -> group_name]} {
             set group $group_name
         }
@@ -134,8 +134,8 @@ write_text $macro_pins_file [join $macro_pins \n]\n
 # rule while the router's check passes. A gate area on every input lets the
 # flow repair them.
 foreach master $sram_masters {
-    set text [read_text $sram_kit_dir/lef/$master.lef]
-    set count [regsub -all {(\n(\s*)DIRECTION INPUT ;[^\n]*)} $text "\\1\n\\2ANTENNAGATEAREA $sram_antenna_gate_area ;" text]
+    set text [read_text [macro_view $master lef]]
+    set count [regsub -all {(\n(\s*)DIRECTION INPUT ;[^\n]*)} $text "\\1\n\\2ANTENNAGATEAREA $macro_antenna_gate_area ;" text]
     write_text $tech_dir/lef/$master.lef $text
     puts "tech: $master.lef, gate area on $count inputs"
 }
@@ -154,17 +154,18 @@ foreach line [split [read_text $kit_tech_lef] \n] {
 }
 
 # Write the pre-route layer values
-# The rules number li1 as 1, so metal n is rules layer n + 1. Each layer stands
+# The rules number the routing layers from 1, in the kit's order. Each layer stands
 # for routing that uses half of its tracks: a minimum-width wire with a
 # neighbour 1.5 pitches away on each side, over a layer below that is half
 # covered (the mean of the rules' values over the substrate and over a full
 # plane of that layer). Resistance is the rules' own value. Units are kilohm
 # and picofarad per um.
-set rules_file $rules_dir/rules.openrcx.sky130A.$rc_rules.calibre
+set rules_file $extraction_rules($slow_corner)
 set rules [read_text $rules_file]
 set lines [list "# Pre-route layer values from [file tail $rules_file]"]
-foreach layer {met1 met2 met3 met4 met5} {
-    set index [expr {[string index $layer end] + 1}]
+set metal_layers [lrange $routing_layers 1 end]
+foreach layer $metal_layers {
+    set index [expr {[lsearch -exact $routing_layers $layer] + 1}]
     set resistance [lindex [lookup_table $rules $index "RESOVER 0"] 0 3]
     set spacing [expr {1.5 * $pitch($layer) - $width($layer)}]
     set over_substrate [wire_capacitance [lookup_table $rules $index "OVER 0"] $spacing]
@@ -172,7 +173,7 @@ foreach layer {met1 met2 met3 met4 met5} {
     set capacitance [expr {($over_substrate + $over_below) / 2.0}]
     lappend lines [format "set_layer_rc -layer %s -resistance %.4e -capacitance %.4e" $layer $resistance $capacitance]
 }
-foreach via {mcon via via2 via3 via4} {
+foreach via $cut_layers {
     lappend lines [format "set_layer_rc -via %s -resistance %.4e" $via [expr {$cut_resistance($via) / 1000.0}]]
 }
 write_text $layer_rc_kit_file [join $lines \n]\n
@@ -180,7 +181,7 @@ puts "tech: [file tail $layer_rc_kit_file] from [file tail $rules_file]"
 
 # Write the cut resistances for the routed extraction
 set lines [list "# Cut resistances in ohms from [file tail $kit_tech_lef]"]
-foreach via {mcon via via2 via3 via4} {
+foreach via $cut_layers {
     lappend lines "set cut_resistance($via) $cut_resistance($via)"
 }
 write_text $cut_resistance_file [join $lines \n]\n
@@ -190,7 +191,7 @@ write_text $cut_resistance_file [join $lines \n]\n
 # which stay behind as the starting point of the next fit.
 if {[file exists $layer_rc_fitted_file]} {
     set fitted [read_text $layer_rc_fitted_file]
-    foreach name {met1 met2 met3 met4 met5 mcon via via2 via3 via4} {
+    foreach name [concat $metal_layers $cut_layers] {
         if {![regexp -line "^set_layer_rc -(layer|via) $name -resistance \\S+" $fitted]} {
             error "tech: $layer_rc_fitted_file sets no value for $name"
         }

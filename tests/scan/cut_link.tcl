@@ -1,7 +1,6 @@
 # Netlist with one scan link cut
 
-lassign $argv netlist chain_list output
-set chain 3
+lassign $argv netlist chain_list chain output
 
 # Pick the flop halfway along the chain
 set channel [open $chain_list]

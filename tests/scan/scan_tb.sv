@@ -3,85 +3,28 @@
 
 module scan_tb;
 
-  localparam int CHAINS = 8;
+  localparam int CHAINS = `SCAN_CHAINS;
   localparam real PERIOD = 50.0;
   localparam int EXTRA_BITS = 256;
 
-  logic        beam_clk = 1'b0;
-  logic        fabric_clk = 1'b0;
-  logic [7:0]  scan_in = 8'd0;
-  logic [7:0]  scan_out;
-  logic        in_ready;
-  logic        cb_valid;
-  logic [47:0] cb_data;
-  logic [7:0]  cb_beam;
-  logic        cb_swath;
-  logic [7:0]  cb_segment;
-  logic        cb_last;
-  logic        det_valid;
-  logic [63:0] det_data;
-  logic        ahb_hreadyout;
-  logic        ahb_hresp;
-  logic [31:0] ahb_hrdata;
+  logic                clock = 1'b0;
+  logic [CHAINS-1:0]   chain_in = '0;
+  logic [CHAINS-1:0]   chain_out;
 
-  // Hold the block in shift with both resets inactive
-  dbf dut (
-    .in_valid      (1'b0),
-    .in_ready      (in_ready),
-    .in_data       (48'd0),
-    .in_beam       (8'd0),
-    .in_swath      (1'b0),
-    .in_segment    (8'd0),
-    .cb_valid      (cb_valid),
-    .cb_ready      (1'b0),
-    .cb_data       (cb_data),
-    .cb_beam       (cb_beam),
-    .cb_swath      (cb_swath),
-    .cb_segment    (cb_segment),
-    .cb_last       (cb_last),
-    .det_valid     (det_valid),
-    .det_ready     (1'b0),
-    .det_data      (det_data),
-    .ahb_hsel      (1'b0),
-    .ahb_haddr     (12'd0),
-    .ahb_htrans    (2'd0),
-    .ahb_hwrite    (1'b0),
-    .ahb_hsize     (3'd0),
-    .ahb_hburst    (3'd0),
-    .ahb_hprot     (4'd0),
-    .ahb_hmastlock (1'b0),
-    .ahb_hready    (1'b1),
-    .ahb_hwdata    (32'd0),
-    .ahb_hreadyout (ahb_hreadyout),
-    .ahb_hresp     (ahb_hresp),
-    .ahb_hrdata    (ahb_hrdata),
-    .beam_clk      (beam_clk),
-    .fabric_clk    (fabric_clk),
-    .beam_rst_n    (1'b1),
-    .fabric_rst_n  (1'b1),
-    .scan_en       (1'b1),
-    .scan_mode     (1'b1),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
+  // Hold the block in shift through its harness
+  // The harness drives every clock of the block from this clock, keeps the
+  // resets inactive and joins bit i of chain_in and chain_out to chain i.
+  scan_harness #(.CHAINS(CHAINS)) harness (
+    .clock    (clock),
+    .chain_in  (chain_in),
+    .chain_out (chain_out)
   );
 
-  // Quiet the SRAM models
-  // The models print every access, and the macro pins toggle with the
-  // shifted data.
-  defparam dut.\u_segbuf_ram0.u_macro .VERBOSE = 0;
-  defparam dut.\u_segbuf_ram1.u_macro .VERBOSE = 0;
-  defparam dut.\u_segbuf_ram2.u_macro .VERBOSE = 0;
-  defparam dut.\u_segbuf_ram3.u_macro .VERBOSE = 0;
-  defparam dut.\u_trk_ram.u_macro .VERBOSE = 0;
-  defparam dut.\u_dst_ram.u_macro .VERBOSE = 0;
-  defparam dut.\u_send_ram.u_macro .VERBOSE = 0;
-
-  // Run both clocks in phase at the shift rate
-  always #(PERIOD / 2) beam_clk = ~beam_clk;
-  always #(PERIOD / 2) fabric_clk = ~fabric_clk;
+  // Run the clock at the shift rate
+  always #(PERIOD / 2) clock = ~clock;
 
   int lengths [CHAINS];
-  logic [7:0] stream [];
+  logic [CHAINS-1:0] stream [];
 
   // Read the chain lengths from the chain list
   function automatic void read_chains(string path);
@@ -131,29 +74,29 @@ module scan_tb;
       state ^= state << 13;
       state ^= state >> 17;
       state ^= state << 5;
-      stream[cycle] = state[7:0] ^ state[23:16];
+      stream[cycle] = CHAINS'(state ^ (state >> 16));
     end
 
     // Shift, comparing each output with the bit that entered its chain a length ago
     // Inputs change on the falling edge and outputs are read there too, half a
     // period after the rising edge that moved them.
     for (int cycle = 0; cycle < total; cycle++) begin
-      @(negedge beam_clk);
+      @(negedge clock);
       for (int chain = 0; chain < CHAINS; chain++) begin
         int entered;
         entered = cycle - lengths[chain];
         if (entered >= 0) begin
           checked[chain]++;
-          if (scan_out[chain] !== stream[entered][chain]) begin
+          if (chain_out[chain] !== stream[entered][chain]) begin
             if (errors[chain] < 4) begin
               $display("scan: chain %0d, bit %0d left as %b, expected %b", chain, entered,
-                       scan_out[chain], stream[entered][chain]);
+                       chain_out[chain], stream[entered][chain]);
             end
             errors[chain]++;
           end
         end
       end
-      scan_in = stream[cycle];
+      chain_in = stream[cycle];
       if (cycle % 200 == 0) $display("scan: cycle %0d of %0d", cycle, total);
     end
 

@@ -1,7 +1,7 @@
 # Power grid of dbf
 
 # Connect every supply pin
-lassign $sram_supplies sram_power sram_ground
+lassign $macro_supplies sram_power sram_ground
 add_global_connection -net VDD -pin_pattern "^(VPWR|VPB|$sram_power)\$" -power
 add_global_connection -net VSS -pin_pattern "^(VGND|VNB|$sram_ground)\$" -ground
 global_connect

@@ -25,8 +25,8 @@ file mkdir $build/reports
 # setup and optimistic for hold by the spread of the extraction rules, which
 # the hold margin covers until the routed wires are extracted.
 source $layer_rc_file
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met3
+set_wire_rc -signal -layer $estimate_signal_layer
+set_wire_rc -clock -layer $estimate_clock_layer
 set_routing_layers -signal [join $signal_layers -]
 set channel [open $dont_use_file]
 set_dont_use [read $channel]
@@ -158,7 +158,7 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {![string match sky130_fd_sc_hd__fill_* [$master getName]]} {
+  } elseif {![string match $fill_pattern [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
     if {[$master getName] ne $tap_cell} { incr cells }
   }

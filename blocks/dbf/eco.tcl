@@ -18,8 +18,8 @@ set_thread_count $threads
 file mkdir $build/reports
 
 source $layer_rc_file
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met3
+set_wire_rc -signal -layer $estimate_signal_layer
+set_wire_rc -clock -layer $estimate_clock_layer
 set_routing_layers -signal [join $signal_layers -]
 set channel [open $dont_use_file]
 set_dont_use [read $channel]
@@ -118,13 +118,13 @@ puts "eco: [dict size $changed_cells] cells new, moved or resized, $rerouted net
 # Route the changed nets
 set start [clock seconds]
 global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion.rpt
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+repair_antennas $diode_cell -ratio_margin 30
 detailed_placement
 detailed_route -output_drc $build/reports/5_eco_drc_router.rpt -droute_end_iter 64 -verbose 1
 stage_time "routing" $start
 
 # Fill the rows and connect the supplies
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 

@@ -1,0 +1,70 @@
+# Own checks: scan shift and four-state simulation
+
+SIM_MODELS := $(call setting,cell_verilog macro_models)
+XPROP_BENCH := $(call setting,xprop_bench)
+XPROP_TOP := $(call setting,xprop_top)
+SCAN_HARNESS := $(call setting,scan_harness)
+SCAN_CHAIN_COUNT := $(call setting,scan_chain_count)
+
+.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad
+
+# Shift a pattern through every chain of the final netlist
+SCAN_NETLIST ?= $(BUILD)/6_final.v
+SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
+SCAN_LOG ?= $(BUILD)/logs/check_scan.log
+
+check-scan: $(BUILD)/6_final.v
+	@test -f $(SCAN_NETLIST) || { echo "scan: FAIL, no netlist at $(SCAN_NETLIST)"; exit 1; }
+	@test -f $(SCAN_CHAINS) || { echo "scan: FAIL, no chain list at $(SCAN_CHAINS)"; exit 1; }
+	@echo "scan: shifting through the chains of $(SCAN_NETLIST)"
+	@$(call simulate,scan_tb,$(SIM_MODELS) $(SCAN_NETLIST) $(SCAN_HARNESS) tests/scan/scan_tb.sv,$(SCAN_LOG),+chains=$(SCAN_CHAINS) +define+SCAN_CHAINS=$(SCAN_CHAIN_COUNT)) \
+	  || { echo "scan: FAIL, see $(SCAN_LOG)"; exit 1; }
+	@grep -q "^scan: PASS" $(SCAN_LOG) || { echo "scan: FAIL, the bench gave no verdict"; exit 1; }
+
+# Show that the check fails on a netlist with one chain link cut
+BAD_CHAIN := $(call setting,bad_chain)
+
+check-scan-bad: $(BUILD)/6_final.v
+	mkdir -p $(BUILD)/scratch
+	tclsh tests/scan/cut_link.tcl $< $(SCAN_CHAINS) $(BAD_CHAIN) $(BUILD)/scratch/cut_chain.v
+	@if $(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(BUILD)/scratch/cut_chain.v \
+	    SCAN_LOG=$(BUILD)/logs/check_scan_bad.log; then \
+	  echo "check: the cut chain passed"; exit 1; \
+	fi
+	@grep -q "^scan: chain $(BAD_CHAIN), .* [1-9][0-9]* wrong" $(BUILD)/logs/check_scan_bad.log \
+	  || { echo "check: the run failed, but not on chain $(BAD_CHAIN)"; exit 1; }
+	@echo "check: the cut chain was caught"
+
+# Sample the control outputs after reset, on the RTL and the synthesized netlist
+XPROP_RTL ?= $(RTL_FILES)
+XPROP_LOG ?= $(BUILD)/logs/check_xprop
+
+check-xprop: $(BUILD)/1_synth.v
+	@failed=0; \
+	echo "xprop: RTL"; \
+	$(call simulate,$(XPROP_TOP),$(SIM_MODELS) $(XPROP_RTL) $(XPROP_BENCH),$(XPROP_LOG)_rtl.log) \
+	  && grep -q "^xprop: PASS" $(XPROP_LOG)_rtl.log || failed=$$((failed + 1)); \
+	echo "xprop: synthesized netlist $<"; \
+	$(call simulate,$(XPROP_TOP),$(SIM_MODELS) $< $(XPROP_BENCH),$(XPROP_LOG)_synth.log,+define+NETLIST) \
+	  && grep -q "^xprop: PASS" $(XPROP_LOG)_synth.log || failed=$$((failed + 1)); \
+	if [ $$failed -gt 0 ]; then echo "xprop: FAIL in $$failed of 2 runs"; exit 1; fi; \
+	echo "xprop: PASS in both runs"
+
+# Show that the check fails on RTL whose register lost its reset
+BAD_RESET_REGISTER := $(call setting,bad_reset_register)
+BAD_RESET_FILE := $(call setting,bad_reset_file)
+BAD_RESET_RTL := $(filter %/$(BAD_RESET_FILE),$(RTL_FILES))
+
+check-xprop-bad:
+	mkdir -p $(BUILD)/scratch
+	@test -n "$(BAD_RESET_RTL)" || { echo "check: no $(BAD_RESET_FILE) among the RTL files"; exit 1; }
+	awk -v register=$(BAD_RESET_REGISTER) -f tests/cases/drop_register_reset.awk $(BAD_RESET_RTL) \
+	  > $(BUILD)/scratch/$(BAD_RESET_FILE)
+	@if cmp -s $(BAD_RESET_RTL) $(BUILD)/scratch/$(BAD_RESET_FILE); then echo "check: the reset was not found"; exit 1; fi
+	@if $(call simulate,$(XPROP_TOP),$(SIM_MODELS) $(patsubst %/$(BAD_RESET_FILE),$(BUILD)/scratch/$(BAD_RESET_FILE),$(RTL_FILES)) \
+	    $(XPROP_BENCH),$(BUILD)/logs/check_xprop_bad.log); then \
+	  echo "check: the missing reset passed"; exit 1; \
+	fi
+	@grep -q "^xprop: $(BAD_RESET_REGISTER) is" $(BUILD)/logs/check_xprop_bad.log \
+	  || { echo "check: the run failed, but not on $(BAD_RESET_REGISTER)"; exit 1; }
+	@echo "check: the missing reset was caught"

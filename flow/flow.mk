@@ -1,0 +1,121 @@
+# Flow library
+
+BUILD ?= build
+THREADS ?= 4
+DESIGN_JSON ?= design.json
+export BUILD THREADS BLOCK_DIR
+
+# Read the block's settings
+# A setting that the block lacks stops make.
+setting = $(or $(shell BLOCK_DIR=$(BLOCK_DIR) BUILD=$(BUILD) tclsh flow/setting.tcl $(1)),$(error $(BLOCK_DIR) gives no $(1)))
+
+DESIGN := $(call setting,design)
+STAMPS := $(BUILD)/stamps
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+SETTINGS := flow/setup.tcl flow/kits/$(call setting,kit).tcl $(BLOCK_DIR)/settings.tcl
+TECH_OUTPUTS := $(addprefix $(BUILD)/tech/,dont_use.txt clock_cells.txt macro_pins.txt layer_rc.tcl layer_rc_kit.tcl cut_resistance.tcl) \
+  $(call setting,tech_libraries macro_lefs)
+
+.PHONY: all tech synth equivalence ci clean FORCE
+
+all: synth
+
+include tools/tools.mk
+include flow/layout.mk
+include flow/handoff.mk
+include flow/checks.mk
+ifndef ECO_BASE
+include flow/functional_eco.mk
+endif
+
+# Stamp the inputs of a stage by content
+# The stamp is rewritten only when the checksum of the inputs changes, so a
+# stage is redone when its inputs' content changes and never for a new date.
+define content_stamp
+	@mkdir -p $(STAMPS)
+	@{ md5sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $(basename $@)) inputs changed"; fi
+endef
+
+# Technology set-up
+tech: $(TECH_OUTPUTS)
+
+$(TECH_OUTPUTS) &: $(STAMPS)/tech.md5
+	tclsh flow/tech.tcl
+
+$(STAMPS)/tech.md5: FORCE
+	$(call content_stamp,flow/tech.tcl $(SETTINGS) $(wildcard $(BLOCK_DIR)/layer_rc_fitted.tcl),$(PDK_ROOT))
+
+# Synthesis
+synth: $(BUILD)/1_synth.v
+
+$(STAMPS)/synth.md5: FORCE | $(TECH_OUTPUTS)
+	$(call content_stamp,$(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPTS) $(SETTINGS) $(STAMPS)/tech.md5,$(SYNTH_VERSION))
+
+# Equivalence
+# The last netlist of the flow is the placed one.
+EQUIV_NETLIST ?= $(BUILD)/3_place.v
+
+equivalence: $(EQUIV_RESULT)
+
+$(STAMPS)/equivalence.md5: FORCE | $(EQUIV_NETLIST) $(BUILD)/1_synth.v
+	$(call content_stamp,$(EQUIV_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPTS) $(STAMPS)/synth.md5,$(SYNTH_VERSION) $(EQUIV_VERSION))
+
+# Sign-off runs of continuous integration
+# Each run gets its own folder, since a run empties its folder first.
+SIGNOFF ?= signoff
+CI_STEPS := signoff-function place equivalence signoff-early check-floorplan check-floorplan-bad \
+  $(ECO_CI_STEPS)
+
+.PHONY: signoff-function signoff-early
+
+signoff-function:
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+signoff-early: $(BUILD)/3_place.def
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --early $(BUILD)/3_place.def --out $(BUILD)/signoff/early
+
+# Sign-off of the layout
+# The layout is made first. Sign-off's whole run and the own checks, each with
+# its negative case, then run even after a failure, and the count closes.
+SIGNOFF_STEPS := signoff-full check-scan check-scan-bad check-xprop check-xprop-bad \
+  check-rc check-rc-bad check-clocks check-clocks-bad margins margins-bad handoff handoff-bad \
+  $(ECO_SIGNOFF_STEPS)
+
+.PHONY: signoff signoff-full
+
+# SIGNOFF_FLAGS=--release applies the release bars, --record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff-full:
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
+
+signoff:
+	@if ! $(MAKE) --no-print-directory layout; then \
+	  echo "signoff: FAIL layout"; echo "0 passed, 1 failed"; exit 1; \
+	fi; \
+	echo "signoff: PASS layout"; \
+	passed=1; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then echo "signoff: PASS $$step"; passed=$$((passed + 1)); \
+	  else echo "signoff: FAIL $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Continuous integration
+# Run every step, even after a failure, and close with the count.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)
