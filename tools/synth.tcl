@@ -1,4 +1,4 @@
-# Synthesis of dbf
+# Synthesis
 
 source flow/setup.tcl
 set reports $build/reports
@@ -33,7 +33,7 @@ read_rtl -top $design {*}$argv
 link_design
 
 # Keep the instantiated clock gates, also those that are always open
-set clock_gates [get_cells -hierarchical u_cell]
+set clock_gates [get_cells -hierarchical $clock_gate_instance]
 set_dont_touch $clock_gates
 puts "synth: [llength $clock_gates] clock gates kept"
 
@@ -58,7 +58,7 @@ set unit_cells {}
 set unit_area {}
 foreach cell [get_cells *] {
     set unit [lindex [split [get_full_name $cell] ./] 0]
-    if {![string match u_* $unit]} { set unit $design }
+    if {![string match $unit_pattern $unit]} { set unit $design }
     dict incr unit_cells $unit
     if {![dict exists $unit_area $unit]} { dict set unit_area $unit 0.0 }
     dict set unit_area $unit [expr {[dict get $unit_area $unit] + [get_property $cell area]}]

@@ -15,9 +15,10 @@ EQUIV_SCRIPTS := tools/eqcheck.yaml.in tools/strip_ports.tcl
 EQUIV_DIR := $(BUILD)/eqcheck
 EQUIV_RESULT := $(EQUIV_DIR)/passed
 
-SYNTH_LIBS := $(BUILD)/tech/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-  $(BUILD)/tech/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
-  $(BUILD)/tech/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SYNTH_LIBS := $(call setting,synth_libraries)
+SCAN_OUTPUT_PORTS := $(call setting,scan_output_ports)
+EQUIV_CLOCKS = $(subst $(space),$(comma)$(space),$(foreach clock,$(call setting,clocks),'$(clock)'))
+SCAN_ENABLE := $(call setting,scan_enable)
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -54,14 +55,15 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.md5
 $(EQUIV_RESULT): $(STAMPS)/equivalence.md5
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/inputs
-	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(SCAN_OUTPUT_PORTS)) \
 	  --findings $(EQUIV_DIR)/inputs/reference.findings -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES)
-	tclsh tools/strip_ports.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/inputs/netlist.v $(DESIGN) scan_out
+	tclsh tools/strip_ports.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/inputs/netlist.v $(DESIGN) $(SCAN_OUTPUT_PORTS)
 	cp $(SYNTH_LIBS) $(EQUIV_DIR)/inputs/
 	cp -r $(BUILD)/1_synth_stages $(EQUIV_DIR)/inputs/stages
 	golden_x=$$(grep -q '^x ' $(EQUIV_DIR)/inputs/reference.findings && echo dont_care || echo free); \
 	sed -e "s/@DESIGN@/$(DESIGN)/g" -e "s/@THREADS@/$(THREADS)/" -e "s/@GOLDEN_X@/$$golden_x/" \
-	  -e "s|@LIBS@|$(EQUIV_LIBS)|" tools/eqcheck.yaml.in > $(EQUIV_DIR)/job.yaml
+	  -e "s|@LIBS@|$(EQUIV_LIBS)|" -e "s|@CLOCKS@|$(EQUIV_CLOCKS)|" -e "s|@SCAN_ENABLE@|$(SCAN_ENABLE)|" \
+	  tools/eqcheck.yaml.in > $(EQUIV_DIR)/job.yaml
 	@echo "eqcheck: proving $(EQUIV_NETLIST)"
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -3 run.log; exit $$status
