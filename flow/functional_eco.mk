@@ -16,7 +16,7 @@ MACRO_MODELS := $(call setting,macro_models)
 SRAM_MODELS := $(addprefix $(ECO_BUILD)/sim/,$(notdir $(MACRO_MODELS)))
 BENCH_MODELS := $(filter-out $(MACRO_MODELS),$(SIM_MODELS)) $(SRAM_MODELS)
 
-.PHONY: eco-picture eco-sources eco-layout eco-equivalence eco-handoff eco-handoff-bad signoff-eco-function \
+.PHONY: eco-picture eco-sources eco-layout eco-registers-bad eco-equivalence eco-handoff eco-handoff-bad signoff-eco-function \
   signoff-eco-full
 
 # Copy the sources and apply the patches
@@ -41,6 +41,34 @@ eco-sources: $(ECO_SOURCES)/design.json
 # Build the ECO's layout from this build's final database
 eco-layout: $(BUILD)/6_final.odb eco-sources
 	$(ECO_MAKE) final
+
+# Show that the stage fails on a register mapped to another kind of flip-flop
+# The stage runs on a changed copy of the patched netlist in a scratch folder
+# that borrows the ECO build's technology files, so the ECO's own results are
+# left alone.
+REGISTERS_BAD := $(ECO_BUILD)/scratch/registers_bad
+
+eco-registers-bad: eco-layout
+	rm -rf $(REGISTERS_BAD)
+	mkdir -p $(REGISTERS_BAD)
+	ln -s $(abspath $(ECO_BUILD)/tech) $(REGISTERS_BAD)/tech
+	@register=$$(awk '!/^#/ && NF { print $$1; exit }' eco/$(ECO_RELEASE)/registers.txt); \
+	awk -v register="$$register" -f tests/cases/other_flop_kind.awk $(ECO_BUILD)/1_synth.v \
+	  > $(REGISTERS_BAD)/1_synth.v 2> $(REGISTERS_BAD)/change.txt || { cat $(REGISTERS_BAD)/change.txt; exit 1; }
+	@cat $(REGISTERS_BAD)/change.txt
+	@if BUILD=$(REGISTERS_BAD) ECO_BASE=$(BUILD) ECO_REGISTERS=eco/$(ECO_RELEASE)/registers.txt \
+	    ECO_PREFIX=eco_$(subst .,_,$(ECO_RELEASE)) ECO_NETLIST=$(REGISTERS_BAD)/1_synth.v \
+	    $(PNR) -exit flow/functional_eco.tcl > $(REGISTERS_BAD)/functional_eco.log 2>&1; then \
+	  grep "functional eco:" $(REGISTERS_BAD)/functional_eco.log; echo "check: the other kind of flip-flop passed"; exit 1; \
+	fi
+	@grep "functional eco:" $(REGISTERS_BAD)/functional_eco.log | tail -4
+	@bit=$$(sed 's/^other flop: \(.*\) becomes a .*/\1/' $(REGISTERS_BAD)/change.txt); \
+	failure=$$(grep -F "functional eco: register $$bit is a" $(REGISTERS_BAD)/functional_eco.log) \
+	  || { echo "check: the stage failed, but not on $$bit"; exit 1; }; \
+	for pin in $$(sed 's/.* differs in //' $(REGISTERS_BAD)/change.txt); do \
+	  echo "$$failure" | grep -qw -- "$$pin" || { echo "check: the stage failed, but not on pin $$pin"; exit 1; }; \
+	done
+	@echo "check: the other kind of flip-flop was caught"
 
 # Sign-off of the ECO
 signoff-eco-function: eco-sources
@@ -77,7 +105,7 @@ include $(wildcard eco/$(ECO_RELEASE)/tests.mk)
 # The stage margins are left out, since the ECO has no placement or clock
 # tree stage of its own.
 ECO_CI_STEPS := signoff-eco-function $(ECO_TEST_STEPS)
-ECO_SIGNOFF_STEPS := eco-layout eco-equivalence signoff-eco-full eco-check-scan eco-check-scan-bad eco-check-xprop eco-check-xprop-bad \
+ECO_SIGNOFF_STEPS := eco-layout eco-registers-bad eco-equivalence signoff-eco-full eco-check-scan eco-check-scan-bad eco-check-xprop eco-check-xprop-bad \
   eco-check-rc eco-check-rc-bad eco-check-clocks eco-check-clocks-bad eco-handoff eco-handoff-bad \
   $(ECO_TEST_STEPS)
 

@@ -9,7 +9,7 @@ proc stage_time {name start} {
 # Read the views and the signed-off database
 set base $::env(ECO_BASE)
 set register_list $::env(ECO_REGISTERS)
-set patched_netlist $build/1_synth.v
+set patched_netlist [expr {[info exists ::env(ECO_NETLIST)] ? $::env(ECO_NETLIST) : "$build/1_synth.v"}]
 set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco"}]
 
 define_corners $slow_corner $fast_corner
@@ -125,6 +125,130 @@ foreach name $listed {
 }
 puts "functional eco: [llength $registers] register bits of [llength $listed] listed registers"
 
+# Index the database's registers by their RTL names
+# Synthesis appends the flip-flop's kind to a register's name, which may
+# differ between the two netlists.
+# The database escapes the brackets of a name.
+proc register_base {name} { regsub {\$.*$} [string map {\\[ [ \\] ]} $name] "" }
+
+set registers_by_base [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne "NULL" && [[$inst getMaster] isSequential]} {
+    dict set registers_by_base [register_base [$inst getName]] $inst
+  }
+}
+
+proc find_instance {name} {
+  set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst ne "NULL"} { return $inst }
+  set base [register_base $name]
+  if {[dict exists $::registers_by_base $base]} { return [dict get $::registers_by_base $base] }
+  error "functional eco: no instance $name in the database"
+}
+
+# Compare the pins of each changed register
+# The database holds each flip-flop as its scan twin, so the scan pins are
+# left out. Every input but D must come from the same port, register, macro
+# or clock gate in both netlists, past buffers and pairs of inverters. A logic
+# gate on the way, such as the reset's scan-mode multiplexer, is compared by
+# its function and the sources of its inputs, because gate names differ
+# between two syntheses.
+proc functional_pins {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND} || [$mterm getName] in $::scan_pins} continue
+    lappend pins [$mterm getName]
+  }
+  lsort $pins
+}
+
+proc patched_driver {net} {
+  if {![dict exists $::drivers $net]} { return none }
+  set driver [dict get $::drivers $net]
+  if {[lindex $driver 0] eq "port"} { return $driver }
+  lassign $driver kind instance pin
+  set master [$::db findMaster [dict get $::new_cells $instance]]
+  set inputs {}
+  foreach {input input_net} [dict get $::new_connections $instance] {
+    if {[[$master findMTerm $input] getIoType] eq "INPUT"} { lappend inputs $input $input_net }
+  }
+  list cell $instance [$master getName] $pin $inputs
+}
+
+proc database_driver {net} {
+  if {$net eq "NULL"} { return none }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set inputs {}
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend inputs [[$input getMTerm] getName] [$input getNet] }
+    }
+    return [list cell [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] $inputs]
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {INPUT INOUT}} { return [list port [string map {\\[ [ \\] ]} [$bterm getName]]] }
+  }
+  return none
+}
+
+proc net_source {side net} {
+  set key "$side $net"
+  if {[dict exists $::sources $key]} { return [dict get $::sources $key] }
+  set inverted 0
+  while 1 {
+    set driver [${side}_driver $net]
+    if {[lindex $driver 0] ne "cell"} {
+      set text [lindex $driver end]
+      break
+    }
+    lassign $driver kind instance master_name pin inputs
+    set master [$::db findMaster $master_name]
+    if {[$master isSequential] || [$master getType] eq "BLOCK"} {
+      set text [register_base $instance]/$pin
+      break
+    }
+    set cell [sta::find_liberty_cell $master_name]
+    if {[$cell is_buffer] || [$cell is_inverter]} {
+      set inverted [expr {$inverted ^ [$cell is_inverter]}]
+      set net [lindex $inputs 1]
+      continue
+    }
+    set terms [lmap {input input_net} $inputs { string cat $input = [net_source $side $input_net] }]
+    set text "[[$cell find_liberty_port $pin] function] ([join [lsort $terms] {, }])"
+    break
+  }
+  if {$inverted} { set text "!$text" }
+  dict set ::sources $key $text
+  return $text
+}
+
+set sources [dict create]
+foreach register $registers {
+  set master [$db findMaster [dict get $new_cells $register]]
+  set inst [find_instance $register]
+  set pins [functional_pins $master]
+  set database_pins [functional_pins [$inst getMaster]]
+  set differ {}
+  foreach pin [lsort -unique [concat $pins $database_pins]] {
+    if {$pin ni $pins || $pin ni $database_pins} { lappend differ $pin }
+  }
+  if {[llength $differ] > 0} {
+    set which [expr {[llength $differ] == 1 ? "pin $differ differs" : "pins $differ differ"}]
+    error "functional eco: register $register is a [$master getName] in the patched netlist and a [[$inst getMaster] getName] in the database: $which"
+  }
+  set connections [dict get $new_connections $register]
+  foreach pin $pins {
+    if {$pin eq "D" || [[$master findMTerm $pin] getIoType] ne "INPUT"} continue
+    set patched_source [expr {[dict exists $connections $pin] ? [net_source patched [dict get $connections $pin]] : "none"}]
+    set database_source [net_source database [[$inst findITerm $pin] getNet]]
+    if {$patched_source ne $database_source} {
+      error "functional eco: register $register pin $pin is driven from $patched_source in the patched netlist and from $database_source in the database"
+    }
+  }
+  puts "functional eco: register $register pins [join $pins] match"
+}
+
 # Trace each register's next-state cone back to registers, macros and ports
 proc is_boundary {master_name} {
   set master [$::db findMaster $master_name]
@@ -221,27 +345,6 @@ foreach lib [$db getLibs] {
   foreach master [$lib getMasters] {
     if {[string match $buffer_pattern [$master getName]]} { lappend input_buffer_masters [$master getName] }
   }
-}
-
-# Index the database's registers by their RTL names
-# Synthesis appends the flip-flop's kind to a register's name, which may
-# differ between the two netlists.
-# The database escapes the brackets of a name.
-proc register_base {name} { regsub {\$.*$} [string map {\\[ [ \\] ]} $name] "" }
-
-set registers_by_base [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] ne "NULL" && [[$inst getMaster] isSequential]} {
-    dict set registers_by_base [register_base [$inst getName]] $inst
-  }
-}
-
-proc find_instance {name} {
-  set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
-  if {$inst ne "NULL"} { return $inst }
-  set base [register_base $name]
-  if {[dict exists $::registers_by_base $base]} { return [dict get $::registers_by_base $base] }
-  error "functional eco: no instance $name in the database"
 }
 
 set net_map [dict create]
