@@ -1,99 +1,453 @@
 Flow library guide
 ==================
 
-The layout flow takes ``dbf`` from RTL to a routed, extracted and merged GDS on
-sky130hd, and most of it is written to carry the next sky130hd block as well.
-A block brings its settings, floorplan, power grid, clock settings, ECO stage,
-constraints and sign-off configuration. The library brings the technology
-set-up, the stages, the extraction and the checks that hold the pre-route
-estimates to the routed result. The tool behind each step is listed in Team
-tools, section Steps, in the ``tools`` folder.
+The layout flow takes a block from RTL to a routed, extracted and merged GDS
+on sky130hd, with the hand-off views for the top level and the checks that
+hold the pre-route estimates to the routed result. Its first block is
+``dbf``. The flow is split into three kinds of file. The library files name
+no block and serve any block. The kit file ``flow/kits/sky130hd.tcl`` holds
+all that the kit decides. The block's files hold its settings, its
+floorplan, pins, power grid, clock tree and timing ECO, the block-specific
+parts of its benches, its constraints and its sign-off configuration. The tool
+behind each step is listed in Team tools, section Steps.
+
+In this guide NAME stands for the block's design name, and ``blocks/NAME`` is
+its folder, which make knows as ``BLOCK_DIR``.
+
+Library files
+-------------
+
+The library files are these:
+
+===============================  ==================================================================
+File                             Contents
+===============================  ==================================================================
+``flow/flow.mk``                 Top make include with settings, content stamps, technology
+                                 set-up, synthesis, equivalence, sign-off and continuous
+                                 integration
+``flow/layout.mk``               Layout stages, extraction, pictures, stage margins, layer RC fit
+                                 and check, floorplan and clock checks
+``flow/checks.mk``               Scan shift and four-state checks
+``flow/handoff.mk``              Hand-off views
+``flow/functional_eco*.mk``      Functional ECO and the stages of its build
+``flow/setup.tcl``               Reads the block's settings and its kit, and derives the lists that
+                                 the stages and make use
+``flow/setting.tcl``             Prints settings for make
+``flow/tech.tcl``                Technology set-up
+``flow/floorplan.tcl``           Floorplan stage
+``flow/scan_swap.tcl``           Swap of each flop for its scan twin
+``flow/place.tcl``               Placement stage
+``flow/scan_stitch.tcl``         Scan stitch, by the chains of the settings
+``flow/route.tcl``               Routing stage
+``flow/extract.tcl``             Routed extraction at each corner
+``flow/final.tcl``               Final database, netlist, GDS and timing
+``flow/merge_gds.py``            GDS merge, with the kit's layer numbers
+``flow/picture*.tcl``            Layout pictures
+``flow/fit_rc.tcl``              Layer RC fit to the routed extraction
+``flow/check_rc.tcl``            Layer RC check against a fresh fit
+``flow/margins.tcl``             Stage margin check
+``flow/check_floorplan.tcl``     Die, macros, supply pins, utilisation, scan chains and signal
+                                 layers of the placed DEF
+``flow/check_clocks.tcl``        Utilisation, skew and insertion delay of the routed layout
+``flow/functional_eco.tcl``      Functional ECO on a routed database
+``flow/timing_check.tcl``        Timing check that decides the timing ECO of a functional ECO
+``flow/handoff_*.tcl``           Hand-off views, constraints, models, read-back and model
+                                 comparison
+``tools/``                       Tool make include ``tools.mk``, synthesis script ``synth.tcl``,
+                                 and the equivalence job's template and port script, described
+                                 in Team tools
+``tests/scan/scan_tb.sv``        Scan shift testbench, which drives the block through its harness
+``tests/scan/cut_link.tcl``      Netlist edit that cuts one chain link, for the scan check's
+                                 negative case
+``tests/cases/*.awk``            Edits that make the other negative cases, given the block's
+                                 objects with ``-v``
+===============================  ==================================================================
+
+The kit file
+------------
+
+``flow/kits/sky130hd.tcl`` sets the values that follow from the kit and from
+the installed flow's sky130hd platform. It names nothing of a block, so a
+second sky130hd block sets ``kit`` to ``sky130hd`` and reads the file
+unchanged. The kit is read after the block's settings, and a block must not
+set a kit variable, because the kit file would overwrite it. Cell names below
+drop the prefix ``sky130_fd_sc_hd__``.
+
+=====================  ================================  ==================================================
+Group                  Variables                         sky130hd
+=====================  ================================  ==================================================
+Paths                  ``pdk_root``, ``kit_dir``,        ``PDK_ROOT`` (default ``/opt/pdk``), and the
+                       ``macro_kit_dir``, ``rules_dir``  ``sky130A`` folders of the cells, the SRAMs and the
+                                                         extraction rules
+Corners                ``corners``, ``corner_kit``,      ``ss`` (``ss_100C_1v60``) for setup, ``tt``
+                       ``slow_corner``,                  (``tt_025C_1v80``), ``ff`` (``ff_n40C_1v95``) for
+                       ``typical_corner``,               hold, each with its Liberty file
+                       ``fast_corner``,
+                       ``cell_liberty_name``
+RC rules               ``corner_rc``,                    The ``max``, ``nom`` and ``min`` extraction rules
+                       ``extraction_rules``              for ss, tt and ff
+Cell views             ``tech_lef``, ``cell_lefs``,      Technology and merged cell LEF of the platform
+                       ``kit_tech_lef``, ``cell_gds``,   (``$FLOW_HOME/platforms/sky130hd/lef``), the kit's
+                       ``cell_verilog``                  ``nom`` technology LEF for pitches, widths and cut
+                                                         resistances, the kit's GDS and Verilog models
+SRAM views             ``macro_view``,                   Liberty, LEF, GDS and Verilog of a master from the
+                       ``macro_liberty_suffix``,         SRAM folder, the typical view ``_TT_1p8V_25C``,
+                       ``macro_supplies``,               supplies ``vccd1`` and ``vssd1``, and 0.06 um2 of
+                       ``macro_antenna_gate_area``       gate area for each input of the LEF copies
+Cell lists             ``dont_use_patterns``,            The patterns of section Cell lists, and
+                       ``clock_cell_patterns``,          ``buf_*``, ``fill_*`` and ``decap_*``
+                       ``buffer_pattern``,
+                       ``fill_pattern``,
+                       ``decap_pattern``
+Masters                ``site``, ``tap_cell``,           ``unithd``, ``tapvpwrvgnd_1``, ``conb_1``,
+                       ``tie_cell``, ``fill_cells``,     ``fill_8`` to ``fill_1``, ``diode_2``
+                       ``diode_cell``
+Buffers                ``port_buffer``,                  ``buf_4`` on the test and scan inputs, ``buf_2`` on
+                       ``scan_out_buffer``               the scan outputs
+Clock buffers          ``strong_clock_buffers``,         ``clkbuf_16`` and ``clkbuf_8``, which the clock
+                       ``weak_clock_buffer``             check's negative case replaces with ``clkbuf_1``
+Scan twins             ``scan_twin``, ``scan_pins``      The twin of the same drive with an ``s`` before the
+                                                         flop's kind (``dfrtp_1`` to ``sdfrtp_1``), with
+                                                         scan data on ``SCD`` and enable on ``SCE``
+Padded cells           ``padded_cells``                  ``conb_1`` and ``and2_0``, kept one site from their
+                                                         neighbours because they break ``npc.2`` beside
+                                                         some of them
+Layers                 ``routing_layers``,               ``li1`` to ``met5``, ``mcon`` to ``via4``, and
+                       ``cut_layers``,                   wires estimated on ``met2`` for signals and
+                       ``estimate_signal_layer``,        ``met3`` for clocks
+                       ``estimate_clock_layer``
+Routing adjustments    ``routing_layer_adjustments``     Global routing capacity reserved on ``met1``
+                                                         (0.45), ``met2`` (0.35), ``met3`` and ``met4``
+                                                         (0.1)
+GDS layers             ``gds_metals``, ``gds_cuts``,     Layer and fill layer of each metal (``met1`` is 68
+                       ``gds_datatypes``,                and its fill 36), layer of each cut, datatypes
+                       ``gds_die_area``                  drawing 20, pin 16, label 5, cut 44 and fill 28,
+                                                         and the die area on 235/4
+=====================  ================================  ==================================================
+
+Only a typical Liberty view of each SRAM exists, and every corner reads it
+under the block's derate. The technology set-up writes run-time copies of the
+SRAM views into ``$(BUILD)/tech``, and the stages read the copies. The
+Liberty copies in ``tech/lib`` drop the pin transition limits of 0.04 ns, which
+no cell meets, and the LEF copies in ``tech/lef`` give each input the gate area
+above, because the kit's abstracts carry no antenna data. The GDS and the
+Verilog models are read from the kit.
+
+A new kit is a new file ``flow/kits/KIT.tcl`` that sets the same variables.
 
 What a block provides
 ---------------------
 
-The following files belong to ``dbf``. You write their counterparts for a new
-block, starting from these.
+A block's files are its folder ``blocks/NAME``, its constraints, its
+sign-off configuration, its ECO releases in ``eco``, and the root
+``Makefile`` and ``design.json`` with the ``rtl`` and ``tb`` folders that
+``design.json`` names. A repository holds one block. All files in
+``constraints`` are read as the block's, and a functional ECO copies ``rtl``,
+``tb`` and ``design.json`` whole. Make reads the RTL files from
+``design.json``, the functional ECO reads its bench, and the sign-off
+configuration points ``design`` at it.
 
-==================================  ==========================================================
-File                                Contents
-==================================  ==========================================================
-``flow/setup.tcl``                  Paths, corners, core outline, SRAM masters and instances, cell-list patterns, padded cells, layer RC files, stage margins, constraint files and test inputs
-``flow/floorplan.tcl``              Die and core, the macro rows by instance name, channels, halos and taps. It sources the scan swap, the pins and the power grid.
-``flow/pins.tcl``                   Port groups by name and edge
-``flow/pdn.tcl``                    Rails and straps sized for the block's current, and the SRAM supply connections
-``flow/scan_stitch.tcl``            Number of chains and the clock of each chain
-``flow/cts.tcl``                    Clock-tree buffers, skew bound and the latency report by clock name
-``flow/eco.tcl``                    Timing ECO of the routed layout
-``constraints/dbf_common.sdc``      Derates, port drivers and loads, port budgets and exceptions common to both modes
-``constraints/dbf_func.sdc``        Functional clocks, uncertainty, case analysis and scan port budgets
-``constraints/dbf_shift.sdc``       Shift clocks, uncertainty, case analysis and scan port budgets
-``signoff/dbf.toml``                Sign-off's design and files for release 1.0
-``signoff/dbf.common.toml``         Sign-off's modes with their constraints, macro views, crossings and port settings, shared by every release
-``signoff/dbf-1.1.toml``            Sign-off of release 1.1's functional ECO, with its ``[frozen]`` table and goals
-``eco/1.1``                         Patches and register list of release 1.1
-``flow/check_floorplan.tcl``        Macro rows, orientation and scan chains of the placed DEF
-``flow/check_clocks.tcl``           Utilisation, skew and insertion delay limits by clock name
-``flow/handoff_compare.tcl``        The block's interfaces, for the timing model comparison
-==================================  ==========================================================
+Settings
+~~~~~~~~
 
-Every block that uses the library carries its own ECO stage. The ``dbf`` copy
-names nothing of the block and makes a good starting point. Each mode file
-sets its clocks and case analysis and then sources the common file from its
-own folder. The library sets ``::clock_tree_built`` to 1 before it reads the
-constraints over a built clock tree, and the common file then propagates all
-clocks. Instance paths in the constraints take the divider from
+``blocks/NAME/settings.tcl`` is plain Tcl, which ``flow/setup.tcl`` sources
+for each script. Paths in the block folder are written with ``$block_dir``,
+which is set before the file is read. The settings of ``dbf``, by group:
+
+================================  ====================================================  ================================
+Setting                           Meaning                                               ``dbf``
+================================  ====================================================  ================================
+Block
+------------------------------------------------------------------------------------------------------------------------
+``design``                        Top module, and the stem of the sign-off and          ``dbf``
+                                  hand-off file names
+``kit``                           Kit file in ``flow/kits``                             ``sky130hd``
+Outline
+------------------------------------------------------------------------------------------------------------------------
+``core_width``, ``core_height``   Core size in um. The die adds a pin margin of about   2518.0 by 1679.0
+                                  10 um on each side.
+Macros
+------------------------------------------------------------------------------------------------------------------------
+``sram_masters``                  SRAM masters, whose views the kit's ``macro_view``    The 1 kbyte and 2 kbyte SRAMs
+                                  finds
+``sram_instances``                Array of each SRAM instance and its master, for the   Seven instances
+                                  SRAM pin list, the macro count of the floorplan
+                                  check and the model comparison
+Clocks
+------------------------------------------------------------------------------------------------------------------------
+``clocks``                        Clock names, the same for the port and the            ``beam_clk``, ``fabric_clk``
+                                  constraints
+Synthesis
+------------------------------------------------------------------------------------------------------------------------
+``clock_gate_instance``           Instance name of the instantiated clock gates, which  ``u_cell``
+                                  synthesis keeps
+``unit_pattern``                  Top-level instances that synthesis reports as units   ``u_*``
+Electrical limits
+------------------------------------------------------------------------------------------------------------------------
+``max_transition``                Transition limit in ns. The Liberty copies lower      1.2
+                                  every higher limit to it.
+Routing
+------------------------------------------------------------------------------------------------------------------------
+``signal_layers``                 Lowest and highest signal layer                       ``met1``, ``met4``
+``supply_layers``                 Layers of the grid straps. The highest holds the      ``met4``, ``met5``
+                                  block's supply pins, and signals must stay below it.
+Setup margins by stage
+------------------------------------------------------------------------------------------------------------------------
+The seven ``*_margin``            Setup and hold margins of the stages in ns            Section Stage margins
+Constraints
+------------------------------------------------------------------------------------------------------------------------
+``sdc_func``, ``sdc_shift``       Mode files of the functional and shift modes          ``constraints/dbf_func.sdc``,
+                                                                                        ``constraints/dbf_shift.sdc``
+``modes``                         Modes of the hand-off constraints                     ``func``, ``shift``
+Scan
+------------------------------------------------------------------------------------------------------------------------
+``scan_enable``                   Scan enable port, joined to the enable of every scan  ``scan_en``
+                                  flop
+``test_inputs``                   Ports that the functional mode holds by case          ``scan_en``, ``scan_mode``
+                                  analysis. Design repair frees them, and placement
+                                  buffers them.
+``scan_chains``                   One entry a chain, with its input port, output port   Eight chains, seven of
+                                  and clock. The flops of a clock are divided among     ``beam_clk`` and one of
+                                  its chains in the listed order.                       ``fabric_clk``
+``scan_harness``                  The block's harness for the scan testbench            ``scan_harness.sv`` of the block
+                                                                                        folder
+Floorplan check
+------------------------------------------------------------------------------------------------------------------------
+``utilisation_target``            Utilisation in percent that the placed layout must    48.0
+                                  stay under
+``utilisation_window``            Utilisation in percent that the routed layout must    47.9 to 48.7
+                                  lie within
+``floorplan_check``               The block's floorplan rules, sourced by the           ``check_floorplan.tcl`` of the
+                                  floorplan check                                       block folder
+Clock tree limits
+------------------------------------------------------------------------------------------------------------------------
+``skew_share``                    Skew limit of each clock, as a share of its period    0.03
+``insertion_share``               Insertion delay limit, as a share of the period       0.30
+Hand-off interfaces
+------------------------------------------------------------------------------------------------------------------------
+``handoff_interfaces``            Name, clock, inputs and outputs of each interface     Six interfaces
+                                  that the model comparison times
+``handoff_skipped``               Ports left out of the comparison, each with its       Clocks, test inputs and
+                                  reason                                                ``beam_rst_n``
+Four-state run
+------------------------------------------------------------------------------------------------------------------------
+``xprop_bench``                   The block's four-state bench                          ``xprop_tb.sv`` of the block
+                                                                                        folder
+``xprop_top``                     Its top module                                        ``xprop_tb``
+Objects of the negative cases
+------------------------------------------------------------------------------------------------------------------------
+``bad_macro``                     Macro that ``check-floorplan-bad`` flips              ``u_dst_ram.u_macro``
+``bad_clock``                     Clock whose large buffers ``check-clocks-bad``        ``beam_clk``
+                                  weakens
+``bad_chain``                     Chain that ``check-scan-bad`` cuts                    3
+``bad_reset_register``            Register whose reset ``check-xprop-bad`` removes      ``cb_valid``
+``bad_reset_file``                RTL file that holds that register                     ``dbf_output.sv``
+``bad_rc_layer``                  Layer whose capacitance ``check-rc-bad`` raises by    ``met2``
+                                  10%
+================================  ====================================================  ================================
+
+The edit of ``check-xprop-bad`` removes the register's assignment of zero in
+a reset branch written as ``if (!RESET) begin``, where the reset's name
+contains ``rst``. The check then expects the bench to report an unknown output
+of the register's name, so choose a register that drives a control output of
+the same name.
+
+Block scripts and benches
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scripts in the block folder are whole stages or parts of library stages.
+Each must do the following:
+
+=========================  =====================================================================
+File                       What it must do
+=========================  =====================================================================
+``floorplan.tcl``          Sourced by ``flow/floorplan.tcl`` once the core rows and tracks
+                           exist, before the taps. It places the macros, fixes them and gives
+                           them their halos and placement blockages. It can use ``block``,
+                           ``dbu``, ``site_width``, ``row_height``, ``core_llx``,
+                           ``core_lly``, ``core_urx``, ``core_ury``, ``core_width``,
+                           ``core_height``, ``die_width`` and ``die_height``, and the
+                           procedures ``snap_up``, ``snap_down`` and ``dbu``. The variables
+                           that it sets are seen by ``pins.tcl`` and ``pdn.tcl`` (``dbf`` sets
+                           ``north_row``, ``south_row``, ``small_sram`` and ``large_sram``).
+``pins.tcl``               Sourced by the floorplan stage after the scan swap and the
+                           functional constraints. It places the signal pins.
+``pdn.tcl``                Sourced last by the floorplan stage. It connects the supply pins,
+                           those of the SRAMs (``macro_supplies``) included, and builds the
+                           power grid with the supply pins on the highest of
+                           ``supply_layers``.
+``cts.tcl``                The whole clock tree stage. It reads ``3_place.odb`` and must write
+                           ``4_cts.odb``, ``4_cts.def`` and ``reports/4_cts_endpoints.txt``,
+                           which ``make margins`` reads. The ``dbf`` script builds the trees
+                           from the cells of ``clock_cells.txt``, sets ``::clock_tree_built``
+                           and reads the constraints again, and repairs setup by
+                           ``cts_setup_margin`` and hold by ``hold_margin``. Its reports name
+                           the two clocks of ``dbf``, which you change for another block.
+``eco.tcl``                The whole timing ECO stage (section ECO stage). It reads
+                           ``5_route.odb`` and the routed extraction at the slow and fast
+                           corners, and must write ``5_eco.odb`` and ``5_eco.def``. A
+                           functional ECO runs it where its patched layout misses.
+``check_floorplan.tcl``    Sourced by ``flow/check_floorplan.tcl`` after the die and the
+                           macro count are checked. It holds the placed DEF to the block's
+                           floorplan rules and reports through the procedures ``fail``
+                           and ``pass``. It can use ``block``, ``die``, ``core_llx`` to
+                           ``core_ury`` and the procedures ``um`` and ``dbu``. The ``dbf``
+                           script checks the macro rows and orientations, the keep-outs and
+                           the edge and layer of each pin.
+``layer_rc_fitted.tcl``    Written by ``make fit-rc`` (section Layer RC). A new block starts
+                           without it.
+``scan_harness.sv``        Module ``scan_harness`` with parameter ``CHAINS`` and the ports
+                           ``clock``, ``chain_in`` and ``chain_out``, which the generic bench
+                           ``tests/scan/scan_tb.sv`` drives. It holds the block in shift with
+                           every clock driven from ``clock`` and the resets inactive, and it
+                           joins bit i of ``chain_in`` and ``chain_out`` to the scan ports of
+                           chain i in the order of ``scan_chains``.
+``xprop_tb.sv``            The block's four-state bench, which ``make check-xprop`` runs
+                           on the RTL and on ``1_synth.v`` with ``NETLIST`` defined. The
+                           ``dbf`` bench drives all inputs from time 0 and samples the control
+                           outputs after reset. It must print a line beginning
+                           ``xprop: PASS`` when none of them is unknown.
+=========================  =====================================================================
+
+Constraints
+~~~~~~~~~~~
+
+A block has two mode files, named by ``sdc_func`` and ``sdc_shift``, and a
+common file (``constraints/dbf_func.sdc``, ``dbf_shift.sdc`` and
+``dbf_common.sdc``). The library knows only the modes ``func`` and
+``shift``. The stages read the functional mode, and the hand-off writes
+both. Each mode file creates the clocks, sets their uncertainty and the case
+analysis of the test inputs, and then sources the common file from its own
+folder, because the hand-off reads copies of the constraints from another
+folder. Write each ``create_clock -name CLOCK -period PERIOD`` on one line,
+since ``flow/margins.tcl`` reads the functional periods from the file.
+
+The library sets ``::clock_tree_built`` to 1 before it reads the constraints
+over a built clock tree, and the common file then propagates all clocks.
+Instance paths in the constraints take the divider from
 ``::hierarchy_divider``, because synthesis joins levels with a slash and the
-layout with a dot.
+layout with a dot. Port budgets count from the mean clock arrival at the
+registers, which ``at_mean_arrival`` of sign-off's ``/opt/signoff/sdc.tcl``
+measures when the constraints are read. Keep each ``set_driving_cell`` on a
+line of its own, since the timing models are written from copies without those
+lines, and keep the global derates as ``set_timing_derate`` lines without an
+object, which the model comparison applies to its top.
 
-The library files are these:
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
 
-==============================================================  ==============================================
-File                                                            Contents
-==============================================================  ==============================================
-``Makefile``, ``flow/layout.mk``, ``flow/handoff.mk``           Stages, content stamps, checks and hand-off
-``flow/tech.tcl``                                               Technology set-up
-``flow/scan_swap.tcl``                                          Swap of each flop for its scan twin
-``flow/place.tcl``, ``route.tcl``, ``final.tcl``                Layout stages
-``flow/extract.tcl``                                            Routed extraction at each corner
-``flow/merge_gds.py``, ``flow/picture.tcl``                     GDS merge and layout pictures
-``flow/fit_rc.tcl``, ``check_rc.tcl``, ``margins.tcl``          Layer RC fit and check, stage margin check
-``flow/functional_eco.mk``, ``functional_eco_stages.mk``,       Functional ECO on a routed database, and the
-``functional_eco.tcl``, ``timing_check.tcl``                    timing check that decides the timing ECO
-``flow/handoff_views.tcl``, ``handoff_sdc.tcl``,                Hand-off views, constraints, models and
-``handoff_model.tcl``, ``handoff_readback.tcl``                 read-back
-``tools/``                                                      Tool make include and synthesis script
-==============================================================  ==============================================
+=================================  ==============================================================
+File                               Contents
+=================================  ==============================================================
+``signoff/NAME.toml``              Sign-off of the release. It includes ``NAME.common.toml``,
+                                   points ``design`` at ``design.json`` and ``files`` at the
+                                   build's ``1_synth.v``, ``6_final.def`` and ``6_final.gds``.
+``signoff/NAME.common.toml``       Settings that every release shares, with the modes and their
+                                   constraint files, the SRAM LEF copies, the SRAM pin and port
+                                   settings, the allowed constant outputs and unread inputs, the
+                                   crossings and the scan ports inserted by the layout. It
+                                   includes the locked limits.
+``signoff/NAME.limits.toml``       The specification's limits, which are locked and which the
+                                   project does not edit
+``signoff/NAME-RELEASE.toml``      Sign-off of a functional ECO (section Functional ECO)
+=================================  ==============================================================
 
-A few names of ``dbf`` remain in the library files, and you must change them
-for a block with other clocks or test ports. ``DESIGN`` in the ``Makefile`` is
-``dbf``. The timing summaries of ``place.tcl``, ``route.tcl`` and ``final.tcl``
-loop over ``beam_clk`` and ``fabric_clk``. ``scan_swap.tcl`` and ``place.tcl``
-expect the ports ``scan_en``, ``scan_mode`` and ``scan_in``. The hand-off files
-are named ``dbf``, and their read-back expects the two clocks. The negative
-cases ``check-clocks-bad`` and ``check-floorplan-bad`` edit ``beam_clk`` buffers
-and the ``u_dst_ram`` macro. The synthesis script keeps the clock gates by
-their instance name ``u_cell``.
+Make passes the build folder as ``-D build=$(BUILD)``. ``make
+signoff-function`` runs the groups that need only the sources, ``make
+signoff-early`` the early run on ``3_place.def``, and ``make signoff-full``
+the whole run. ``make signoff`` builds the layout and then runs the whole run
+and the own checks, each with its negative case.
+
+How make finds the block
+------------------------
+
+The root ``Makefile`` names the block and includes the library:
+
+::
+
+    # Hooghly-DBF build
+
+    # Block and builds
+    BLOCK_DIR := blocks/dbf
+    BUILD ?= build/dbf
+    ECO_RELEASE ?= 1.1
+
+    include flow/flow.mk
+
+``flow/flow.mk`` exports ``BLOCK_DIR``, ``BUILD`` and ``THREADS`` to the
+commands it runs, reads the RTL files from ``design.json`` and includes
+``tools/tools.mk``, ``flow/layout.mk``, ``flow/handoff.mk``,
+``flow/checks.mk`` and ``flow/functional_eco.mk``.
+
+Every Tcl script of the flow, the block's stage scripts included, begins by
+sourcing ``flow/setup.tcl``. It stops when ``BLOCK_DIR`` is not set. It
+sources ``$BLOCK_DIR/settings.tcl`` and then ``flow/kits/$kit.tcl``, and
+derives the rest: the Liberty files of each corner with the SRAM copies last,
+the SRAM LEF copies and GDS, the paths of the technology set-up's files and of
+``layer_rc_fitted.tcl`` in the block folder, and the lists that make needs.
+It also defines the procedures ``layer_range`` and
+``repair_design_with_test_inputs``.
+
+Make reads a setting with ``$(call setting,NAME)``, which runs ``tclsh
+flow/setting.tcl NAME`` with the same set-up and prints the value, a list
+flattened onto one line. ``DESIGN`` is ``$(call setting,design)``. A setting
+that neither the block, the kit nor the set-up defines stops make with
+``blocks/dbf gives no NAME``.
+
+The stamp of each stage includes ``$(SETTINGS)``, which holds ``flow/setup.tcl``,
+the kit file and the block's ``settings.tcl``. A change to any setting
+therefore reruns all stages from the technology set-up, even where only a
+check reads it. The layout stamps also hold the block's scripts of their
+stage, and the technology stamp holds ``layer_rc_fitted.tcl``.
+
+Starting a new block
+--------------------
+
+Start from a repository that holds the library (``flow``, ``tools`` and
+``tests``) and your block's RTL in ``rtl`` and testbench in ``tb``. Then:
+
+1. Copy ``blocks/dbf`` to ``blocks/NAME``.
+2. Edit ``blocks/NAME/settings.tcl`` group by group, and rewrite the block's
+   scripts and benches for its macros, ports, clocks and current, as section
+   What a block provides describes.
+3. Delete ``blocks/NAME/layer_rc_fitted.tcl``, so that the flow starts from
+   the kit values.
+4. Write ``constraints/NAME_func.sdc``, ``NAME_shift.sdc`` and
+   ``NAME_common.sdc``.
+5. Write ``signoff/NAME.toml`` and ``NAME.common.toml``, and add the locked
+   ``NAME.limits.toml``.
+6. Write the root ``Makefile`` with ``BLOCK_DIR`` set to ``blocks/NAME``,
+   ``BUILD`` to ``build/NAME`` and ``ECO_RELEASE`` left empty, and write
+   ``design.json`` for the RTL and the testbench.
+7. Fit the layer RC as section Layer RC describes.
+8. Derive the stage margins as section Stage margins describes, starting from
+   the values of ``dbf``.
+
+Then run ``make signoff``, which builds the layout and runs sign-off's whole
+run and the own checks.
 
 Stages
 ------
 
-Each stage reads ``flow/setup.tcl``, writes its log to ``$(BUILD)/logs`` and
-its reports to ``$(BUILD)/reports``. ``make layout`` runs all stages through
-``final``.
+Each stage reads ``flow/setup.tcl`` and writes its log to ``$(BUILD)/logs``
+and its reports to ``$(BUILD)/reports``. ``make layout`` runs all stages
+through ``final``. The clock tree and ECO stages run the block's scripts,
+and the floorplan stage sources three of them.
 
 =====================  ================================  ==============================================================  ====================
 Target                 Script                            Saves in ``$(BUILD)``                                           Run by
 =====================  ================================  ==============================================================  ====================
 ``make tech``          ``flow/tech.tcl``                 ``tech/``: cell lists, layer RC, Liberty and SRAM copies        tclsh
 ``make synth``         ``tools/synth.tcl``               ``1_synth.v``                                                   synthesis
-``make floorplan``     ``flow/floorplan.tcl``            ``2_floorplan.odb``, ``.def``                                   the layout tool
+``make floorplan``     ``flow/floorplan.tcl`` with       ``2_floorplan.odb``, ``.def``                                   the layout tool
+                       ``floorplan.tcl``, ``pins.tcl``
+                       and ``pdn.tcl`` of the block
 ``make place``         ``flow/place.tcl``                ``3_gpl.odb``, ``.def`` after global placement and stitch,      the layout tool
                                                          then ``3_place.odb``, ``.def``, ``.v``
-``make cts``           ``flow/cts.tcl``                  ``4_cts.odb``, ``.def``                                         the layout tool
+``make cts``           ``blocks/NAME/cts.tcl``           ``4_cts.odb``, ``.def``                                         the layout tool
 ``make route``         ``flow/route.tcl``                ``5_route.odb``, ``.def``                                       the layout tool
 (before ``eco``)       ``flow/extract.tcl``              ``5_route_ss.spef``, ``_tt``, ``_ff``                           OpenROAD
-``make eco``           ``flow/eco.tcl``                  ``5_eco.odb``, ``.def``                                         the layout tool
+``make eco``           ``blocks/NAME/eco.tcl``           ``5_eco.odb``, ``.def``                                         the layout tool
 (before ``final``)     ``flow/extract.tcl``              ``5_eco_ss.spef``, ``_tt``, ``_ff``                             OpenROAD
 ``make final``         ``flow/final.tcl``                ``6_final.odb``, ``.def``, ``.v``, ``.gds``,                    the layout tool,
                                                          ``reports/6_final_timing.rpt``                                  KLayout for the GDS
@@ -109,21 +463,21 @@ Rerunning a stage
 -----------------
 
 The inputs of each stage are stamped by content with the ``content_stamp``
-macro of the ``Makefile``. A stamp in ``$(BUILD)/stamps`` holds the checksums
+macro of ``flow/flow.mk``. A stamp in ``$(BUILD)/stamps`` holds the checksums
 of the stage's inputs with the tool versions or kit path that the stage
-depends on, and it is rewritten only when these change. A stage therefore reruns when the content of
-its inputs changes, and a new file date alone does nothing. The layout stages
-stamp the DEF of the stage before them, and a rerun that gives the same DEF
-leaves the later stages alone.
+depends on, and it is rewritten only when these change. A stage therefore
+reruns when the content of its inputs changes, and a new file date alone does
+nothing. The layout stages stamp the DEF of the stage before them, and a rerun
+that gives the same DEF leaves the later stages alone.
 
 ``make STAGE`` brings that stage and all stages before it up to date. The
 stages after it rerun when you next build them, if the stage's result has
 changed. To force a stage, remove its stamp (for example
 ``$(BUILD)/stamps/route.md5``) and build it again.
 
-``BUILD`` selects the build folder (default ``build/dbf``) and ``THREADS`` the
-thread count (default 4). The thread count is in no stamp. Keep it at one
-value for runs that must repeat exactly.
+``BUILD`` selects the build folder (``build/dbf`` for ``dbf``) and
+``THREADS`` the thread count (default 4). The thread count is in no stamp.
+Keep it at one value for runs that must repeat exactly.
 
 Cell lists
 ----------
@@ -136,8 +490,11 @@ lacks.
 ======================  =======================================================================
 File                    Contents
 ======================  =======================================================================
-``dont_use.txt``        Cells matching ``dont_use_patterns`` of ``flow/setup.tcl``: the probe cells (``probe_*``, ``probec_*``) and the low-power-flow cells (``lpflow_*``)
-``clock_cells.txt``     Cells matching ``clock_cell_patterns`` (``clkbuf_*``, ``clkinv_*``) without the drive-1 cells, which keeps those off the clock nets
+``dont_use.txt``        Cells matching ``dont_use_patterns`` of the kit file, which are the
+                        probe cells (``probe_*``, ``probec_*``) and the low-power-flow cells
+                        (``lpflow_*``)
+``clock_cells.txt``     Cells matching ``clock_cell_patterns`` (``clkbuf_*``, ``clkinv_*``)
+                        without the drive-1 cells, which keeps those off the clock nets
 ======================  =======================================================================
 
 The Liberty copies in ``tech/lib`` mark the barred cells ``dont_use`` and lower
@@ -151,20 +508,22 @@ Layer RC
 
 Before routing, the stages estimate wires with the per-layer resistance and
 capacitance of ``$(BUILD)/tech/layer_rc.tcl``. The technology set-up copies
-``flow/layer_rc_fitted.tcl`` there when it exists. Otherwise it uses
+``blocks/NAME/layer_rc_fitted.tcl`` there when it exists. Otherwise it uses
 ``layer_rc_kit.tcl``, which it derives from the slow corner's extraction rules
 and the kit's technology LEF. The kit-derived values are always written,
 because they are the starting point of the next fit.
 
 ``make fit-rc`` runs ``flow/fit_rc.tcl`` on the routed extraction at the slow
 corner (``5_eco_ss.spef``) and the final database. It fits the capacitance per
-micron of met1 to met4, and the resistance per micron of those layers together
-with the resistance per cut of ``mcon`` to ``via3``, by least squares over the
-routed nets. Met5 and ``via4`` keep the kit values, since no signal routes
-there. The result is written to ``flow/layer_rc_fitted.tcl`` with a header
-that names the run (``RC_RUN``, by default the commit). The values in use are:
+micron of each signal layer, and the resistance per micron of those layers
+together with the resistance per cut of the cuts below the highest signal
+layer, by least squares over the routed nets. For ``dbf`` these are met1 to
+met4 and ``mcon`` to ``via3``. The layers above, met5 and ``via4``, keep the
+kit values, since no signal routes there. The result is written to
+``blocks/NAME/layer_rc_fitted.tcl`` with a header that names the run
+(``RC_RUN``, by default the commit). The values in use for ``dbf`` are:
 
-.. include:: ../flow/layer_rc_fitted.tcl
+.. include:: ../blocks/dbf/layer_rc_fitted.tcl
    :literal:
 
 ``make check-rc`` fits the current routed run afresh and compares the values
@@ -172,12 +531,13 @@ in use with the fresh fit. Each layer's R and C must lie within 5% of the fit.
 The vias are judged together, as their resistance summed over the run's cuts,
 because an ``mcon`` and a ``via`` stand together at nearly every pin and their
 separate values move in opposite directions from run to run.
-``make check-rc-bad`` shows the check failing on a met2 capacitance 10% high.
+``make check-rc-bad`` shows the check failing on a capacitance 10% high on the
+layer ``bad_rc_layer``.
 
 To fit a new block, follow these steps:
 
-1. Delete or move ``flow/layer_rc_fitted.tcl`` so that the flow starts from
-   the kit values.
+1. Delete or move ``blocks/NAME/layer_rc_fitted.tcl`` so that the flow starts
+   from the kit values.
 2. Run ``make layout`` once.
 3. Run ``make fit-rc``.
 4. Rebuild with ``make layout``. The new values change the technology stamp,
@@ -187,20 +547,20 @@ To fit a new block, follow these steps:
 Stage margins
 -------------
 
-Each stage's setup repair aims past the period by the margin that
-``flow/setup.tcl`` sets for it.
+Each stage's setup repair aims past the period by the margin that the block's
+settings give it.
 
-=========================  =======================================================  ======================
-Setting                    Used by                                                  Judged by ``margins``
-=========================  =======================================================  ======================
-``synth_setup_margin``     synthesis, as a path margin at registers and outputs     yes
-``place_setup_margin``     placement                                                yes
-``cts_setup_margin``       clock tree stage                                         yes
-``route_setup_margin``     routing, on the global routes                            no
-``eco_setup_margin``       ECO                                                      no
-``hold_margin``            hold repair in the clock tree and routing stages         no
-``eco_hold_margin``        hold repair in the ECO                                   no
-=========================  =======================================================  ======================
+=========================  =======================================================  ======================  ==============
+Setting                    Used by                                                  Judged by ``margins``   ``dbf`` (ns)
+=========================  =======================================================  ======================  ==============
+``synth_setup_margin``     synthesis, as a path margin at registers and outputs     yes                     1.6
+``place_setup_margin``     placement                                                yes                     0.65
+``cts_setup_margin``       clock tree stage                                         yes                     0.35
+``route_setup_margin``     routing, on the global routes                            no                      0.2
+``eco_setup_margin``       ECO                                                      no                      0.05
+``hold_margin``            hold repair in the clock tree and routing stages         no                      0.15
+``eco_hold_margin``        hold repair in the ECO                                   no                      0.05
+=========================  =======================================================  ======================  ==============
 
 ``make margins`` runs ``flow/margins.tcl`` after sign-off's whole run
 (``make signoff-full``), whose slacks it reads. It compares each stage's
@@ -212,21 +572,24 @@ written to ``reports/stage_margins.rpt``, and ``make margins-bad`` shows the
 check failing on a clock tree stage 1 ns too hopeful.
 
 To derive a new block's margins, run the flow and sign-off once, read
-``reports/stage_margins.rpt``, set each margin at or above the 95th percentile
-of its loss (``p95_ns``) and rerun. Note that a stage's loss can grow with the
-margin of the stage before it. Read the report again after each change.
-The figures reached by the released run are in the README's table.
+``reports/stage_margins.rpt``, set each margin in ``blocks/NAME/settings.tcl``
+at or above the 95th percentile of its loss (``p95_ns``) and rerun. Note that
+a stage's loss can grow with the margin of the stage before it. Read the
+report again after each change. The margins of ``dbf`` are derived in the
+Hooghly-DBF specification, section Stage margins, and the figures reached by
+the released run are in the Hooghly-DBF README, section Releases.
 
 ECO stage
 ---------
 
-The ECO stage reads ``5_route.odb`` and the routed extraction at the slow and
-fast corners, then the constraints, since the port budgets are measured from
-the clock arrivals when the constraints are read. It repairs slew and
-capacitance with the test inputs free of case analysis, then setup and hold
-with the ECO margins, by sizing and buffering. Fill cells are removed first to
-make room. During legalisation each cell whose master is unchanged is locked,
-and only new and resized cells move.
+The ECO stage runs the block's ``eco.tcl``. That of ``dbf`` reads
+``5_route.odb`` and the routed extraction at the slow and fast corners, then
+the constraints, since the port budgets are measured from the clock arrivals
+when the constraints are read. It repairs slew and capacitance with the test
+inputs free of case analysis, then setup and hold with the ECO margins, by
+sizing and buffering. Fill cells are removed first to make room. During
+legalisation each cell whose master is unchanged is locked, and only new and
+resized cells move.
 
 The wires of each net whose pins changed, or whose cells are new, moved or
 resized, are destroyed. Incremental global routing, antenna repair, detailed
@@ -235,7 +598,8 @@ routing and fill follow, and the result is saved as ``5_eco.odb`` and
 
 Setup repair in the clock tree, routing and ECO stages skips sizing down and
 buffer removal. Left free, a later stage gives back as area the slack that an
-earlier one kept above its margin.
+earlier one kept above its margin. Keep this in a new block's ``cts.tcl`` and
+``eco.tcl``.
 
 Functional ECO
 --------------
@@ -250,8 +614,11 @@ change lives in ``eco/RELEASE``:
 File                         Contents
 ===========================  ================================================================
 ``*.patch``                  Changes to the RTL, the reference model, the bench and
-                             ``design.json``, for ``patch -p1`` against the frozen sources
+                             ``design.json``, for ``patch -p1`` against the frozen sources,
+                             applied in name order
 ``registers.txt``            The registers whose next state the patch changes, by RTL name
+``tests.mk``                 Optional make include with the release's own tests, which sets
+                             ``ECO_TEST_STEPS`` to their targets
 ===========================  ================================================================
 
 ``flow/functional_eco.mk`` copies the sources and ``design.json`` to
@@ -264,10 +631,10 @@ the stages up to routing are replaced by ``flow/functional_eco_stages.mk``.
    patched netlist. For each listed register it traces the next-state cone in
    the patched netlist back to registers, macros and input ports.
 3. The cone's gates are copied into the database under numbered names
-   (``eco_1_1_cell_N``), since gate and net names of two syntheses do not
-   match. Registers are found by their RTL names, and an input port's cone
-   joins after the port's input buffer. Each register's ``D`` pin moves to its
-   new cone.
+   (``eco_1_1_cell_N`` for release 1.1), since gate and net names of two
+   syntheses do not match. Registers are found by their RTL names, and an
+   input port's cone joins after the port's input buffer. Each register's
+   ``D`` pin moves to its new cone.
 4. Gates left without loads are removed, together with antenna diodes on their
    nets, back to the next register, macro or port.
 5. Fill cells are taken out and every other cell is locked while the new
@@ -277,9 +644,9 @@ the stages up to routing are replaced by ``flow/functional_eco_stages.mk``.
    antenna repair, detailed routing, fill and supply connection follow. The
    script fails if any cell of the start has moved or changed size.
 7. The result is saved as ``5_route.odb`` and extracted at every corner.
-   ``flow/timing_check.tcl`` times it, and ``flow/eco.tcl``, the release's
-   timing ECO, runs only where setup, hold, slew or capacitance misses.
-   Otherwise the patched layout is copied to ``5_eco.odb``.
+   ``flow/timing_check.tcl`` times it, and the block's ``eco.tcl`` runs only
+   where setup, hold, slew or capacitance misses. Otherwise the patched layout
+   is copied to ``5_eco.odb``.
 8. ``flow/final.tcl`` writes the ECO's database, DEF, netlist and GDS in its own
    build folder.
 
@@ -288,19 +655,45 @@ removed, the fill cells changed and the nets routed again. The router also
 moves a few wires of neighbouring nets where the new wires crowd them, and
 sign-off counts those with the rerouted nets.
 
+Before the database is changed, the script compares each changed register bit
+of the patched netlist with its instance in the database. The database holds
+the scan twin of each flip-flop, so its scan pins are left out, and the other
+signal pins must be the same. Every input other than ``D`` (clock, reset, set
+or enable) must be driven from the same port, register, macro or clock gate in
+both netlists. The driver is followed back through buffers and pairs of
+inverters, which the database has from the clock tree, repair and hold fixing.
+A logic gate on the way, such as the reset multiplexer of scan mode, is
+compared by its function and the sources of its inputs. The log shows a line
+for each register bit whose pins match. A register that synthesis maps to
+another kind of flip-flop, or whose clock or reset changes, stops the script
+with an error that names the register and the pin, and you must then treat
+the change as a new layout. ``make eco-registers-bad`` shows the error on a
+copy of the patched netlist in which the first listed register takes the kind
+of an earlier register.
+
 The ECO has its own sign-off configuration, ``signoff/NAME-RELEASE.toml``. It
-includes the same shared settings and locked limits, points ``design`` at the
+includes the same common settings and locked limits, points ``design`` at the
 patched ``design.json`` and ``files.synth`` at the patched netlist, so the
 equivalence check proves the ECO netlist against the changed RTL. Its
 ``[frozen]`` table starts from the release's final DEF and keeps ports, pins,
 pin order, outline, placement and clock tree. The removed gates are listed
 under ``except``, and goals bound ``cells_moved``, ``cells_added`` and
-``nets_rerouted``.
+``nets_rerouted``. Make passes both build folders, as ``-D build`` and
+``-D base``.
 
-For a new block, or a new release of this one, you write the patches, the
-register list and the sign-off configuration, and set ``ECO_RELEASE``. The
-script needs no change as long as the patch changes existing registers only.
-A patch that adds or removes registers, or changes a register's clock or
+To set up an ECO for a block, you write the patches, the register list and
+the sign-off configuration, and set ``ECO_RELEASE`` in the root ``Makefile``
+to the release's name. While ``ECO_RELEASE`` is empty, no ECO target exists.
+The tests of ``tests.mk`` can use ``ECO_BUILD``, ``ECO_SOURCES``,
+``BENCH_TOP``, ``BENCH_FILES``, ``BENCH_MODELS``, ``SRAM_MODELS`` and the
+``simulate`` function. Release 1.1 of ``dbf`` runs its new bench test on
+release 1.0's RTL (``make eco-bench-release``), which must fail, and the long
+wrap test (``make eco-wrap``). Continuous integration runs the release's tests
+after ``make signoff-eco-function``, and ``make signoff`` runs them after the
+ECO's sign-off and own checks.
+
+The script needs no change as long as the patch changes existing registers
+only. A patch that adds or removes registers, or changes a register's clock or
 reset, is a new layout rather than a functional ECO. ``make eco-layout``
 builds the ECO, ``make signoff-eco-full`` runs its sign-off, and ``make
 eco-check-scan`` and the other ``eco-`` targets run the own checks in its
@@ -311,23 +704,30 @@ Hand-off views
 
 ``make handoff`` (``flow/handoff.mk``) builds the views for the top level in
 ``$(BUILD)/handoff`` from the final database, the final GDS and the ECO
-extraction. Its rules follow file dates rather than content stamps.
+extraction. Most file names begin with the design name. Its rules follow file
+dates rather than content stamps. When ``ECO_RELEASE`` is set, the ECO's views
+are built first.
 
-====================================  =================================================================
-File                                  Contents
-====================================  =================================================================
-``dbf.gds``                           Final GDS with each pin shape also on the drawing datatype
-``dbf.lef``                           Abstract with li1 to met4 obstructed over the block and the met5 straps as supply pins
-``dbf.v``                             Logical netlist without taps, fill and decap cells
-``dbf_physical.v``                    Netlist with all cells and the supply pins, for LVS
-``dbf_top.v``, ``pins.txt``           A top holding the block alone, and the signal pins by layer and side
-``dbf_ss.spef``, ``_tt``, ``_ff``     Copies of the ECO extraction
-``dbf_func.sdc``, ``dbf_shift.sdc``   Each mode's constraints written over the built tree
-``dbf_ss.lib``, ``_tt``, ``_ff``      Timing models, one session per corner, from the functional mode without port drivers
-``compare_*.passed``                  Each model against the flat block, port slacks within 20 ps
-``readback/sdc_*.passed``             Netlist, parasitics and each mode's constraints read by the timer, worst slacks within 50 ps of the layout tool's
-====================================  =================================================================
+=======================================  =================================================================
+File                                     Contents
+=======================================  =================================================================
+``NAME.gds``                             Final GDS with each pin shape also on the drawing datatype
+``NAME.lef``                             Abstract with the layers up to the highest signal layer
+                                         obstructed over the block and the straps above as supply pins
+``NAME.v``                               Logical netlist without taps, fill and decap cells
+``NAME_physical.v``                      Netlist with all cells and the supply pins, for LVS
+``NAME_top.v``, ``pins.txt``             A top holding the block alone, and the signal pins by layer and
+                                         side
+``NAME_ss.spef``, ``_tt``, ``_ff``       Copies of the ECO extraction
+``NAME_func.sdc``, ``NAME_shift.sdc``    Each mode's constraints written over the built tree
+``NAME_ss.lib``, ``_tt``, ``_ff``        Timing models, one session per corner, from the functional mode
+                                         without port drivers
+``compare_*.passed``                     Each model against the flat block, port slacks of
+                                         ``handoff_interfaces`` within 20 ps
+``readback/sdc_*.passed``                Netlist, parasitics and each mode's constraints read by the timer,
+                                         worst slacks within 50 ps of the layout tool's
+=======================================  =================================================================
 
 ``make handoff`` passes only when all views exist and none is empty.
-``make handoff-bad`` shows the comparison failing on a model whose setup
-checks are 50 ps short.
+``make handoff-bad`` shows the comparison failing on a typical-corner model
+whose setup checks are 50 ps short.
