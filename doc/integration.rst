@@ -223,6 +223,8 @@ folder (``build/dbf-1.1/handoff``). Take 1.1's timing models and parasitics
 together with its netlist and GDS, since the patched nets' parasitics and the
 counter's timing arcs differ slightly from 1.0's.
 
+Release 1.2 changes no view of 1.0 or 1.1.
+
 Estimates
 ---------
 

@@ -175,3 +175,26 @@ figure.
      - 0
      - 1.0 as R7; 1.1 39 cells added, 35 removed, none moved
      - ``release-1.1.rst``
+   * - B1
+     - c422d76, clean checkout, ``make signoff`` with ``--release``, the
+       reference for release 1.2
+     - both releases, release bars: SIGNOFF PASS for ``dbf`` and
+       ``dbf-1.1``, 29 of 29 steps
+     - +0.180 (1.0), +0.180 (1.1)
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - as F2
+     - ``release-1.2.rst``
+   * - L1
+     - 323734b, clean checkout, ``make signoff`` with ``--release``
+     - both releases, release bars: SIGNOFF PASS for ``dbf`` and
+       ``dbf-1.1``, 30 of 30 steps; layouts and views equal B1's
+     - +0.180 (1.0), +0.180 (1.1)
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - as F2
+     - ``release-1.2.rst``

@@ -16,51 +16,63 @@ at 80 MHz, with about 36,000 placed cells and seven SRAM macros, on a die of
 |---|---|---|
 | 1.0 | commit dd73788 | first release |
 | 1.1 | commit 54f74f4 | DISCARDS stops at 0xFFFF until a beam reset, as a functional ECO on 1.0's routed layout |
+| 1.2 | commit 323734b | flow library split into library, kit and block files; layouts and views of 1.0 and 1.1 unchanged |
 
-Release 1.0 stays buildable as it was: its RTL, bench, constraints and layout
-scripts are unchanged, and `make layout` rebuilds its `6_final.def` with the
-same checksum as the release 1.0 run R7 (runs E1 and F2). Release 1.1 is the
-patches in `eco/1.1` applied to a copy of the sources, and the functional ECO
-of `flow/functional_eco.tcl` on 1.0's final database (flow library guide,
+Release 1.0 stays buildable as it was. Its RTL, bench and constraints are
+unchanged, and `make layout` rebuilds its `6_final.def` with the same checksum
+as the release 1.0 run R7 (runs E1, F2 and L1). Release 1.1 is the patches in
+`eco/1.1` applied to a copy of the sources, and the functional ECO of
+`flow/functional_eco.tcl` on 1.0's final database (flow library guide,
 section Functional ECO). The repository carries no release tag, so each
 release is named by its commit.
 
-From a clean checkout of commit 54f74f4, `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` (run F2) rebuilt release 1.0, then the ECO, and ran
+Release 1.2 changes no design. The flow library in `flow/` names nothing of
+`dbf` and serves the next sky130hd block unchanged. All that the kit decides
+stands in `flow/kits/sky130hd.tcl`, and `dbf`'s settings, floorplan, pins,
+power grid, clock tree, timing ECO and block-specific check parts stand in
+`blocks/dbf` (flow library guide). The functional ECO stage now compares every
+functional pin of each changed register before it edits the database.
+
+From a clean checkout of commit 323734b, `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` (run L1) rebuilt release 1.0, then the ECO, and ran
 sign-off's whole run with the release bars on both configurations. Both ended
 in `SIGNOFF PASS`: `dbf: 30 passed` and `dbf-1.1: 31 passed`, with `[frozen]`
 holding ports, pins, pin order, outline, placement and clock tree. Every own
-check and negative case of both releases passed (`29 passed, 0 failed`), in
-41 minutes on 8 threads. The figures below are F2's. Later commits change only documents, run records
-and the packages that `.ci/run` installs (run record F2).
+check and negative case of both releases passed (`30 passed, 0 failed`), in 44
+minutes on 8 threads. Both final DEFs have the checksums of R7 and F2, and
+both GDS layouts and every hand-off view equal those of B1, a clean build of
+the release 1.1 documents' commit c422d76, apart from date stamps (run record
+L1). The figures below are L1's and equal F2's. Later commits change only
+documents and run records.
 
-Both releases are **signed off**. Nothing is on the pending list. The RTL of
-1.0 is frozen at commit 091abf0.
+Releases 1.0 and 1.1 are **signed off**, and release 1.2 rebuilds both
+unchanged. Nothing is on the pending list. The RTL of 1.0 is frozen at commit
+091abf0.
 
 | Target | Specification | 1.0 | 1.1 | Run |
 |---|---|---|---|---|
-| Setup, both clocks, both modes, every corner | 12.5 ns and 20 ns | worst slack +0.180 ns | +0.180 ns | F2 sign-off |
-| Hold, both modes, every corner | 0.05 ns uncertainty | worst slack +0.138 ns | +0.138 ns | F2 sign-off |
-| Throughput | 80 M pairs/s | 80.00 M pairs/s | 80.00 M pairs/s | F2, bench `workload` |
+| Setup, both clocks, both modes, every corner | 12.5 ns and 20 ns | worst slack +0.180 ns | +0.180 ns | L1 sign-off |
+| Hold, both modes, every corner | 0.05 ns uncertainty | worst slack +0.138 ns | +0.138 ns | L1 sign-off |
+| Throughput | 80 M pairs/s | 80.00 M pairs/s | 80.00 M pairs/s | L1, bench `workload` |
 | Tracking loop latency | 15 cycles or fewer | 14 cycles (N = 12) | unchanged | bench `loop` |
-| Size | about 35,000 cells | 32,876 synthesized, 35,916 placed | 32,453 synthesized, 35,920 placed | F2 |
-| Die area (goal) | 4.26 to 4.33 mm2 | 4.317 mm2 | 4.317 mm2 | F2 sign-off |
-| Utilisation | 48%, about 1.5:1 | 48.01%, core 2,518 x 1,679 um | 48.01% | F2, `check-clocks` |
-| Clock skew | 3% of the period | 0.265 ns beam, 0.040 ns fabric at ss | 0.265 ns beam, 0.039 ns fabric | F2, `check-clocks` |
-| Scan | full scan, 8 chains | 8 chains shift, domains apart | the same chains | F2, `check-scan` |
-| Static IR drop | 3% per rail (54 mV) | 0.9 mV (0.05%), estimate | 0.9 mV, estimate | F2 sign-off |
-| Power | | 81.6 mW on the workload, estimate | 81.6 mW, estimate | F2 sign-off |
-| DRC, LVS, antennas | clean | clean | clean | F2 sign-off |
-| Equivalence, RTL check, gate-level runs | pass | pass | pass, against the patched RTL | F2 sign-off |
-| Coverage | sign-off's bars | pass | pass | F2 sign-off |
-| Mutants caught | 85% of all, 70% of control | 96.7% (29 of 30), 85% (17 of 20) | 96.7% (29 of 30), 90% (18 of 20) | F2 sign-off |
-| Pre-route layer R and C | within 5% of the routed extraction | worst 2.0% | worst 2.0% | F2, `check-rc` |
-| Stage setup margins | 95% of endpoints within margin | synthesis 96.3%, placement 99.3%, clock tree 97.5% | no stages of its own | F2, `margins` |
-| Hand-off timing models | within 20 ps of flat timing | within 5 ps at ss, tt, ff | within 5 ps at ss, tt, ff | F2, `handoff` |
-| Control outputs after reset | never unknown | none unknown | none unknown | F2, `check-xprop` |
-| ECO: cells moved (goal) | 0 | | 0 | F2 sign-off, `frozen` |
-| ECO: cells added (goal) | at most 39, the cone | | 39 (35 removed) | F2 sign-off |
-| ECO: nets routed again (goal) | at most 110 | | 101 | F2 sign-off |
+| Size | about 35,000 cells | 32,876 synthesized, 35,916 placed | 32,453 synthesized, 35,920 placed | L1 |
+| Die area (goal) | 4.26 to 4.33 mm2 | 4.317 mm2 | 4.317 mm2 | L1 sign-off |
+| Utilisation | 48%, about 1.5:1 | 48.01%, core 2,518 x 1,679 um | 48.01% | L1, `check-clocks` |
+| Clock skew | 3% of the period | 0.265 ns beam, 0.040 ns fabric at ss | 0.265 ns beam, 0.039 ns fabric | L1, `check-clocks` |
+| Scan | full scan, 8 chains | 8 chains shift, domains apart | the same chains | L1, `check-scan` |
+| Static IR drop | 3% per rail (54 mV) | 0.9 mV (0.05%), estimate | 0.9 mV, estimate | L1 sign-off |
+| Power | | 81.6 mW on the workload, estimate | 81.6 mW, estimate | L1 sign-off |
+| DRC, LVS, antennas | clean | clean | clean | L1 sign-off |
+| Equivalence, RTL check, gate-level runs | pass | pass | pass, against the patched RTL | L1 sign-off |
+| Coverage | sign-off's bars | pass | pass | L1 sign-off |
+| Mutants caught | 85% of all, 70% of control | 96.7% (29 of 30), 85% (17 of 20) | 96.7% (29 of 30), 90% (18 of 20) | L1 sign-off |
+| Pre-route layer R and C | within 5% of the routed extraction | worst 2.0% | worst 2.0% | L1, `check-rc` |
+| Stage setup margins | 95% of endpoints within margin | synthesis 96.3%, placement 99.3%, clock tree 97.5% | no stages of its own | L1, `margins` |
+| Hand-off timing models | within 20 ps of flat timing | within 5 ps at ss, tt, ff | within 5 ps at ss, tt, ff | L1, `handoff` |
+| Control outputs after reset | never unknown | none unknown | none unknown | L1, `check-xprop` |
+| ECO: cells moved (goal) | 0 | | 0 | L1 sign-off, `frozen` |
+| ECO: cells added (goal) | at most 39, the cone | | 39 (35 removed) | L1 sign-off |
+| ECO: nets routed again (goal) | at most 110 | | 101 | L1 sign-off |
 
 Both correlation figures, the layer R and C and the stage margins, hold on the
 same run as `SIGNOFF PASS`. Power and IR drop rest on the SRAMs' typical-only
@@ -98,6 +110,15 @@ Known weaknesses:
   of sign-off's twelve runs. It uses constant data on seeded segments only.
 - The bench reads DISCARDS during traffic against any count of the last 40
   fabric cycles, four times the snapshot's refresh interval.
+- The functional ECO's pin comparison compares a logic gate between a
+  register's control pin and its source (such as the reset's scan-mode
+  multiplexer) by its function and the source on each of its input pins. A
+  correct ECO whose synthesis builds that logic differently, or whose router
+  swapped the inputs of such a gate, stops the stage with a mismatch. `make eco-registers-bad` covers another kind of flip-flop. A
+  control pin moved to another source was shown to stop the stage only by
+  hand, on two edited netlists, and has no make target.
+- The flow library has served one block. The guide's procedure for the next
+  block has not been run on a second one.
 
 ## Tools
 
@@ -121,8 +142,8 @@ with its negative case. For release 1.1 it applies the patches and runs
 sign-off's lock, design and bench on the patched copy, the new `discards` test
 on 1.0's RTL, which must fail on DISCARDS, and the long `wrap` test. It needs
 `signoff`, the four team tools, Verilator, OpenROAD, OpenSTA and `patch`. In a
-clean clone of commit 9451111 with an empty home folder, `.ci/run` passed (`9
-passed, 0 failed`) in 6 minutes 2 seconds.
+clean clone of commit 323734b with an empty home folder, `.ci/run` passed (`9
+passed, 0 failed`) in 6 minutes 24 seconds.
 
 ## Build
 
@@ -141,15 +162,18 @@ passed, 0 failed`) in 6 minutes 2 seconds.
 | `make check-floorplan` | the floorplan and scan targets held to the placed DEF |
 | `make handoff` | GDS, LEF abstract, Liberty models at ss, tt and ff, netlists, SPEF, SDC of each mode, read back and compared (`build/dbf/handoff`) |
 | `make signoff` | both releases: the layout, the whole sign-off run, every own check and the hand-off views |
+| `make eco-registers-bad` | release 1.1: the functional ECO stage stopped by a changed register mapped to another kind of flip-flop |
 | `make eco-layout` | release 1.1: the patched copy in `build/dbf-1.1/src`, its synthesis and the functional ECO on 1.0's `6_final.odb`, with `6_final.odb`, `.def`, `.v`, `.gds` in `build/dbf-1.1` and the change list in `reports/functional_eco.txt` |
 | `make signoff-eco-full`, `eco-equivalence` | release 1.1's whole sign-off run and the equivalence proof of its final netlist |
 | `make eco-check-scan` and the other `eco-` checks, `eco-handoff` | own checks and hand-off views of release 1.1, each with its `-bad` negative case |
 | `make eco-bench-release`, `eco-wrap`, `eco-picture` | the new test on 1.0's RTL, the long wrap test, and the ECO's new cells as PNG |
 | `make check-scan`, `check-xprop`, `check-rc`, `check-clocks`, `margins`, `handoff` | own checks, each with a `-bad` negative case |
-| `make fit-rc` | a new layer RC fit from the routed extraction (`flow/layer_rc_fitted.tcl`) |
+| `make fit-rc` | a new layer RC fit from the routed extraction (`blocks/dbf/layer_rc_fitted.tcl`) |
 
-Stages are redone when their inputs' content changes. Set `THREADS` to pin the
-thread count (default 4) and `BUILD` for another build folder. `SIGNOFF_FLAGS`
+The root `Makefile` names the block folder and includes the flow library's
+`flow/flow.mk`. Stages are redone when their inputs' content changes. Set
+`THREADS` to pin the thread count (default 4) and `BUILD` for another build
+folder. `SIGNOFF_FLAGS`
 passes `--release` or `--record` to sign-off's whole run.
 
 ## Contents
@@ -160,9 +184,10 @@ passes `--release` or `--record` to sign-off's whole run.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench and bit-exact reference model |
 | `constraints/` | constraints of the `func` and `shift` modes |
-| `flow/` | technology set-up, layout stages, ECO, extraction, checks and hand-off views |
-| `tests/` | scan shift and four-state benches; `tests/cases` holds the edits that make each negative case (no test file is taken from elsewhere, so there is no `tests/fixtures`) |
+| `flow/` | the flow library: technology set-up, layout stages, functional ECO, extraction, checks and hand-off views; the sky130hd kit file in `flow/kits` |
+| `blocks/dbf/` | `dbf`'s settings, macro placement, pins, power grid, clock tree, timing ECO, floorplan rules, layer RC fit, scan harness and four-state bench |
+| `tests/` | the scan shift bench; `tests/cases` holds the edits that make each negative case (no test file is taken from elsewhere, so there is no `tests/fixtures`) |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configurations of both releases, their shared settings, locked limits, pending items |
-| `eco/` | each release's patches against the frozen sources and its list of changed registers |
+| `eco/` | each release's patches against the frozen sources, its list of changed registers and its own tests |
 | `runs/` | run table, run records, pictures and recorded sign-off figures |
