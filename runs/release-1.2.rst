@@ -73,9 +73,8 @@ flip-flop in a copy of the patched netlist, and the stage stopped, naming the
 register and the pin::
 
     other flop: u_cdc.beam_discards[0]$_DFFE_PP0P_ becomes a sky130_fd_sc_hd__dfxtp_1 and differs in RESET_B
-    Error: functional_eco.tcl, 250 functional eco: register u_cdc.beam_discards[0]$_DFFE_PP0P_ is a
-      sky130_fd_sc_hd__dfxtp_1 in the patched netlist and a sky130_fd_sc_hd__sdfrtp_1 in the database:
-      pin RESET_B differs
+    functional eco: register u_cdc.beam_discards[0]$_DFFE_PP0P_ is a sky130_fd_sc_hd__dfxtp_1
+      in the patched netlist and a sky130_fd_sc_hd__sdfrtp_1 in the database: pin RESET_B differs
     check: the other kind of flip-flop was caught
 
 Layouts and views against B1
