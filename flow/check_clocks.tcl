@@ -44,7 +44,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 
 # Measure utilisation over the specified core
-# Fill cells are left out, taps count. The core is the specification's
+# Fill and decap cells are left out, taps count. The core is the specification's
 # outline, as in the stage reports, because a layout read from DEF
 # knows only its rows, which stop at the macros.
 set block [ord::get_db_block]
@@ -55,7 +55,7 @@ set macro_area 0.0
 set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match $fill_pattern [$master getName]]} continue
+  if {[string match $fill_pattern [$master getName]] || [string match $decap_pattern [$master getName]]} continue
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

@@ -2,7 +2,8 @@
 
 source flow/setup.tcl
 
-set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build/3_place.def"}]
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "3_place"}]
+set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build/$stage.def"}]
 puts "check: reading $def"
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
@@ -76,12 +77,22 @@ foreach inst [$block getInsts] {
   }
 }
 set utilisation [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-set target $utilisation_target
 set message [format "utilisation %.2f%% (cells and taps %.0f um2, macros %.0f um2)" $utilisation $cell_area $macro_area]
-if {$utilisation >= $target} {
-  fail "$message, target below $target%"
+if {$stage eq "3_place"} {
+  if {$utilisation >= $utilisation_target} {
+    fail "$message, target below $utilisation_target%"
+  } else {
+    pass $message
+  }
 } else {
-  pass $message
+  # Hold a routed layout to the window, since the tree and repair buffers
+  # come after placement
+  lassign $utilisation_window low high
+  if {$utilisation < $low || $utilisation > $high} {
+    fail "$message, outside the routed window $low% to $high%"
+  } else {
+    pass "$message, routed window $low% to $high%"
+  }
 }
 
 # Trace nets through buffers and inverters

@@ -5,10 +5,12 @@ XPROP_BENCH := $(call setting,xprop_bench)
 XPROP_TOP := $(call setting,xprop_top)
 SCAN_HARNESS := $(call setting,scan_harness)
 SCAN_CHAIN_COUNT := $(call setting,scan_chain_count)
+FLOP_PATTERN := $(call setting,flop_pattern)
 
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad
 
-# Shift a pattern through every chain of the final netlist
+# List the flip-flops outside the chains and shift a pattern through every
+# chain of the final netlist
 SCAN_NETLIST ?= $(BUILD)/6_final.v
 SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
 SCAN_LOG ?= $(BUILD)/logs/check_scan.log
@@ -16,6 +18,7 @@ SCAN_LOG ?= $(BUILD)/logs/check_scan.log
 check-scan: $(BUILD)/6_final.v
 	@test -f $(SCAN_NETLIST) || { echo "scan: FAIL, no netlist at $(SCAN_NETLIST)"; exit 1; }
 	@test -f $(SCAN_CHAINS) || { echo "scan: FAIL, no chain list at $(SCAN_CHAINS)"; exit 1; }
+	@tclsh tests/scan/outside_chains.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) '$(FLOP_PATTERN)' 'spare_*'
 	@echo "scan: shifting through the chains of $(SCAN_NETLIST)"
 	@$(call simulate,scan_tb,$(SIM_MODELS) $(SCAN_NETLIST) $(SCAN_HARNESS) tests/scan/scan_tb.sv,$(SCAN_LOG),+chains=$(SCAN_CHAINS) +define+SCAN_CHAINS=$(SCAN_CHAIN_COUNT)) \
 	  || { echo "scan: FAIL, see $(SCAN_LOG)"; exit 1; }
@@ -34,6 +37,16 @@ check-scan-bad: $(BUILD)/6_final.v
 	@grep -q "^scan: chain $(BAD_CHAIN), .* [1-9][0-9]* wrong" $(BUILD)/logs/check_scan_bad.log \
 	  || { echo "check: the run failed, but not on chain $(BAD_CHAIN)"; exit 1; }
 	@echo "check: the cut chain was caught"
+	@flop=$$(awk -v chain=$(BAD_CHAIN) 'NF == 3 && $$1 == chain { print $$3; exit }' $(SCAN_CHAINS)); \
+	awk -v flop="$$flop" '!(NF == 3 && $$3 == flop)' $(SCAN_CHAINS) > $(BUILD)/scratch/short_chain_list.txt; \
+	if tclsh tests/scan/outside_chains.tcl $< $(BUILD)/scratch/short_chain_list.txt '$(FLOP_PATTERN)' 'spare_*' \
+	    > $(BUILD)/logs/check_scan_outside_bad.log; then \
+	  cat $(BUILD)/logs/check_scan_outside_bad.log; echo "check: the flip-flop left out of the chain list passed"; exit 1; \
+	fi; \
+	grep "FAIL" $(BUILD)/logs/check_scan_outside_bad.log; \
+	grep -qF "FAIL, $$flop " $(BUILD)/logs/check_scan_outside_bad.log \
+	  || { echo "check: the check failed, but not on $$flop"; exit 1; }; \
+	echo "check: the flip-flop left out of the chain list was caught"
 
 # Sample the control outputs after reset, on the RTL and the synthesized netlist
 XPROP_RTL ?= $(RTL_FILES)

@@ -14,14 +14,16 @@ set_thread_count $threads
 file mkdir $build/reports
 
 # Write the database, DEF and netlist
-# The netlist holds the scan chains and leaves out the taps and fill cells,
-# which have no logic.
+# The netlist holds the scan chains and leaves out the taps, fill and decap
+# cells, which have no logic.
 write_db $build/6_final.odb
 write_def $build/6_final.def
 set physical_cells [list $tap_cell]
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    if {[string match $fill_pattern [$master getName]]} { lappend physical_cells [$master getName] }
+    if {[string match $fill_pattern [$master getName]] || [string match $decap_pattern [$master getName]]} {
+      lappend physical_cells [$master getName]
+    }
   }
 }
 write_verilog -remove_cells $physical_cells $build/6_final.v

@@ -96,6 +96,18 @@ set floorplan_check $block_dir/check_floorplan.tcl
 set skew_share 0.03
 set insertion_share 0.30
 
+# Spare cells
+# Clusters of spares stand on a square grid over the logic. A grid tile that
+# holds at least the minimum of logic cells gets a cluster at their centre,
+# and the count of clusters must come out as set. The specification derives
+# the pitch, the contents and the bound on the distance from any flip-flop to
+# the nearest spare of each kind.
+set spare_cluster {nand2 3 nor2 3 inv 2 aoi21 1 oai21 1 xor2 1 mux2 1 buffer 1 flop 1}
+set spare_pitch 320.0
+set spare_min_cells 100
+set spare_clusters 22
+set spare_distance 400.0
+
 # Hand-off interfaces: name, clock, inputs, outputs
 set handoff_interfaces {
   "beam input" beam_clk {in_valid in_data[*] in_beam[*] in_swath in_segment[*]} {in_ready}
@@ -123,11 +135,13 @@ set xprop_top xprop_tb
 # The floorplan check meets a flipped macro, the clock check this clock's
 # tree with its large buffers weakened, the scan run a cut link in this
 # chain, the four-state run this register without its reset, in the RTL
-# file that holds it, and the layer RC check this layer's capacitance 10%
-# high.
+# file that holds it, the layer RC check this layer's capacitance 10% high,
+# and the spare check a copy of the layout without the spares of
+# this region (x and y from the core's lower left corner, in microns).
 set bad_macro u_dst_ram.u_macro
 set bad_clock beam_clk
 set bad_chain 3
 set bad_reset_register cb_valid
 set bad_reset_file dbf_output.sv
 set bad_rc_layer met2
+set bad_spare_region {0 0 900 1679}

@@ -80,6 +80,33 @@ set port_buffer sky130_fd_sc_hd__buf_4
 set scan_out_buffer sky130_fd_sc_hd__buf_2
 set strong_clock_buffers {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
 set weak_clock_buffer sky130_fd_sc_hd__clkbuf_1
+set flop_pattern sky130_fd_sc_hd__*df*
+
+# Decap masters
+# Widest first, so that a gap takes as few cells as it can. The narrowest is
+# three sites, and the fill cells take what is left.
+set decap_cells {
+    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+}
+
+# Spare masters by kind
+# Drive 2 for the gates and drive 8 for the buffer, so that a spare can reach
+# logic a few hundred microns away. The flip-flop has the asynchronous
+# active-low reset that the design's own registers use. Every spare input
+# takes the tie cell's low output.
+set spare_masters {
+    nand2 sky130_fd_sc_hd__nand2_2
+    nor2 sky130_fd_sc_hd__nor2_2
+    inv sky130_fd_sc_hd__inv_2
+    aoi21 sky130_fd_sc_hd__a21oi_2
+    oai21 sky130_fd_sc_hd__o21ai_2
+    xor2 sky130_fd_sc_hd__xor2_2
+    mux2 sky130_fd_sc_hd__mux2_2
+    buffer sky130_fd_sc_hd__buf_8
+    flop sky130_fd_sc_hd__dfrtp_1
+}
+set tie_low_pin LO
 
 # Scan twins
 # Each flip-flop has a scan twin of the same drive, named with an s before

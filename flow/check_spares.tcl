@@ -1,0 +1,249 @@
+# Spare cells of the routed layout
+
+source flow/setup.tcl
+
+set failures 0
+proc fail {message} {
+  global failures
+  puts "spares: FAIL $message"
+  incr failures
+}
+
+# Read the layout
+set def [expr {[info exists ::env(SPARES_DEF)] ? $::env(SPARES_DEF) : "$build/6_final.def"}]
+if {![file exists $def]} {
+  puts "spares: FAIL, $def is missing"
+  exit 1
+}
+puts "spares: reading $def"
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+read_def $def
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Sort the instances into spares, tie cells and flip-flops
+# Spares are known by name alone, so that a spare on the wrong master is
+# reported rather than taken for logic.
+set spares {}
+set ties [dict create]
+set flops {}
+set found [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    if {[regexp {^spare_([0-9]{2})_tie$} $name -> cluster]} {
+      dict lappend ties $cluster $inst
+    } elseif {[regexp {^spare_([0-9]{2})_(.+)_([0-9]+)$} $name -> cluster kind index]} {
+      lappend spares [list $inst $cluster $kind]
+      dict incr found $cluster,$kind
+    } else {
+      fail "$name is named like a spare but fits no spare or tie name"
+    }
+    continue
+  }
+  if {[string match $flop_pattern [[$inst getMaster] getName]]} { lappend flops $inst }
+}
+set clusters [lsort -unique [concat [dict keys $ties] [lmap spare $spares { lindex $spare 1 }]]]
+puts "spares: [llength $flops] flip-flops, [llength $spares] spares and [dict size $ties] tie cells in [llength $clusters] clusters"
+
+# Find the centre of an instance
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Check the master of every spare
+set total [dict create]
+set points [dict create]
+set extremes [dict create]
+foreach spare $spares {
+  lassign $spare inst cluster kind
+  set master [[$inst getMaster] getName]
+  if {![dict exists $spare_masters $kind]} {
+    fail "[$inst getName] is of no spare kind ($master)"
+    continue
+  }
+  if {$master ne [dict get $spare_masters $kind]} {
+    fail "[$inst getName] is a $master, not a [dict get $spare_masters $kind]"
+    continue
+  }
+  dict incr total $kind
+  lassign [centre $inst] x y
+  dict lappend points $kind $x $y
+
+  # Keep the extremes of x + y and x - y of each cluster
+  # The largest Manhattan distance from a point to a set of points follows
+  # from these four figures, so a cluster costs four sums per flip-flop.
+  set sum [expr {$x + $y}]
+  set difference [expr {$x - $y}]
+  if {![dict exists $extremes $cluster]} {
+    dict set extremes $cluster [list $sum $sum $difference $difference]
+  } else {
+    lassign [dict get $extremes $cluster] sum_low sum_high difference_low difference_high
+    dict set extremes $cluster [list [expr {min($sum_low, $sum)}] [expr {max($sum_high, $sum)}] \
+      [expr {min($difference_low, $difference)}] [expr {max($difference_high, $difference)}]]
+  }
+}
+
+# Count each master against the whole mix
+foreach {kind master} $spare_masters {
+  set expected [expr {[dict exists $spare_cluster $kind] ? $spare_clusters * [dict get $spare_cluster $kind] : 0}]
+  set count [expr {[dict exists $total $kind] ? [dict get $total $kind] : 0}]
+  puts "spares: $kind $master $count of $expected"
+  if {$count != $expected} { fail "$count spares of $kind ($master), not $expected" }
+}
+
+# Check the clusters and their contents
+if {[llength $clusters] != $spare_clusters} {
+  set message "[llength $clusters] clusters, not $spare_clusters"
+  set missing {}
+  for {set number 0} {$number < $spare_clusters} {incr number} {
+    if {[format %02d $number] ni $clusters} { lappend missing [format %02d $number] }
+  }
+  if {[llength $missing] > 0} { append message " (missing [join $missing])" }
+  fail $message
+}
+foreach cluster $clusters {
+  set cluster_ties [expr {[dict exists $ties $cluster] ? [dict get $ties $cluster] : {}}]
+  if {[llength $cluster_ties] != 1} {
+    fail "cluster $cluster has [llength $cluster_ties] tie cells, not 1"
+  }
+  foreach inst $cluster_ties {
+    set master [[$inst getMaster] getName]
+    if {$master ne $tie_cell} { fail "[$inst getName] is a $master, not a $tie_cell" }
+  }
+  set differences {}
+  foreach {kind count} $spare_cluster {
+    set have [expr {[dict exists $found $cluster,$kind] ? [dict get $found $cluster,$kind] : 0}]
+    if {$have != $count} { lappend differences "$have $kind of $count" }
+  }
+  if {[llength $differences] > 0} { fail "cluster $cluster holds [join $differences {, }]" }
+}
+
+# Find the nearest of a list of spares
+proc nearest {x y points} {
+  set best Inf
+  foreach {spare_x spare_y} $points {
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$distance < $best} { set best $distance }
+  }
+  return $best
+}
+
+# Measure the distance from every flip-flop to the nearest spare of each master
+# A cluster is within the bound of a flip-flop only when all of its spares
+# are.
+set bound [expr {$spare_distance * $dbu}]
+if {[llength $flops] == 0 || [llength $spares] == 0} {
+  fail "[llength $flops] flip-flops and [llength $spares] spares, so no distance can be measured"
+} else {
+  set farthest [dict create]
+  set fewest_count Inf
+  set fewest_flop ""
+  foreach inst $flops {
+    lassign [centre $inst] x y
+    dict for {kind kind_points} $points {
+      set distance [nearest $x $y $kind_points]
+      if {![dict exists $farthest $kind] || $distance > [lindex [dict get $farthest $kind] 0]} {
+        dict set farthest $kind [list $distance [$inst getName]]
+      }
+    }
+    set within 0
+    set sum [expr {$x + $y}]
+    set difference [expr {$x - $y}]
+    dict for {cluster limits} $extremes {
+      lassign $limits sum_low sum_high difference_low difference_high
+      if {max($sum - $sum_low, $sum_high - $sum, $difference - $difference_low, $difference_high - $difference) <= $bound} {
+        incr within
+      }
+    }
+    if {$within < $fewest_count} {
+      set fewest_count $within
+      set fewest_flop [$inst getName]
+    }
+  }
+  foreach {kind master} $spare_masters {
+    if {![dict exists $farthest $kind]} {
+      fail "no spare $kind ($master) to measure"
+      continue
+    }
+    lassign [dict get $farthest $kind] distance name
+    set distance [expr {double($distance) / $dbu}]
+    puts [format "spares: %s %s farthest flip-flop %s at %.1f um, bound %.1f um" $kind $master $name $distance $spare_distance]
+    if {$distance > $spare_distance} {
+      fail [format "%s %s is %.1f um over the bound at %s" $kind $master [expr {$distance - $spare_distance}] $name]
+    }
+  }
+  puts [format "spares: every flip-flop has at least %d clusters within %.1f um, fewest at %s" \
+    $fewest_count $spare_distance $fewest_flop]
+}
+
+# Check that every spare input takes its own cluster's tie
+# Clock pins count as inputs, since only the supply pins are left out.
+proc driver_pins {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers $iterm }
+  }
+  return $drivers
+}
+
+proc is_open {iterm} {
+  set net [$iterm getNet]
+  expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)}
+}
+
+set tie_errors 0
+foreach spare $spares {
+  lassign $spare inst cluster kind
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm isOutputSignal]} {
+      if {![is_open $iterm]} {
+        fail "$pin drives [[$iterm getNet] getName]"
+        incr tie_errors
+      }
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      fail "$pin is on no net"
+      incr tie_errors
+      continue
+    }
+    set drivers [driver_pins $net]
+    set expected spare_${cluster}_tie/$tie_low_pin
+    set sources [lmap driver $drivers { string cat [[$driver getInst] getName] / [[$driver getMTerm] getName] }]
+    foreach bterm [$net getBTerms] { lappend sources "port [$bterm getName]" }
+    if {$sources ne [list $expected]} {
+      if {[llength $sources] == 0} { set sources nothing }
+      fail "$pin is on [$net getName], driven by [join $sources {, }], not $expected"
+      incr tie_errors
+    }
+  }
+}
+
+# Check that the high output of every tie is unloaded
+dict for {cluster cluster_ties} $ties {
+  foreach inst $cluster_ties {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq $tie_low_pin} continue
+      if {![is_open $iterm]} {
+        fail "[$inst getName]/[[$iterm getMTerm] getName] drives [[$iterm getNet] getName]"
+        incr tie_errors
+      }
+    }
+  }
+}
+if {$tie_errors == 0 && [llength $spares] > 0} {
+  puts "spares: every spare input is on its cluster's $tie_low_pin and every spare output is open"
+}
+
+if {$failures > 0} {
+  puts "spares: FAIL, $failures problems"
+  exit 1
+}
+puts "spares: PASS"
