@@ -3,6 +3,11 @@
 # Block and builds
 BLOCK_DIR := blocks/dbf
 BUILD ?= build/dbf
-ECO_RELEASE ?= 1.1
+
+# Releases in order
+# Each release after the first is an ECO on the one before it.
+RELEASES := 1.0 1.1 1.3
+ECO_KIND_1.1 := functional
+ECO_KIND_1.3 := spare
 
 include flow/flow.mk

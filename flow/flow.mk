@@ -11,7 +11,7 @@ setting = $(or $(shell BLOCK_DIR=$(BLOCK_DIR) BUILD=$(BUILD) tclsh flow/setting.
 
 DESIGN := $(call setting,design)
 STAMPS := $(BUILD)/stamps
-RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 SETTINGS := flow/setup.tcl flow/kits/$(call setting,kit).tcl $(BLOCK_DIR)/settings.tcl
 TECH_OUTPUTS := $(addprefix $(BUILD)/tech/,dont_use.txt clock_cells.txt macro_pins.txt layer_rc.tcl layer_rc_kit.tcl cut_resistance.tcl) \
@@ -21,12 +21,20 @@ TECH_OUTPUTS := $(addprefix $(BUILD)/tech/,dont_use.txt clock_cells.txt macro_pi
 
 all: synth
 
+# Find the release after this build's
+# RELEASES lists the block's releases in order. The first is built from the
+# sources, and each later one as an ECO on the one before.
+RELEASE ?= $(firstword $(RELEASES))
+RELEASE_BUILD ?= $(BUILD)
+release_after = $(if $(filter $(1),$(firstword $(2))),$(word 2,$(2)),$(if $(2),$(call release_after,$(1),$(wordlist 2,$(words $(2)),$(2)))))
+ECO_RELEASE := $(call release_after,$(RELEASE),$(RELEASES))
+
 include tools/tools.mk
 include flow/layout.mk
 include flow/handoff.mk
 include flow/checks.mk
-ifndef ECO_BASE
-include flow/functional_eco.mk
+ifneq ($(ECO_RELEASE),)
+include flow/eco.mk
 endif
 
 # Stamp the inputs of a stage by content
@@ -65,8 +73,8 @@ $(STAMPS)/equivalence.md5: FORCE | $(EQUIV_NETLIST) $(BUILD)/1_synth.v
 # Sign-off runs of continuous integration
 # Each run gets its own folder, since a run empties its folder first.
 SIGNOFF ?= signoff
-CI_STEPS := signoff-function place equivalence signoff-early check-floorplan check-floorplan-bad \
-  $(ECO_CI_STEPS)
+CI_STEPS = signoff-function place equivalence signoff-early check-floorplan check-floorplan-bad \
+  $(ECO_CI_STEPS_ALL)
 
 .PHONY: signoff-function signoff-early
 
@@ -79,11 +87,18 @@ signoff-early: $(BUILD)/3_place.def
 # Sign-off of the layout
 # The layout is made first. Sign-off's whole run and the own checks, each with
 # its negative case, then run even after a failure, and the count closes.
-SIGNOFF_STEPS := signoff-full check-scan check-scan-bad check-xprop check-xprop-bad \
+SIGNOFF_STEPS = signoff-full check-scan check-scan-bad check-xprop check-xprop-bad \
   check-rc check-rc-bad check-clocks check-clocks-bad margins margins-bad handoff handoff-bad \
-  $(ECO_SIGNOFF_STEPS)
+  $(ECO_SIGNOFF_STEPS_ALL)
 
-.PHONY: signoff signoff-full
+.PHONY: signoff signoff-full signoff-steps release-ci-steps release-signoff-steps
+
+# Print the steps of the releases after this build's
+release-ci-steps:
+	@echo $(ECO_CI_STEPS_ALL)
+
+release-signoff-steps:
+	@echo $(ECO_SIGNOFF_STEPS_ALL)
 
 # SIGNOFF_FLAGS=--release applies the release bars, --record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -91,12 +106,17 @@ SIGNOFF_FLAGS ?=
 signoff-full:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 
+# The steps are listed by a make of their own, which starts once every
+# release's layout and sources exist.
 signoff:
 	@if ! $(MAKE) --no-print-directory layout; then \
 	  echo "signoff: FAIL layout"; echo "0 passed, 1 failed"; exit 1; \
-	fi; \
-	echo "signoff: PASS layout"; \
-	passed=1; failed=0; \
+	fi
+	@echo "signoff: PASS layout"
+	@$(MAKE) --no-print-directory signoff-steps
+
+signoff-steps:
+	@passed=1; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: step $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then echo "signoff: PASS $$step"; passed=$$((passed + 1)); \

@@ -21,8 +21,8 @@ define run_layout
 endef
 
 # Stamp each stage's inputs by content
-# A functional ECO's build starts from another build's final database, so
-# its routed stage comes from the ECO script in place of the layout stages.
+# An ECO's build starts from another build's final database, so its routed
+# stage comes from the ECO script in place of the layout stages.
 ifndef ECO_BASE
 $(STAMPS)/floorplan.md5: FORCE | $(BUILD)/1_synth.v tech
 	$(call content_stamp,$(BUILD)/1_synth.v $(LAYOUT_SETTINGS) $(FLOORPLAN_SCRIPTS),$(PNR_VERSION))
@@ -57,7 +57,7 @@ $(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(STAMPS)/eco.md5
 	$(call run_layout,$(PNR) -exit $(BLOCK_DIR)/eco.tcl,5_eco)
 
 else
-include flow/functional_eco_stages.mk
+include flow/eco_stages.mk
 endif
 
 $(STAMPS)/final.md5: FORCE | $(BUILD)/5_eco.odb $(BUILD)/5_eco_ss.spef
@@ -87,7 +87,7 @@ $(BUILD)/reports/%.png: $(BUILD)/%.def flow/picture.tcl
 	$(call run_layout,QT_QPA_PLATFORM=offscreen STAGE=$* openroad -no_splash -gui -exit flow/picture.tcl,picture_$*)
 
 .PHONY: floorplan place cts route eco final layout margins margins-bad picture picture-final check-floorplan check-floorplan-bad \
-  fit-rc check-rc check-rc-bad check-clocks check-clocks-bad
+  fit-rc check-rc check-rc-bad check-clocks check-clocks-bad check-spares check-spares-bad
 
 floorplan: $(BUILD)/2_floorplan.odb
 
@@ -175,18 +175,49 @@ picture: $(BUILD)/reports/3_place.png
 
 picture-final: $(BUILD)/reports/6_final.png
 
-check-floorplan: $(BUILD)/3_place.def
-	BUILD=$(BUILD) openroad -no_splash -exit flow/check_floorplan.tcl
+# Check the floorplan of the placed layout
+# An ECO's build has no placed stage, so its final layout is checked, with
+# utilisation held to the routed window.
+FLOORPLAN_STAGE := $(if $(ECO_BASE),6_final,3_place)
+
+check-floorplan: $(BUILD)/$(FLOORPLAN_STAGE).def
+	BUILD=$(BUILD) CHECK_STAGE=$(FLOORPLAN_STAGE) openroad -no_splash -exit flow/check_floorplan.tcl
 
 # Show that the check fails on a flipped macro
 BAD_MACRO := $(call setting,bad_macro)
 
-check-floorplan-bad: $(BUILD)/3_place.def
+check-floorplan-bad: $(BUILD)/$(FLOORPLAN_STAGE).def
 	mkdir -p $(BUILD)/scratch
 	awk -v instance=$(BAD_MACRO) -f tests/cases/flip_macro.awk $< > $(BUILD)/scratch/flipped_macro.def
 	@if cmp -s $< $(BUILD)/scratch/flipped_macro.def; then echo "check: no macro $(BAD_MACRO) found"; exit 1; fi
-	if CHECK_DEF=$(BUILD)/scratch/flipped_macro.def BUILD=$(BUILD) openroad -no_splash -exit flow/check_floorplan.tcl; then \
+	if CHECK_DEF=$(BUILD)/scratch/flipped_macro.def CHECK_STAGE=$(FLOORPLAN_STAGE) BUILD=$(BUILD) \
+	    openroad -no_splash -exit flow/check_floorplan.tcl; then \
 	  echo "check: the flipped macro passed"; exit 1; \
 	else \
 	  echo "check: the flipped macro was caught"; \
 	fi
+
+# Hold the spare clusters to their count, distance bound and ties
+check-spares: $(BUILD)/6_final.def
+	$(call run_layout,openroad -no_splash -exit flow/check_spares.tcl,check_spares)
+
+# Show that the check fails on a layout without one region's spares
+# The region is given from the core's lower left corner, which lies in the
+# middle of the die's margin.
+BAD_SPARE_REGION := $(call setting,bad_spare_region)
+CORE_SIZE := $(call setting,core_width core_height)
+
+check-spares-bad: $(BUILD)/6_final.def
+	mkdir -p $(BUILD)/scratch $(BUILD)/logs
+	@core=$$(awk -v size="$(CORE_SIZE)" '$$1 == "UNITS" { dbu = $$4 } \
+	    $$1 == "DIEAREA" { split(size, core, " "); print ($$7 / dbu - core[1]) / 2, ($$8 / dbu - core[2]) / 2; exit }' $<); \
+	awk -v region="$(BAD_SPARE_REGION)" -v core="$$core" -f tests/cases/drop_spare_region.awk $< \
+	  > $(BUILD)/scratch/spares_dropped.def
+	@if SPARES_DEF=$(BUILD)/scratch/spares_dropped.def BUILD=$(BUILD) openroad -no_splash -exit flow/check_spares.tcl \
+	    > $(BUILD)/logs/check_spares_bad.log 2>&1; then \
+	  grep "^spares:" $(BUILD)/logs/check_spares_bad.log; echo "check: the layout without spares passed"; exit 1; \
+	fi
+	@grep "^spares:" $(BUILD)/logs/check_spares_bad.log | grep -v " of " 
+	@grep -q "^spares: FAIL .*over the bound" $(BUILD)/logs/check_spares_bad.log \
+	  || { echo "check: the check failed, but not on the distance bound"; exit 1; }
+	@echo "check: the layout without the spares of $(BAD_SPARE_REGION) was caught"

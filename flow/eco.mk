@@ -1,47 +1,68 @@
-# Functional ECO of a release on the signed-off layout
-# The patches in eco/RELEASE are applied to a copy of the sources in the ECO's
-# own build folder, which then runs the layout's make with ECO_BASE set, so
-# that its routed stage is the ECO script on this build's final database.
+# Releases built as ECOs on the release before
+# The next release is built in a folder of its own beside the first
+# release's, from this build's final database. A functional ECO applies the
+# patches in eco/RELEASE to a copy of this build's sources. A spare ECO takes
+# the sources over unchanged and adds spare cells and decap fill. The next
+# release's make runs with its release named, so that the release after it
+# is built on it in turn.
 
-ifneq ($(ECO_RELEASE),)
-ECO_BUILD ?= $(BUILD)-$(ECO_RELEASE)
+ECO_KIND := $(ECO_KIND_$(ECO_RELEASE))
+ifeq ($(filter functional spare,$(ECO_KIND)),)
+$(error release $(ECO_RELEASE) names no ECO kind, functional or spare, in ECO_KIND_$(ECO_RELEASE))
+endif
+ECO_BUILD := $(RELEASE_BUILD)-$(ECO_RELEASE)
 ECO_SOURCES := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_RELEASE)/*.patch))
 ECO_CONFIG := signoff/$(DESIGN)-$(ECO_RELEASE).toml
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SOURCES)/design.json \
-  ECO_BASE=$(BUILD) ECO_REGISTERS=eco/$(ECO_RELEASE)/registers.txt ECO_PREFIX=eco_$(subst .,_,$(ECO_RELEASE))
-BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
-BENCH_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' design.json)
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RELEASE=$(ECO_RELEASE) RELEASE_BUILD=$(RELEASE_BUILD) \
+  DESIGN_JSON=$(ECO_SOURCES)/design.json ECO_BASE=$(BUILD) \
+  ECO_REGISTERS=eco/$(ECO_RELEASE)/registers.txt ECO_PREFIX=eco_$(subst .,_,$(ECO_RELEASE))
+SOURCE_DIR := $(patsubst %/,%,$(dir $(DESIGN_JSON)))
+SOURCE_PREFIX := $(if $(filter .,$(SOURCE_DIR)),,$(SOURCE_DIR)/)
+BENCH_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON)))
+BENCH_TOP := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN_JSON)))
 MACRO_MODELS := $(call setting,macro_models)
 SRAM_MODELS := $(addprefix $(ECO_BUILD)/sim/,$(notdir $(MACRO_MODELS)))
 BENCH_MODELS := $(filter-out $(MACRO_MODELS),$(SIM_MODELS)) $(SRAM_MODELS)
 
-.PHONY: eco-picture eco-sources eco-layout eco-registers-bad eco-equivalence eco-handoff eco-handoff-bad signoff-eco-function \
-  signoff-eco-full
+.PHONY: eco-picture eco-sources eco-layout eco-registers-bad eco-equivalence eco-handoff eco-handoff-bad eco-abstract \
+  signoff-eco-function signoff-eco-full
 
 # Copy the sources and apply the patches
 $(ECO_BUILD)/stamps/sources.md5: FORCE
 	@mkdir -p $(dir $@)
-	@{ md5sum design.json $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) eco/$(ECO_RELEASE)/registers.txt; } > $@.new
+	@{ md5sum $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) $(wildcard eco/$(ECO_RELEASE)/registers.txt); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: sources of $(ECO_RELEASE) changed"; fi
 
 $(ECO_SOURCES)/design.json: $(ECO_BUILD)/stamps/sources.md5
+ifeq ($(ECO_KIND),functional)
 	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/$(ECO_RELEASE)"; exit 1; }
+else
+	@test -z "$(ECO_PATCHES)" || { echo "eco: a spare ECO takes no patch, but eco/$(ECO_RELEASE) holds $(ECO_PATCHES)"; exit 1; }
+endif
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb design.json $(ECO_SOURCES)/
+	cp -r $(SOURCE_DIR)/rtl $(SOURCE_DIR)/tb $(DESIGN_JSON) $(ECO_SOURCES)/
 	for patch in $(ECO_PATCHES); do \
 	  patch --no-backup-if-mismatch --forward -s -d $(ECO_SOURCES) -p1 < $$patch || exit 1; \
 	done
-	sed -i -E 's#"(rtl|tb)/#"$(ECO_SOURCES)/\1/#' $(ECO_SOURCES)/design.json
-	@echo "eco: $(words $(ECO_PATCHES)) patches applied in $(ECO_SOURCES)"
+	sed -i -E 's#"$(SOURCE_PREFIX)(rtl|tb)/#"$(ECO_SOURCES)/\1/#' $(ECO_SOURCES)/design.json
+	@echo "eco: sources of $(ECO_RELEASE) in $(ECO_SOURCES), $(words $(ECO_PATCHES)) patches applied"
 
 eco-sources: $(ECO_SOURCES)/design.json
 
-# Build the ECO's layout from this build's final database
+# Build the next release's layout from this build's final database
+# Its make builds the releases after it too.
 eco-layout: $(BUILD)/6_final.odb eco-sources
-	$(ECO_MAKE) final
+	$(ECO_MAKE) synth layout
 
+layout: eco-layout
+
+# Run a step of the releases after the next in the next release's make
+next-%: eco-sources
+	$(ECO_MAKE) $*
+
+ifeq ($(ECO_KIND),functional)
 # Show that the stage fails on a register mapped to another kind of flip-flop
 # The stage runs on a changed copy of the patched netlist in a scratch folder
 # that borrows the ECO build's technology files, so the ECO's own results are
@@ -69,6 +90,7 @@ eco-registers-bad: eco-layout
 	  echo "$$failure" | grep -qw -- "$$pin" || { echo "check: the stage failed, but not on pin $$pin"; exit 1; }; \
 	done
 	@echo "check: the other kind of flip-flop was caught"
+endif
 
 # Sign-off of the ECO
 signoff-eco-function: eco-sources
@@ -88,6 +110,14 @@ eco-handoff: eco-layout
 eco-handoff-bad: eco-layout
 	$(ECO_MAKE) handoff-bad
 
+# Show that the ECO leaves the abstract as it was
+# Spare cells and decaps lie under the abstract's obstructions, so the two
+# abstracts must match byte for byte.
+eco-abstract: eco-handoff handoff
+	@cmp $(HANDOFF)/$(DESIGN).lef $(ECO_BUILD)/handoff/$(DESIGN).lef \
+	  || { echo "eco: FAIL, the abstract of $(ECO_RELEASE) differs from this build's"; exit 1; }
+	@echo "eco: the abstract of $(ECO_RELEASE) equals this build's, $$(wc -l < $(HANDOFF)/$(DESIGN).lef) lines"
+
 # Copy the kit's SRAM models without their access messages
 # The models print every read and write, which would fill the long runs'
 # logs, so the run-time copies set VERBOSE to 0.
@@ -105,9 +135,20 @@ include $(wildcard eco/$(ECO_RELEASE)/tests.mk)
 # The stage margins are left out, since the ECO has no placement or clock
 # tree stage of its own.
 ECO_CI_STEPS := signoff-eco-function $(ECO_TEST_STEPS)
-ECO_SIGNOFF_STEPS := eco-layout eco-registers-bad eco-equivalence signoff-eco-full eco-check-scan eco-check-scan-bad eco-check-xprop eco-check-xprop-bad \
-  eco-check-rc eco-check-rc-bad eco-check-clocks eco-check-clocks-bad eco-handoff eco-handoff-bad \
-  $(ECO_TEST_STEPS)
+ECO_CHECK_STEPS := eco-check-scan eco-check-scan-bad eco-check-xprop eco-check-xprop-bad \
+  eco-check-rc eco-check-rc-bad eco-check-clocks eco-check-clocks-bad
+ifeq ($(ECO_KIND),functional)
+ECO_SIGNOFF_STEPS := eco-layout eco-registers-bad eco-equivalence signoff-eco-full $(ECO_CHECK_STEPS) \
+  eco-handoff eco-handoff-bad $(ECO_TEST_STEPS)
+else
+ECO_SIGNOFF_STEPS := eco-layout eco-equivalence signoff-eco-full eco-check-floorplan eco-check-floorplan-bad \
+  $(ECO_CHECK_STEPS) eco-check-spares eco-check-spares-bad eco-handoff eco-handoff-bad eco-abstract $(ECO_TEST_STEPS)
+endif
+
+# Add the steps of the releases after the next
+# The next release's make names them, once its sources exist.
+ECO_CI_STEPS_ALL = $(ECO_CI_STEPS) $(addprefix next-,$(shell $(ECO_MAKE) -s release-ci-steps))
+ECO_SIGNOFF_STEPS_ALL = $(ECO_SIGNOFF_STEPS) $(addprefix next-,$(shell $(ECO_MAKE) -s release-signoff-steps))
 
 # Prove the ECO's final netlist equal to the patched RTL
 eco-equivalence: eco-layout
@@ -118,10 +159,16 @@ eco-equivalence: eco-layout
 # hand-off's recipe checks each of its prerequisites as a view file.
 handoff: | eco-handoff
 
-# Draw the new cells in their part of the routed layout
+# Draw the ECO's new cells in the routed layout
+ifeq ($(ECO_KIND),functional)
 $(ECO_BUILD)/reports/6_final_eco.png: flow/picture_eco.tcl | eco-layout
 	BUILD=$(ECO_BUILD) ECO_PREFIX=eco_$(subst .,_,$(ECO_RELEASE)) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -gui -exit flow/picture_eco.tcl
 
 eco-picture: $(ECO_BUILD)/reports/6_final_eco.png
+else
+$(ECO_BUILD)/reports/6_final_spares.png: flow/picture_spares.tcl | eco-layout
+	BUILD=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture_spares.tcl
+
+eco-picture: $(ECO_BUILD)/reports/6_final_spares.png
 endif
