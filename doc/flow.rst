@@ -19,49 +19,58 @@ Library files
 
 The library files are these:
 
-===============================  ==================================================================
-File                             Contents
-===============================  ==================================================================
-``flow/flow.mk``                 Top make include with settings, content stamps, technology
-                                 set-up, synthesis, equivalence, sign-off and continuous
-                                 integration
-``flow/layout.mk``               Layout stages, extraction, pictures, stage margins, layer RC fit
-                                 and check, floorplan and clock checks
-``flow/checks.mk``               Scan shift and four-state checks
-``flow/handoff.mk``              Hand-off views
-``flow/functional_eco*.mk``      Functional ECO and the stages of its build
-``flow/setup.tcl``               Reads the block's settings and its kit, and derives the lists that
-                                 the stages and make use
-``flow/setting.tcl``             Prints settings for make
-``flow/tech.tcl``                Technology set-up
-``flow/floorplan.tcl``           Floorplan stage
-``flow/scan_swap.tcl``           Swap of each flop for its scan twin
-``flow/place.tcl``               Placement stage
-``flow/scan_stitch.tcl``         Scan stitch, by the chains of the settings
-``flow/route.tcl``               Routing stage
-``flow/extract.tcl``             Routed extraction at each corner
-``flow/final.tcl``               Final database, netlist, GDS and timing
-``flow/merge_gds.py``            GDS merge, with the kit's layer numbers
-``flow/picture*.tcl``            Layout pictures
-``flow/fit_rc.tcl``              Layer RC fit to the routed extraction
-``flow/check_rc.tcl``            Layer RC check against a fresh fit
-``flow/margins.tcl``             Stage margin check
-``flow/check_floorplan.tcl``     Die, macros, supply pins, utilisation, scan chains and signal
-                                 layers of the placed DEF
-``flow/check_clocks.tcl``        Utilisation, skew and insertion delay of the routed layout
-``flow/functional_eco.tcl``      Functional ECO on a routed database
-``flow/timing_check.tcl``        Timing check that decides the timing ECO of a functional ECO
-``flow/handoff_*.tcl``           Hand-off views, constraints, models, read-back and model
-                                 comparison
-``tools/``                       Tool make include ``tools.mk``, synthesis script ``synth.tcl``,
-                                 and the equivalence job's template and port script, described
-                                 in Team tools
-``tests/scan/scan_tb.sv``        Scan shift testbench, which drives the block through its harness
-``tests/scan/cut_link.tcl``      Netlist edit that cuts one chain link, for the scan check's
-                                 negative case
-``tests/cases/*.awk``            Edits that make the other negative cases, given the block's
-                                 objects with ``-v``
-===============================  ==================================================================
+===================================  ==================================================================
+File                                 Contents
+===================================  ==================================================================
+``flow/flow.mk``                     Top make include with settings, release order, content stamps,
+                                     technology set-up, synthesis, equivalence, sign-off and
+                                     continuous integration
+``flow/layout.mk``                   Layout stages, extraction, pictures, stage margins, layer RC fit
+                                     and check, and the floorplan, clock and spare checks
+``flow/checks.mk``                   Scan and four-state checks
+``flow/handoff.mk``                  Hand-off views
+``flow/eco.mk``                      Releases built as ECOs on the release before, and the make of
+                                     each such release, which continues the chain
+``flow/eco_stages.mk``               Stages that every ECO build shares, which copy the scan chains
+                                     and run the timing check and the timing ECO
+``flow/functional_eco_stages.mk``    Routed stage of a functional ECO
+``flow/spare_eco_stages.mk``         Routed stage of a spare ECO
+``flow/setup.tcl``                   Reads the block's settings and its kit, and derives the lists that
+                                     the stages and make use
+``flow/setting.tcl``                 Prints settings for make
+``flow/tech.tcl``                    Technology set-up
+``flow/floorplan.tcl``               Floorplan stage
+``flow/scan_swap.tcl``               Swap of each flop for its scan twin
+``flow/place.tcl``                   Placement stage
+``flow/scan_stitch.tcl``             Scan stitch, by the chains of the settings
+``flow/route.tcl``                   Routing stage
+``flow/extract.tcl``                 Routed extraction at each corner
+``flow/final.tcl``                   Final database, netlist, GDS and timing
+``flow/merge_gds.py``                GDS merge, with the kit's layer numbers
+``flow/picture*.tcl``                Layout pictures
+``flow/fit_rc.tcl``                  Layer RC fit to the routed extraction
+``flow/check_rc.tcl``                Layer RC check against a fresh fit
+``flow/margins.tcl``                 Stage margin check
+``flow/check_floorplan.tcl``         Die, macros, supply pins, utilisation, scan chains and signal
+                                     layers of the placed DEF, or of the final DEF in an ECO build
+``flow/check_clocks.tcl``            Utilisation, skew and insertion delay of the routed layout
+``flow/check_spares.tcl``            Count, contents, ties and distance bound of the spare clusters
+``flow/functional_eco.tcl``          Functional ECO on a routed database
+``flow/spare_eco.tcl``               Spare cells and decap fill on a routed database
+``flow/timing_check.tcl``            Timing check that decides the timing ECO of an ECO build
+``flow/handoff_*.tcl``               Hand-off views, constraints, models, read-back and model
+                                     comparison
+``tools/``                           Tool make include ``tools.mk``, synthesis script ``synth.tcl``,
+                                     and the equivalence job's template and port script, described
+                                     in Team tools
+``tests/scan/scan_tb.sv``            Scan shift testbench, which drives the block through its harness
+``tests/scan/cut_link.tcl``          Netlist edit that cuts one chain link, for the scan check's
+                                     negative case
+``tests/scan/outside_chains.tcl``    List of the flip-flops outside the scan chains, for the scan
+                                     check
+``tests/cases/*.awk``                Edits that make the other negative cases, given the block's
+                                     objects with ``-v``
+===================================  ==================================================================
 
 The kit file
 ------------
@@ -112,6 +121,15 @@ Scan twins             ``scan_twin``, ``scan_pins``      The twin of the same dr
 Padded cells           ``padded_cells``                  ``conb_1`` and ``and2_0``, kept one site from their
                                                          neighbours because they break ``npc.2`` beside
                                                          some of them
+Flip-flops             ``flop_pattern``                  ``*df*``, by which the scan and spare checks find
+                                                         the flip-flops
+Decaps                 ``decap_cells``                   ``decap_12``, ``decap_8``, ``decap_6``,
+                                                         ``decap_4`` and ``decap_3``, widest first, for the
+                                                         decap fill of a spare ECO
+Spares                 ``spare_masters``,                ``nand2_2``, ``nor2_2``, ``inv_2``, ``a21oi_2``,
+                       ``tie_low_pin``                   ``o21ai_2``, ``xor2_2``, ``mux2_2``, ``buf_8`` and
+                                                         ``dfrtp_1``, one for each spare kind of section
+                                                         Spare ECO, and ``LO``, the tie cell's low output
 Layers                 ``routing_layers``,               ``li1`` to ``met5``, ``mcon`` to ``via4``, and
                        ``cut_layers``,                   wires estimated on ``met2`` for signals and
                        ``estimate_signal_layer``,        ``met3`` for clocks
@@ -142,10 +160,10 @@ A block's files are its folder ``blocks/NAME``, its constraints, its
 sign-off configuration, its ECO releases in ``eco``, and the root
 ``Makefile`` and ``design.json`` with the ``rtl`` and ``tb`` folders that
 ``design.json`` names. A repository holds one block. All files in
-``constraints`` are read as the block's, and a functional ECO copies ``rtl``,
-``tb`` and ``design.json`` whole. Make reads the RTL files from
-``design.json``, the functional ECO reads its bench, and the sign-off
-configuration points ``design`` at it.
+``constraints`` are read as the block's, and a release built as an ECO copies
+``rtl``, ``tb`` and ``design.json`` whole from the build that it starts from.
+Make reads the RTL files from ``design.json``, an ECO release reads its bench,
+and the sign-off configuration points ``design`` at it.
 
 Settings
 ~~~~~~~~
@@ -223,6 +241,15 @@ Clock tree limits
 ------------------------------------------------------------------------------------------------------------------------
 ``skew_share``                    Skew limit of each clock, as a share of its period    0.03
 ``insertion_share``               Insertion delay limit, as a share of the period       0.30
+Spare cells
+------------------------------------------------------------------------------------------------------------------------
+``spare_cluster``                 Kinds and counts of the spares in one cluster, by     Section Spare ECO
+                                  the kinds of the kit's ``spare_masters``
+``spare_pitch``                   Side of the square grid tiles in um                   320.0
+``spare_min_cells``               Logic cells that a tile must hold to get a cluster    100
+``spare_clusters``                Number of clusters, which the grid must give          22
+``spare_distance``                Bound in um on the Manhattan distance from any        400.0
+                                  flip-flop to the nearest spare of each kind
 Hand-off interfaces
 ------------------------------------------------------------------------------------------------------------------------
 ``handoff_interfaces``            Name, clock, inputs and outputs of each interface     Six interfaces
@@ -239,11 +266,15 @@ Objects of the negative cases
 ``bad_macro``                     Macro that ``check-floorplan-bad`` flips              ``u_dst_ram.u_macro``
 ``bad_clock``                     Clock whose large buffers ``check-clocks-bad``        ``beam_clk``
                                   weakens
-``bad_chain``                     Chain that ``check-scan-bad`` cuts                    3
+``bad_chain``                     Chain that ``check-scan-bad`` cuts, and whose first   3
+                                  flip-flop it drops from the chain list
 ``bad_reset_register``            Register whose reset ``check-xprop-bad`` removes      ``cb_valid``
 ``bad_reset_file``                RTL file that holds that register                     ``dbf_output.sv``
 ``bad_rc_layer``                  Layer whose capacitance ``check-rc-bad`` raises by    ``met2``
                                   10%
+``bad_spare_region``              Region whose spares ``check-spares-bad`` removes,     ``{0 0 900 1679}``
+                                  given as lower-left and upper-right corner in um
+                                  from the core's lower-left corner
 ================================  ====================================================  ================================
 
 The edit of ``check-xprop-bad`` removes the register's assignment of zero in
@@ -286,7 +317,8 @@ File                       What it must do
 ``eco.tcl``                The whole timing ECO stage (section ECO stage). It reads
                            ``5_route.odb`` and the routed extraction at the slow and fast
                            corners, and must write ``5_eco.odb`` and ``5_eco.def``. A
-                           functional ECO runs it where its patched layout misses.
+                           release built as an ECO runs it where its changed layout
+                           misses.
 ``check_floorplan.tcl``    Sourced by ``flow/check_floorplan.tcl`` after the die and the
                            macro count are checked. It holds the placed DEF to the block's
                            floorplan rules and reports through the procedures ``fail``
@@ -349,19 +381,22 @@ File                               Contents
                                    includes the locked limits.
 ``signoff/NAME.limits.toml``       The specification's limits, which are locked and which the
                                    project does not edit
-``signoff/NAME-RELEASE.toml``      Sign-off of a functional ECO (section Functional ECO)
+``signoff/NAME-RELEASE.toml``      Sign-off of a release built as an ECO (sections Functional ECO
+                                   and Spare ECO)
 =================================  ==============================================================
 
 Make passes the build folder as ``-D build=$(BUILD)``. ``make
 signoff-function`` runs the groups that need only the sources, ``make
 signoff-early`` the early run on ``3_place.def``, and ``make signoff-full``
-the whole run. ``make signoff`` builds the layout and then runs the whole run
-and the own checks, each with its negative case.
+the whole run. ``make signoff`` builds the layout of every release and then
+runs the whole run and the own checks of each, every check with its negative
+case.
 
 How make finds the block
 ------------------------
 
-The root ``Makefile`` names the block and includes the library:
+The root ``Makefile`` names the block and its releases and includes the
+library:
 
 ::
 
@@ -370,14 +405,47 @@ The root ``Makefile`` names the block and includes the library:
     # Block and builds
     BLOCK_DIR := blocks/dbf
     BUILD ?= build/dbf
-    ECO_RELEASE ?= 1.1
+
+    # Releases in order
+    # Each release after the first is an ECO on the one before it.
+    RELEASES := 1.0 1.1 1.3
+    ECO_KIND_1.1 := functional
+    ECO_KIND_1.3 := spare
 
     include flow/flow.mk
 
 ``flow/flow.mk`` exports ``BLOCK_DIR``, ``BUILD`` and ``THREADS`` to the
 commands it runs, reads the RTL files from ``design.json`` and includes
-``tools/tools.mk``, ``flow/layout.mk``, ``flow/handoff.mk``,
-``flow/checks.mk`` and ``flow/functional_eco.mk``.
+``tools/tools.mk``, ``flow/layout.mk``, ``flow/handoff.mk`` and
+``flow/checks.mk``.
+
+``RELEASES`` lists the block's releases in order. The first is built from the
+sources in ``BUILD``, and each later release is built as an ECO on the final
+database of the release before it. ``ECO_KIND_R`` gives the kind of release
+R, either ``functional`` (section Functional ECO) or ``spare`` (section Spare
+ECO). Make stops on a later release that has no kind.
+
+``RELEASE`` names the release of the build that make works on, and it
+defaults to the first of ``RELEASES``. When a release follows it,
+``flow/flow.mk`` also includes ``flow/eco.mk``, which builds that next release
+R in ``$(RELEASE_BUILD)-R``. ``RELEASE_BUILD`` is the first release's build
+folder, so the releases of ``dbf`` are built in ``build/dbf``,
+``build/dbf-1.1`` and ``build/dbf-1.3``. The next release's make is run with
+``BUILD=$(RELEASE_BUILD)-R``, ``RELEASE=R`` and ``ECO_BASE`` set to this
+build. In that make the ECO's stages take the place of the layout stages up
+to routing, and the release after R is found in the same way, so the chain
+continues to the last release.
+
+The next release's targets carry the prefix ``eco-`` (section Functional ECO),
+and ``make next-TARGET`` runs TARGET in the next release's make. From the root,
+``make eco-check-clocks`` therefore checks release 1.1, and ``make
+next-eco-check-spares`` checks the spares of release 1.3. ``make layout``
+builds every release in order. ``make signoff`` builds the layouts first and
+then lists its steps in a make of its own, because each next release's make
+names the steps of the releases after it (``make release-signoff-steps``) only
+once its sources exist. Those steps run with the prefix ``next-``. Continuous
+integration collects its steps in the same way, with ``make
+release-ci-steps``.
 
 Every Tcl script of the flow, the block's stage scripts included, begins by
 sourcing ``flow/setup.tcl``. It stops when ``BLOCK_DIR`` is not set. It
@@ -417,8 +485,9 @@ Start from a repository that holds the library (``flow``, ``tools`` and
 5. Write ``signoff/NAME.toml`` and ``NAME.common.toml``, and add the locked
    ``NAME.limits.toml``.
 6. Write the root ``Makefile`` with ``BLOCK_DIR`` set to ``blocks/NAME``,
-   ``BUILD`` to ``build/NAME`` and ``ECO_RELEASE`` left empty, and write
-   ``design.json`` for the RTL and the testbench.
+   ``BUILD`` to ``build/NAME`` and ``RELEASES`` holding only the first
+   release's name, or left empty, and write ``design.json`` for the RTL and
+   the testbench. A release built as an ECO is added later.
 7. Fit the layer RC as section Layer RC describes.
 8. Derive the stage margins as section Stage margins describes, starting from
    the values of ``dbf``.
@@ -457,7 +526,8 @@ Target                 Script                            Saves in ``$(BUILD)``  
 The extraction runs in the open tool that sign-off extracts with, from the
 stage's DEF, and is built on the way to the ECO and final stages. The place
 stage also writes ``reports/scan_chains.txt``, and ``make equivalence`` proves
-``3_place.v`` against the RTL.
+``3_place.v`` against the RTL. The final netlist ``6_final.v`` holds the scan
+chains and leaves out the taps, fill and decap cells, which have no logic.
 
 Rerunning a stage
 -----------------
@@ -614,17 +684,20 @@ change lives in ``eco/RELEASE``:
 File                         Contents
 ===========================  ================================================================
 ``*.patch``                  Changes to the RTL, the reference model, the bench and
-                             ``design.json``, for ``patch -p1`` against the frozen sources,
-                             applied in name order
+                             ``design.json``, for ``patch -p1`` against the sources of the
+                             release before, applied in name order
 ``registers.txt``            The registers whose next state the patch changes, by RTL name
 ``tests.mk``                 Optional make include with the release's own tests, which sets
                              ``ECO_TEST_STEPS`` to their targets
 ===========================  ================================================================
 
-``flow/functional_eco.mk`` copies the sources and ``design.json`` to
-``$(BUILD)-RELEASE/src``, applies the patches there and runs the layout's make
-in that build folder with ``ECO_BASE`` naming the release's build. In that mode
-the stages up to routing are replaced by ``flow/functional_eco_stages.mk``.
+``flow/eco.mk`` copies the sources and ``design.json`` of the build that the
+release starts from to ``$(RELEASE_BUILD)-RELEASE/src`` and applies the
+patches there. A chain of functional releases therefore accumulates their
+patches. It then runs the layout's make in that build folder with
+``ECO_BASE`` naming the start build (section How make finds the block). In
+that mode ``flow/eco_stages.mk`` replaces the stages up to routing, and
+``flow/functional_eco_stages.mk`` gives the routed stage.
 
 1. Synthesis runs on the patched copy with the release's script and settings.
 2. ``flow/functional_eco.tcl`` reads the release's ``6_final.odb`` and the
@@ -681,9 +754,11 @@ under ``except``, and goals bound ``cells_moved``, ``cells_added`` and
 ``nets_rerouted``. Make passes both build folders, as ``-D build`` and
 ``-D base``.
 
-To set up an ECO for a block, you write the patches, the register list and
-the sign-off configuration, and set ``ECO_RELEASE`` in the root ``Makefile``
-to the release's name. While ``ECO_RELEASE`` is empty, no ECO target exists.
+To set up a functional ECO for a block, you write the patches, the register
+list and the sign-off configuration. In the root ``Makefile`` you then add the
+release's name to ``RELEASES``, after the release that it changes, and set
+``ECO_KIND_RELEASE := functional``. While ``RELEASES`` holds a single release,
+no ECO target exists.
 The tests of ``tests.mk`` can use ``ECO_BUILD``, ``ECO_SOURCES``,
 ``BENCH_TOP``, ``BENCH_FILES``, ``BENCH_MODELS``, ``SRAM_MODELS`` and the
 ``simulate`` function. Release 1.1 of ``dbf`` runs its new bench test on
@@ -694,10 +769,153 @@ ECO's sign-off and own checks.
 
 The script needs no change as long as the patch changes existing registers
 only. A patch that adds or removes registers, or changes a register's clock or
-reset, is a new layout rather than a functional ECO. ``make eco-layout``
-builds the ECO, ``make signoff-eco-full`` runs its sign-off, and ``make
-eco-check-scan`` and the other ``eco-`` targets run the own checks in its
-build.
+reset, is a new layout rather than a functional ECO. In the make of the
+release before it, ``make eco-layout`` builds the ECO and the releases after
+it, ``make signoff-eco-full`` runs its sign-off, and ``make eco-check-scan``
+and the other ``eco-`` targets run the own checks in its build.
+
+Spare ECO
+---------
+
+A spare ECO adds clusters of spare cells and decap fill to a signed-off
+block's routed database, and it moves no cell of the database. A later fix
+can then use the spares by changing metal and vias alone. The mix, pitch and
+distance bound of ``dbf`` are derived in the Hooghly-DBF specification,
+section Spare cells, and its decap fill is described in section Decap fill.
+
+The kit's ``spare_masters`` gives the master of each kind of spare, and the
+block's ``spare_cluster`` picks the kinds and counts of one cluster. A cluster
+of ``dbf`` holds 14 spares and one tie cell (the kit's ``tie_cell``):
+
+==========  ============  ============
+Kind        Master        In a cluster
+==========  ============  ============
+``nand2``   ``nand2_2``   3
+``nor2``    ``nor2_2``    3
+``inv``     ``inv_2``     2
+``aoi21``   ``a21oi_2``   1
+``oai21``   ``o21ai_2``   1
+``xor2``    ``xor2_2``    1
+``mux2``    ``mux2_2``    1
+``buffer``  ``buf_8``     1
+``flop``    ``dfrtp_1``   1
+==========  ============  ============
+
+The clusters stand on a square grid of tiles of ``spare_pitch`` from the
+core's lower-left corner. Each tile that holds at least ``spare_min_cells``
+logic cells gets one cluster. Set ``spare_clusters`` to the number of such
+tiles. When the grid gives another number, the stage stops and lists the
+tiles that hold enough logic, with their cell counts. ``spare_distance``
+bounds the Manhattan distance between cell centres from any flip-flop to the
+nearest spare of each kind, and ``make check-spares`` holds the layout to it.
+The decaps are the kit's ``decap_cells``.
+
+To set up a spare release, add its name to ``RELEASES`` and set
+``ECO_KIND_RELEASE := spare`` in the root ``Makefile``, then write its
+sign-off configuration. A spare release takes no patch. Its sources are copied
+unchanged from the build that it starts from, and make stops if
+``eco/RELEASE`` holds a ``*.patch`` file. Release 1.3 of ``dbf`` starts from
+release 1.1.
+
+In the release's build, ``flow/eco_stages.mk`` replaces the stages up to
+routing, and ``flow/spare_eco_stages.mk`` runs ``flow/spare_eco.tcl`` for the
+routed stage. The script works in this order:
+
+1. It reads the start release's ``6_final.odb``.
+2. It removes the fill cells and opens incremental global routing.
+3. It finds the grid tiles of the logic. Only cells whose master is of type
+   ``CORE`` count, so taps, antenna diodes and macros are left out.
+4. For each tile it creates the cluster's tie cell and spares at the centre
+   of the tile's logic cells. Spares are named ``spare_NN_KIND_I``, where
+   ``NN`` is the cluster's number from ``00`` and ``I`` the index within the
+   kind. The tie cell is ``spare_NN_tie``, and its low output drives the net
+   ``spare_NN_tie_low``. Every input of every spare is on that net, the
+   flip-flop's clock, reset and data included, and every output is left
+   open.
+5. It legalises the new cells with every cell of the start locked, and sets
+   ``dont_touch`` on the spares, the tie cells and the tie nets.
+6. It ends the incremental global routing and repairs antennas. The script
+   fails if antenna repair adds a cell.
+7. It fills every free interval of each row with decaps, widest first. The
+   sites beside a padded cell and any remainder under three sites are left
+   for fill.
+8. It routes in detail, places fill cells in the rest of the rows and
+   connects the supplies.
+9. It fails if any cell of the start has moved, changed or been removed, fill
+   cells aside.
+10. It checks antennas and design rules, writes the counts to the report and
+    saves ``5_route.odb`` and ``5_route.def``.
+
+The timing check, the timing ECO where needed and the final stage then follow
+as for a functional ECO (steps 7 and 8 of section Functional ECO).
+
+``reports/spare_eco.txt`` lists the clusters and each spare with its master
+and place, the spares by master, the count, sites and area of the decaps,
+their share of the free sites, and the nets whose wire length changed. In
+release 1.3 of ``dbf`` the stage adds 22 clusters with 330 cells (308 spares
+and 22 tie cells), and 162,166 decaps over 1,544,473 sites, which is 98.6% of
+the free sites.
+
+The release's sign-off configuration is built like that of a functional ECO.
+The spare flip-flops are listed under ``except`` of its ``[frozen]`` table,
+because the clock tree comparison counts every added flip-flop as a change to
+the tree, even with its clock tied low. Goals bound ``cells_moved`` (0),
+``cells_added`` (330 for ``dbf``), ``cells_removed`` (0) and
+``nets_rerouted`` (110). Sign-off counts the spares and tie cells as added
+cells, but not the decaps or the fill.
+
+``make signoff`` runs these steps of a spare release, each from the make of
+the release before it:
+
+==============================  ================================================================
+Step                            Contents
+==============================  ================================================================
+``eco-equivalence``             Equivalence of the final netlist with the release's RTL
+``signoff-eco-full``            Sign-off's whole run on the release's configuration
+``eco-check-floorplan``         Floorplan check on the final DEF, with utilisation held to
+                                ``utilisation_window``, and its negative case
+``eco-check-scan``              Scan check and its negative case
+``eco-check-xprop``             Four-state check and its negative case
+``eco-check-rc``                Layer RC check and its negative case
+``eco-check-clocks``            Clock check and its negative case
+``eco-check-spares``            Spare check and its negative case
+``eco-handoff``                 The release's hand-off views and their negative case
+``eco-abstract``                Comparison of the release's abstract ``NAME.lef`` with that of
+                                the start build, which must be equal byte for byte because the
+                                spares and decaps lie under its obstructions
+==============================  ================================================================
+
+``make check-spares`` runs ``flow/check_spares.tcl`` on the final DEF. It
+finds the spares and tie cells by their names and the flip-flops by the kit's
+``flop_pattern``, and it fails in any of these cases:
+
+* The count of a master differs from ``spare_clusters`` times its count in
+  ``spare_cluster``.
+* The number of clusters differs from ``spare_clusters``, a cluster's
+  contents differ from ``spare_cluster``, or a cluster has other than one tie
+  cell.
+* For some master, the largest Manhattan distance from any flip-flop to the
+  nearest spare of that master is over ``spare_distance``.
+* A spare input is not on its cluster's tie-low net, a spare output drives a
+  net, or a tie cell's high output has a load.
+
+In release 1.3 of ``dbf`` the flip-flop farthest from a spare flip-flop lies
+333.9 um away, against the bound of 400 um. ``make check-spares-bad`` copies
+the final DEF without the spare and tie cells whose origin lies in
+``bad_spare_region``, with their pins taken off the nets, and the check must
+fail on the distance bound.
+
+The scan check first lists the flip-flops of the final netlist that lie
+outside the chains of ``reports/scan_chains.txt``. It fails on such a
+flip-flop whose name does not match ``spare_*``, and on a chained flip-flop
+that the netlist lacks. Its negative case also drops the first flip-flop of
+chain ``bad_chain`` from the chain list and expects the check to fail on it.
+The floorplan and clock checks leave decap cells out of utilisation as they
+do fill, and both the final netlist ``6_final.v`` and the hand-off netlist
+``NAME.v`` leave them out.
+
+``make eco-picture`` draws ``reports/6_final_spares.png`` in the release's
+build with the spares marked.
 
 Hand-off views
 --------------
@@ -705,8 +923,8 @@ Hand-off views
 ``make handoff`` (``flow/handoff.mk``) builds the views for the top level in
 ``$(BUILD)/handoff`` from the final database, the final GDS and the ECO
 extraction. Most file names begin with the design name. Its rules follow file
-dates rather than content stamps. When ``ECO_RELEASE`` is set, the ECO's views
-are built first.
+dates rather than content stamps. When a later release exists, its views are
+built first.
 
 =======================================  =================================================================
 File                                     Contents

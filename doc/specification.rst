@@ -733,6 +733,127 @@ the larger macro, ``clk0`` low on its west edge), and its port-1 pins on its
 upper edge. The north row stands upright (N), so its port-0 pins face south
 into the band. The south row is flipped (FS), so its port-0 pins face north.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the layout holds clusters of spare cells, so that a later fix
+can be made by changing metal and vias alone. Each cluster holds the gates that
+fixes of this block's control and datapath logic most often need, one
+flip-flop and the tie cell that holds their inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - In a cluster
+     - Use in a fix
+   * - ``nand2``
+     - ``nand2_2``
+     - 3
+     - enables, decodes and counter terms
+   * - ``nor2``
+     - ``nor2_2``
+     - 3
+     - the same, in the other polarity
+   * - ``inv``
+     - ``inv_2``
+     - 2
+     - polarity changes
+   * - ``aoi21``
+     - ``a21oi_2``
+     - 1
+     - select and hold terms of state logic
+   * - ``oai21``
+     - ``o21ai_2``
+     - 1
+     - the same, in the other polarity
+   * - ``xor2``
+     - ``xor2_2``
+     - 1
+     - comparators, parity and counter bits
+   * - ``mux2``
+     - ``mux2_2``
+     - 1
+     - data selects and bypasses
+   * - ``buffer``
+     - ``buf_8``
+     - 1
+     - long or heavily loaded nets
+   * - ``flop``
+     - ``dfrtp_1``
+     - 1
+     - added state, with the asynchronous active-low reset of the design's
+       registers
+   * - tie
+     - ``conb_1``
+     - 1
+     - holds every spare input low
+
+The gates have drive 2, so that a spare can drive a net to logic a few hundred
+microns away. Release 1.1's change, the largest made so far, took 39 gates,
+of which 17 were two-input NAND and NOR gates (two with an inverted input) and
+6 were XOR or XNOR gates, so two-input NAND and NOR gates take the largest
+share of a cluster.
+
+The bound on the distance from any flip-flop to the nearest spare of each
+master follows from the wire that a fix can afford. A fix that uses a spare
+routes a signal from the logic near a flip-flop to the spare and back, two
+wires of the flip-flop's distance d each. The added wire may take 1.25 ns at
+the slow corner, a tenth of the period. That leaves every endpoint whose slack
+in release 1.1 is 1.5 ns or more (98.9% of them) at least 0.25 ns for the
+spare gate itself. Each wire is driven by a gate of drive 2. At the slow corner such
+a gate's delay rises by 5 to 13.5 ps for every fF of load, 9.6 on average over
+the mix's gates at their slower edge. The routed wire has 0.158 fF/um (met3,
+the largest of met2 to met4 in the fitted layer RC) and 1.67 ohm/um (met2).
+The two wires then cost 2 x 9.6 kOhm x 0.158 fF/um x d plus 2 x 1/2 x 1.67
+ohm/um x 0.144 fF/um x d^2, which reaches 1.25 ns at d = 399 um. The bound
+is 400 um, measured as the Manhattan distance between cell centres. The input
+load of a spare (2 to 5 fF) adds under 0.05 ns and is left in the rounding.
+
+The clusters stand on a square grid of 320 um over the core. Each grid tile
+that holds at least 100 logic cells gets one cluster, placed at the centre of
+its logic cells, so the clusters follow the logic and leave the empty corners
+beside the macros alone. At 320 um the tile's logic lies within about 320 um
+of its centre, under the bound with room for the centre's shift towards dense
+logic. The grid gives 22 clusters, which hold 308 spares and 22 tie cells,
+330 cells in all. That is 0.92% of the 35,920 cells placed in release 1.1 (taps
+and fill aside), the usual order of about 1%, and follows from the bound, the
+pitch and the contents rather than from a chosen share. A larger pitch would
+put flip-flops beyond the bound, and a smaller one would add clusters that no
+flip-flop needs for the bound.
+
+Spares are named ``spare_NN_KIND_I``, where ``NN`` is the cluster's number
+from ``00``, ``KIND`` the kind above and ``I`` the spare's index within its
+kind. The tie cell is ``spare_NN_tie`` and its low output drives the net
+``spare_NN_tie_low``. A fix finds the nearest free spare of a kind by a query
+for ``spare_*_KIND_*`` sorted by distance, taking the first whose output pin
+is on no net. Every spare has ``dont_touch`` set in the database, so that no
+repair sizes, moves or removes it.
+
+Every input of every spare, the flip-flop's clock, data and reset included,
+is tied to its cluster's low net, and every output is left open. The spare
+flip-flops' clock pins are tied rather than hung on leaves of the clock tree.
+A flip-flop on a leaf would load that leaf, change its skew and draw clock
+power in every cycle, for state that nothing reads, and it would change the
+tree that release 1.1 signed off. A fix that uses a spare flip-flop moves its
+clock pin in metal from the tie net to the nearest leaf net of its domain and
+times the leaf again. Its reset pin joins the domain's reset net the same way.
+The spare flip-flops join no scan chain. They capture only constants, a chain
+through them would change the chain lengths and the chain list that the
+release's scan patterns follow, and a fix that uses one cannot stitch it into
+a chain in metal alone. The scan check lists them as the flip-flops outside
+the chains.
+
+Decap fill
+~~~~~~~~~~
+
+From release 1.3 the free rows hold decap cells where one fits, and fill cells
+only in the rest. Each free interval takes the widest decap that fits, from
+``decap_12`` down to ``decap_3``, until less than three sites remain, and fill
+cells close it. The sites beside a tie cell or another padded cell stay fill,
+as the kit's padding asks. Releases 1.0 and 1.1 keep their fill as signed off.
+
 Power
 -----
 
