@@ -31,3 +31,19 @@ dbf-1.1,setup_slack_ns,0.179936
 dbf-1.1,synth_cells,32453
 dbf-1.1,timed_endpoints,29159
 dbf-1.1,wire_length_um,1.47772e+06
+dbf-1.3,bench_steady_end_ns,109025
+dbf-1.3,bench_steady_start_ns,19425
+dbf-1.3,bench_throughput_mpairs_per_s,80
+dbf-1.3,cell_area_um2,376393
+dbf-1.3,core_area_um2,3.17054e+06
+dbf-1.3,die_area_um2,4.31694e+06
+dbf-1.3,excepted_endpoints,1172
+dbf-1.3,exceptions,14
+dbf-1.3,hold_slack_ns,0.138159
+dbf-1.3,max_delays_ns,10
+dbf-1.3,period_ns,12.5
+dbf-1.3,power_mw,81.6013
+dbf-1.3,setup_slack_ns,0.179862
+dbf-1.3,synth_cells,32453
+dbf-1.3,timed_endpoints,29159
+dbf-1.3,wire_length_um,1.47894e+06
