@@ -225,6 +225,44 @@ counter's timing arcs differ slightly from 1.0's.
 
 Release 1.2 changes no view of 1.0 or 1.1.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.1 with spare cells and decap fill added, so that a
+later fix can be made in metal and vias alone. Its function, ports, pins,
+outline, abstract and clock trees are those of 1.1, and no cell of 1.1 has
+moved. It was made as an ECO on 1.1's routed database, and its views come from
+``make handoff`` in its own build folder (``build/dbf-1.3/handoff``).
+
+What changes for you:
+
+- The netlist ``dbf.v`` holds 330 more cells: 22 clusters of 14 spares and a
+  tie cell each, named ``spare_NN_KIND_I`` and ``spare_NN_tie`` (the
+  Hooghly-DBF specification, section Spare cells). Every spare input is tied
+  low and every spare output is open. The 22 spare flip-flops are outside the
+  scan chains, which are unchanged.
+- The free rows hold 162,166 decap cells, on 98.6% of the sites that fill
+  held in 1.1, and fill cells in the rest. The decaps are in the GDS and the
+  physical netlist ``dbf_physical.v`` only, as are taps and fill.
+- Power rises by about 2 uW in sign-off's analysis (81.599 to 81.601 mW).
+  About 0.5 uW is the leakage of the decaps and spares as the kit's typical
+  Liberty gives it, and the rest follows from the moved wires. The static
+  drop is unchanged. The kit's views give no capacitance for the decaps, so
+  no figure for the added decoupling is stated.
+- The router moved the wires of 54 nets near the new cells, four of them clock
+  leaves, so take 1.3's parasitics and timing models with its netlist and
+  GDS.
+
+- The timing models' ``area`` counts the decaps (3,925,304 um2, against
+  1,989,914 um2 in 1.1). Take the block's area from the abstract.
+
+What does not change: the abstract ``dbf.lef`` is byte for byte that of 1.1,
+with the same pins, obstructions and supply straps. The timing models are
+written from 1.3's layout. Their tables differ from 1.1's by up to 10 ps at
+ss and 6 ps at tt, at the largest slews and loads, and each model lies within
+4.5 ps of 1.3's flat timing at every corner, as 1.1's did, against the
+comparison's tolerance of 20 ps.
+
 Estimates
 ---------
 

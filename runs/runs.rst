@@ -198,3 +198,36 @@ figure.
      - 0
      - as F2
      - ``release-1.2.rst``
+   * - D1
+     - working tree before 731861a, spare stage by hand on the working build's 1.1
+     - release 1.3: sign-off without the release bars, FAIL on ``frozen`` (spare
+       flip-flops counted as clock-tree changes) and ``record`` (no row yet)
+     - +0.180
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 330 spares and ties, 162,166 decaps
+     - ``release-1.3.rst``
+   * - D2
+     - 91f3788, working build, ``make signoff`` with ``--record``
+     - releases 1.0, 1.1 and 1.3: SIGNOFF PASS for ``dbf``, ``dbf-1.1`` and
+       ``dbf-1.3``, 48 of 48 steps
+     - +0.180 (1.0, 1.1, 1.3)
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - as D1
+     - ``release-1.3.rst``
+   * - M1
+     - 1f26f7d, clean checkout, ``make signoff`` with ``--release``
+     - releases 1.0, 1.1 and 1.3, release bars: SIGNOFF PASS for ``dbf``,
+       ``dbf-1.1`` and ``dbf-1.3``, 48 of 48 steps; DEFs equal D2's
+     - +0.180 (1.0, 1.1, 1.3)
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - as D1
+     - ``release-1.3.rst``

@@ -8,7 +8,9 @@ interferometric zero crossing. The block `dbf` is implemented flat on sky130hd
 at 80 MHz, with about 36,000 placed cells and seven SRAM macros, on a die of
 2,538.24 x 1,700.76 um.
 
-![Routed layout of dbf](runs/dbf_routed.png)
+| Routed layout (releases 1.0 and 1.1) | Release 1.3, spare clusters in green over the decap fill |
+|---|---|
+| ![Routed layout of dbf](runs/dbf_routed.png) | ![Release 1.3 with the spare clusters marked](runs/dbf-1.3_spares.png) |
 
 ## Releases
 
@@ -17,6 +19,7 @@ at 80 MHz, with about 36,000 placed cells and seven SRAM macros, on a die of
 | 1.0 | commit dd73788 | first release |
 | 1.1 | commit 54f74f4 | DISCARDS stops at 0xFFFF until a beam reset, as a functional ECO on 1.0's routed layout |
 | 1.2 | commit 323734b | flow library split into library, kit and block files; layouts and views of 1.0 and 1.1 unchanged |
+| 1.3 | commit 1f26f7d | 22 clusters of spare cells and decap fill added to 1.1's routed layout, no cell of 1.1 moved |
 
 Release 1.0 stays buildable as it was. Its RTL, bench and constraints are
 unchanged, and `make layout` rebuilds its `6_final.def` with the same checksum
@@ -33,53 +36,71 @@ power grid, clock tree, timing ECO and block-specific check parts stand in
 `blocks/dbf` (flow library guide). The functional ECO stage now compares every
 functional pin of each changed register before it edits the database.
 
-From a clean checkout of commit 323734b, `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` (run L1) rebuilt release 1.0, then the ECO, and ran
-sign-off's whole run with the release bars on both configurations. Both ended
-in `SIGNOFF PASS`: `dbf: 30 passed` and `dbf-1.1: 31 passed`, with `[frozen]`
-holding ports, pins, pin order, outline, placement and clock tree. Every own
-check and negative case of both releases passed (`30 passed, 0 failed`), in 44
-minutes on 8 threads. Both final DEFs have the checksums of R7 and F2, and
-both GDS layouts and every hand-off view equal those of B1, a clean build of
-the release 1.1 documents' commit c422d76, apart from date stamps (run record
-L1). The figures below are L1's and equal F2's. Later commits change only
-documents and run records.
+Release 1.3 adds 22 clusters of 13 spare gates, a spare flip-flop and a tie
+cell each (330 cells), and decaps on 98.6% of the free sites, to release 1.1's
+final database, so that a later fix can be made in metal alone. Its function,
+pins, abstract and clock trees are 1.1's. The spare ECO of
+`flow/spare_eco.tcl` runs in `build/dbf-1.3`, and the release chain of the
+root `Makefile` builds 1.0, then 1.1, then 1.3 (flow library guide, sections
+How make finds the block and Spare ECO). The mix, the 400 um distance bound
+and the count are derived in the Hooghly-DBF specification, section Spare
+cells, and
+the run record of D2 and M1 holds the figures (`runs/release-1.3.rst`).
 
-Releases 1.0 and 1.1 are **signed off**, and release 1.2 rebuilds both
-unchanged. Nothing is on the pending list. The RTL of 1.0 is frozen at commit
-091abf0.
+From a clean checkout of commit 1f26f7d, `make signoff THREADS=8
+SIGNOFF_FLAGS=--release` (run M1) rebuilt releases 1.0, 1.1 and 1.3 and ran
+sign-off's whole run with the release bars on all three configurations:
+`SIGNOFF PASS dbf: 30 passed`, `dbf-1.1: 31 passed` and `dbf-1.3: 31
+passed`, with `[frozen]` holding 1.1's ports, pins, pin order, outline,
+placement and clock tree in 1.3. Every own check and negative case of the
+three releases passed (`48 passed, 0 failed`), the spare check's included, in
+71 minutes on 8 threads. The final DEFs of 1.0 and 1.1 kept the
+checksums of R7 and F2, and 1.3's abstract equals 1.1's byte for byte. The
+figures below are M1's. Later commits change only documents and run records.
 
-| Target | Specification | 1.0 | 1.1 | Run |
-|---|---|---|---|---|
-| Setup, both clocks, both modes, every corner | 12.5 ns and 20 ns | worst slack +0.180 ns | +0.180 ns | L1 sign-off |
-| Hold, both modes, every corner | 0.05 ns uncertainty | worst slack +0.138 ns | +0.138 ns | L1 sign-off |
-| Throughput | 80 M pairs/s | 80.00 M pairs/s | 80.00 M pairs/s | L1, bench `workload` |
-| Tracking loop latency | 15 cycles or fewer | 14 cycles (N = 12) | unchanged | bench `loop` |
-| Size | about 35,000 cells | 32,876 synthesized, 35,916 placed | 32,453 synthesized, 35,920 placed | L1 |
-| Die area (goal) | 4.26 to 4.33 mm2 | 4.317 mm2 | 4.317 mm2 | L1 sign-off |
-| Utilisation | 48%, about 1.5:1 | 48.01%, core 2,518 x 1,679 um | 48.01% | L1, `check-clocks` |
-| Clock skew | 3% of the period | 0.265 ns beam, 0.040 ns fabric at ss | 0.265 ns beam, 0.039 ns fabric | L1, `check-clocks` |
-| Scan | full scan, 8 chains | 8 chains shift, domains apart | the same chains | L1, `check-scan` |
-| Static IR drop | 3% per rail (54 mV) | 0.9 mV (0.05%), estimate | 0.9 mV, estimate | L1 sign-off |
-| Power | | 81.6 mW on the workload, estimate | 81.6 mW, estimate | L1 sign-off |
-| DRC, LVS, antennas | clean | clean | clean | L1 sign-off |
-| Equivalence, RTL check, gate-level runs | pass | pass | pass, against the patched RTL | L1 sign-off |
-| Coverage | sign-off's bars | pass | pass | L1 sign-off |
-| Mutants caught | 85% of all, 70% of control | 96.7% (29 of 30), 85% (17 of 20) | 96.7% (29 of 30), 90% (18 of 20) | L1 sign-off |
-| Pre-route layer R and C | within 5% of the routed extraction | worst 2.0% | worst 2.0% | L1, `check-rc` |
-| Stage setup margins | 95% of endpoints within margin | synthesis 96.3%, placement 99.3%, clock tree 97.5% | no stages of its own | L1, `margins` |
-| Hand-off timing models | within 20 ps of flat timing | within 5 ps at ss, tt, ff | within 5 ps at ss, tt, ff | L1, `handoff` |
-| Control outputs after reset | never unknown | none unknown | none unknown | L1, `check-xprop` |
-| ECO: cells moved (goal) | 0 | | 0 | L1 sign-off, `frozen` |
-| ECO: cells added (goal) | at most 39, the cone | | 39 (35 removed) | L1 sign-off |
-| ECO: nets routed again (goal) | at most 110 | | 101 | L1 sign-off |
+Release 1.2's run L1, a clean checkout of commit 323734b, gave `SIGNOFF PASS`
+for `dbf` and `dbf-1.1` and passed 30 of 30 steps in 44 minutes, with both
+GDS layouts and every hand-off view equal to those of B1, a clean build of
+commit c422d76, apart from date stamps (`runs/release-1.2.rst`).
+
+Releases 1.0, 1.1 and 1.3 are **signed off**, and release 1.2 rebuilds 1.0
+and 1.1 unchanged. Nothing is on the pending list. The RTL of 1.0 is frozen at
+commit 091abf0.
+
+| Target | Specification | 1.0 | 1.1 | 1.3 | Run |
+|---|---|---|---|---|---|
+| Setup, both clocks, both modes, every corner | 12.5 ns and 20 ns | worst slack +0.180 ns | +0.180 ns | +0.180 ns | M1 sign-off |
+| Hold, both modes, every corner | 0.05 ns uncertainty | worst slack +0.138 ns | +0.138 ns | +0.138 ns | M1 sign-off |
+| Throughput | 80 M pairs/s | 80.00 M pairs/s | 80.00 M pairs/s | 80.00 M pairs/s | M1, bench `workload` |
+| Tracking loop latency | 15 cycles or fewer | 14 cycles (N = 12) | unchanged | unchanged | bench `loop` |
+| Size | about 35,000 cells | 32,876 synthesized, 35,916 placed | 32,453 synthesized, 35,920 placed | 36,250 placed (330 spares and ties) | M1 |
+| Die area (goal) | 4.26 to 4.33 mm2 | 4.317 mm2 | 4.317 mm2 | 4.317 mm2 | M1 sign-off |
+| Utilisation | 48%, about 1.5:1 | 48.01%, core 2,518 x 1,679 um | 48.01% | 48.08%, decaps aside | M1, `check-clocks` |
+| Clock skew | 3% of the period | 0.265 ns beam, 0.040 ns fabric at ss | 0.265 ns beam, 0.039 ns fabric | 0.265 ns beam, 0.039 ns fabric | M1, `check-clocks` |
+| Scan | full scan, 8 chains | 8 chains shift, domains apart | the same chains | the same chains; the spare flip-flops `spare_00_flop_0` to `spare_21_flop_0` are the only flip-flops outside them | M1, `check-scan` |
+| Static IR drop | 3% per rail (54 mV) | 0.9 mV (0.05%), estimate | 0.9 mV, estimate | 0.9 mV, estimate | M1 sign-off |
+| Power | | 81.6 mW on the workload, estimate | 81.599 mW, estimate | 81.601 mW, estimate (leakage +0.53 uW) | M1 sign-off |
+| DRC, LVS, antennas | clean | clean | clean | clean, decaps included | M1 sign-off |
+| Equivalence, RTL check, gate-level runs | pass | pass | pass, against the patched RTL | pass, against the patched RTL | M1 sign-off |
+| Coverage | sign-off's bars | pass | pass | pass | M1 sign-off |
+| Mutants caught | 85% of all, 70% of control | 96.7% (29 of 30), 85% (17 of 20) | 96.7% (29 of 30), 90% (18 of 20) | 96.7% (29 of 30), 90% (18 of 20) | M1 sign-off |
+| Pre-route layer R and C | within 5% of the routed extraction | worst 2.0% | worst 2.0% | worst 2.0% | M1, `check-rc` |
+| Stage setup margins | 95% of endpoints within margin | synthesis 96.3%, placement 99.3%, clock tree 97.5% | no stages of its own | no stages of its own | M1, `margins` |
+| Hand-off timing models | within 20 ps of flat timing | within 5 ps at ss, tt, ff | within 5 ps at ss, tt, ff | within 5 ps at ss, tt, ff | M1, `handoff` |
+| Hand-off abstract | | | equal to 1.0's, byte for byte | equal to 1.1's, byte for byte | M1, `next-eco-abstract` and `cmp` |
+| Control outputs after reset | never unknown | none unknown | none unknown | none unknown | M1, `check-xprop` |
+| ECO: cells moved (goal) | 0 | | 0 | 0 | M1 sign-off, `frozen` |
+| ECO: cells added (goal) | 1.1: the cone; 1.3: the clusters | | 39 of at most 39 (35 removed) | 330 of at most 330 (none removed) | M1 sign-off |
+| ECO: nets routed again (goal) | at most 110 | | 101 | 76 (22 tie nets, 54 neighbours) | M1 sign-off |
+| Spares | about 1% of the placed cells, every flip-flop within 400 um of each master | | | 330 cells (0.92%), farthest flip-flop 333.9 um | M1, `next-eco-check-spares` |
+| Decap fill | decaps wherever one fits | | | 162,166 decaps on 98.6% of the free sites | M1, `reports/spare_eco.txt` |
 
 Both correlation figures, the layer R and C and the stage margins, hold on the
 same run as `SIGNOFF PASS`. Power and IR drop rest on the SRAMs' typical-only
 views and 4 mW per macro, so they are estimates; so are the timing of paths
 through the SRAMs and the timing models' minimum periods. The level is flat,
 so flat timing across a hierarchy does not apply. The ECO's bounds are derived
-in the run record of E1.
+in the run record of E1, and 1.3's in that of D2 and M1.
 
 Known weaknesses:
 
@@ -119,6 +140,28 @@ Known weaknesses:
   hand, on two edited netlists, and has no make target.
 - The flow library has served one block. The guide's procedure for the next
   block has not been run on a second one.
+- No fix has used a spare yet, so that a metal-only change can reach every
+  spare kind without base-layer changes rests on the spares' tied inputs and
+  open outputs, not on a trial. The next release's `[frozen]` run with
+  `base_layers` kept will show it.
+- The spare distance bound takes the mean drive of the mix's gates at their
+  slower edge (9.6 kOhm at ss). With the weakest, `a21oi_2` rising at 13.5
+  kOhm, on both wires, the same 1.25 ns would allow about 290 um, and the
+  farthest flip-flop lies 333.9 um from a spare.
+- Every flip-flop has at least one cluster within the bound, but not
+  necessarily two, so a fix larger than one cluster's 14 spares near
+  `u_ahb` must reach further than 400 um for some of them.
+- The kit's views give the decaps no capacitance, so their decoupling is not
+  measured; sign-off's IR check is static. Their leakage is as the kit's
+  typical Liberty gives it (0.0032 nW a cell).
+- The spare stage's own report counts 55 nets whose wire length changed;
+  sign-off counts 76 rerouted nets, which a comparison of the DEFs confirms.
+- `dont_touch` on the spares is set in the database only; the DEF that the
+  checks read does not carry it. Set on a flip-flop, it would stop a clock
+  tree builder, which no later stage of this flow runs.
+- The spare check's negative case takes the core as centred in the die.
+- The release chain has been run with one functional and one spare release.
+  A release on top of 1.3 has not been tried.
 
 ## Tools
 
@@ -140,10 +183,11 @@ coverage, mutants), the flow through placement, the equivalence proof of the
 placed netlist, sign-off's early run on the placed DEF, and the floorplan check
 with its negative case. For release 1.1 it applies the patches and runs
 sign-off's lock, design and bench on the patched copy, the new `discards` test
-on 1.0's RTL, which must fail on DISCARDS, and the long `wrap` test. It needs
-`signoff`, the four team tools, Verilator, OpenROAD, OpenSTA and `patch`. In a
-clean clone of commit 323734b with an empty home folder, `.ci/run` passed (`9
-passed, 0 failed`) in 6 minutes 24 seconds.
+on 1.0's RTL, which must fail on DISCARDS, and the long `wrap` test. For
+release 1.3 it copies 1.1's sources and runs sign-off's lock, design and bench
+on them. It needs `signoff`, the four team tools, Verilator, OpenROAD, OpenSTA
+and `patch`. In a clean clone of commit 1f26f7d with an empty home folder,
+`.ci/run` passed (`10 passed, 0 failed`) in 6 minutes 29 seconds.
 
 ## Build
 
@@ -161,17 +205,23 @@ passed, 0 failed`) in 6 minutes 24 seconds.
 | `make equivalence` | proof of `3_place.v` against the RTL |
 | `make check-floorplan` | the floorplan and scan targets held to the placed DEF |
 | `make handoff` | GDS, LEF abstract, Liberty models at ss, tt and ff, netlists, SPEF, SDC of each mode, read back and compared (`build/dbf/handoff`) |
-| `make signoff` | both releases: the layout, the whole sign-off run, every own check and the hand-off views |
+| `make signoff` | releases 1.0, 1.1 and 1.3: the layouts, the whole sign-off runs, every own check and the hand-off views |
 | `make eco-registers-bad` | release 1.1: the functional ECO stage stopped by a changed register mapped to another kind of flip-flop |
 | `make eco-layout` | release 1.1: the patched copy in `build/dbf-1.1/src`, its synthesis and the functional ECO on 1.0's `6_final.odb`, with `6_final.odb`, `.def`, `.v`, `.gds` in `build/dbf-1.1` and the change list in `reports/functional_eco.txt` |
 | `make signoff-eco-full`, `eco-equivalence` | release 1.1's whole sign-off run and the equivalence proof of its final netlist |
 | `make eco-check-scan` and the other `eco-` checks, `eco-handoff` | own checks and hand-off views of release 1.1, each with its `-bad` negative case |
 | `make eco-bench-release`, `eco-wrap`, `eco-picture` | the new test on 1.0's RTL, the long wrap test, and the ECO's new cells as PNG |
+| `make next-eco-layout` | release 1.3: the copied sources, their synthesis and the spare ECO on 1.1's `6_final.odb`, in `build/dbf-1.3`, with the cluster and decap list in `reports/spare_eco.txt` |
+| `make next-signoff-eco-full`, `next-eco-equivalence` | release 1.3's whole sign-off run and the equivalence proof of its final netlist |
+| `make next-eco-check-spares`, `next-eco-check-floorplan` and the other `next-eco-` checks, `next-eco-handoff`, `next-eco-abstract` | own checks and hand-off views of release 1.3, each with its `-bad` negative case, and the comparison of its abstract with 1.1's |
+| `make next-eco-picture` | release 1.3 with the spare clusters marked, as PNG |
 | `make check-scan`, `check-xprop`, `check-rc`, `check-clocks`, `margins`, `handoff` | own checks, each with a `-bad` negative case |
 | `make fit-rc` | a new layer RC fit from the routed extraction (`blocks/dbf/layer_rc_fitted.tcl`) |
 
-The root `Makefile` names the block folder and includes the flow library's
-`flow/flow.mk`. Stages are redone when their inputs' content changes. Set
+The root `Makefile` names the block folder and the releases with the kind of
+each ECO, and includes the flow library's `flow/flow.mk`. Each release's make
+runs the targets of the release after it with the prefix `eco-`, and those of
+later ones with `next-`. Stages are redone when their inputs' content changes. Set
 `THREADS` to pin the thread count (default 4) and `BUILD` for another build
 folder. `SIGNOFF_FLAGS`
 passes `--release` or `--record` to sign-off's whole run.
@@ -184,10 +234,10 @@ passes `--release` or `--record` to sign-off's whole run.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench and bit-exact reference model |
 | `constraints/` | constraints of the `func` and `shift` modes |
-| `flow/` | the flow library: technology set-up, layout stages, functional ECO, extraction, checks and hand-off views; the sky130hd kit file in `flow/kits` |
+| `flow/` | the flow library: technology set-up, layout stages, functional and spare ECOs, extraction, checks and hand-off views; the sky130hd kit file in `flow/kits` |
 | `blocks/dbf/` | `dbf`'s settings, macro placement, pins, power grid, clock tree, timing ECO, floorplan rules, layer RC fit, scan harness and four-state bench |
 | `tests/` | the scan shift bench; `tests/cases` holds the edits that make each negative case (no test file is taken from elsewhere, so there is no `tests/fixtures`) |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configurations of both releases, their shared settings, locked limits, pending items |
-| `eco/` | each release's patches against the frozen sources, its list of changed registers and its own tests |
+| `signoff/` | sign-off configurations of releases 1.0, 1.1 and 1.3, their shared settings, locked limits, pending items |
+| `eco/` | each functional release's patches against the sources before it, its list of changed registers and its own tests (release 1.3 takes none) |
 | `runs/` | run table, run records, pictures and recorded sign-off figures |
