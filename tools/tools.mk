@@ -47,6 +47,18 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.md5
 	@exit $$(cat $(BUILD)/logs/1_synth.rc)
 	@grep -h "FLOW-040" $(BUILD)/reports/synth.log
 
+# Synthesis onto the spare kinds, for a metal ECO: sources, netlist, log
+spare_synthesize = { SPARE_SYNTH_OUT=$(2) $(SYNTH) tools/spare_synth.tcl $(1) > $(3) 2>&1; } \
+  || { tail -5 $(3); echo "spare synth: FAIL, see $(3)"; exit 1; }
+
+$(STAMPS)/spare_synth.md5: FORCE | $(TECH_OUTPUTS)
+	$(call content_stamp,$(RTL_FILES) $(CONSTRAINTS) tools/spare_synth.tcl $(SETTINGS) $(STAMPS)/tech.md5,$(SYNTH_VERSION))
+
+$(BUILD)/1_spare_synth.v: $(STAMPS)/spare_synth.md5
+	@mkdir -p $(BUILD)/reports
+	$(call spare_synthesize,$(RTL_FILES),$@,$(BUILD)/reports/spare_synth.log)
+	@grep -h "FLOW-040" $(BUILD)/reports/spare_synth.log
+
 # Equivalence
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the build folder's real path with every input one folder below.
