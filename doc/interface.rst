@@ -230,8 +230,10 @@ Register map
      - ID
      - RO
      - 31:0
-     - 0x0DBF0001
-     - block identifier
+     - 0x0DBF0101
+     - block identifier: 0x0DBF in bits 31:16, metal revision in bits 15:8,
+       base-layer revision in bits 7:0. From release 1.4 it reads 0x0DBF0101;
+       releases 1.0 to 1.3 read 0x0DBF0001
    * - 0x004
      - COMMIT
      - WO
@@ -241,12 +243,15 @@ Register map
        set; reads 0
    * - 0x008
      - STATUS
-     - RO
-     - 0, 1
+     - RO; bit 2 RW1C
+     - 0, 1, 2
      - 0
      - bit 0: a commit is pending; bit 1: a transfer is in progress (the
        request is high). After reset the defaults are sent as a pending
-       commit, so STATUS reads non-zero for about ten fabric cycles
+       commit, so STATUS reads non-zero for about ten fabric cycles.
+       Bit 2, from release 1.4: commit replaced, set when a COMMIT write
+       finds bit 0 set; writing 1 clears it, writing 0 leaves it. Releases
+       1.0 to 1.3 read 0 in bit 2
    * - 0x010
      - LOOP_GAIN
      - RW
@@ -327,6 +332,13 @@ and sent after it, and the newest commit wins. After STATUS reads 0, every
 segment whose first pair is accepted from then on uses the new set. A segment
 that starts during the transfer uses either the old or the new set, whole.
 
+From release 1.4, a COMMIT that finds STATUS bit 0 set replaces the pending set
+and sets STATUS bit 2, so software can tell that a set was lost. Bit 2 stays
+set until a write of 1 to it or a fabric reset. A COMMIT in the cycle in which
+the pending set is loaded into the holding register also sets bit 2, although
+that set is sent; software that must tell the two apart waits for bit 0 to
+read 0 before it writes COMMIT.
+
 Resets
 ------
 
@@ -339,17 +351,23 @@ Resets
      - All samples in flight are dropped and the segment buffer is emptied.
        ``in_ready``, ``cb_valid`` and ``det_valid`` are 0 within one cycle
        of the reset reaching the domain. The beam-domain counters clear.
+   * - ``beam_rst_n`` low or released, from release 1.4
+     - STATUS bit 2 keeps its value: it is fabric state.
    * - ``beam_rst_n`` released
      - After two ``beam_clk`` edges the clear sweep runs for 512 cycles. The
        beam domain asks the fabric side for the last committed set. When both
        are done, ``in_ready`` rises, and a pair offered in the first cycle of
        ``in_ready`` is taken. The first segment of every beam is seeded.
    * - ``fabric_rst_n`` low
-     - The registers return to their defaults. The beam domain runs on with its
-       current set. The slave returns ``hreadyout`` 1 and ``hrdata`` 0.
+     - The registers return to their defaults, STATUS bit 2 (from release 1.4)
+       included. The beam domain runs on with its current set. The slave
+       returns ``hreadyout`` 1 and ``hrdata`` 0.
    * - ``fabric_rst_n`` released
      - The defaults become the committed set and are sent to the beam domain
-       as one set. A transfer in the first cycle after release is taken.
+       as one set. A transfer in the first cycle after release is taken. The
+       defaults are pending until they are loaded in the fifth cycle, so from
+       release 1.4 a COMMIT whose data phase falls in the first five cycles
+       sets STATUS bit 2.
    * - both held in reset
      - The beam domain waits with ``in_ready`` 0 until the fabric side has sent
        its set.
@@ -380,6 +398,24 @@ Where requests meet
      - writes use even cycles and reads odd cycles; they never meet
    * - a tag change inside a segment
      - the partial segment is discarded, the pair starts a new segment
+   * - from release 1.4: COMMIT that finds STATUS bit 0 set
+     - the pending set is replaced and STATUS bit 2 is set
+   * - from release 1.4: COMMIT in the cycle that the pending set is loaded for
+       sending
+     - the loaded set is sent, the new one is pending, and STATUS bit 2 is set
+   * - from release 1.4: set and clear of STATUS bit 2
+     - never in one cycle (each is a write to its own register); in
+       consecutive transfers the later one wins
+   * - from release 1.4: write of 1 to STATUS bit 2, then a read of STATUS in
+       the next transfer
+     - the read returns bit 2 clear, as for any written register; a read after
+       a COMMIT that sets the flag returns bit 2 set
+   * - from release 1.4: fabric reset while STATUS bit 2 is set
+     - the flag clears; after release the defaults are pending, and a COMMIT
+       whose data phase falls in the first five cycles after release sets it
+       again
+   * - from release 1.4: beam reset while STATUS bit 2 is set
+     - the flag stays set
    * - the first cycle after each reset
      - beam: a pair is taken in the first cycle of ``in_ready``; fabric: an
        AHB-Lite transfer is taken in the first cycle after release

@@ -481,7 +481,8 @@ that crosses through a synchroniser. The fabric side then sends the holding
 register again without reloading it, so the beam domain resumes with the last
 committed set, never with registers that were written but not committed. A
 commit that arrives while a transfer is busy stays pending and is sent when the
-handshake is idle. A second commit before then replaces the pending one.
+handshake is idle. A second commit before then replaces the pending one, and
+from release 1.4 sets the commit replaced flag (see Status counters).
 
 Status counters
 ~~~~~~~~~~~~~~~
@@ -501,6 +502,50 @@ A fabric reset clears the snapshot, and a beam reset leaves it as it was: reads
 during a beam reset and just after it return the last snapshot, until the
 crossing, which restarts a settle count of four beam cycles after the release,
 brings the cleared counters across.
+
+Commit replaced flag
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4, STATUS bit 2 tells software that a commit replaced a set
+that was still pending, so that the lost set does not go without trace. The
+flag is a fabric-domain register. It is set when a COMMIT write (a write of 1
+to COMMIT bit 0) finds STATUS bit 0 set. It stays set until software writes 1
+to STATUS bit 2 (STATUS is RW1C for that bit alone; writes to bits 0 and 1 do
+nothing), and a fabric reset clears it. A beam reset leaves it, since it is
+fabric state.
+
+The flag reads STATUS bit 0 as it stands in the COMMIT's data phase. In the one
+cycle in which the pending set is loaded into the holding register, bit 0 is
+still set, so a COMMIT in that cycle sets the flag although the older set is
+sent. The flag then reports a replacement that did not happen. Software that
+must tell the two apart reads STATUS bit 0 as 0 before it writes COMMIT. An
+exact rule, which leaves the flag clear in that cycle, maps onto 22 spares with
+three OAI gates, and the third free OAI spare lies 467 um from its logic,
+beyond the spares' distance bound, so release 1.4 keeps the plain rule. After a
+fabric reset the defaults are pending until the settle count of four fabric
+cycles has run out and they are loaded in the fifth, so a COMMIT whose data
+phase falls in any of the first five cycles after the release sets the flag.
+
+Like the configuration registers, a read of STATUS returns bit 2 as it will be
+after the write in the same cycle, so a read in the transfer that follows a
+COMMIT or a clear shows its effect. A set and a clear never come in one cycle,
+since each is a write to its own register and the slave takes one write a
+cycle. In consecutive transfers the later write wins: a COMMIT after a clear
+leaves the flag set, a clear after a COMMIT leaves it clear. In release 1.0 to
+1.3, STATUS bit 2 reads 0 and a write to STATUS does nothing.
+
+Block identifier
+~~~~~~~~~~~~~~~~
+
+ID reads 0x0DBF in bits 31:16. Bits 15:8 count the metal revisions made on
+release 1.3's base layers, and bits 7:0 hold the base-layer revision, which is
+1 in every release so far. Releases 1.0 to 1.3 read 0x0DBF0001, since the rule
+dates from release 1.4; release 1.1's change to DISCARDS left the ID as it was.
+Release 1.4, the first metal revision, reads 0x0DBF0101. Each later metal
+revision on the same base layers adds 1 to bits 15:8, and a release with new
+base layers and a changed register map adds 1 to bits 7:0 and sets bits 15:8
+to 0, so software can tell release 1.4 and every later revision from the ones
+before it.
 
 Scan and clock gating
 ---------------------
