@@ -194,9 +194,24 @@ proc is_open {iterm} {
   expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)}
 }
 
+# Take a spare whose output drives logic as used
+# A fix joins a used spare's inputs to the logic, so only the unused spares
+# must stay tied and open.
+proc is_used {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && ![is_open $iterm]} { return 1 }
+  }
+  return 0
+}
+
 set tie_errors 0
+set used [dict create]
 foreach spare $spares {
   lassign $spare inst cluster kind
+  if {[is_used $inst]} {
+    dict lappend used $kind $inst
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
     set pin "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -225,21 +240,38 @@ foreach spare $spares {
   }
 }
 
-# Check that the high output of every tie is unloaded
+# Check that the high output of every tie drives no more than used spares
+# A fix may hold a used spare's input high from its own cluster's tie.
 dict for {cluster cluster_ties} $ties {
   foreach inst $cluster_ties {
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isOutputSignal]} continue
-      if {[[$iterm getMTerm] getName] eq $tie_low_pin} continue
-      if {![is_open $iterm]} {
-        fail "[$inst getName]/[[$iterm getMTerm] getName] drives [[$iterm getNet] getName]"
-        incr tie_errors
+      if {[[$iterm getMTerm] getName] eq $tie_low_pin || [is_open $iterm]} continue
+      foreach load [[$iterm getNet] getITerms] {
+        set load_inst [$load getInst]
+        if {$load_inst eq $inst} continue
+        if {![string match spare_${cluster}_* [$load_inst getName]] || ![is_used $load_inst]} {
+          fail "[$inst getName]/[[$iterm getMTerm] getName] drives [[$load_inst getName]]/[[$load getMTerm] getName], which is no used spare of cluster $cluster"
+          incr tie_errors
+        }
       }
     }
   }
 }
+foreach {kind master} $spare_masters {
+  set count [expr {[dict exists $used $kind] ? [llength [dict get $used $kind]] : 0}]
+  set all [expr {[dict exists $total $kind] ? [dict get $total $kind] : 0}]
+  puts "spares: $kind $master $count used, [expr {$all - $count}] free"
+}
+dict for {kind insts} $used {
+  foreach inst $insts {
+    set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    puts "spares: used [$inst getName] [[$inst getMaster] getName] drives [[$output getNet] getName]"
+  }
+}
+set unused [expr {[llength $spares] - [llength [concat {*}[dict values $used]]]}]
 if {$tie_errors == 0 && [llength $spares] > 0} {
-  puts "spares: every spare input is on its cluster's $tie_low_pin and every spare output is open"
+  puts "spares: every input of the $unused unused spares is on its cluster's $tie_low_pin and every output of them is open"
 }
 
 if {$failures > 0} {

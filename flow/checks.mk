@@ -48,20 +48,27 @@ check-scan-bad: $(BUILD)/6_final.v
 	  || { echo "check: the check failed, but not on $$flop"; exit 1; }; \
 	echo "check: the flip-flop left out of the chain list was caught"
 
-# Sample the control outputs after reset, on the RTL and the synthesized netlist
+# Sample the control outputs after reset, on the RTL and the netlists
+# A metal ECO's build adds its final netlist, whose new state lives in spare
+# cells that no synthesized netlist holds.
 XPROP_RTL ?= $(RTL_FILES)
 XPROP_LOG ?= $(BUILD)/logs/check_xprop
+XPROP_NETLISTS ?= $(BUILD)/1_synth.v
 
-check-xprop: $(BUILD)/1_synth.v
-	@failed=0; \
+check-xprop: $(XPROP_NETLISTS)
+	@failed=0; runs=1; \
 	echo "xprop: RTL"; \
 	$(call simulate,$(XPROP_TOP),$(SIM_MODELS) $(XPROP_RTL) $(XPROP_BENCH),$(XPROP_LOG)_rtl.log) \
 	  && grep -q "^xprop: PASS" $(XPROP_LOG)_rtl.log || failed=$$((failed + 1)); \
-	echo "xprop: synthesized netlist $<"; \
-	$(call simulate,$(XPROP_TOP),$(SIM_MODELS) $< $(XPROP_BENCH),$(XPROP_LOG)_synth.log,+define+NETLIST) \
-	  && grep -q "^xprop: PASS" $(XPROP_LOG)_synth.log || failed=$$((failed + 1)); \
-	if [ $$failed -gt 0 ]; then echo "xprop: FAIL in $$failed of 2 runs"; exit 1; fi; \
-	echo "xprop: PASS in both runs"
+	for netlist in $(XPROP_NETLISTS); do \
+	  runs=$$((runs + 1)); \
+	  log=$(XPROP_LOG)_$$(basename $$netlist .v).log; \
+	  echo "xprop: netlist $$netlist"; \
+	  $(call simulate,$(XPROP_TOP),$(SIM_MODELS) $$netlist $(XPROP_BENCH),$$log,+define+NETLIST) \
+	    && grep -q "^xprop: PASS" $$log || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "xprop: FAIL in $$failed of $$runs runs"; exit 1; fi; \
+	echo "xprop: PASS in all $$runs runs"
 
 # Show that the check fails on RTL whose register lost its reset
 BAD_RESET_REGISTER := $(call setting,bad_reset_register)

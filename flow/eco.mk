@@ -2,13 +2,14 @@
 # The next release is built in a folder of its own beside the first
 # release's, from this build's final database. A functional ECO applies the
 # patches in eco/RELEASE to a copy of this build's sources. A spare ECO takes
-# the sources over unchanged and adds spare cells and decap fill. The next
-# release's make runs with its release named, so that the release after it
+# the sources over unchanged and adds spare cells and decap fill. A metal ECO
+# applies its patches and maps the changed logic onto the spare cells in
+# metal and vias alone. The next release's make runs with its release named, so that the release after it
 # is built on it in turn.
 
 ECO_KIND := $(ECO_KIND_$(ECO_RELEASE))
-ifeq ($(filter functional spare,$(ECO_KIND)),)
-$(error release $(ECO_RELEASE) names no ECO kind, functional or spare, in ECO_KIND_$(ECO_RELEASE))
+ifeq ($(filter functional spare metal,$(ECO_KIND)),)
+$(error release $(ECO_RELEASE) names no ECO kind, functional, spare or metal, in ECO_KIND_$(ECO_RELEASE))
 endif
 ECO_BUILD := $(RELEASE_BUILD)-$(ECO_RELEASE)
 ECO_SOURCES := $(ECO_BUILD)/src
@@ -25,8 +26,8 @@ MACRO_MODELS := $(call setting,macro_models)
 SRAM_MODELS := $(addprefix $(ECO_BUILD)/sim/,$(notdir $(MACRO_MODELS)))
 BENCH_MODELS := $(filter-out $(MACRO_MODELS),$(SIM_MODELS)) $(SRAM_MODELS)
 
-.PHONY: eco-picture eco-sources eco-layout eco-registers-bad eco-equivalence eco-handoff eco-handoff-bad eco-abstract \
-  signoff-eco-function signoff-eco-full
+.PHONY: eco-picture eco-sources eco-layout eco-registers-bad eco-metal-bad eco-check-metal eco-equivalence \
+  eco-handoff eco-handoff-bad eco-abstract signoff-eco-function signoff-eco-full
 
 # Copy the sources and apply the patches
 $(ECO_BUILD)/stamps/sources.md5: FORCE
@@ -35,7 +36,7 @@ $(ECO_BUILD)/stamps/sources.md5: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: sources of $(ECO_RELEASE) changed"; fi
 
 $(ECO_SOURCES)/design.json: $(ECO_BUILD)/stamps/sources.md5
-ifeq ($(ECO_KIND),functional)
+ifneq ($(ECO_KIND),spare)
 	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/$(ECO_RELEASE)"; exit 1; }
 else
 	@test -z "$(ECO_PATCHES)" || { echo "eco: a spare ECO takes no patch, but eco/$(ECO_RELEASE) holds $(ECO_PATCHES)"; exit 1; }
@@ -92,6 +93,37 @@ eco-registers-bad: eco-layout
 	@echo "check: the other kind of flip-flop was caught"
 endif
 
+ifeq ($(ECO_KIND),metal)
+# Show that the stage stops on a cone that needs more spares than the design holds
+# The shortage patch goes on top of the release's patches in a scratch copy,
+# and the stage runs on the copy's netlist in a scratch folder that borrows
+# the ECO build's technology files.
+SHORTAGE := $(ECO_BUILD)/scratch/shortage
+SHORTAGE_PATCH := tests/cases/spare_shortage.patch
+SHORTAGE_KIND := xor2
+SHORTAGE_RTL = $(patsubst $(ECO_SOURCES)/%,$(SHORTAGE)/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SOURCES)/design.json))
+
+eco-metal-bad: eco-layout
+	rm -rf $(SHORTAGE)
+	mkdir -p $(SHORTAGE)
+	ln -s $(abspath $(ECO_BUILD)/tech) $(SHORTAGE)/tech
+	cp -r $(ECO_SOURCES)/rtl $(SHORTAGE)/rtl
+	patch --no-backup-if-mismatch --forward -s -d $(SHORTAGE) -p1 < $(SHORTAGE_PATCH)
+	$(call spare_synthesize,$(SHORTAGE_RTL),$(SHORTAGE)/1_spare_synth.v,$(SHORTAGE)/spare_synth.log)
+	@if BUILD=$(SHORTAGE) ECO_BASE=$(BUILD) METAL_NETLIST=$(SHORTAGE)/1_spare_synth.v ECO_PREFIX=eco_$(subst .,_,$(ECO_RELEASE)) \
+	    $(PNR) -exit flow/metal_eco.tcl > $(SHORTAGE)/metal_eco.log 2>&1; then \
+	  grep "metal eco:" $(SHORTAGE)/metal_eco.log | tail -4; echo "check: the cone beyond the spares passed"; exit 1; \
+	fi
+	@grep "metal eco:" $(SHORTAGE)/metal_eco.log | tail -3
+	@grep -q "metal eco: the cones need [0-9]* spares of kind $(SHORTAGE_KIND), and the design holds" $(SHORTAGE)/metal_eco.log \
+	  || { echo "check: the stage failed, but not on the $(SHORTAGE_KIND) spares"; exit 1; }
+	@echo "check: the cone beyond the $(SHORTAGE_KIND) spares was caught"
+
+# Report the timing of the paths through the used spares
+eco-check-metal: eco-layout
+	$(ECO_MAKE) check-metal
+endif
+
 # Sign-off of the ECO
 signoff-eco-function: eco-sources
 	$(SIGNOFF) run $(ECO_CONFIG) -D build=$(ECO_BUILD) -D base=$(BUILD) --only lock,design,bench \
@@ -140,6 +172,10 @@ ECO_CHECK_STEPS := eco-check-scan eco-check-scan-bad eco-check-xprop eco-check-x
 ifeq ($(ECO_KIND),functional)
 ECO_SIGNOFF_STEPS := eco-layout eco-registers-bad eco-equivalence signoff-eco-full $(ECO_CHECK_STEPS) \
   eco-handoff eco-handoff-bad $(ECO_TEST_STEPS)
+else ifeq ($(ECO_KIND),metal)
+ECO_SIGNOFF_STEPS := eco-layout eco-metal-bad eco-equivalence signoff-eco-full eco-check-floorplan eco-check-floorplan-bad \
+  $(ECO_CHECK_STEPS) eco-check-spares eco-check-spares-bad eco-check-metal eco-handoff eco-handoff-bad eco-abstract \
+  $(ECO_TEST_STEPS)
 else
 ECO_SIGNOFF_STEPS := eco-layout eco-equivalence signoff-eco-full eco-check-floorplan eco-check-floorplan-bad \
   $(ECO_CHECK_STEPS) eco-check-spares eco-check-spares-bad eco-handoff eco-handoff-bad eco-abstract $(ECO_TEST_STEPS)
@@ -166,6 +202,11 @@ $(ECO_BUILD)/reports/6_final_eco.png: flow/picture_eco.tcl | eco-layout
 	  openroad -no_splash -gui -exit flow/picture_eco.tcl
 
 eco-picture: $(ECO_BUILD)/reports/6_final_eco.png
+else ifeq ($(ECO_KIND),metal)
+$(ECO_BUILD)/reports/6_final_metal.png: flow/picture_metal.tcl | eco-layout
+	BUILD=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture_metal.tcl
+
+eco-picture: $(ECO_BUILD)/reports/6_final_metal.png
 else
 $(ECO_BUILD)/reports/6_final_spares.png: flow/picture_spares.tcl | eco-layout
 	BUILD=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture_spares.tcl

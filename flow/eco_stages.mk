@@ -22,6 +22,9 @@ $(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(STAMPS)/eco.md5
 	@if grep -q '^misses 0$$' $(BUILD)/reports/5_route_misses.txt; then \
 	  echo "eco: nothing misses, so the changed layout is the ECO's result"; \
 	  cp $(BUILD)/5_route.odb $(BUILD)/5_eco.odb && cp $(BUILD)/5_route.def $(BUILD)/5_eco.def; \
+	elif [ "$(ECO_KIND_$(RELEASE))" = metal ]; then \
+	  echo "eco: FAIL, the metal ECO misses timing, and only other spares can mend it, since it adds no cell"; \
+	  grep -m5 . $(BUILD)/reports/5_route_misses.txt; exit 1; \
 	else \
 	  echo "eco: timing misses, running the timing ECO"; \
 	  { BUILD=$(BUILD) THREADS=$(THREADS) $(PNR) -exit $(BLOCK_DIR)/eco.tcl 2>&1; echo $$? > $(BUILD)/logs/5_eco.rc; } \

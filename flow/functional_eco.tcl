@@ -32,60 +32,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # Read the patched netlist
-# The synthesized netlist is flat, one pin to a line, and joins SRAM buses
-# by concatenation, most significant bit first.
-proc netlist_name {text} {
-  set text [string trim $text]
-  if {[string index $text 0] eq "\\"} { set text [string range $text 1 end] }
-  return $text
-}
-
-proc read_netlist {path} {
-  set channel [open $path]
-  set lines [split [read $channel] \n]
-  close $channel
-  set cells [dict create]
-  set connections [dict create]
-  set inputs [dict create]
-  set instance ""
-  foreach line $lines {
-    if {$instance eq ""} {
-      if {[regexp {^\s*input\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)\s*;} $line -> msb lsb port]} {
-        if {$msb eq ""} {
-          dict set inputs $port 1
-        } else {
-          for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} { dict set inputs "$port\[$bit\]" 1 }
-        }
-      } elseif {[regexp {^\s+(\S+)\s+(\\\S+|\S+)\s+\($} $line -> master name]} {
-        set instance [netlist_name $name]
-        dict set cells $instance $master
-        set pins {}
-      }
-      continue
-    }
-    if {[regexp {^\s*\.(\w+)\((.*)\),?\s*$} $line -> pin value]} {
-      set value [string trim $value]
-      if {$value eq ""} continue
-      if {[string index $value 0] eq "\{"} {
-        set bits [lmap item [split [string trim $value "{} "] ,] { netlist_name $item }]
-        set width [llength $bits]
-        foreach net $bits {
-          incr width -1
-          lappend pins "$pin\[$width\]" $net
-        }
-      } else {
-        lappend pins $pin [netlist_name $value]
-      }
-      foreach {pin_name net} [lrange $pins end-1 end] {
-        if {[regexp {^\d+'} $net]} { error "functional eco: constant $net on $instance/$pin_name is not supported" }
-      }
-    } elseif {[regexp {^\s*\);} $line]} {
-      dict set connections $instance $pins
-      set instance ""
-    }
-  }
-  list $cells $connections $inputs
-}
+source flow/netlist.tcl
 
 set start [clock seconds]
 lassign [read_netlist $patched_netlist] new_cells new_connections new_inputs

@@ -2,7 +2,7 @@
 # The patched netlist is synthesized in this build, and the ECO script
 # copies the changed registers' cones into the database.
 
-FUNCTIONAL_ECO_SCRIPTS := flow/functional_eco.tcl
+FUNCTIONAL_ECO_SCRIPTS := flow/functional_eco.tcl flow/netlist.tcl
 ECO_PREFIX ?= eco
 
 $(STAMPS)/functional_eco.md5: FORCE | $(BUILD)/1_synth.v tech

@@ -87,7 +87,7 @@ $(BUILD)/reports/%.png: $(BUILD)/%.def flow/picture.tcl
 	$(call run_layout,QT_QPA_PLATFORM=offscreen STAGE=$* openroad -no_splash -gui -exit flow/picture.tcl,picture_$*)
 
 .PHONY: floorplan place cts route eco final layout margins margins-bad picture picture-final check-floorplan check-floorplan-bad \
-  fit-rc check-rc check-rc-bad check-clocks check-clocks-bad check-spares check-spares-bad
+  fit-rc check-rc check-rc-bad check-clocks check-clocks-bad check-spares check-spares-bad check-metal
 
 floorplan: $(BUILD)/2_floorplan.odb
 
@@ -196,6 +196,10 @@ check-floorplan-bad: $(BUILD)/$(FLOORPLAN_STAGE).def
 	else \
 	  echo "check: the flipped macro was caught"; \
 	fi
+
+# Time the paths through the spares that a metal ECO used
+check-metal: $(BUILD)/6_final.odb $(BUILD)/5_eco_ss.spef
+	$(call run_layout,$(PNR) -exit flow/check_metal.tcl,check_metal)
 
 # Hold the spare clusters to their count, distance bound and ties
 check-spares: $(BUILD)/6_final.def

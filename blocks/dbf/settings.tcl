@@ -108,6 +108,16 @@ set spare_min_cells 100
 set spare_clusters 22
 set spare_distance 400.0
 
+# Metal ECO on the spares
+# New wires keep to met1 to met3, and every layer and cut above is held as
+# in the start layout. The binding estimates each changed net's slew at the
+# slow corner as the factor times the driver's resistance (kOhm) times the
+# half perimeter of its pins (um), fitted to the first routed 1.4 layout,
+# and keeps it under the transition limit less the margin.
+set metal_route_layers {met1 met3}
+set metal_slew_factor 2.5e-4
+set metal_slew_margin 0.1
+
 # Hand-off interfaces: name, clock, inputs, outputs
 set handoff_interfaces {
   "beam input" beam_clk {in_valid in_data[*] in_beam[*] in_swath in_segment[*]} {in_ready}

@@ -110,6 +110,7 @@ module xprop_tb;
   int unknown_det_valid;
   int unknown_hreadyout;
   int unknown_hresp;
+  int unknown_status;
 
   function automatic void note_unknown(string name, logic value, ref int count);
     if ($isunknown(value)) begin
@@ -155,14 +156,21 @@ module xprop_tb;
     beam_rst_n = 1'b1;
     $display("xprop: resets released at %0.1f ns", $realtime);
 
-    // Read the identifier once the bus is out of reset
+    // Read the identifier and the status once the bus is out of reset
+    // The status bits, the commit replaced flag among them, are state that
+    // the fabric reset must set.
     @(posedge fabric_clk);
     ahb_hsel <= 1'b1;
     ahb_htrans <= 2'b10;
     ahb_haddr <= 12'h000;
     @(posedge fabric_clk);
+    ahb_haddr <= 12'h008;
+    @(posedge fabric_clk);
     ahb_hsel <= 1'b0;
     ahb_htrans <= 2'b00;
+    @(negedge fabric_clk);
+    $display("xprop: STATUS reads %b after the fabric reset", ahb_hrdata[2:0]);
+    note_unknown("STATUS bits 2:0", ^ahb_hrdata[2:0], unknown_status);
 
     // Wait out the clear sweep and the configuration transfer
     waited = 0;
@@ -192,10 +200,10 @@ module xprop_tb;
     sampling = 1'b0;
 
     unknown_total = unknown_in_ready + unknown_cb_valid + unknown_cb_last + unknown_det_valid
-                    + unknown_hreadyout + unknown_hresp;
+                    + unknown_hreadyout + unknown_hresp + unknown_status;
     $display("xprop: %0d beam and %0d fabric cycles sampled", beam_samples, fabric_samples);
-    $display("xprop: X or Z cycles: in_ready %0d, cb_valid %0d, cb_last %0d, det_valid %0d, ahb_hreadyout %0d, ahb_hresp %0d",
-             unknown_in_ready, unknown_cb_valid, unknown_cb_last, unknown_det_valid, unknown_hreadyout, unknown_hresp);
+    $display("xprop: X or Z cycles: in_ready %0d, cb_valid %0d, cb_last %0d, det_valid %0d, ahb_hreadyout %0d, ahb_hresp %0d, STATUS %0d",
+             unknown_in_ready, unknown_cb_valid, unknown_cb_last, unknown_det_valid, unknown_hreadyout, unknown_hresp, unknown_status);
     if (unknown_total > 0 || accepted == 0) begin
       $error("xprop: FAIL, %0d sampled cycles with an unknown control output, %0d pairs accepted", unknown_total, accepted);
     end else begin

@@ -107,6 +107,7 @@ set spare_masters {
     flop sky130_fd_sc_hd__dfrtp_1
 }
 set tie_low_pin LO
+set tie_high_pin HI
 
 # Scan twins
 # Each flip-flop has a scan twin of the same drive, named with an s before

@@ -35,9 +35,27 @@ dict for {name master} $flops {
   if {![dict exists $chained $name]} { lappend outside $name }
 }
 puts "scan: [dict size $flops] flip-flops, [expr {[dict size $flops] - [llength $outside]}] in the chains, [llength $outside] outside"
+# Tell used spares from unused ones by their output
+# A used spare flip-flop holds functional state that no chain reaches.
+proc output_net {text name} {
+  set start [string first " $name " $text]
+  if {$start < 0} { set start [string first "\\$name " $text] }
+  if {$start < 0} { return "" }
+  set body [string range $text $start [string first ";" $text $start]]
+  if {[regexp {\.Q\(\s*([^)\s]+)\s*\)} $body -> net]} { return $net }
+  return ""
+}
+
+set used 0
 foreach name [lsort $outside] {
   if {[string match $spare_pattern $name]} {
-    puts "scan: outside the chains, spare $name ([dict get $flops $name])"
+    set net [output_net $text $name]
+    if {$net ne ""} {
+      puts "scan: outside the chains, used spare $name ([dict get $flops $name]) drives $net, untested by scan"
+      incr used
+    } else {
+      puts "scan: outside the chains, spare $name ([dict get $flops $name])"
+    }
   } else {
     puts "scan: FAIL, $name ([dict get $flops $name]) is in no chain and is no spare"
     incr failures
