@@ -47,3 +47,19 @@ dbf-1.3,setup_slack_ns,0.179862
 dbf-1.3,synth_cells,32453
 dbf-1.3,timed_endpoints,29159
 dbf-1.3,wire_length_um,1.47894e+06
+dbf-1.4,bench_steady_end_ns,109025
+dbf-1.4,bench_steady_start_ns,19425
+dbf-1.4,bench_throughput_mpairs_per_s,80
+dbf-1.4,cell_area_um2,376393
+dbf-1.4,core_area_um2,3.17054e+06
+dbf-1.4,die_area_um2,4.31694e+06
+dbf-1.4,excepted_endpoints,1172
+dbf-1.4,exceptions,14
+dbf-1.4,hold_slack_ns,0.137788
+dbf-1.4,max_delays_ns,10
+dbf-1.4,period_ns,12.5
+dbf-1.4,power_mw,81.6069
+dbf-1.4,setup_slack_ns,0.167935
+dbf-1.4,synth_cells,33103
+dbf-1.4,timed_endpoints,29163
+dbf-1.4,wire_length_um,1.48466e+06
