@@ -35,6 +35,7 @@ File                                 Contents
                                      and run the timing check and the timing ECO
 ``flow/functional_eco_stages.mk``    Routed stage of a functional ECO
 ``flow/spare_eco_stages.mk``         Routed stage of a spare ECO
+``flow/metal_eco_stages.mk``         Routed stage of a metal ECO
 ``flow/setup.tcl``                   Reads the block's settings and its kit, and derives the lists that
                                      the stages and make use
 ``flow/setting.tcl``                 Prints settings for make
@@ -57,6 +58,12 @@ File                                 Contents
 ``flow/check_spares.tcl``            Count, contents, ties and distance bound of the spare clusters
 ``flow/functional_eco.tcl``          Functional ECO on a routed database
 ``flow/spare_eco.tcl``               Spare cells and decap fill on a routed database
+``flow/metal_eco.tcl``               Changed cones mapped onto the spares of a routed database
+``flow/metal_route.tcl``             Routing of a metal ECO's changed nets below the held layers
+``flow/metal_finish.tcl``            Routed database of a metal ECO, with its cell, net and mask
+                                     counts
+``flow/netlist.tcl``                 Readers of the synthesized and the layout netlists
+``flow/check_metal.tcl``             Timing through the spares that a metal ECO used
 ``flow/timing_check.tcl``            Timing check that decides the timing ECO of an ECO build
 ``flow/handoff_*.tcl``               Hand-off views, constraints, models, read-back and model
                                      comparison
@@ -70,6 +77,8 @@ File                                 Contents
                                      check
 ``tests/cases/*.awk``                Edits that make the other negative cases, given the block's
                                      objects with ``-v``
+``tests/cases/spare_shortage.patch`` RTL change whose cone needs more XOR spares than the design
+                                     holds, for the metal ECO's negative case
 ===================================  ==================================================================
 
 The kit file
@@ -127,9 +136,10 @@ Decaps                 ``decap_cells``                   ``decap_12``, ``decap_8
                                                          ``decap_4`` and ``decap_3``, widest first, for the
                                                          decap fill of a spare ECO
 Spares                 ``spare_masters``,                ``nand2_2``, ``nor2_2``, ``inv_2``, ``a21oi_2``,
-                       ``tie_low_pin``                   ``o21ai_2``, ``xor2_2``, ``mux2_2``, ``buf_8`` and
-                                                         ``dfrtp_1``, one for each spare kind of section
-                                                         Spare ECO, and ``LO``, the tie cell's low output
+                       ``tie_low_pin``,                  ``o21ai_2``, ``xor2_2``, ``mux2_2``, ``buf_8`` and
+                       ``tie_high_pin``                  ``dfrtp_1``, one for each spare kind of section
+                                                         Spare ECO, and ``LO`` and ``HI``, the tie cell's
+                                                         low and high outputs
 Layers                 ``routing_layers``,               ``li1`` to ``met5``, ``mcon`` to ``via4``, and
                        ``cut_layers``,                   wires estimated on ``met2`` for signals and
                        ``estimate_signal_layer``,        ``met3`` for clocks
@@ -250,6 +260,11 @@ Spare cells
 ``spare_clusters``                Number of clusters, which the grid must give          22
 ``spare_distance``                Bound in um on the Manhattan distance from any        400.0
                                   flip-flop to the nearest spare of each kind
+``metal_route_layers``            Lowest and highest layer of a metal ECO's new wires   ``met1 met3``
+``metal_slew_factor``             Slew estimate in ns per kOhm of drive and um of the   2.5e-4
+                                  half perimeter of a net's pins, at the slow corner
+``metal_slew_margin``             Share of the transition limit kept free by the        0.1
+                                  binding's slew estimate
 Hand-off interfaces
 ------------------------------------------------------------------------------------------------------------------------
 ``handoff_interfaces``            Name, clock, inputs and outputs of each interface     Six interfaces
@@ -916,6 +931,135 @@ do fill, and both the final netlist ``6_final.v`` and the hand-off netlist
 
 ``make eco-picture`` draws ``reports/6_final_spares.png`` in the release's
 build with the spares marked.
+
+Metal ECO
+---------
+
+A metal ECO makes a fix in metal and vias alone: it maps the changed logic
+onto spare cells that a spare ECO placed, and it adds, removes, moves or
+resizes no cell, the fill and decaps included. It also leaves every shape on
+the layers above ``metal_route_layers`` as it was, so the revision needs new
+masks only for those layers and their cuts. Release 1.4 of ``dbf`` is a metal
+ECO on release 1.3.
+
+To set up a metal release, add its name to ``RELEASES`` and set
+``ECO_KIND_RELEASE := metal`` in the root ``Makefile``, put its patches in
+``eco/RELEASE`` as for a functional ECO, and write its sign-off configuration.
+The next fix on the same spares then needs only a new patch.
+
+In the release's build, ``flow/metal_eco_stages.mk`` makes the routed stage
+in four steps:
+
+1. Synthesis maps the patched RTL onto the spare kinds alone
+   (``1_spare_synth.v``): every logic gate that no spare provides is barred,
+   while flip-flops, clock gates and the tie cell stay free. The build also
+   synthesizes the patched RTL as usual (``1_synth.v``), which sign-off and
+   the equivalence proof take as the reference.
+2. ``flow/metal_eco.tcl`` finds and maps the change on the start's
+   ``6_final.odb``, as described below, and writes ``metal_edit.def`` with
+   the new connections and the start's wiring, and
+   ``reports/metal_changes.txt`` with each new net and each pin added to or
+   removed from a net.
+3. ``flow/metal_route.tcl`` routes the changed nets on ``metal_route_layers``
+   in a session of its own, read from the DEF, in which every other net is
+   held as special wiring. A changed net whose start wiring stays below the
+   held layers is routed anew. One whose start wiring reaches a held layer
+   keeps that wiring: an added pin is joined to the nearest plain wire of the
+   net on the routing layers, and a removed pin's branch is cut back, which
+   fails if the branch reaches a held layer. The new wiring is spliced into
+   the DEF text, antenna faults are mended by jumpers only, and the result is
+   read back and checked: no design rule or antenna fault, every pin of a
+   changed net joined, every unchanged net and every shape on a held layer as
+   in the start, and no new wire outside the routing layers.
+4. ``flow/metal_finish.tcl`` reads the routed DEF, fails if any cell of the
+   start moved, changed, went or came, counts the rerouted nets by comparing
+   each net's wiring statement by statement with the start's, lists the
+   layers of the statements that differ (the revision's mask list), sets
+   ``dont_touch`` on the spares again and saves ``5_route.odb``.
+
+The timing check and the final stage follow as for a spare ECO, except that a
+miss stops the build, since only other spares can mend it.
+
+``flow/metal_eco.tcl`` works in this order:
+
+1. It reads both netlists, the start's ``6_final.v`` and the spare-mapped
+   patched netlist, and simulates both on words of 16,384 samples. Registers,
+   macro outputs and ports are the sources, paired by name, with the test
+   inputs at 0. In each sample a bus takes a random value, all zeros, all
+   ones or a small number in its low bits, so that address decodes are hit.
+2. It compares every input of every register and macro and every output
+   port. A register whose next state differs is a changed register, one that
+   the start lacks is a new register. It stops where a clock, reset or macro
+   input differs, where a changed register has an enable pin, or where the
+   patched netlist lacks a register of the start.
+3. For a changed register it looks for a patch on its old data net: the new
+   next state as the old one or-ed, and-ed or xor-ed with a net of its own
+   new cone, or or-ed with the and of two such nets. It takes the form that
+   costs the fewest spares, or the whole new cone where that is cheaper or
+   too few samples tell the functions apart. Every patch and every new
+   register's cone must then agree with the patched netlist on a second,
+   independent set of samples, or the stage stops.
+4. It maps each net of a cone onto a layout net of the same function (or of
+   the inverse function behind a spare inverter), also where only the
+   samples count at which the gate's other inputs let the net through. Other
+   nets take their gates into the cone, and buffers pass through. It stops
+   where a gate is of no spare kind, a constant 1 is needed, a new register
+   is no spare flip-flop, or a kind needs more spares than the design holds.
+5. It binds each gate to a free spare of its kind within ``spare_distance``
+   of the gate's point, the mean place of the cells it joins, by the query of
+   the specification's section Spare cells. Gates that tap the weakest
+   layout nets go first. Among the spares within the bound, the one that
+   keeps every net it changes under the transition limit less
+   ``metal_slew_margin`` by the estimate of ``metal_slew_factor``, with the
+   least wire, wins; a spare of another kind stands in where none of the
+   gate's own kind does, with inputs joined, tied low or tied to the tie
+   cell's high output. It stops where a kind has no free spare within the
+   bound.
+6. It moves each used spare's inputs off the tie net, gives its output a net
+   named ``ECO_PREFIX_SPARE``, moves each changed register's data pin to its
+   new cone, joins a new flip-flop's clock pin to the nearest leaf net of its
+   domain and its reset pin to the nearest net of its reset, found among the
+   pins of the design's own flip-flops, and leaves unused spares tied.
+7. It puts a free spare buffer on each changed net that the estimate still
+   puts over the target, where that brings the net under it.
+
+``reports/metal_eco.txt`` lists the changed and new registers, each used spare
+with its master, the kind it serves as, its cluster, the net it drives and
+its distance from its logic, and each layout net that a spare input joined.
+``reports/metal_finish.txt`` gives the counts, each rerouted net's length and
+the mask list. In release 1.4 of ``dbf`` the stage maps the change onto 22
+spares and one spare buffer in clusters 13, 16 and 17 and reroutes 45 nets;
+the run record of release 1.4 gives the mapped cone, the spares and the
+figures.
+
+The release's ``[frozen]`` table keeps ``base_layers`` and the clock tree and
+names the held layers under ``layers``; its ``except`` lists the used spare
+flip-flop, whose clock pin joins a leaf. Goals hold ``cells_added``,
+``cells_removed``, ``cells_moved`` and ``cells_resized`` to 0 and bound
+``nets_rerouted``.
+
+``make signoff`` runs the steps of a spare release (section Spare ECO) and
+two more:
+
+==============================  ================================================================
+Step                            Contents
+==============================  ================================================================
+``eco-metal-bad``               The stage on the patched RTL with ``spare_shortage.patch`` on
+                                top, whose cone needs more XOR spares than the design holds; the
+                                stage must stop on that kind
+``eco-check-metal``             ``flow/check_metal.tcl``: for each used spare, the worst setup
+                                slack at the slow and hold slack at the fast corner through its
+                                output, the routed length of its output and longest input net,
+                                and its distance from its logic; fails on a miss
+==============================  ================================================================
+
+The spare check counts the used spares of each kind and holds only the unused
+ones to their ties and open outputs, and a tie cell's high output may drive
+used spares of its own cluster. The scan check lists a used spare flip-flop
+as outside the chains and untested by scan.
+
+``make eco-picture`` draws ``reports/6_final_metal.png`` in the release's build
+with the used spares and their new nets marked.
 
 Hand-off views
 --------------
