@@ -64,6 +64,8 @@ File                                 Contents
                                      counts
 ``flow/netlist.tcl``                 Readers of the synthesized and the layout netlists
 ``flow/check_metal.tcl``             Timing through the spares that a metal ECO used
+``flow/lef_pins_in_order.tcl``       Copy of an abstract with its PIN blocks in name order, for the
+                                     abstract comparison
 ``flow/timing_check.tcl``            Timing check that decides the timing ECO of an ECO build
 ``flow/handoff_*.tcl``               Hand-off views, constraints, models, read-back and model
                                      comparison
@@ -1052,6 +1054,12 @@ Step                            Contents
                                 output, the routed length of its output and longest input net,
                                 and its distance from its logic; fails on a miss
 ==============================  ================================================================
+
+``eco-abstract`` compares the abstracts byte for byte first. A metal ECO's
+database is read back from DEF, which holds the ports in the DEF's order, so
+its abstract lists the pins in another order; the comparison then puts the
+PIN blocks of both in name order and compares again. Release 1.4's abstract
+equals 1.3's that way.
 
 The spare check counts the used spares of each kind and holds only the unused
 ones to their ties and open outputs, and a tie cell's high output may drive

@@ -145,10 +145,20 @@ eco-handoff-bad: eco-layout
 # Show that the ECO leaves the abstract as it was
 # Spare cells and decaps lie under the abstract's obstructions, so the two
 # abstracts must match byte for byte.
+# A metal ECO's database is read back from DEF, which orders its ports as
+# the DEF does, so the two abstracts are also compared with the PIN blocks in
+# name order.
 eco-abstract: eco-handoff handoff
-	@cmp $(HANDOFF)/$(DESIGN).lef $(ECO_BUILD)/handoff/$(DESIGN).lef \
-	  || { echo "eco: FAIL, the abstract of $(ECO_RELEASE) differs from this build's"; exit 1; }
-	@echo "eco: the abstract of $(ECO_RELEASE) equals this build's, $$(wc -l < $(HANDOFF)/$(DESIGN).lef) lines"
+	@if cmp -s $(HANDOFF)/$(DESIGN).lef $(ECO_BUILD)/handoff/$(DESIGN).lef; then \
+	  echo "eco: the abstract of $(ECO_RELEASE) equals this build's byte for byte, $$(wc -l < $(HANDOFF)/$(DESIGN).lef) lines"; \
+	else \
+	  mkdir -p $(ECO_BUILD)/scratch; \
+	  tclsh flow/lef_pins_in_order.tcl $(HANDOFF)/$(DESIGN).lef $(ECO_BUILD)/scratch/start_pins_in_order.lef || exit 1; \
+	  tclsh flow/lef_pins_in_order.tcl $(ECO_BUILD)/handoff/$(DESIGN).lef $(ECO_BUILD)/scratch/pins_in_order.lef || exit 1; \
+	  cmp $(ECO_BUILD)/scratch/start_pins_in_order.lef $(ECO_BUILD)/scratch/pins_in_order.lef \
+	    || { echo "eco: FAIL, the abstract of $(ECO_RELEASE) differs from this build's"; exit 1; }; \
+	  echo "eco: the abstract of $(ECO_RELEASE) equals this build's with the pins in name order, $$(wc -l < $(HANDOFF)/$(DESIGN).lef) lines"; \
+	fi
 
 # Copy the kit's SRAM models without their access messages
 # The models print every read and write, which would fill the long runs'
