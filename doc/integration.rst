@@ -263,6 +263,48 @@ ss and 6 ps at tt, at the largest slews and loads, and each model lies within
 4.5 ps of 1.3's flat timing at every corner, as 1.1's did, against the
 comparison's tolerance of 20 ps.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with the commit replaced flag in STATUS bit 2 and
+the identifier 0x0DBF0101 (the interface specification, sections Register map
+and Configuration and commit). It is a metal revision: the change is mapped
+onto the spare cells that 1.3 placed, and no cell is added, removed, moved or
+resized. Its views come from ``make handoff`` in its own build folder
+(``build/dbf-1.4/handoff``).
+
+What changes for you:
+
+- Software reads ID 0x0DBF0101, and STATUS bit 2, which is write-1-to-clear.
+  A COMMIT that finds STATUS bit 0 set sets it, also in the cycle in which
+  the pending set is loaded for sending; see the interface specification for
+  every case in which requests meet on it.
+- The masks that change are those of li1, mcon, met1, via, met2, via2 and
+  met3. The masks of via3, met4, via4 and met5 and every base layer are
+  those of 1.3; sign-off's ``[frozen]`` comparison holds them shape for
+  shape, the fill and decaps included.
+- The netlist ``dbf.v`` has the same cells as 1.3's. 23 spares now drive
+  logic; each keeps its name ``spare_NN_KIND_I``, and its output net is
+  named ``eco_1_4_spare_NN_KIND_I``. The flag is held in ``spare_17_flop_0``,
+  whose clock pin is on the fabric clock's leaf ``clknet_leaf_7_fabric_clk``
+  and whose reset pin is on the fabric reset tree.
+- ``spare_17_flop_0`` is outside every scan chain, which are those of 1.3
+  with the same lengths. The chains neither load nor observe it, so the scan
+  patterns miss the faults on its own pins and those that only its state
+  excites, such as the hold term of its next state and the flag's share of
+  the STATUS read. The rest of its next-state spares feed the STATUS read of
+  bit 2, which ``ahb_hrdata[2]``, a chained register, captures. No fault
+  simulation has counted the cost; test the flag functionally, as the
+  bench's ``replaced`` test does.
+- 45 nets are routed again, all below via3; take 1.4's parasitics and
+  timing models with its netlist and GDS.
+
+What does not change: the cells and their places, the abstract ``dbf.lef``
+(that of 1.3, with the same pins, obstructions and straps, but with its PIN
+blocks in another order, since 1.4's database is read back from DEF), the
+pins, and the timing models, which lie within 4.4 ps of 1.4's flat timing at
+every corner against the comparison's tolerance of 20 ps.
+
 Estimates
 ---------
 

@@ -856,6 +856,15 @@ ohm/um x 0.144 fF/um x d^2, which reaches 1.25 ns at d = 399 um. The bound
 is 400 um, measured as the Manhattan distance between cell centres. The input
 load of a spare (2 to 5 fF) adds under 0.05 ns and is left in the rounding.
 
+The bound holds delay, not the transition limit. Release 1.4, the first fix
+on the spares, kept at least 3.45 ns at ss on every path through a spare,
+but the NOR, AOI and OAI spares drive about 17 kOhm on their rising edge, and
+a branch of 300 to 400 um from one of them, or from a weak cell of the
+layout that the fix taps, reached up to 2.6 ns of slew against the limit of
+1.2 ns. A fix therefore keeps such branches short, or drives them from a NAND,
+inverter or buffer spare, which the metal ECO's binding does by a slew
+estimate (flow library guide, section Metal ECO).
+
 The clusters stand on a square grid of 320 um over the core. Each grid tile
 that holds at least 100 logic cells gets one cluster, placed at the centre of
 its logic cells, so the clusters follow the logic and leave the empty corners

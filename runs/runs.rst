@@ -231,3 +231,58 @@ figure.
      - 0
      - as D1
      - ``release-1.3.rst``
+   * - W3
+     - working tree before f3747aa, metal stage on the first RTL change
+     - release 1.4: the stage stopped, the third OAI spare 467 um from its
+       logic, beyond the 400 um bound
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-1.4.rst``
+   * - W4
+     - working tree before f3747aa, nearest-spare binding
+     - release 1.4 routed: up to eight nets over the 1.2 ns transition
+       limit, by up to 1.21 ns
+     - +0.164 to +0.176
+     - 0
+     - +0.133 to +0.138
+     - 0
+     - 0
+     - 20 to 22 spares
+     - ``release-1.4.rst``
+   * - W5
+     - working tree before f3747aa, patch from another bit's cone
+     - release 1.4 routed and clean, equivalence NOT-EQUIVALENT at
+       ``ahb_hrdata[8]``
+     - +0.176
+     - 0
+     - +0.135
+     - 0
+     - 0
+     - 22 spares
+     - ``release-1.4.rst``
+   * - P1
+     - f3747aa, working build, sign-off of 1.4 with ``--record``
+     - release 1.4: SIGNOFF PASS for ``dbf-1.4``, 30 passed; 15 own checks
+       and negative cases, equivalence, hand-off and abstract pass
+     - +0.168
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 23 spares used, 45 nets rerouted
+     - ``release-1.4.rst``
+   * - M2
+     - ed554f0, clean checkout, ``make signoff`` with ``--release``
+     - releases 1.0, 1.1, 1.3 and 1.4, release bars: SIGNOFF PASS for all four,
+       69 of 69 steps; DEFs of 1.0, 1.1, 1.3 unchanged, 1.4's equal to P1's
+     - +0.180 (1.0, 1.1, 1.3), +0.168 (1.4)
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - as P1
+     - ``release-1.4.rst``

@@ -8,9 +8,9 @@ interferometric zero crossing. The block `dbf` is implemented flat on sky130hd
 at 80 MHz, with about 36,000 placed cells and seven SRAM macros, on a die of
 2,538.24 x 1,700.76 um.
 
-| Routed layout (releases 1.0 and 1.1) | Release 1.3, spare clusters in green over the decap fill |
-|---|---|
-| ![Routed layout of dbf](runs/dbf_routed.png) | ![Release 1.3 with the spare clusters marked](runs/dbf-1.3_spares.png) |
+| Routed layout (releases 1.0 and 1.1) | Release 1.3, spare clusters in green over the decap fill | Release 1.4, used spares in green and their new nets in yellow |
+|---|---|---|
+| ![Routed layout of dbf](runs/dbf_routed.png) | ![Release 1.3 with the spare clusters marked](runs/dbf-1.3_spares.png) | ![Release 1.4 with the used spares and new nets marked](runs/dbf-1.4_metal.png) |
 
 ## Releases
 
@@ -20,6 +20,7 @@ at 80 MHz, with about 36,000 placed cells and seven SRAM macros, on a die of
 | 1.1 | commit 54f74f4 | DISCARDS stops at 0xFFFF until a beam reset, as a functional ECO on 1.0's routed layout |
 | 1.2 | commit 323734b | flow library split into library, kit and block files; layouts and views of 1.0 and 1.1 unchanged |
 | 1.3 | commit 1f26f7d | 22 clusters of spare cells and decap fill added to 1.1's routed layout, no cell of 1.1 moved |
+| 1.4 | commit ed554f0 | commit replaced flag in STATUS bit 2 and ID 0x0DBF0101, as a metal revision of 1.3 on its spares: no cell added, removed or moved, via3 to met5 unchanged |
 
 Release 1.0 stays buildable as it was. Its RTL, bench and constraints are
 unchanged, and `make layout` rebuilds its `6_final.def` with the same checksum
@@ -47,6 +48,32 @@ and the count are derived in the Hooghly-DBF specification, section Spare
 cells, and
 the run record of D2 and M1 holds the figures (`runs/release-1.3.rst`).
 
+Release 1.4 adds the commit replaced flag in STATUS bit 2 (write 1 to clear)
+and the identifier 0x0DBF0101 as a metal revision of 1.3: the metal ECO of
+`flow/metal_eco.tcl` maps the patched RTL's changed cones onto 23 of 1.3's
+spares, `flow/metal_route.tcl` routes the 45 changed nets on met1 to met3
+with every other net held, and no cell is added, removed, moved or resized.
+The masks of via3, met4, via4 and met5 and every base layer are 1.3's, so
+the revision changes li1 to met3 and their cuts only (flow library guide,
+section Metal ECO; run record `runs/release-1.4.rst`). The flag is set by a
+COMMIT that finds STATUS bit 0 set, also in the one cycle in which the
+pending set is loaded for sending (Hooghly-DBF specification, section Commit
+replaced flag, gives the reason and the case). The release chain builds 1.0,
+1.1, 1.3 and then 1.4.
+
+From a clean checkout of commit ed554f0 with an empty home folder, `make
+signoff THREADS=8 SIGNOFF_FLAGS=--release` (run M2) rebuilt releases 1.0,
+1.1, 1.3 and 1.4 and ran sign-off's whole run with the release bars on all
+four: `SIGNOFF PASS dbf: 30 passed`, `dbf-1.1: 31 passed`, `dbf-1.3: 31
+passed` and `dbf-1.4: 31 passed`, with `[frozen]` holding 1.3's ports, pins,
+pin order, outline, placement, base layers, clock tree (the flag's
+flip-flop excepted) and every shape of via3, met4, via4 and met5 in 1.4.
+Every own check and negative case of the four releases passed (`69 passed,
+0 failed`) in 102 minutes. The final DEFs of 1.0, 1.1 and 1.3 kept their
+checksums, and 1.4's abstract equals 1.3's with the pins in name order. The
+1.4 column below is M2's. Later commits change only documents and run
+records.
+
 From a clean checkout of commit 1f26f7d, `make signoff THREADS=8
 SIGNOFF_FLAGS=--release` (run M1) rebuilt releases 1.0, 1.1 and 1.3 and ran
 sign-off's whole run with the release bars on all three configurations:
@@ -56,51 +83,52 @@ placement and clock tree in 1.3. Every own check and negative case of the
 three releases passed (`48 passed, 0 failed`), the spare check's included, in
 71 minutes on 8 threads. The final DEFs of 1.0 and 1.1 kept the
 checksums of R7 and F2, and 1.3's abstract equals 1.1's byte for byte. The
-figures below are M1's. Later commits change only documents and run records.
+figures of 1.0, 1.1 and 1.3 below are M1's; M2 gave the same.
 
 Release 1.2's run L1, a clean checkout of commit 323734b, gave `SIGNOFF PASS`
 for `dbf` and `dbf-1.1` and passed 30 of 30 steps in 44 minutes, with both
 GDS layouts and every hand-off view equal to those of B1, a clean build of
 commit c422d76, apart from date stamps (`runs/release-1.2.rst`).
 
-Releases 1.0, 1.1 and 1.3 are **signed off**, and release 1.2 rebuilds 1.0
-and 1.1 unchanged. Nothing is on the pending list. The RTL of 1.0 is frozen at
-commit 091abf0.
+Releases 1.0, 1.1, 1.3 and 1.4 are **signed off**, and release 1.2 rebuilds
+1.0 and 1.1 unchanged. Nothing is on the pending list. The RTL of 1.0 is
+frozen at commit 091abf0.
 
-| Target | Specification | 1.0 | 1.1 | 1.3 | Run |
-|---|---|---|---|---|---|
-| Setup, both clocks, both modes, every corner | 12.5 ns and 20 ns | worst slack +0.180 ns | +0.180 ns | +0.180 ns | M1 sign-off |
-| Hold, both modes, every corner | 0.05 ns uncertainty | worst slack +0.138 ns | +0.138 ns | +0.138 ns | M1 sign-off |
-| Throughput | 80 M pairs/s | 80.00 M pairs/s | 80.00 M pairs/s | 80.00 M pairs/s | M1, bench `workload` |
-| Tracking loop latency | 15 cycles or fewer | 14 cycles (N = 12) | unchanged | unchanged | bench `loop` |
-| Size | about 35,000 cells | 32,876 synthesized, 35,916 placed | 32,453 synthesized, 35,920 placed | 36,250 placed (330 spares and ties) | M1 |
-| Die area (goal) | 4.26 to 4.33 mm2 | 4.317 mm2 | 4.317 mm2 | 4.317 mm2 | M1 sign-off |
-| Utilisation | 48%, about 1.5:1 | 48.01%, core 2,518 x 1,679 um | 48.01% | 48.08%, decaps aside | M1, `check-clocks` |
-| Clock skew | 3% of the period | 0.265 ns beam, 0.040 ns fabric at ss | 0.265 ns beam, 0.039 ns fabric | 0.265 ns beam, 0.039 ns fabric | M1, `check-clocks` |
-| Scan | full scan, 8 chains | 8 chains shift, domains apart | the same chains | the same chains; the spare flip-flops `spare_00_flop_0` to `spare_21_flop_0` are the only flip-flops outside them | M1, `check-scan` |
-| Static IR drop | 3% per rail (54 mV) | 0.9 mV (0.05%), estimate | 0.9 mV, estimate | 0.9 mV, estimate | M1 sign-off |
-| Power | | 81.6 mW on the workload, estimate | 81.599 mW, estimate | 81.601 mW, estimate (leakage +0.53 uW) | M1 sign-off |
-| DRC, LVS, antennas | clean | clean | clean | clean, decaps included | M1 sign-off |
-| Equivalence, RTL check, gate-level runs | pass | pass | pass, against the patched RTL | pass, against the patched RTL | M1 sign-off |
-| Coverage | sign-off's bars | pass | pass | pass | M1 sign-off |
-| Mutants caught | 85% of all, 70% of control | 96.7% (29 of 30), 85% (17 of 20) | 96.7% (29 of 30), 90% (18 of 20) | 96.7% (29 of 30), 90% (18 of 20) | M1 sign-off |
-| Pre-route layer R and C | within 5% of the routed extraction | worst 2.0% | worst 2.0% | worst 2.0% | M1, `check-rc` |
-| Stage setup margins | 95% of endpoints within margin | synthesis 96.3%, placement 99.3%, clock tree 97.5% | no stages of its own | no stages of its own | M1, `margins` |
-| Hand-off timing models | within 20 ps of flat timing | within 5 ps at ss, tt, ff | within 5 ps at ss, tt, ff | within 5 ps at ss, tt, ff | M1, `handoff` |
-| Hand-off abstract | | | equal to 1.0's, byte for byte | equal to 1.1's, byte for byte | M1, `next-eco-abstract` and `cmp` |
-| Control outputs after reset | never unknown | none unknown | none unknown | none unknown | M1, `check-xprop` |
-| ECO: cells moved (goal) | 0 | | 0 | 0 | M1 sign-off, `frozen` |
-| ECO: cells added (goal) | 1.1: the cone; 1.3: the clusters | | 39 of at most 39 (35 removed) | 330 of at most 330 (none removed) | M1 sign-off |
-| ECO: nets routed again (goal) | at most 110 | | 101 | 76 (22 tie nets, 54 neighbours) | M1 sign-off |
-| Spares | about 1% of the placed cells, every flip-flop within 400 um of each master | | | 330 cells (0.92%), farthest flip-flop 333.9 um | M1, `next-eco-check-spares` |
-| Decap fill | decaps wherever one fits | | | 162,166 decaps on 98.6% of the free sites | M1, `reports/spare_eco.txt` |
+| Target | Specification | 1.0 | 1.1 | 1.3 | 1.4 | Run |
+|---|---|---|---|---|---|---|
+| Setup, both clocks, both modes, every corner | 12.5 ns and 20 ns | worst slack +0.180 ns | +0.180 ns | +0.180 ns | +0.168 ns | M1 and M2 sign-off |
+| Hold, both modes, every corner | 0.05 ns uncertainty | worst slack +0.138 ns | +0.138 ns | +0.138 ns | +0.138 ns | M1 and M2 sign-off |
+| Throughput | 80 M pairs/s | 80.00 M pairs/s | 80.00 M pairs/s | 80.00 M pairs/s | 80.00 M pairs/s | M1 and M2, bench `workload` |
+| Tracking loop latency | 15 cycles or fewer | 14 cycles (N = 12) | unchanged | unchanged | unchanged | bench `loop` |
+| Size | about 35,000 cells | 32,876 synthesized, 35,916 placed | 32,453 synthesized, 35,920 placed | 36,250 placed (330 spares and ties) | 36,250 placed, 23 spares now used | M1 |
+| Die area (goal) | 4.26 to 4.33 mm2 | 4.317 mm2 | 4.317 mm2 | 4.317 mm2 | 4.317 mm2 | M1 and M2 sign-off |
+| Utilisation | 48%, about 1.5:1 | 48.01%, core 2,518 x 1,679 um | 48.01% | 48.08%, decaps aside | 48.08%, decaps aside | M1 and M2, `check-clocks` |
+| Clock skew | 3% of the period | 0.265 ns beam, 0.040 ns fabric at ss | 0.265 ns beam, 0.039 ns fabric | 0.265 ns beam, 0.039 ns fabric | 0.265 ns beam, 0.054 ns fabric | M1 and M2, `check-clocks` |
+| Scan | full scan, 8 chains | 8 chains shift, domains apart | the same chains | the same chains; the spare flip-flops `spare_00_flop_0` to `spare_21_flop_0` are the only flip-flops outside them | the same chains; the used spare `spare_17_flop_0`, which holds the flag, is outside them and untested by scan | M1 and M2, `check-scan` |
+| Static IR drop | 3% per rail (54 mV) | 0.9 mV (0.05%), estimate | 0.9 mV, estimate | 0.9 mV, estimate | 0.9 mV, estimate | M1 and M2 sign-off |
+| Power | | 81.6 mW on the workload, estimate | 81.599 mW, estimate | 81.601 mW, estimate (leakage +0.53 uW) | 81.607 mW, estimate | M1 and M2 sign-off |
+| DRC, LVS, antennas | clean | clean | clean | clean, decaps included | clean | M1 and M2 sign-off |
+| Equivalence, RTL check, gate-level runs | pass | pass | pass, against the patched RTL | pass, against the patched RTL | pass, against the patched RTL | M1 and M2 sign-off |
+| Coverage | sign-off's bars | pass | pass | pass | pass | M1 and M2 sign-off |
+| Mutants caught | 85% of all, 70% of control | 96.7% (29 of 30), 85% (17 of 20) | 96.7% (29 of 30), 90% (18 of 20) | 96.7% (29 of 30), 90% (18 of 20) | 96.7% (29 of 30), 90% (18 of 20) | M1 and M2 sign-off |
+| Pre-route layer R and C | within 5% of the routed extraction | worst 2.0% | worst 2.0% | worst 2.0% | worst 2.0% | M1 and M2, `check-rc` |
+| Stage setup margins | 95% of endpoints within margin | synthesis 96.3%, placement 99.3%, clock tree 97.5% | no stages of its own | no stages of its own | no stages of its own | M1 and M2, `margins` |
+| Hand-off timing models | within 20 ps of flat timing | within 5 ps at ss, tt, ff | within 5 ps at ss, tt, ff | within 5 ps at ss, tt, ff | within 4.4 ps at ss, tt, ff | M1 and M2, `handoff` |
+| Hand-off abstract | | | equal to 1.0's, byte for byte | equal to 1.1's, byte for byte | equal to 1.3's, with the pins in name order | M1 and M2, `next-eco-abstract` and `cmp` |
+| Control outputs after reset | never unknown | none unknown | none unknown | none unknown | none unknown, STATUS known, on the RTL and both netlists | M1 and M2, `check-xprop` |
+| ECO: cells moved (goal) | 0 | | 0 | 0 | 0 | M1 and M2 sign-off, `frozen` |
+| ECO: cells added (goal) | 1.1: the cone; 1.3: the clusters; 1.4: none | | 39 of at most 39 (35 removed) | 330 of at most 330 (none removed) | 0 of at most 0 (none removed or resized) | M1 and M2 sign-off |
+| ECO: nets routed again (goal) | 1.1 and 1.3: at most 110; 1.4: its change list | | 101 | 76 (22 tie nets, 54 neighbours) | 45 of at most 45 (the change list) | M1 and M2 sign-off |
+| Spares | about 1% of the placed cells, every flip-flop within 400 um of each master | | | 330 cells (0.92%), farthest flip-flop 333.9 um | 23 used (22 as gates, one buffer), 285 free | M1 and M2, `next-eco-check-spares` |
+| Decap fill | decaps wherever one fits | | | 162,166 decaps on 98.6% of the free sites | unchanged | M1 and M2, `reports/spare_eco.txt` |
 
 Both correlation figures, the layer R and C and the stage margins, hold on the
 same run as `SIGNOFF PASS`. Power and IR drop rest on the SRAMs' typical-only
 views and 4 mW per macro, so they are estimates; so are the timing of paths
 through the SRAMs and the timing models' minimum periods. The level is flat,
 so flat timing across a hierarchy does not apply. The ECO's bounds are derived
-in the run record of E1, and 1.3's in that of D2 and M1.
+in the run record of E1, 1.3's in that of D2 and M1, and 1.4's in
+`runs/release-1.4.rst`.
 
 Known weaknesses:
 
@@ -140,17 +168,37 @@ Known weaknesses:
   hand, on two edited netlists, and has no make target.
 - The flow library has served one block. The guide's procedure for the next
   block has not been run on a second one.
-- No fix has used a spare yet, so that a metal-only change can reach every
-  spare kind without base-layer changes rests on the spares' tied inputs and
-  open outputs, not on a trial. The next release's `[frozen]` run with
-  `base_layers` kept will show it.
+- Release 1.4 reached the NAND, NOR, inverter, AOI, OAI, multiplexer,
+  buffer and flip-flop spares in metal alone, with `base_layers` held; no
+  XOR spare served in it, so that kind is still untried.
 - The spare distance bound takes the mean drive of the mix's gates at their
-  slower edge (9.6 kOhm at ss). With the weakest, `a21oi_2` rising at 13.5
-  kOhm, on both wires, the same 1.25 ns would allow about 290 um, and the
-  farthest flip-flop lies 333.9 um from a spare.
-- Every flip-flop has at least one cluster within the bound, but not
-  necessarily two, so a fix larger than one cluster's 14 spares near
-  `u_ahb` must reach further than 400 um for some of them.
+  slower edge (9.6 kOhm at ss). Release 1.4 measured it: delay holds (the
+  worst path through a spare keeps 3.45 ns at ss), but the transition limit
+  binds first. The NOR, AOI and OAI spares drive about 17 kOhm rising and
+  the tapped layout cells 12 to 35 kOhm, so branches of 300 to 400 um
+  reached up to 2.6 ns of slew against 1.2 ns until the binding estimated
+  slew, used stand-ins and one spare buffer (`runs/release-1.4.rst`).
+- Near `u_ahb` only cluster 17 lies within about 100 um of the logic, and
+  release 1.4's fix of 23 spares had to reach clusters 13 and 16, 200 to
+  340 um away. The slew estimate (`metal_slew_factor`) is a fit to this
+  block's first routed 1.4 layout and has served one change.
+- The metal stage matches nets and chooses patches by simulation on sample
+  words, with a second set of samples as a check; only the equivalence
+  proof of the final netlist decides. A wrong patch from another bit's cone
+  passed the first set and was caught by the proof, and then by the second
+  set (run W5).
+- Release 1.4's cone holds two inverters of the same layout net where one
+  would serve, since each changed read bit's patch makes its own.
+- The flag also reports a replacement when a COMMIT meets the cycle in which
+  the pending set is loaded for sending. The exact rule did not fit the
+  spares within the bound (specification, section Commit replaced flag).
+- The scan chains neither load nor observe the flag's flip-flop
+  `spare_17_flop_0`; no fault simulation has counted what that costs.
+- The worst beam-domain endpoint, the same scan-input port path as in 1.3,
+  lost 12 ps in 1.4 without a changed net on it; the cause was not traced.
+- 1.4's abstract lists the pins in another order than 1.3's, since its
+  database is read back from DEF; `eco-abstract` compares it with the PIN
+  blocks in name order.
 - The kit's views give the decaps no capacitance, so their decoupling is not
   measured; sign-off's IR check is static. Their leakage is as the kit's
   typical Liberty gives it (0.0032 nW a cell).
@@ -160,8 +208,8 @@ Known weaknesses:
   checks read does not carry it. Set on a flip-flop, it would stop a clock
   tree builder, which no later stage of this flow runs.
 - The spare check's negative case takes the core as centred in the die.
-- The release chain has been run with one functional and one spare release.
-  A release on top of 1.3 has not been tried.
+- The release chain has been run with one functional, one spare and one
+  metal release.
 
 ## Tools
 
@@ -185,9 +233,11 @@ with its negative case. For release 1.1 it applies the patches and runs
 sign-off's lock, design and bench on the patched copy, the new `discards` test
 on 1.0's RTL, which must fail on DISCARDS, and the long `wrap` test. For
 release 1.3 it copies 1.1's sources and runs sign-off's lock, design and bench
-on them. It needs `signoff`, the four team tools, Verilator, OpenROAD, OpenSTA
-and `patch`. In a clean clone of commit 1f26f7d with an empty home folder,
-`.ci/run` passed (`10 passed, 0 failed`) in 6 minutes 29 seconds.
+on them. For release 1.4 it applies its patches to 1.3's sources, runs
+sign-off's lock, design and bench on them, and the new `replaced` test on
+1.3's RTL, which must fail on ID and STATUS bit 2. It needs `signoff`, the four team tools, Verilator, OpenROAD, OpenSTA
+and `patch`. In a clean clone of commit ed554f0 with an empty home folder,
+`.ci/run` passed (`12 passed, 0 failed`) in 9 minutes 1 second.
 
 ## Build
 
@@ -205,7 +255,7 @@ and `patch`. In a clean clone of commit 1f26f7d with an empty home folder,
 | `make equivalence` | proof of `3_place.v` against the RTL |
 | `make check-floorplan` | the floorplan and scan targets held to the placed DEF |
 | `make handoff` | GDS, LEF abstract, Liberty models at ss, tt and ff, netlists, SPEF, SDC of each mode, read back and compared (`build/dbf/handoff`) |
-| `make signoff` | releases 1.0, 1.1 and 1.3: the layouts, the whole sign-off runs, every own check and the hand-off views |
+| `make signoff` | releases 1.0, 1.1, 1.3 and 1.4: the layouts, the whole sign-off runs, every own check and the hand-off views |
 | `make eco-registers-bad` | release 1.1: the functional ECO stage stopped by a changed register mapped to another kind of flip-flop |
 | `make eco-layout` | release 1.1: the patched copy in `build/dbf-1.1/src`, its synthesis and the functional ECO on 1.0's `6_final.odb`, with `6_final.odb`, `.def`, `.v`, `.gds` in `build/dbf-1.1` and the change list in `reports/functional_eco.txt` |
 | `make signoff-eco-full`, `eco-equivalence` | release 1.1's whole sign-off run and the equivalence proof of its final netlist |
@@ -215,6 +265,10 @@ and `patch`. In a clean clone of commit 1f26f7d with an empty home folder,
 | `make next-signoff-eco-full`, `next-eco-equivalence` | release 1.3's whole sign-off run and the equivalence proof of its final netlist |
 | `make next-eco-check-spares`, `next-eco-check-floorplan` and the other `next-eco-` checks, `next-eco-handoff`, `next-eco-abstract` | own checks and hand-off views of release 1.3, each with its `-bad` negative case, and the comparison of its abstract with 1.1's |
 | `make next-eco-picture` | release 1.3 with the spare clusters marked, as PNG |
+| `make next-next-eco-layout` | release 1.4: the patched copy in `build/dbf-1.4/src`, its synthesis and spare-kind synthesis, and the metal ECO on 1.3's `6_final.odb`, with the spares used in `reports/metal_eco.txt`, the change list in `reports/metal_changes.txt` and the counts and mask list in `reports/metal_finish.txt` |
+| `make next-next-signoff-eco-full`, `next-next-eco-equivalence` | release 1.4's whole sign-off run and the equivalence proof of its final netlist |
+| `make next-next-eco-check-metal`, `next-next-eco-metal-bad` | timing through 1.4's used spares, and the metal ECO stopped by a cone that needs more XOR spares than the design holds |
+| `make next-next-eco-check-spares` and the other `next-next-eco-` checks, `next-next-eco-handoff`, `next-next-eco-abstract`, `next-next-eco-bench-release`, `next-next-eco-picture` | own checks and hand-off views of release 1.4, each with its negative case, the comparison of its abstract with 1.3's, the new test on 1.3's RTL, and the picture |
 | `make check-scan`, `check-xprop`, `check-rc`, `check-clocks`, `margins`, `handoff` | own checks, each with a `-bad` negative case |
 | `make fit-rc` | a new layer RC fit from the routed extraction (`blocks/dbf/layer_rc_fitted.tcl`) |
 
