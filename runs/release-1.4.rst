@@ -39,33 +39,33 @@ Spares used
 
 23 spares of clusters 13, 16 and 17, of 308:
 
-===================  ===========  ========  =======  ===============================  ==========
-Spare                Master       As kind   Cluster  Drives                           From (um)
-===================  ===========  ========  =======  ===============================  ==========
-``spare_17_flop_0``  ``dfrtp_1``  flop      17       ``spare_13_nand2_0/A``           70.6
-``spare_17_oai21_0`` ``o21ai_2``  oai21     17       flop's D, ``spare_17_nor2_0/A``  115.5
-``spare_17_inv_0``   ``inv_2``    inv       17       ``spare_17_nand2_1/A``           127.1
-``spare_17_nand2_1`` ``nand2_2``  nand2     17       ``spare_13_nor2_2/A``            63.5
-``spare_17_nand2_0`` ``nand2_2``  nand2     17       ``spare_13_nor2_2/B``            93.3
-``spare_16_inv_0``   ``inv_2``    inv       16       ``spare_17_nand2_0/B``           340.0
-``spare_13_nor2_2``  ``nor2_2``   nor2      13       ``spare_13_nand2_2/A``           200.6
-``spare_13_nand2_2`` ``nand2_2``  nand2     13       ``spare_13_nand2_0/B``           287.7
-``spare_13_nand2_0`` ``nand2_2``  nand2     13       ``spare_17_oai21_0/B1``          204.5
-``spare_17_nor2_0``  ``nor2_2``   inv       17       ``spare_13_nor2_1/A``            144.9
-``spare_17_nor2_2``  ``nor2_2``   nor2      17       ``spare_17_nand2_2/A``           111.7
-``spare_17_nand2_2`` ``nand2_2``  nand2     17       ``spare_17_nor2_1/A``            121.3
-``spare_17_nor2_1``  ``nor2_2``   nor2      17       ``spare_13_oai21_0``             80.2
-``spare_13_oai21_0`` ``o21ai_2``  inv       13       ``spare_13_nor2_1/B``            148.4
-``spare_13_nor2_1``  ``nor2_2``   nor2      13       ``spare_13_aoi21_0/A2``          210.7
-``spare_13_inv_0``   ``inv_2``    inv       13       ``spare_13_aoi21_0/A1``          164.1
-``spare_13_aoi21_0`` ``a21oi_2``  aoi21     13       ``spare_13_mux2_0/S``            316.3
-``spare_17_buffer_0`` ``buf_8``   buffer    17       ``spare_13_aoi21_0/B1``          35.6
-``spare_13_mux2_0``  ``mux2_2``   inv       13       ``ahb_hrdata[2]`` D              166.0
-``spare_17_inv_1``   ``inv_2``    inv       17       ``spare_17_aoi21_0/A1``          50.4
-``spare_13_inv_1``   ``inv_2``    inv       13       ``spare_17_aoi21_0/A2``          326.0
-``spare_17_aoi21_0`` ``a21oi_2``  aoi21     17       ``spare_17_mux2_0/S``            69.0
-``spare_17_mux2_0``  ``mux2_2``   inv       17       ``ahb_hrdata[8]`` D              23.6
-===================  ===========  ========  =======  ===============================  ==========
+=====================  ===========  ========  =======  ===============================  ==========
+Spare                  Master       As kind   Cluster  Drives                           From (um)
+=====================  ===========  ========  =======  ===============================  ==========
+``spare_17_flop_0``    ``dfrtp_1``  flop      17       ``spare_13_nand2_0/A``           70.6
+``spare_17_oai21_0``   ``o21ai_2``  oai21     17       flop's D, ``spare_17_nor2_0/A``  115.5
+``spare_17_inv_0``     ``inv_2``    inv       17       ``spare_17_nand2_1/A``           127.1
+``spare_17_nand2_1``   ``nand2_2``  nand2     17       ``spare_13_nor2_2/A``            63.5
+``spare_17_nand2_0``   ``nand2_2``  nand2     17       ``spare_13_nor2_2/B``            93.3
+``spare_16_inv_0``     ``inv_2``    inv       16       ``spare_17_nand2_0/B``           340.0
+``spare_13_nor2_2``    ``nor2_2``   nor2      13       ``spare_13_nand2_2/A``           200.6
+``spare_13_nand2_2``   ``nand2_2``  nand2     13       ``spare_13_nand2_0/B``           287.7
+``spare_13_nand2_0``   ``nand2_2``  nand2     13       ``spare_17_oai21_0/B1``          204.5
+``spare_17_nor2_0``    ``nor2_2``   inv       17       ``spare_13_nor2_1/A``            144.9
+``spare_17_nor2_2``    ``nor2_2``   nor2      17       ``spare_17_nand2_2/A``           111.7
+``spare_17_nand2_2``   ``nand2_2``  nand2     17       ``spare_17_nor2_1/A``            121.3
+``spare_17_nor2_1``    ``nor2_2``   nor2      17       ``spare_13_oai21_0``             80.2
+``spare_13_oai21_0``   ``o21ai_2``  inv       13       ``spare_13_nor2_1/B``            148.4
+``spare_13_nor2_1``    ``nor2_2``   nor2      13       ``spare_13_aoi21_0/A2``          210.7
+``spare_13_inv_0``     ``inv_2``    inv       13       ``spare_13_aoi21_0/A1``          164.1
+``spare_13_aoi21_0``   ``a21oi_2``  aoi21     13       ``spare_13_mux2_0/S``            316.3
+``spare_17_buffer_0``   ``buf_8``   buffer    17       ``spare_13_aoi21_0/B1``          35.6
+``spare_13_mux2_0``    ``mux2_2``   inv       13       ``ahb_hrdata[2]`` D              166.0
+``spare_17_inv_1``     ``inv_2``    inv       17       ``spare_17_aoi21_0/A1``          50.4
+``spare_13_inv_1``     ``inv_2``    inv       13       ``spare_17_aoi21_0/A2``          326.0
+``spare_17_aoi21_0``   ``a21oi_2``  aoi21     17       ``spare_17_mux2_0/S``            69.0
+``spare_17_mux2_0``    ``mux2_2``   inv       17       ``ahb_hrdata[8]`` D              23.6
+=====================  ===========  ========  =======  ===============================  ==========
 
 "As kind" is the gate that the spare serves as. Five spares stand in for an
 inverter: two multiplexers that select the tie cells' high and low outputs
@@ -113,33 +113,33 @@ Timing through the used spares
 spare's output on 1.4's extraction. The fabric clock's period is 20 ns, and
 every such path lies in the fabric domain:
 
-===================  ======  ========  =======  ======  ======  ======
-Spare                Kind    Setup ss  Hold ff  Out um  In um   From um
-===================  ======  ========  =======  ======  ======  ======
-``spare_13_aoi21_0`` aoi21   3.448     0.764    7.5     284.1   316.3
-``spare_13_mux2_0``  inv     3.448     0.764    332.9   13.6    166.0
-``spare_17_buffer_0`` buffer 3.448     0.783    284.1   37.3    35.6
-``spare_17_aoi21_0`` aoi21   3.856     0.629    16.3    308.2   69.0
-``spare_17_mux2_0``  inv     3.856     0.629    65.9    16.3    23.6
-``spare_17_nor2_1``  nor2    4.434     0.764    299.9   211.8   80.2
-``spare_17_nand2_2`` nand2   4.434     0.822    28.6    195.6   121.3
-``spare_13_oai21_0`` inv     4.434     0.764    4.0     299.9   148.4
-``spare_13_nor2_1``  nor2    4.434     0.764    6.0     290.7   210.7
-``spare_17_oai21_0`` oai21   5.025     0.320    18.5    300.7   115.5
-``spare_17_nor2_0``  inv     5.025     0.889    290.7   18.5    144.9
-``spare_13_nand2_0`` nand2   5.025     0.362    300.7   318.0   204.5
-``spare_13_nand2_2`` nand2   5.025     0.362    4.9     913.1   287.7
-``spare_13_inv_1``   inv     5.504     0.885    308.2   636.2   326.0
-``spare_13_inv_0``   inv     5.682     0.884    5.4     636.2   164.1
-``spare_17_inv_1``   inv     5.814     0.698    5.9     221.7   50.4
-``spare_17_nor2_2``  nor2    5.970     0.822    2.2     553.2   111.7
-``spare_17_inv_0``   inv     10.924    0.822    17.1    165.8   127.1
-``spare_17_nand2_1`` nand2   10.924    0.822    304.4   160.2   63.5
-``spare_13_nor2_2``  nor2    10.924    0.727    15.4    304.4   200.6
-``spare_17_nand2_0`` nand2   12.152    0.727    301.5   410.8   93.3
-``spare_16_inv_0``   inv     12.152    0.955    410.8   292.4   340.0
-``spare_17_flop_0``  flop    13.721    0.580    318.0   185.3   70.6
-===================  ======  ========  =======  ======  ======  ======
+=====================  ======  ========  =======  ======  ======  ======
+Spare                  Kind    Setup ss  Hold ff  Out um  In um   From um
+=====================  ======  ========  =======  ======  ======  ======
+``spare_13_aoi21_0``   aoi21   3.448     0.764    7.5     284.1   316.3
+``spare_13_mux2_0``    inv     3.448     0.764    332.9   13.6    166.0
+``spare_17_buffer_0``  buffer  3.448     0.783    284.1   37.3    35.6
+``spare_17_aoi21_0``   aoi21   3.856     0.629    16.3    308.2   69.0
+``spare_17_mux2_0``    inv     3.856     0.629    65.9    16.3    23.6
+``spare_17_nor2_1``    nor2    4.434     0.764    299.9   211.8   80.2
+``spare_17_nand2_2``   nand2   4.434     0.822    28.6    195.6   121.3
+``spare_13_oai21_0``   inv     4.434     0.764    4.0     299.9   148.4
+``spare_13_nor2_1``    nor2    4.434     0.764    6.0     290.7   210.7
+``spare_17_oai21_0``   oai21   5.025     0.320    18.5    300.7   115.5
+``spare_17_nor2_0``    inv     5.025     0.889    290.7   18.5    144.9
+``spare_13_nand2_0``   nand2   5.025     0.362    300.7   318.0   204.5
+``spare_13_nand2_2``   nand2   5.025     0.362    4.9     913.1   287.7
+``spare_13_inv_1``     inv     5.504     0.885    308.2   636.2   326.0
+``spare_13_inv_0``     inv     5.682     0.884    5.4     636.2   164.1
+``spare_17_inv_1``     inv     5.814     0.698    5.9     221.7   50.4
+``spare_17_nor2_2``    nor2    5.970     0.822    2.2     553.2   111.7
+``spare_17_inv_0``     inv     10.924    0.822    17.1    165.8   127.1
+``spare_17_nand2_1``   nand2   10.924    0.822    304.4   160.2   63.5
+``spare_13_nor2_2``    nor2    10.924    0.727    15.4    304.4   200.6
+``spare_17_nand2_0``   nand2   12.152    0.727    301.5   410.8   93.3
+``spare_16_inv_0``     inv     12.152    0.955    410.8   292.4   340.0
+``spare_17_flop_0``    flop    13.721    0.580    318.0   185.3   70.6
+=====================  ======  ========  =======  ======  ======  ======
 
 "Out" is the routed length of the spare's output net and "In" that of its
 longest input net, the layout net it taps included. The specification's
@@ -220,12 +220,41 @@ Abstract ``dbf.lef``                   equal to 1.1's      equal to 1.3's, pins 
 =====================================  ==================  ==================
 
 The worst endpoint is the same in both, the scan input ``scan_in[2]`` into
-``u_doppler.send_data[19]``'s scan data pin, and lost 12 ps, about 0.01 ns on
-each of its data and capture clock paths; why the extraction moved by that
-much on a path that no changed net touches was not traced. The fabric clock's
-worst setup slack fell to 3.45 ns on the new paths through the spares, and
-its skew rose from 0.039 to 0.054 ns with the flag's flip-flop on
-``clknet_leaf_7_fabric_clk``, against the limit of 0.600 ns.
+``u_doppler.send_data[19]``'s scan data pin, and lost 12 ps to a rerouted
+neighbour of its last net ``net3476``, whose own wiring and resistance
+(220 Ohm) stayed as in 1.3. The output net of ``spare_17_nor2_0``
+(``eco_1_4_spare_17_nor2_0``) runs 128 um of met3 on the track next to the
+686 um met3 run of ``net3476``, a track that was empty there in 1.3, and
+couples 16.0 fF to it. Because the new wire also shields ``net3476`` from its
+farther neighbours, the net's load rose by 7.4 fF, which slows
+``rebuffer3476`` and the wire by 8.2 ps and adds 3.1 ps of setup time through
+the slower edge at the pin. The capture clock (``beam_clk`` through
+``clknet_leaf_118_beam_clk``) moved by 0.1 ps and none of the path's clock
+nets was rerouted, while the input delay's reference moved by 0.3 ps, since
+another beam register (``u_rotator.rc_bi[9]`` for ``u_input.segment_set[45]``)
+is now nearest to the clock's mean arrival. The table comes from a comparison
+of the two releases' sign-off extractions at ss in OpenSTA, whose slacks equal
+the sign-off figures above. With 1.3's parasitics of ``net3476`` read into
+1.4, the slack is +0.1792 ns, so that net accounts for 11.3 of the 12 ps.
+
+==========================================  ==========  ==========  =========
+Stage at ss                                 1.3         1.4         Change
+==========================================  ==========  ==========  =========
+``net3476`` coupling to the spare's net     0           16.04 fF    +16.04 fF
+``net3476`` load, pin included              106.55 fF   113.99 fF   +7.43 fF
+``rebuffer3476`` delay                      0.2631 ns   0.2695 ns   +6.4 ps
+``net3476`` wire delay                      0.0147 ns   0.0165 ns   +1.8 ps
+``rebuffer3475`` and ``hold7151``           0.6785 ns   0.6788 ns   +0.3 ps
+Input delay reference (clock arrival)       3.1401 ns   3.1404 ns   +0.3 ps
+Slew at the scan data pin                   0.1676 ns   0.1756 ns   +8.0 ps
+Library setup time                          0.6213 ns   0.6244 ns   +3.1 ps
+Capture clock at ``CLK``                    15.3410 ns  15.3409 ns  -0.1 ps
+Slack                                       +0.1799 ns  +0.1679 ns  -12.0 ps
+==========================================  ==========  ==========  =========
+
+The fabric clock's worst setup slack fell to 3.45 ns on the new paths through
+the spares, and its skew rose from 0.039 to 0.054 ns with the flag's
+flip-flop on ``clknet_leaf_7_fabric_clk``, against the limit of 0.600 ns.
 
 The picture ``runs/dbf-1.4_metal.png`` was drawn by ``flow/picture_metal.tcl``
 (``make next-next-eco-picture``) from the final DEF: the used spares in
