@@ -1,7 +1,8 @@
 // Interferometric bottom detector
 
 module dbf_detector #(
-  parameter int CORDIC_STEPS = 12
+  parameter int CORDIC_STEPS = 12,
+  parameter int BEAM_BITS = 8
 ) (
   input  logic        clk,
   // assertions also sample the reset
@@ -19,7 +20,7 @@ module dbf_detector #(
   input  logic [12:0] rc_aq,
   input  logic [12:0] rc_bi,
   input  logic [12:0] rc_bq,
-  input  logic [16:0] rc_tag,
+  input  logic [BEAM_BITS+8:0] rc_tag,
   input  logic [15:0] rc_det_thr,
   input  logic        rc_gate_open,
   input  logic        rc_prev_valid,
@@ -27,7 +28,7 @@ module dbf_detector #(
   input  logic [14:0] rc_prev_mag,
 
   output logic        dst_wr_valid,
-  output logic [8:0]  dst_wr_index,
+  output logic [BEAM_BITS:0] dst_wr_index,
   output logic [31:0] dst_wr_data,
 
   output logic        det_push,
@@ -46,7 +47,7 @@ module dbf_detector #(
 
   // Segment fields at entry
 
-  logic [16:0] entry_tag;
+  logic [BEAM_BITS+8:0] entry_tag;
   logic [15:0] entry_threshold;
   logic        entry_gate_open;
   logic        entry_prev_valid;
@@ -148,7 +149,7 @@ module dbf_detector #(
 
   // Crossing search
 
-  logic [16:0]        search_tag;
+  logic [BEAM_BITS+8:0] search_tag;
   logic [15:0]        search_threshold;
   logic               search_gate_open;
   logic signed [15:0] last_phase;
@@ -180,7 +181,7 @@ module dbf_detector #(
   logic [13:0]        best_abs_before_next;
   logic [14:0]        best_magnitude_after_next;
   logic [13:0]        best_abs_after_next;
-  logic [16:0]        tag_now;
+  logic [BEAM_BITS+8:0] tag_now;
 
   always_comb begin
     // pair 0 takes the stored pair and the entering fields
@@ -237,7 +238,7 @@ module dbf_detector #(
 
   always_ff @(posedge gclk) begin
     if (pair_valid && pair_last) begin
-      dst_wr_index <= tag_now[16:8];
+      dst_wr_index <= tag_now[BEAM_BITS+8:8];
       dst_wr_data <= {1'b1, pair_magnitude, pair_phase};
     end
   end
@@ -266,7 +267,7 @@ module dbf_detector #(
   logic        work_clk;
 
   logic        work_found;
-  logic [16:0] work_tag;
+  logic [BEAM_BITS+8:0] work_tag;
   logic [15:0] work_sum;
   logic [7:0]  work_index;
   logic [28:0] weight_before;
@@ -370,10 +371,13 @@ module dbf_detector #(
         remainder <= (difference[31] ? remainder : difference[30:0]) << 1;
       end
       default: begin
+        // beam bits above 7 go in the lowest reserved bits, above the swath
         if (work_found) begin
-          det_word <= {1'b1, 13'd0, work_tag, crossing_range, work_sum};
+          det_word <= {1'b1, 13'(work_tag[BEAM_BITS+7:8] >> 8), work_tag[BEAM_BITS+8], work_tag[15:0],
+                       crossing_range, work_sum};
         end else begin
-          det_word <= {1'b0, 13'd0, work_tag, 17'd0, 16'd0};
+          det_word <= {1'b0, 13'(work_tag[BEAM_BITS+7:8] >> 8), work_tag[BEAM_BITS+8], work_tag[15:0],
+                       17'd0, 16'd0};
         end
       end
     endcase

@@ -1,6 +1,8 @@
 // Doppler estimator
 module dbf_doppler #(
-  parameter int CORDIC_STEPS = 12
+  parameter int CORDIC_STEPS = 12,
+  parameter int BEAM_BITS = 8,
+  parameter int STATE_BANKS = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,16 +12,16 @@ module dbf_doppler #(
   input  logic        frame_first,
   input  logic        frame_last,
   input  logic [23:0] frame_sample,
-  input  logic [16:0] frame_tag,
+  input  logic [BEAM_BITS+8:0] frame_tag,
 
   input  logic        clear_active,
   input  logic [8:0]  clear_index,
 
-  output logic        send_cs,
+  output logic [STATE_BANKS-1:0] send_cs,
   output logic        send_we,
   output logic [8:0]  send_addr,
   output logic [31:0] send_wdata,
-  input  logic [31:0] send_rdata,
+  input  logic [32*STATE_BANKS-1:0] send_rdata,
 
   output logic        estimate_valid,
   output logic [19:0] estimate,
@@ -30,9 +32,12 @@ module dbf_doppler #(
   logic        send_write;
   logic        read_pending;
   logic [31:0] send_data;
+  logic        read_bank;
+  logic        select_bank;
+  logic [31:0] send_bank [STATE_BANKS];
 
   logic        forward_valid;
-  logic [8:0]  forward_index;
+  logic [BEAM_BITS:0] forward_index;
   logic [31:0] forward_word;
 
   // pipeline flags
@@ -89,10 +94,16 @@ module dbf_doppler #(
   // send memory, written at completion and read at the first pair
   assign send_write = clear_active | (frame_valid & frame_last);
   assign send_read = !clear_active & frame_valid & frame_first;
-  assign send_cs = send_write | send_read;
   assign send_we = send_write;
   assign send_addr = clear_active ? clear_index : frame_tag[16:8];
   assign send_wdata = clear_active ? {8'd255, 24'd0} : {frame_tag[7:0], frame_sample};
+
+  // the sweep writes every bank, a segment only its swath's bank
+  always_comb begin
+    for (int bank = 0; bank < STATE_BANKS; bank++) begin
+      send_cs[bank] = clear_active | ((send_write | send_read) & (STATE_BANKS == 1 || frame_tag[BEAM_BITS+8] == 1'(bank)));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -109,14 +120,31 @@ module dbf_doppler #(
   // last write, forwarded to a next segment with the same index
   always_ff @(posedge clk) begin
     if (frame_valid & frame_last) begin
-      forward_index <= frame_tag[16:8];
+      forward_index <= frame_tag[BEAM_BITS+8:8];
       forward_word <= {frame_tag[7:0], frame_sample};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_pending) begin
-      send_data <= send_rdata;
+    if (STATE_BANKS == 1 && read_pending) begin
+      send_data <= send_rdata[31:0];
+    end
+  end
+
+  // Capture each bank at its own pins, and select the swath's word in the
+  // next cycle, because a multiplexer between far banks would load the
+  // macro outputs in the half cycle that they have.
+  always_ff @(posedge clk) begin
+    if (STATE_BANKS == 2 && send_read) begin
+      read_bank <= frame_tag[BEAM_BITS+8];
+    end
+    for (int bank = 0; bank < STATE_BANKS; bank++) begin
+      if (STATE_BANKS == 2 && read_pending && read_bank == 1'(bank)) begin
+        send_bank[bank] <= send_rdata[32*bank +: 32];
+      end
+    end
+    if (STATE_BANKS == 2 && read_pending) begin
+      select_bank <= read_bank;
     end
   end
 
@@ -140,7 +168,7 @@ module dbf_doppler #(
   always_ff @(posedge clk) begin
     stage1_first <= frame_first;
     stage1_last <= frame_last;
-    stage1_hit <= forward_valid & (forward_index == frame_tag[16:8]);
+    stage1_hit <= forward_valid & (forward_index == frame_tag[BEAM_BITS+8:8]);
     stage1_segment <= frame_tag[7:0];
     stage1_sample <= frame_sample;
     stage2_first <= stage1_first;
@@ -151,7 +179,7 @@ module dbf_doppler #(
   end
 
   // predecessor rule
-  assign stored_word = stage2_hit ? forward_word : send_data;
+  assign stored_word = stage2_hit ? forward_word : (STATE_BANKS == 2 ? send_bank[select_bank] : send_data);
   assign predecessor = (stage2_segment != 8'd0) & (stage2_segment == stored_word[31:24] + 8'd1);
   assign segment_pred = stage2_first ? predecessor : current_pred;
   // pair 0 uses the stored sample only when the segment has a predecessor

@@ -1,12 +1,14 @@
 // Beam input and segment framing
-module dbf_input (
+module dbf_input #(
+  parameter int BEAM_BITS = 8
+) (
   input  logic        clk,
   input  logic        rst_n,
 
   input  logic        in_valid,
   output logic        in_ready,
   input  logic [47:0] in_data,
-  input  logic [7:0]  in_beam,
+  input  logic [BEAM_BITS-1:0] in_beam,
   input  logic        in_swath,
   input  logic [7:0]  in_segment,
 
@@ -20,7 +22,7 @@ module dbf_input (
   output logic        frame_last,
   output logic [7:0]  frame_index,
   output logic [47:0] frame_data,
-  output logic [16:0] frame_tag,
+  output logic [BEAM_BITS+8:0] frame_tag,
   output logic [57:0] segment_set,
   output logic        discard_pulse
 );
@@ -28,10 +30,10 @@ module dbf_input (
   logic        accept;
   logic        hold_valid;
   logic [47:0] hold_data;
-  logic [16:0] hold_tag;
+  logic [BEAM_BITS+8:0] hold_tag;
 
   logic        segment_open;
-  logic [16:0] segment_tag;
+  logic [BEAM_BITS+8:0] segment_tag;
   logic [7:0]  segment_count;
   logic        tag_change;
   logic        segment_start;
@@ -73,7 +75,7 @@ module dbf_input (
     if (!rst_n) begin
       segment_open <= 1'b0;
       segment_count <= 8'd0;
-      segment_tag <= 17'd0;
+      segment_tag <= '0;
     end else if (hold_valid) begin
       segment_open <= (pair_index != 8'd255);
       segment_count <= pair_index + 8'd1;
@@ -105,8 +107,8 @@ module dbf_input (
   end
 
   // take the set at the first pair
-  assign gate_first = hold_tag[16] ? config_set[80:73] : config_set[64:57];
-  assign gate_last = hold_tag[16] ? config_set[88:81] : config_set[72:65];
+  assign gate_first = hold_tag[BEAM_BITS+8] ? config_set[80:73] : config_set[64:57];
+  assign gate_last = hold_tag[BEAM_BITS+8] ? config_set[88:81] : config_set[72:65];
   assign gate_open = (gate_first <= hold_tag[7:0]) & (hold_tag[7:0] <= gate_last);
 
   always_ff @(posedge clk) begin

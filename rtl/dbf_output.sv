@@ -1,6 +1,8 @@
 // Output queues and drain enable
 
-module dbf_output (
+module dbf_output #(
+  parameter int BEAM_BITS = 8
+) (
   input  logic        clk,
   // assertions also sample the reset
   /* verilator lint_off SYNCASYNCNET */
@@ -11,7 +13,7 @@ module dbf_output (
   input  logic        rc_valid,
   input  logic        rc_last,
   input  logic [47:0] rc_data,
-  input  logic [16:0] rc_tag,
+  input  logic [BEAM_BITS+8:0] rc_tag,
 
   input  logic        det_push,
   input  logic [63:0] det_word,
@@ -22,7 +24,7 @@ module dbf_output (
 
   output logic        cb_valid,
   output logic [47:0] cb_data,
-  output logic [7:0]  cb_beam,
+  output logic [BEAM_BITS-1:0] cb_beam,
   output logic        cb_swath,
   output logic [7:0]  cb_segment,
   output logic        cb_last,
@@ -42,7 +44,7 @@ module dbf_output (
   logic        beam_read;
   logic [1:0]  beam_count;
   logic [1:0]  beam_count_next;
-  logic [64:0] beam_slot [BEAM_DEPTH];
+  logic [BEAM_BITS+56:0] beam_slot [BEAM_DEPTH];
   logic        beam_last [BEAM_DEPTH];
   logic        beam_gclk;
 

@@ -1,7 +1,8 @@
 // Drain phase rotator and tracking loop
 
 module dbf_rotator #(
-  parameter int CORDIC_STEPS = 12
+  parameter int CORDIC_STEPS = 12,
+  parameter int BEAM_BITS = 8
 ) (
   input  logic        clk,
   // assertions also sample the reset
@@ -16,7 +17,7 @@ module dbf_rotator #(
   input  logic        dr_last,
   input  logic [7:0]  dr_index,
   input  logic [47:0] dr_data,
-  input  logic [16:0] dr_tag,
+  input  logic [BEAM_BITS+8:0] dr_tag,
   input  logic [19:0] dr_phase0,
   input  logic [18:0] dr_inc0,
   input  logic [3:0]  dr_loop_shift,
@@ -52,7 +53,7 @@ module dbf_rotator #(
   output logic [12:0] rc_bi,
   output logic [12:0] rc_bq,
   output logic [47:0] rc_data,
-  output logic [16:0] rc_tag,
+  output logic [BEAM_BITS+8:0] rc_tag,
   output logic [15:0] rc_det_thr,
   output logic        rc_gate_open,
   output logic        rc_prev_valid,
@@ -60,7 +61,7 @@ module dbf_rotator #(
   output logic [14:0] rc_prev_mag,
 
   output logic        trk_wr_valid,
-  output logic [8:0]  trk_wr_index,
+  output logic [BEAM_BITS:0] trk_wr_index,
   output logic [31:0] trk_wr_data
 );
 
@@ -113,7 +114,7 @@ module dbf_rotator #(
 
   // Segment fields
 
-  logic [16:0] segment_tag;
+  logic [BEAM_BITS+8:0] segment_tag;
   logic [3:0]  segment_shift;
   logic [2:0]  segment_mantissa;
   logic [14:0] segment_loop_threshold;
@@ -145,7 +146,7 @@ module dbf_rotator #(
   logic signed [18:0] increment;
   logic [11:0]        retire_phase;
   logic signed [18:0] retire_increment;
-  logic [8:0]         retire_index;
+  logic [BEAM_BITS:0]  retire_index;
 
   logic [19:0]        phase_now;
   logic signed [18:0] increment_now;
@@ -199,7 +200,7 @@ module dbf_rotator #(
     if (dr_valid && dr_last) begin
       retire_phase <= phase_next[19:8];
       retire_increment <= increment_sum;
-      retire_index <= segment_tag[16:8];
+      retire_index <= segment_tag[BEAM_BITS+8:8];
     end else if (to_retire) begin
       retire_increment <= retire_sum;
     end

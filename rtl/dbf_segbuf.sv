@@ -1,5 +1,7 @@
 // Segment buffer
-module dbf_segbuf (
+module dbf_segbuf #(
+  parameter int BEAM_BITS = 8
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        drain_en,
@@ -8,7 +10,7 @@ module dbf_segbuf (
   input  logic        frame_last,
   input  logic [7:0]  frame_index,
   input  logic [47:0] frame_data,
-  input  logic [16:0] frame_tag,
+  input  logic [BEAM_BITS+8:0] frame_tag,
   input  logic [57:0] segment_set,
 
   input  logic        estimate_valid,
@@ -16,7 +18,7 @@ module dbf_segbuf (
   input  logic        estimate_pred,
 
   output logic        head_valid,
-  output logic [8:0]  head_index,
+  output logic [BEAM_BITS:0] head_index,
   output logic [19:0] head_estimate,
   output logic        head_pred,
   output logic [18:0] head_reseed_threshold,
@@ -47,7 +49,7 @@ module dbf_segbuf (
   output logic        dr_last,
   output logic [7:0]  dr_index,
   output logic [47:0] dr_data,
-  output logic [16:0] dr_tag,
+  output logic [BEAM_BITS+8:0] dr_tag,
   output logic [19:0] dr_phase0,
   output logic [18:0] dr_inc0,
   output logic [3:0]  dr_loop_shift,
@@ -78,7 +80,7 @@ module dbf_segbuf (
   logic        descriptor_written [2];
   logic        descriptor_started [2];
   logic        descriptor_base [2];
-  logic [16:0] descriptor_tag [2];
+  logic [BEAM_BITS+8:0] descriptor_tag [2];
   logic [57:0] descriptor_set [2];
   logic [19:0] descriptor_estimate [2];
   logic        descriptor_pred [2];
@@ -226,7 +228,7 @@ module dbf_segbuf (
 
   // oldest segment, for the state prefetch
   assign head_valid = released[head_ptr];
-  assign head_index = descriptor_tag[head_ptr][16:8];
+  assign head_index = descriptor_tag[head_ptr][BEAM_BITS+8:8];
   assign head_estimate = descriptor_estimate[head_ptr];
   assign head_pred = descriptor_pred[head_ptr];
   assign head_reseed_threshold = descriptor_set[head_ptr][40:22];

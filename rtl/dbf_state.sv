@@ -1,10 +1,13 @@
 // Beam state memories and segment start values
-module dbf_state (
+module dbf_state #(
+  parameter int BEAM_BITS = 8,
+  parameter int STATE_BANKS = 1
+) (
   input  logic        clk,
   input  logic        rst_n,
 
   input  logic        head_valid,
-  input  logic [8:0]  head_index,
+  input  logic [BEAM_BITS:0] head_index,
   input  logic [19:0] head_estimate,
   input  logic        head_pred,
   input  logic [18:0] head_reseed_threshold,
@@ -18,30 +21,30 @@ module dbf_state (
   output logic        reseed_pulse,
 
   input  logic        trk_wr_valid,
-  input  logic [8:0]  trk_wr_index,
+  input  logic [BEAM_BITS:0] trk_wr_index,
   input  logic [31:0] trk_wr_data,
   input  logic        dst_wr_valid,
-  input  logic [8:0]  dst_wr_index,
+  input  logic [BEAM_BITS:0] dst_wr_index,
   input  logic [31:0] dst_wr_data,
 
   output logic        clear_active,
   output logic [8:0]  clear_index,
   output logic        sweep_done_next,
 
-  output logic        trk_cs,
-  output logic        trk_we,
-  output logic [8:0]  trk_addr,
+  output logic [STATE_BANKS-1:0] trk_cs,
+  output logic [STATE_BANKS-1:0] trk_we,
+  output logic [9*STATE_BANKS-1:0] trk_addr,
   output logic [31:0] trk_wdata,
-  input  logic [31:0] trk_rdata,
-  output logic        dst_cs,
-  output logic        dst_we,
-  output logic [8:0]  dst_addr,
+  input  logic [32*STATE_BANKS-1:0] trk_rdata,
+  output logic [STATE_BANKS-1:0] dst_cs,
+  output logic [STATE_BANKS-1:0] dst_we,
+  output logic [9*STATE_BANKS-1:0] dst_addr,
   output logic [31:0] dst_wdata,
-  input  logic [31:0] dst_rdata
+  input  logic [32*STATE_BANKS-1:0] dst_rdata
 );
 
   // write-backs not yet done, in segment order
-  logic [8:0]  pending_index [4];
+  logic [BEAM_BITS:0] pending_index [4];
   logic        pending_track [4];
   logic        pending_detect [4];
   logic [1:0]  pending_push_ptr;
@@ -49,6 +52,9 @@ module dbf_state (
   logic [1:0]  detect_done_ptr;
   logic        pending_full;
   logic        interlock;
+  logic        interlock_held;
+  logic        head_moved;
+  logic        fetch_blocked;
 
   // prefetch
   logic        fetch;
@@ -58,6 +64,14 @@ module dbf_state (
   logic        fetch_busy;
   logic [31:0] track_word;
   logic [31:0] detect_word;
+  logic        read_bank;
+  logic [31:0] track_bank [STATE_BANKS];
+  logic [31:0] detect_bank [STATE_BANKS];
+  logic        stored_valid;
+  logic [18:0] stored_increment;
+  logic        track_write;
+  logic        detect_write;
+  logic        head_read;
   logic signed [20:0] difference;
   logic        state_valid;
   logic [20:0] magnitude;
@@ -90,9 +104,19 @@ module dbf_state (
 
   assign pending_full = pending_track[pending_push_ptr] | pending_detect[pending_push_ptr];
 
-  // read both words when neither memory is written this cycle
+  // With banks the interlock is registered, because the wider compare in
+  // front of the fetch's fan-out to four macros and the pending entries is
+  // too long for one cycle. A stale value can only delay a fetch, since a new
+  // pending entry keeps the fetch busy and the cycle after the head moves is
+  // skipped.
+  assign fetch_blocked = STATE_BANKS == 2 ? interlock_held | head_moved : interlock;
+
+  // read both words when neither memory is written this cycle, or with
+  // banks, when neither is written in the head's bank
   assign fetch_busy = fetch_read | fetch_compare | fetch_decide | start_ready;
-  assign fetch = head_valid & !clear_active & !fetch_busy & !interlock & !pending_full & !trk_wr_valid & !dst_wr_valid;
+  assign fetch = head_valid & !clear_active & !fetch_busy & !fetch_blocked & !pending_full
+               & !(trk_wr_valid & (STATE_BANKS == 1 || trk_wr_index[BEAM_BITS] == head_index[BEAM_BITS]))
+               & !(dst_wr_valid & (STATE_BANKS == 1 || dst_wr_index[BEAM_BITS] == head_index[BEAM_BITS]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,7 +127,15 @@ module dbf_state (
       pending_push_ptr <= 2'd0;
       track_done_ptr <= 2'd0;
       detect_done_ptr <= 2'd0;
+      if (STATE_BANKS == 2) begin
+        interlock_held <= 1'b0;
+        head_moved <= 1'b0;
+      end
     end else begin
+      if (STATE_BANKS == 2) begin
+        interlock_held <= interlock;
+        head_moved <= start_take;
+      end
       if (fetch) begin
         pending_track[pending_push_ptr] <= 1'b1;
         pending_detect[pending_push_ptr] <= 1'b1;
@@ -127,14 +159,21 @@ module dbf_state (
   end
 
   // memory ports, the sweep first and the read last
+  // A bank takes the writes and reads of its swath, and the sweep writes
+  // every bank at once.
   always_comb begin
-    trk_cs = clear_active | trk_wr_valid | fetch;
-    trk_we = clear_active | trk_wr_valid;
-    trk_addr = clear_active ? clear_index : (trk_wr_valid ? trk_wr_index : head_index);
+    for (int bank = 0; bank < STATE_BANKS; bank++) begin
+      track_write = trk_wr_valid & (STATE_BANKS == 1 || trk_wr_index[BEAM_BITS] == 1'(bank));
+      detect_write = dst_wr_valid & (STATE_BANKS == 1 || dst_wr_index[BEAM_BITS] == 1'(bank));
+      head_read = fetch & (STATE_BANKS == 1 || head_index[BEAM_BITS] == 1'(bank));
+      trk_cs[bank] = clear_active | track_write | head_read;
+      trk_we[bank] = clear_active | track_write;
+      trk_addr[9*bank +: 9] = clear_active ? clear_index : (track_write ? trk_wr_index[8:0] : head_index[8:0]);
+      dst_cs[bank] = clear_active | detect_write | head_read;
+      dst_we[bank] = clear_active | detect_write;
+      dst_addr[9*bank +: 9] = clear_active ? clear_index : (detect_write ? dst_wr_index[8:0] : head_index[8:0]);
+    end
     trk_wdata = clear_active ? 32'd0 : trk_wr_data;
-    dst_cs = clear_active | dst_wr_valid | fetch;
-    dst_we = clear_active | dst_wr_valid;
-    dst_addr = clear_active ? clear_index : (dst_wr_valid ? dst_wr_index : head_index);
     dst_wdata = clear_active ? 32'd0 : dst_wr_data;
   end
 
@@ -159,18 +198,40 @@ module dbf_state (
     end
   end
 
+  // Capture each bank at its own pins and select the head's bank in the
+  // next cycle, in the compare stage. A multiplexer between banks that lie
+  // far apart would load the macro outputs in their half cycle.
   always_ff @(posedge clk) begin
-    if (fetch_read) begin
-      track_word <= trk_rdata;
-      detect_word <= dst_rdata;
+    if (STATE_BANKS == 2 && fetch) begin
+      read_bank <= head_index[BEAM_BITS];
+    end
+    for (int bank = 0; bank < STATE_BANKS; bank++) begin
+      if (STATE_BANKS == 2 && fetch_read && read_bank == 1'(bank)) begin
+        track_bank[bank] <= trk_rdata[32*bank +: 32];
+        detect_bank[bank] <= dst_rdata[32*bank +: 32];
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (STATE_BANKS == 1 && fetch_read) begin
+      track_word <= trk_rdata[31:0];
+      detect_word <= dst_rdata[31:0];
+    end
+    if (STATE_BANKS == 2 && fetch_compare) begin
+      track_word <= track_bank[read_bank];
+      detect_word <= detect_bank[read_bank];
+    end
+  end
+
+  assign stored_valid = STATE_BANKS == 2 ? track_bank[read_bank][31] : track_word[31];
+  assign stored_increment = STATE_BANKS == 2 ? track_bank[read_bank][18:0] : track_word[18:0];
 
   // seed rule
   always_ff @(posedge clk) begin
     if (fetch_compare) begin
-      difference <= {head_estimate[19], head_estimate} - {{2{track_word[18]}}, track_word[18:0]};
-      state_valid <= track_word[31] & head_pred;
+      difference <= {head_estimate[19], head_estimate} - {{2{stored_increment[18]}}, stored_increment};
+      state_valid <= stored_valid & head_pred;
     end
   end
 
