@@ -95,3 +95,5 @@ SIM_TIMEOUT := 600
 simulate = (mkdir -p $(dir $(3)); \
   { timeout $(SIM_TIMEOUT) $(SIM) sim $(SIM_OPTIONS) --top $(1) $(2) $(4) 2>&1; echo $$? > $(3).rc; } | tee $(3); \
   exit $$(cat $(3).rc))
+
+include tools/in_step.mk
