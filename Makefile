@@ -1,14 +1,9 @@
 # Hooghly-DBF build
 
-# Block and builds
-BLOCK_DIR := blocks/dbf
-BUILD ?= build/dbf
+# Blocks
+# Make works on the first block unless BLOCK names another, and make signoff
+# and make ci without BLOCK cover them all.
+BLOCKS := dbf dbf512
 
-# Releases in order
-# Each release after the first is an ECO on the one before it.
-RELEASES := 1.0 1.1 1.3 1.4
-ECO_KIND_1.1 := functional
-ECO_KIND_1.3 := spare
-ECO_KIND_1.4 := metal
-
+include flow/blocks.mk
 include flow/flow.mk

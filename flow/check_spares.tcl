@@ -32,9 +32,9 @@ set found [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match spare_* $name]} {
-    if {[regexp {^spare_([0-9]{2})_tie$} $name -> cluster]} {
+    if {[regexp {^spare_([0-9]{2,})_tie$} $name -> cluster]} {
       dict lappend ties $cluster $inst
-    } elseif {[regexp {^spare_([0-9]{2})_(.+)_([0-9]+)$} $name -> cluster kind index]} {
+    } elseif {[regexp {^spare_([0-9]{2,})_(.+)_([0-9]+)$} $name -> cluster kind index]} {
       lappend spares [list $inst $cluster $kind]
       dict incr found $cluster,$kind
     } else {
@@ -45,6 +45,10 @@ foreach inst [$block getInsts] {
   if {[string match $flop_pattern [[$inst getMaster] getName]]} { lappend flops $inst }
 }
 set clusters [lsort -unique [concat [dict keys $ties] [lmap spare $spares { lindex $spare 1 }]]]
+
+# Count the grid clusters and the focus clusters
+set cluster_count $spare_clusters
+foreach {pattern focus_clusters} $spare_focus { incr cluster_count $focus_clusters }
 puts "spares: [llength $flops] flip-flops, [llength $spares] spares and [dict size $ties] tie cells in [llength $clusters] clusters"
 
 # Find the centre of an instance
@@ -88,17 +92,17 @@ foreach spare $spares {
 
 # Count each master against the whole mix
 foreach {kind master} $spare_masters {
-  set expected [expr {[dict exists $spare_cluster $kind] ? $spare_clusters * [dict get $spare_cluster $kind] : 0}]
+  set expected [expr {[dict exists $spare_cluster $kind] ? $cluster_count * [dict get $spare_cluster $kind] : 0}]
   set count [expr {[dict exists $total $kind] ? [dict get $total $kind] : 0}]
   puts "spares: $kind $master $count of $expected"
   if {$count != $expected} { fail "$count spares of $kind ($master), not $expected" }
 }
 
 # Check the clusters and their contents
-if {[llength $clusters] != $spare_clusters} {
-  set message "[llength $clusters] clusters, not $spare_clusters"
+if {[llength $clusters] != $cluster_count} {
+  set message "[llength $clusters] clusters, not $cluster_count"
   set missing {}
-  for {set number 0} {$number < $spare_clusters} {incr number} {
+  for {set number 0} {$number < $cluster_count} {incr number} {
     if {[format %02d $number] ni $clusters} { lappend missing [format %02d $number] }
   }
   if {[llength $missing] > 0} { append message " (missing [join $missing])" }
@@ -272,6 +276,31 @@ dict for {kind insts} $used {
 set unused [expr {[llength $spares] - [llength [concat {*}[dict values $used]]]}]
 if {$tie_errors == 0 && [llength $spares] > 0} {
   puts "spares: every input of the $unused unused spares is on its cluster's $tie_low_pin and every output of them is open"
+}
+
+# Count the decap fill of a first layout
+# Decaps take every free interval that one fits, so fill is left only in
+# gaps under the narrowest decap and beside padded cells.
+if {$decap_fill} {
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set decap_sites 0
+  set fill_sites 0
+  set decaps 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match $decap_pattern [$master getName]]} {
+      incr decaps
+      incr decap_sites [expr {[$master getWidth] / $site_width}]
+    } elseif {[string match $fill_pattern [$master getName]]} {
+      incr fill_sites [expr {[$master getWidth] / $site_width}]
+    }
+  }
+  if {$decaps == 0} {
+    fail "the settings ask for decap fill, and the layout holds no decap"
+  } else {
+    puts [format "spares: %d decaps over %d sites, %.1f%% of the free sites" $decaps $decap_sites \
+      [expr {100.0 * $decap_sites / ($decap_sites + $fill_sites)}]]
+  }
 }
 
 if {$failures > 0} {

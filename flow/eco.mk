@@ -13,15 +13,24 @@ $(error release $(ECO_RELEASE) names no ECO kind, functional, spare or metal, in
 endif
 ECO_BUILD := $(RELEASE_BUILD)-$(ECO_RELEASE)
 ECO_SOURCES := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO_RELEASE)/*.patch))
+ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/$(ECO_RELEASE)/*.patch))
 ECO_CONFIG := signoff/$(DESIGN)-$(ECO_RELEASE).toml
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RELEASE=$(ECO_RELEASE) RELEASE_BUILD=$(RELEASE_BUILD) \
   DESIGN_JSON=$(ECO_SOURCES)/design.json ECO_BASE=$(BUILD) \
-  ECO_REGISTERS=eco/$(ECO_RELEASE)/registers.txt ECO_PREFIX=eco_$(subst .,_,$(ECO_RELEASE))
-SOURCE_DIR := $(patsubst %/,%,$(dir $(DESIGN_JSON)))
+  ECO_REGISTERS=$(ECO_DIR)/$(ECO_RELEASE)/registers.txt ECO_PREFIX=eco_$(subst .,_,$(ECO_RELEASE))
+BENCH_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("bench", {}).get("files", [])))' $(DESIGN_JSON)))
+BENCH_TOP := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("bench", {}).get("top", ""))' $(DESIGN_JSON)))
+
+# Find the folders of this build's sources
+# The paths in a design file count from the repository's root, wherever the
+# file lies, so the first release's sources lie under the root and a later
+# release's under its own copy. The folders that hold the RTL and the bench
+# (such as rtl, units and tb) are copied whole.
+SOURCE_DIR := $(if $(ECO_BASE),$(patsubst %/,%,$(dir $(DESIGN_JSON))),.)
 SOURCE_PREFIX := $(if $(filter .,$(SOURCE_DIR)),,$(SOURCE_DIR)/)
-BENCH_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON)))
-BENCH_TOP := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN_JSON)))
+SOURCE_FOLDERS := $(sort $(foreach file,$(filter-out /%,$(patsubst $(SOURCE_PREFIX)%,%,$(RTL_FILES) $(BENCH_FILES))), \
+  $(firstword $(subst /, ,$(file)))))
+space := $(subst ,, )
 MACRO_MODELS := $(call setting,macro_models)
 SRAM_MODELS := $(addprefix $(ECO_BUILD)/sim/,$(notdir $(MACRO_MODELS)))
 BENCH_MODELS := $(filter-out $(MACRO_MODELS),$(SIM_MODELS)) $(SRAM_MODELS)
@@ -32,22 +41,22 @@ BENCH_MODELS := $(filter-out $(MACRO_MODELS),$(SIM_MODELS)) $(SRAM_MODELS)
 # Copy the sources and apply the patches
 $(ECO_BUILD)/stamps/sources.md5: FORCE
 	@mkdir -p $(dir $@)
-	@{ md5sum $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) $(wildcard eco/$(ECO_RELEASE)/registers.txt); } > $@.new
+	@{ md5sum $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(ECO_PATCHES) $(wildcard $(ECO_DIR)/$(ECO_RELEASE)/registers.txt); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: sources of $(ECO_RELEASE) changed"; fi
 
 $(ECO_SOURCES)/design.json: $(ECO_BUILD)/stamps/sources.md5
 ifneq ($(ECO_KIND),spare)
-	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/$(ECO_RELEASE)"; exit 1; }
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in $(ECO_DIR)/$(ECO_RELEASE)"; exit 1; }
 else
-	@test -z "$(ECO_PATCHES)" || { echo "eco: a spare ECO takes no patch, but eco/$(ECO_RELEASE) holds $(ECO_PATCHES)"; exit 1; }
+	@test -z "$(ECO_PATCHES)" || { echo "eco: a spare ECO takes no patch, but $(ECO_DIR)/$(ECO_RELEASE) holds $(ECO_PATCHES)"; exit 1; }
 endif
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
-	cp -r $(SOURCE_DIR)/rtl $(SOURCE_DIR)/tb $(DESIGN_JSON) $(ECO_SOURCES)/
+	cp -r $(addprefix $(SOURCE_DIR)/,$(SOURCE_FOLDERS)) $(DESIGN_JSON) $(ECO_SOURCES)/
 	for patch in $(ECO_PATCHES); do \
 	  patch --no-backup-if-mismatch --forward -s -d $(ECO_SOURCES) -p1 < $$patch || exit 1; \
 	done
-	sed -i -E 's#"$(SOURCE_PREFIX)(rtl|tb)/#"$(ECO_SOURCES)/\1/#' $(ECO_SOURCES)/design.json
+	sed -i -E 's#"$(SOURCE_PREFIX)($(subst $(space),|,$(SOURCE_FOLDERS)))/#"$(ECO_SOURCES)/\1/#' $(ECO_SOURCES)/design.json
 	@echo "eco: sources of $(ECO_RELEASE) in $(ECO_SOURCES), $(words $(ECO_PATCHES)) patches applied"
 
 eco-sources: $(ECO_SOURCES)/design.json
@@ -74,11 +83,11 @@ eco-registers-bad: eco-layout
 	rm -rf $(REGISTERS_BAD)
 	mkdir -p $(REGISTERS_BAD)
 	ln -s $(abspath $(ECO_BUILD)/tech) $(REGISTERS_BAD)/tech
-	@register=$$(awk '!/^#/ && NF { print $$1; exit }' eco/$(ECO_RELEASE)/registers.txt); \
+	@register=$$(awk '!/^#/ && NF { print $$1; exit }' $(ECO_DIR)/$(ECO_RELEASE)/registers.txt); \
 	awk -v register="$$register" -f tests/cases/other_flop_kind.awk $(ECO_BUILD)/1_synth.v \
 	  > $(REGISTERS_BAD)/1_synth.v 2> $(REGISTERS_BAD)/change.txt || { cat $(REGISTERS_BAD)/change.txt; exit 1; }
 	@cat $(REGISTERS_BAD)/change.txt
-	@if BUILD=$(REGISTERS_BAD) ECO_BASE=$(BUILD) ECO_REGISTERS=eco/$(ECO_RELEASE)/registers.txt \
+	@if BUILD=$(REGISTERS_BAD) ECO_BASE=$(BUILD) ECO_REGISTERS=$(ECO_DIR)/$(ECO_RELEASE)/registers.txt \
 	    ECO_PREFIX=eco_$(subst .,_,$(ECO_RELEASE)) ECO_NETLIST=$(REGISTERS_BAD)/1_synth.v \
 	    $(PNR) -exit flow/functional_eco.tcl > $(REGISTERS_BAD)/functional_eco.log 2>&1; then \
 	  grep "functional eco:" $(REGISTERS_BAD)/functional_eco.log; echo "check: the other kind of flip-flop passed"; exit 1; \
@@ -95,15 +104,18 @@ endif
 
 ifeq ($(ECO_KIND),metal)
 # Show that the stage stops on a cone that needs more spares than the design holds
-# The shortage patch goes on top of the release's patches in a scratch copy,
-# and the stage runs on the copy's netlist in a scratch folder that borrows
-# the ECO build's technology files.
+# The block's make settings name the shortage patch and the spare kind that
+# it runs out of. The patch goes on top of the release's patches in a
+# scratch copy, and the stage runs on the copy's netlist in a scratch folder
+# that borrows the ECO build's technology files.
 SHORTAGE := $(ECO_BUILD)/scratch/shortage
-SHORTAGE_PATCH := tests/cases/spare_shortage.patch
-SHORTAGE_KIND := xor2
+SHORTAGE_PATCH := $(METAL_SHORTAGE_PATCH)
+SHORTAGE_KIND := $(METAL_SHORTAGE_KIND)
 SHORTAGE_RTL = $(patsubst $(ECO_SOURCES)/%,$(SHORTAGE)/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SOURCES)/design.json))
 
 eco-metal-bad: eco-layout
+	@test -n "$(SHORTAGE_PATCH)" -a -n "$(SHORTAGE_KIND)" \
+	  || { echo "check: the block's make settings name no METAL_SHORTAGE_PATCH and METAL_SHORTAGE_KIND"; exit 1; }
 	rm -rf $(SHORTAGE)
 	mkdir -p $(SHORTAGE)
 	ln -s $(abspath $(ECO_BUILD)/tech) $(SHORTAGE)/tech
@@ -171,7 +183,7 @@ $(ECO_BUILD)/sim/%.v: $(sort $(dir $(MACRO_MODELS)))%.v
 # Tests of the release
 # The release's own make include names its new tests as ECO_TEST_STEPS.
 ECO_TEST_STEPS :=
-include $(wildcard eco/$(ECO_RELEASE)/tests.mk)
+include $(wildcard $(ECO_DIR)/$(ECO_RELEASE)/tests.mk)
 
 # Steps of the ECO in continuous integration and in the whole sign-off
 # The stage margins are left out, since the ECO has no placement or clock

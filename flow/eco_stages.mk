@@ -27,7 +27,7 @@ $(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(STAMPS)/eco.md5
 	  grep -m5 . $(BUILD)/reports/5_route_misses.txt; exit 1; \
 	else \
 	  echo "eco: timing misses, running the timing ECO"; \
-	  { BUILD=$(BUILD) THREADS=$(THREADS) $(PNR) -exit $(BLOCK_DIR)/eco.tcl 2>&1; echo $$? > $(BUILD)/logs/5_eco.rc; } \
+	  { BUILD=$(BUILD) THREADS=$(THREADS) $(PNR) -exit $(ECO_SCRIPT) 2>&1; echo $$? > $(BUILD)/logs/5_eco.rc; } \
 	    | tee $(BUILD)/logs/5_eco.log; \
 	  exit $$(cat $(BUILD)/logs/5_eco.rc); \
 	fi

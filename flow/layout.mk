@@ -1,12 +1,17 @@
 # Layout: floorplan to GDS, picture and floorplan check
 
-# The block brings its floorplan, pins, grid, clock tree and timing ECO.
+# The block brings its floorplan, pins and grid. The clock tree stage and
+# the timing ECO are the block's own where its folder holds them, and the
+# library's otherwise. The library's timing ECO takes the decaps out and puts
+# them back. The placement stage sources the spare procedures only where the
+# block's settings ask for spares in its first layout.
 LAYOUT_SETTINGS := $(SETTINGS) $(BUILD)/tech/layer_rc.tcl $(CONSTRAINTS)
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl $(addprefix $(BLOCK_DIR)/,floorplan.tcl pins.tcl pdn.tcl)
-PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS := $(BLOCK_DIR)/cts.tcl
+PLACE_SCRIPTS := $(strip flow/place.tcl flow/scan_stitch.tcl $(if $(filter 1,$(call setting,place_spares)),flow/spares.tcl))
+CTS_SCRIPTS := $(firstword $(wildcard $(BLOCK_DIR)/cts.tcl) flow/cts.tcl)
 ROUTE_SCRIPTS := flow/route.tcl
-ECO_SCRIPTS := $(BLOCK_DIR)/eco.tcl
+ECO_SCRIPT := $(firstword $(wildcard $(BLOCK_DIR)/eco.tcl) flow/eco.tcl)
+ECO_SCRIPTS := $(strip $(ECO_SCRIPT) $(if $(or $(filter flow/%,$(ECO_SCRIPT)),$(filter 1,$(call setting,decap_fill))),flow/spares.tcl))
 FINAL_SCRIPTS := flow/final.tcl flow/merge_gds.py
 KLAYOUT_VERSION = $(shell klayout -v 2>/dev/null)
 OPENROAD_VERSION = $(shell openroad -version 2>/dev/null)
@@ -48,13 +53,13 @@ $(BUILD)/3_gpl.odb $(BUILD)/3_gpl.def $(BUILD)/3_place.odb $(BUILD)/3_place.def 
 	$(call run_layout,$(PNR) -exit flow/place.tcl,3_place)
 
 $(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(STAMPS)/cts.md5
-	$(call run_layout,$(PNR) -exit $(BLOCK_DIR)/cts.tcl,4_cts)
+	$(call run_layout,$(PNR) -exit $(CTS_SCRIPTS),4_cts)
 
 $(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(STAMPS)/route.md5
 	$(call run_layout,$(PNR) -exit flow/route.tcl,5_route)
 
 $(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(STAMPS)/eco.md5
-	$(call run_layout,$(PNR) -exit $(BLOCK_DIR)/eco.tcl,5_eco)
+	$(call run_layout,$(PNR) -exit $(ECO_SCRIPT),5_eco)
 
 else
 include flow/eco_stages.mk

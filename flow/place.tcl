@@ -33,33 +33,54 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Keep logic out of the channel mouths
-# Soft blockages reach 30 um into the band below and above each channel, so
-# that the global placer leaves room for the wires that leave the channels and
-# the macro pins beside them.
+# Macros whose heights overlap stand in one row. Soft blockages reach 30 um
+# from each channel between neighbours of a row into the band on the side of
+# the core's middle, so that the global placer leaves room for the wires that
+# leave the channels and the macro pins beside them.
 set mouth [expr {round(30 * $dbu)}]
 set core [$block getCoreArea]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set macros {}
 foreach inst [$block getInsts] {
-  if {[$inst isBlock]} { lappend macros [list $inst [[$inst getBBox] xMin]] }
-}
-foreach side {north south} {
-  set row {}
-  foreach item [lsort -integer -index 1 $macros] {
-    set box [[lindex $item 0] getBBox]
-    if {($side eq "north") == ([$box yMin] > $middle)} { lappend row $box }
+  if {[$inst isBlock]} {
+    set box [$inst getBBox]
+    lappend macros [list $inst [$box xMin] [$box yMin] [$box yMax]]
   }
-  for {set i 1} {$i < [llength $row]} {incr i} {
-    set west [lindex $row $i-1]
-    set east [lindex $row $i]
-    if {$side eq "north"} {
-      set edge [expr {min([$west yMin], [$east yMin])}]
-      set blockage [odb::dbBlockage_create $block [$west xMax] [expr {$edge - $mouth}] [$east xMin] $edge]
-    } else {
-      set edge [expr {max([$west yMax], [$east yMax])}]
-      set blockage [odb::dbBlockage_create $block [$west xMax] $edge [$east xMin] [expr {$edge + $mouth}]]
+}
+
+# Group the macros into rows from the south
+set rows 0
+set top ""
+foreach item [lsort -integer -index 2 $macros] {
+  lassign $item inst left bottom upper
+  if {$top eq "" || $bottom >= $top} {
+    incr rows
+    set top $upper
+    set row_side($rows) [expr {$bottom > $middle ? "north" : "south"}]
+  }
+  set top [expr {max($top, $upper)}]
+  set row_of($inst) $rows
+}
+
+foreach side {north south} {
+  for {set number 1} {$number <= $rows} {incr number} {
+    if {$row_side($number) ne $side} continue
+    set row {}
+    foreach item [lsort -integer -index 1 $macros] {
+      if {$row_of([lindex $item 0]) == $number} { lappend row [[lindex $item 0] getBBox] }
     }
-    $blockage setSoft
+    for {set i 1} {$i < [llength $row]} {incr i} {
+      set west [lindex $row $i-1]
+      set east [lindex $row $i]
+      if {$side eq "north"} {
+        set edge [expr {min([$west yMin], [$east yMin])}]
+        set blockage [odb::dbBlockage_create $block [$west xMax] [expr {$edge - $mouth}] [$east xMin] $edge]
+      } else {
+        set edge [expr {max([$west yMax], [$east yMax])}]
+        set blockage [odb::dbBlockage_create $block [$west xMax] $edge [$east xMin] [expr {$edge + $mouth}]]
+      }
+      $blockage setSoft
+    }
   }
 }
 
@@ -111,6 +132,31 @@ repair_tie_fanout -separation 5 $tie_cell/LO
 repair_tie_fanout -separation 5 $tie_cell/HI
 repair_design_with_test_inputs
 stage_time "design repair" $start
+
+# Add the spare clusters
+# They come after design repair, whose tie repair would give each spare
+# input a tie cell of its own, and are legalised with the rest. The spare
+# flip-flops get no dont_touch, since it stops the clock tree builder.
+if {$place_spares} {
+  source flow/spares.tcl
+  set targets [concat [spare_tiles $block place] [spare_focus_places $block place]]
+  set report [open $build/reports/3_place_spares.txt w]
+  puts $report "# cluster x y (um), tile or focus pattern and slice, logic cells"
+  set cluster 0
+  foreach target $targets {
+    lassign $target tile count x y
+    set prefix [format "spare_%02d" $cluster]
+    lassign [create_spare_cluster $block $prefix $x $y] cells tie_net
+    foreach inst $cells {
+      if {![string match $flop_pattern [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+    }
+    $tie_net setDoNotTouch 1
+    puts $report [format "%s %.1f %.1f {%s} %d" $prefix [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $tile $count]
+    incr cluster
+  }
+  close $report
+  puts "place: $cluster spare clusters of [expr {[llength $cells] - 1}] spares and a tie cell each"
+}
 
 # Legalise
 set start [clock seconds]

@@ -11,6 +11,27 @@ set block_dir $::env(BLOCK_DIR)
 source $block_dir/settings.tcl
 source flow/kits/$kit.tcl
 
+# List the files that a constraint file sources from its own folder
+proc sourced_constraints {file} {
+  if {![file exists $file]} { return {} }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set pattern {^\s*source\s+\[file join \[file dirname \[info script\]\]\s+([^]\s]+)\]}
+  lmap {line name} [regexp -all -inline -line $pattern $text] { file join [file dirname $file] $name }
+}
+
+# Take the optional settings' defaults
+# A block that sets none of them gets its spares from a spare ECO alone, and
+# its constraint files are the mode files and the files that they source, in
+# name order.
+if {![info exists sdc_files]} {
+  set sdc_files [lsort -unique [concat $sdc_func $sdc_shift [sourced_constraints $sdc_func] [sourced_constraints $sdc_shift]]]
+}
+if {![info exists place_spares]} { set place_spares 0 }
+if {![info exists spare_focus]} { set spare_focus {} }
+if {![info exists decap_fill]} { set decap_fill 0 }
+
 # Libraries
 # Cells come from the copies that the technology set-up writes, the SRAMs'
 # Liberty last because the first file read sets the units.

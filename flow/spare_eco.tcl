@@ -1,6 +1,7 @@
 # Spare cells and decap fill on a routed database
 
 source flow/setup.tcl
+source flow/spares.tcl
 
 proc stage_time {name start} {
   puts "spare eco: $name took [expr {[clock seconds] - $start}] s"
@@ -25,7 +26,6 @@ set_wire_rc -clock -layer $estimate_clock_layer
 set_routing_layers -signal [join $signal_layers -]
 set_placement_padding -masters $padded_cells -left 1 -right 1
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { expr {double($value) / $::dbu} }
@@ -62,66 +62,20 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Find the grid tiles that hold logic
-# Only core cells count, so that taps, fill, antenna diodes and macros leave
-# a tile empty.
-set core [$block getCoreArea]
-set core_x [$core xMin]
-set core_y [$core yMin]
-set pitch [expr {round($spare_pitch * $dbu)}]
-set tiles [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} continue
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set tile [list [expr {($y - $core_y) / $pitch}] [expr {($x - $core_x) / $pitch}]]
-  if {![dict exists $tiles $tile]} { dict set tiles $tile {0 0 0} }
-  lassign [dict get $tiles $tile] count sum_x sum_y
-  dict set tiles $tile [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
-}
-set targets {}
-foreach tile [lsort -index 1 -integer [lsort -index 0 -integer [dict keys $tiles]]] {
-  lassign [dict get $tiles $tile] count sum_x sum_y
-  if {$count < $spare_min_cells} continue
-  lappend targets [list $tile $count [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-puts "spare eco: [llength $targets] of [dict size $tiles] tiles of $spare_pitch um hold $spare_min_cells or more logic cells"
-if {[llength $targets] != $spare_clusters} {
-  foreach target $targets { puts "spare eco: tile [lindex $target 0] holds [lindex $target 1] cells" }
-  error "spare eco: the grid gives [llength $targets] clusters, the settings ask for $spare_clusters"
-}
+# Find the grid tiles that hold logic and the focus places
+set targets [concat [spare_tiles $block "spare eco"] [spare_focus_places $block "spare eco"]]
 
 # Create the clusters
-# Each cluster's tie cell drives every spare input from its low output. The
-# cells start at the centre of their tile's logic.
+# The cells start at the centre of their tile's logic.
 set added {}
 set tie_nets {}
 set cluster 0
 foreach target $targets {
   lassign $target tile count x y
   set prefix [format "spare_%02d" $cluster]
-  set tie [odb::dbInst_create $block [$db findMaster $tie_cell] ${prefix}_tie]
-  set tie_net [odb::dbNet_create $block ${prefix}_tie_low]
-  [$tie findITerm $tie_low_pin] connect $tie_net
-  lappend added $tie
+  lassign [create_spare_cluster $block $prefix $x $y] cells tie_net
+  lappend added {*}$cells
   lappend tie_nets $tie_net
-  foreach {kind number} $spare_cluster {
-    set master [$db findMaster [dict get $spare_masters $kind]]
-    if {$master eq "NULL"} { error "spare eco: no master [dict get $spare_masters $kind] for $kind" }
-    for {set index 0} {$index < $number} {incr index} {
-      set inst [odb::dbInst_create $block $master ${prefix}_${kind}_$index]
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} { $iterm connect $tie_net }
-      }
-      lappend added $inst
-    }
-  }
-  foreach inst $added {
-    if {[$inst isPlaced]} continue
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
   puts [format "spare eco: %s at (%.1f, %.1f) in tile %s of %d logic cells" $prefix [microns $x] [microns $y] $tile $count]
   incr cluster
 }
@@ -156,64 +110,9 @@ foreach inst [$block getInsts] {
 }
 stage_time "global route" $start
 
-# Find each row's free intervals
-# Padded cells keep a free site on each side, which fill takes later.
-set start [clock seconds]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set first_row [tcl::mathfunc::min {*}[lmap row [$block getRows] { [$row getBBox] yMin }]]
-set padded [dict create]
-foreach master $padded_cells { dict set padded $master 1 }
-set taken [dict create]
-foreach inst [$block getInsts] {
-  if {![$inst isPlaced]} continue
-  set box [$inst getBBox]
-  set left [$box xMin]
-  set right [$box xMax]
-  if {[dict exists $padded [[$inst getMaster] getName]]} {
-    incr left -$site_width
-    incr right $site_width
-  }
-  set y [expr {$first_row + (([$box yMin] - $first_row) / $row_height) * $row_height}]
-  for {} {$y < [$box yMax]} {incr y $row_height} {
-    dict lappend taken $y [list $left $right]
-  }
-}
-
 # Fill each free interval with decaps, widest first
-set decap_masters [lmap name $decap_cells { $db findMaster $name }]
-set decap_count 0
-set decap_sites 0
-set decap_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set y [$box yMin]
-  set row_left [$box xMin]
-  set row_right [$box xMax]
-  set intervals [expr {[dict exists $taken $y] ? [lsort -integer -index 0 [dict get $taken $y]] : {}}]
-  lappend intervals [list $row_right $row_right]
-  set x $row_left
-  foreach interval $intervals {
-    lassign $interval left right
-    if {$right <= $row_left} continue
-    set gap_end [expr {min($left, $row_right)}]
-    foreach master $decap_masters {
-      set width [$master getWidth]
-      while {$x + $width <= $gap_end} {
-        set inst [odb::dbInst_create $block $master DECAP_$decap_count]
-        $inst setOrient [$row getOrient]
-        $inst setLocation $x $y
-        $inst setPlacementStatus LOCKED
-        incr decap_count
-        incr decap_sites [expr {$width / $site_width}]
-        set decap_area [expr {$decap_area + [microns $width] * [microns $row_height]}]
-        incr x $width
-      }
-    }
-    set x [expr {max($x, $right)}]
-    if {$x >= $row_right} break
-  }
-}
-puts [format "spare eco: %d decaps over %d sites (%.0f um2)" $decap_count $decap_sites $decap_area]
+set start [clock seconds]
+lassign [insert_decaps $block "spare eco"] decap_count decap_sites decap_area
 stage_time "decaps" $start
 
 # Route the changed nets in detail

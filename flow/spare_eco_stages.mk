@@ -2,7 +2,7 @@
 # The script adds spare clusters and decap fill to the start's database and
 # moves none of its cells.
 
-SPARE_ECO_SCRIPTS := flow/spare_eco.tcl
+SPARE_ECO_SCRIPTS := flow/spare_eco.tcl flow/spares.tcl
 
 $(STAMPS)/spare_eco.md5: FORCE | tech
 	@test -f $(ECO_BASE)/6_final.odb || { echo "spare eco: no start database $(ECO_BASE)/6_final.odb"; exit 1; }

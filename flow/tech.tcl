@@ -199,7 +199,7 @@ if {[file exists $layer_rc_fitted_file]} {
     write_text $layer_rc_file $fitted
     puts "tech: [file tail $layer_rc_file] from $layer_rc_fitted_file"
 } else {
-    write_text $layer_rc_file [join $lines \n]\n
+    write_text $layer_rc_file [read_text $layer_rc_kit_file]
     puts "tech: [file tail $layer_rc_file] from [file tail $rules_file], no fit yet"
 }
 puts "tech: done"

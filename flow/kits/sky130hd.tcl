@@ -46,6 +46,7 @@ set cell_verilog [list $kit_dir/verilog/primitives.v $kit_dir/verilog/sky130_fd_
 # data, so the technology set-up writes run-time copies of both.
 set macro_liberty_suffix _TT_1p8V_25C
 set macro_supplies {vccd1 vssd1}
+set macro_clock_pins {clk0 clk1}
 set macro_antenna_gate_area 0.06
 proc macro_view {master kind} {
     switch -- $kind {
