@@ -173,3 +173,89 @@ Second review
      - ``fabric_rst_n`` takes the AHB-Lite input budget (9 ns, minimum 0);
        recovery and removal are checked at every corner; no false path.
      - func constraints and sign-off timing (recovery, removal)
+
+Review of dbf512
+----------------
+
+The review of the plan of the derivative ``dbf512`` added the findings DR-12
+to DR-17. It found sound the macro area of 2.470 mm2, the core of about 3,015
+by 2,010 um at 48%, the row widths and the south-east corner, the pins on each
+edge, the 18-bit tag and the detection word, the clear sweep of both banks at
+once in 512 cycles, bank conflicts in and out of swath order, the throughput
+at the rated load, the power of 90 to 95 mW with its static drop, and the
+clocks, budgets, layers and cell ceiling of the limits. The tests named below
+are those of the bench of ``dbf512``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-12
+     - serious
+     - Two segment-buffer macros stacked at the west end put the upper one's
+       port-0 pins against the lower one's port-1 edge, across a channel
+       with no cells. Its ``dout0`` wires reached the capture registers over
+       at least 432 um (about 68 fF) against the 27.56 fF that the pins may
+       drive, in a half-cycle path. The stack also stood under the port-0
+       pins of ``u_trk_ram0``.
+     - ``u_segbuf_ram0`` and ``u_segbuf_ram1`` side by side above
+       ``u_segbuf_ram2`` and ``u_segbuf_ram3``, every port-0 face turned
+       into the corner that the four enclose. About 560 um of band stays
+       free under the tracking banks.
+     - ``check-floorplan`` (macro faces, channels); sign-off's
+       ``electrical`` (capacitance) and ``slack`` checks on the
+       segment-buffer read path of the routed layout
+   * - DR-13
+     - serious
+     - A read multiplexer straight after two banks side by side had branches
+       of at least 369 um (about 58 fF), over twice the 27.56 fF that a
+       ``dout0`` pin may drive, on all 96 read bits of the three memories.
+     - Each bank's read data is captured at its own pins and multiplexed in
+       the next cycle, at the head of the stage that already takes the
+       captured word, so no cycle is added. The plan's extra cycle would not
+       have come out of a lead time, since at full rate there is none
+       (specification, section Beam state and banks).
+     - ``banks``: full rate with swaths alternating and not alternating, bit
+       exact against the model; sign-off's ``electrical`` and ``slack``
+       checks on the state read paths
+   * - DR-14
+     - moderate
+     - The ID rule of ``dbf`` fixes bits 31:16 at 0x0DBF, so the derivative
+       could only read 0x0DBF0001, the value of releases 1.0 to 1.3, or
+       0x0DBF0002, that of the next base-layer release of ``dbf``. Software
+       could not tell from ID whether ``cb_beam`` has 9 bits and what
+       detection bit 50 means.
+     - A code of its own, 0xD512, in bits 31:16, with revision counts of its
+       own in bits 15:0. The first release reads 0xD5120001.
+     - ``id``: reads ID on ``dbf512``
+   * - DR-15
+     - minor
+     - A die-area window of 6.00 to 6.32 mm2 would allow 46.9% to 49.4%
+       utilisation, and the outline joins the limits only at RTL freeze.
+     - No die-area goal in the limits of ``dbf512`` until its RTL freeze,
+       then one set from the measured area.
+     - the floorplan check's utilisation at 48%; the die-area goal added at
+       the RTL freeze of ``dbf512``
+   * - DR-16
+     - minor
+     - The function of release 1.4 with the exact rule of the commit replaced
+       flag disagrees with release 1.4's interface in a load cycle. A COMMIT
+       in the fifth fabric cycle after a fabric reset sets the flag in
+       release 1.4 and not in ``dbf512``.
+     - Stated as the one intended difference in the interface specification,
+       section Commit replaced flag of dbf512.
+     - ``replaced``: a COMMIT in each of the first six cycles after a fabric
+       reset, and in a load cycle in traffic
+   * - DR-17
+     - minor
+     - The plan put the north row in the order of ``dbf`` at 3,237 um. Two
+       32x256 macros, four 32x512 macros and seven channels of 38.4 um need
+       3,961 um.
+     - Figure corrected. The conclusion stands, since the row does not fit a
+       core of about 3,015 um.
+     - none needed

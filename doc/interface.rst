@@ -419,3 +419,183 @@ Where requests meet
    * - the first cycle after each reset
      - beam: a pair is taken in the first cycle of ``in_ready``; fabric: an
        AHB-Lite transfer is taken in the first cycle after release
+
+Derivative dbf512
+-----------------
+
+``dbf512`` has the ports and registers of release 1.4 of ``dbf`` for 512 beams
+in each swath. The sections below give what differs, and every other value and
+cycle above holds for it. The Hooghly-DBF specification, section Derivative
+dbf512, gives its function.
+
+Ports of dbf512
+~~~~~~~~~~~~~~~
+
+The beam fields of both tags are one bit wider. Every other port, budget and
+edge is as in section Ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``in_beam``, ``in_swath``, ``in_segment``
+     - in
+     - 9, 1, 8
+     - beam
+     - west
+     - the pair's tag, beams 0 to 511
+   * - ``cb_beam``, ``cb_swath``, ``cb_segment``
+     - out
+     - 9, 1, 8
+     - beam
+     - east
+     - the pair's tag
+
+Beam input of dbf512
+~~~~~~~~~~~~~~~~~~~~
+
+The block takes one pair per cycle, 80 M pairs/s, which allows up to
+78.1 kS/s for each of the 1,024 beams. The rated load is 75 kS/s per beam,
+76.8 M pairs/s. ``in_ready`` behaves as in section Beam input, with the
+clear sweep of 512 cycles after a beam reset.
+
+Detections of dbf512
+~~~~~~~~~~~~~~~~~~~~
+
+The fields of ``dbf`` keep their places, and beam bit 8 takes bit 50.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - found
+   * - 62:51
+     - 0
+   * - 50
+     - beam bit 8
+   * - 49
+     - swath
+   * - 48:41
+     - beam bits 7:0
+   * - 40:33
+     - segment
+   * - 32:16
+     - range, signed, in 1/256 of a pair, counted from pair 0 of the tagged
+       segment (-256 to 0 for a crossing from the previous segment)
+   * - 15:0
+     - amplitude, the summed magnitude of the two pairs
+
+With found = 0, range and amplitude are 0. Read ID before you decode the
+word. Software that takes the beam from bits 48:41 alone sees it modulo 256.
+
+Register map of dbf512
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two rows differ from section Register map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+     - Default
+     - Description
+   * - 0x000
+     - ID
+     - RO
+     - 31:0
+     - 0xD5120001
+     - block identifier: 0xD512 in bits 31:16, metal revision on the base
+       layers of ``dbf512`` in bits 15:8, base-layer revision in bits 7:0
+   * - 0x008
+     - STATUS
+     - RO; bit 2 RW1C
+     - 0, 1, 2
+     - 0
+     - bits 0 and 1 as in ``dbf``. Bit 2: commit replaced, set when a COMMIT
+       write finds bit 0 set outside a load cycle; writing 1 clears it,
+       writing 0 leaves it
+
+Bits 31:16 of ID tell the blocks apart. 0x0DBF means ``dbf``, with an 8-bit
+beam index and bit 50 of the detection word at 0. 0xD512 means ``dbf512``,
+with a 9-bit beam index and beam bit 8 in bit 50.
+
+Commit replaced flag of dbf512
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A load cycle is the fabric cycle in which the pending set is loaded into the
+holding register for sending. STATUS bit 0 still reads 1 in that cycle. In
+``dbf512`` a COMMIT whose data phase falls in a load cycle leaves STATUS bit 2
+clear, because the older set is sent and nothing is replaced. The COMMIT's set
+becomes pending and is sent after the transfer. In release 1.4 of ``dbf`` the
+same COMMIT sets bit 2. This is the one intended difference in function from
+release 1.4 (Design review, section Review of dbf512, DR-16).
+
+After a fabric reset the defaults are pending, and they are loaded in the
+fifth fabric cycle after the release. For a single COMMIT after the release,
+counted by the cycle of its data phase, which comes at the earliest in the
+second cycle, after the address phase of the first transfer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - STATUS bit 0
+     - What happens
+     - STATUS bit 2, ``dbf512``
+     - STATUS bit 2, release 1.4
+   * - 2 to 4
+     - 1
+     - the COMMIT replaces the pending defaults
+     - set
+     - set
+   * - 5
+     - 1
+     - the defaults are loaded and sent, the COMMIT's set is pending
+     - clear
+     - set
+   * - 6
+     - 0
+     - the defaults are in transfer, the COMMIT's set is pending
+     - clear
+     - clear
+
+In traffic the same holds. A COMMIT that meets the load cycle of an earlier
+commit leaves bit 2 clear, and one in the cycles before it, while bit 0 is
+set, sets bit 2. Clearing by a write of 1, the read of bit 2 in the transfer
+after a write, and the effect of each reset are as in release 1.4. You can
+trust bit 2 without reading bit 0 as 0 before each COMMIT.
+
+Where requests meet in dbf512
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These cases differ from section Where requests meet or are new. Every other
+case is as there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - state write and state read on one bank in one cycle
+     - the write goes first, the read next cycle
+   * - write-back of a segment and start of the next, swaths alternating
+     - they go to different banks and never meet
+   * - write-back of a segment and start of the next, same swath
+     - they go to one bank; a segment with the same index waits for the
+       write-back, and a write and a read in one cycle are taken write first
+   * - COMMIT in the cycle that the pending set is loaded for sending
+     - the loaded set is sent, the new one is pending, and STATUS bit 2 stays
+       clear
+   * - fabric reset, then a COMMIT
+     - a data phase in cycles 2 to 4 after release sets STATUS bit 2, one in
+       cycle 5 or later does not

@@ -8,7 +8,8 @@ is implemented flat as one level, ``dbf``, on sky130hd at 80 MHz, with seven
 SRAM macros. The ports and registers are specified in the interface
 specification (Hooghly-DBF interface); this document gives the function, the
 arithmetic that the reference model and the RTL share, the pipeline, the
-memories, the clocking and the floorplan.
+memories, the clocking and the floorplan. Section Derivative dbf512 gives what
+differs in ``dbf512``, the block for 512 beams a swath.
 
 Data flow
 ---------
@@ -173,7 +174,7 @@ Segment start
 The tracking state of a beam is valid when its stored valid bit is 1 and the
 segment has a predecessor. The loop is seeded, with φ\ :sub:`0` = 0 and
 inc\ :sub:`0` = sat19(est), when the state is not valid or when
-|est - inc\ :sub:`stored`| is greater than the re-seed threshold (both as
+\|est - inc\ :sub:`stored`\| is greater than the re-seed threshold (both as
 signed values, the difference in 21 bits). Otherwise the stored state carries
 over: φ\ :sub:`0` = phase\ :sub:`stored` · 2\ :sup:`8` and inc\ :sub:`0` =
 inc\ :sub:`stored`. Every seeded segment counts in the RESEEDS counter.
@@ -285,11 +286,11 @@ CORDIC gives the phase φ\ :sub:`k` (16 bits) and the magnitude m\ :sub:`k` (15
 bits). A full-scale pair that is not rotated, such as pair 0 of a seeded
 segment with A = B = -2048 - j2048, gives Re P = 2\ :sup:`23` exactly, so P is
 scaled by 2\ :sup:`-5` into the CORDIC's 20 bits. The magnitude keeps the
-scale K·|P|/512.
+scale K·\|P\|/512.
 
 A crossing lies between pairs k-1 and k when
 
-- both |φ\ :sub:`k-1`| and |φ\ :sub:`k`| are below 2\ :sup:`14` (a quarter turn),
+- both \|φ\ :sub:`k-1`\| and \|φ\ :sub:`k`\| are below 2\ :sup:`14` (a quarter turn),
 - (φ\ :sub:`k-1` < 0) differs from (φ\ :sub:`k` < 0),
 - the segment number lies inside the swath's gate (first <= segment <= last), and
 - pair k-1 exists: for k = 0 it is the stored last pair of the beam's previous
@@ -300,8 +301,8 @@ Its summed magnitude is s = m\ :sub:`k-1` + m\ :sub:`k` (16 bits). The detector
 keeps the crossing with the largest s among those with s greater than the
 detection threshold. On a tie the earlier crossing stays.
 
-At segment end, with w\ :sub:`a` = m\ :sub:`k-1`·|φ\ :sub:`k-1`| and
-w\ :sub:`b` = m\ :sub:`k`·|φ\ :sub:`k`|, an iterative multiplier and divider
+At segment end, with w\ :sub:`a` = m\ :sub:`k-1`·\|φ\ :sub:`k-1`\| and
+w\ :sub:`b` = m\ :sub:`k`·\|φ\ :sub:`k`\|, an iterative multiplier and divider
 place the crossing where the amplitude-weighted phase crosses zero:
 
     q = floor(256·w\ :sub:`a` / (w\ :sub:`a` + w\ :sub:`b`)), or 0 when w\ :sub:`a` + w\ :sub:`b` = 0
@@ -525,6 +526,7 @@ beyond the spares' distance bound, so release 1.4 keeps the plain rule. After a
 fabric reset the defaults are pending until the settle count of four fabric
 cycles has run out and they are loaded in the fifth, so a COMMIT whose data
 phase falls in any of the first five cycles after the release sets the flag.
+``dbf512`` takes the exact rule (section Exact commit replaced flag).
 
 Like the configuration registers, a read of STATUS returns bit 2 as it will be
 after the write in the same cycle, so a read in the transfer that follows a
@@ -545,7 +547,8 @@ Release 1.4, the first metal revision, reads 0x0DBF0101. Each later metal
 revision on the same base layers adds 1 to bits 15:8, and a release with new
 base layers and a changed register map adds 1 to bits 7:0 and sets bits 15:8
 to 0, so software can tell release 1.4 and every later revision from the ones
-before it.
+before it. ``dbf512`` has a code of its own (section Registers and
+identifier).
 
 Scan and clock gating
 ---------------------
@@ -951,3 +954,642 @@ percent from run to run, so the routed utilisation is held to that window.
      - 2,538.24
      - 1,700.76
      - 4.317
+
+Derivative dbf512
+-----------------
+
+``dbf512`` is the back end for sonar heads with 512 beams in each of the two
+swaths. It is a second block of the same flow library and kit, with the top
+module ``dbf512``, its own block folder and its own locked sign-off limits.
+Its function is that of release 1.4 of ``dbf``: DISCARDS saturates as from
+release 1.1, and STATUS bit 2 holds the commit replaced flag. Everything in
+the sections above holds for ``dbf512`` unless a section below changes it.
+Apart from the doubled beam count and what follows from it, the one intended
+difference in function is the exact rule of the commit replaced flag.
+
+Ports and formats
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - ``dbf``
+     - ``dbf512``
+   * - Beams per swath
+     - 256
+     - 512
+   * - ``in_beam``, ``cb_beam``
+     - 8 bits
+     - 9 bits
+   * - Segment tag {swath, beam, segment}
+     - 17 bits
+     - 18 bits
+   * - State index {swath, beam}
+     - 9 bits, 512 entries
+     - 10 bits, 1,024 entries
+   * - Detection word bit 50
+     - 0 (reserved)
+     - beam bit 8
+   * - Reserved detection bits, read as 0
+     - 62:50
+     - 62:51
+
+The other ports and their clocks, budgets and edges, the resets and modes,
+the signal and supply layers, the eight scan chains with the domains apart,
+the clock gates and the micro-rotation count N = 12 are those of ``dbf``. In
+the internal interfaces, ``dr_tag`` and ``rc_tag`` have 18 bits and
+``trk_wr_index`` and ``dst_wr_index`` have 10 bits.
+
+The detection word keeps every field of ``dbf`` in its place, and beam bit 8
+takes bit 50, the lowest of the bits that ``dbf`` reserves. Software written
+for ``dbf`` that reads the beam from bits 48:41 alone sees it modulo 256, so
+software reads ID first (section Registers and identifier of dbf512).
+
+Beam state and banks
+~~~~~~~~~~~~~~~~~~~~
+
+Each of the three state memories holds 1,024 words of 32 bits with the fields
+of section Beam state. A memory is made of two 512 x 32 macros
+(``sky130_sram_2kbyte_1rw1r_32x512_8``), one bank for each swath.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Swath 0
+     - Swath 1
+   * - Tracking state
+     - ``u_trk_ram0``
+     - ``u_trk_ram1``
+   * - Detector state
+     - ``u_dst_ram0``
+     - ``u_dst_ram1``
+   * - Segment-end sample
+     - ``u_send_ram0``
+     - ``u_send_ram1``
+
+The segment buffer is that of ``dbf``, ``u_segbuf_ram0`` to
+``u_segbuf_ram3`` (``sky130_sram_1kbyte_1rw1r_32x256_8``). The block holds
+ten macros against seven in ``dbf``.
+
+Each bank is addressed by the 9-bit beam, and the swath bit selects the bank.
+The read data of each bank is captured in registers at that bank's port-0
+pins, as in ``dbf``, and the two registered words are multiplexed in the next
+cycle by a registered copy of the swath bit. The multiplexer is kept out of
+the half-cycle read path on purpose. Placed straight after two banks that
+stand side by side, it would need branches of at least 369 um (about 58 fF)
+from ``dout0`` pins that may drive 27.56 fF, which about 159 um of wire uses
+up. Repair would then put buffers into a path that has only half a cycle,
+since the macros give their read data after the falling edge.
+
+The multiplexer does not add a cycle. It stands at the head of the cycle that
+``dbf`` already spends on the captured word, so every state read returns its
+word in the same cycle as in ``dbf``. A cycle of its own would not have come
+out of a lead time, because at full rate there is none. The drain runs
+segments back to back, and the tracking and detector read of the next segment
+is issued in the cycle in which the previous one is released (cycle F). The
+banks capture the words at F+1, the compare stage multiplexes them and
+subtracts the seed at F+2, the decide stage follows at F+3, and the segment
+starts at F+4, in the same cycle in which the previous segment's last pair
+enters the rotator. Only a backed-up drain leaves lead time, about 500 cycles
+when the next segment is released 14 cycles after the start of the one before.
+The segment-end sample has no lead either. It is read at a segment's first
+pair (cycle A), captured at A+1 and multiplexed and used at A+2, as in
+``dbf``. A separate stage would therefore have delayed every segment's start
+by one cycle. Synthesis gives the multiplexer paths 1.47 ns (into the seed
+difference) and 2.82 ns (into the estimator's previous sample) beyond its
+1.6 ns margin, and the placed layout of run N2 3.0 ns.
+
+Writes and reads keep the port-0 rules of ``dbf``. When a write and a read
+meet on one bank in one cycle, the write is taken first and the read follows
+in the next cycle. In the normal order the swaths alternate, so the
+write-back of one segment and the start of the next go to different banks and
+never meet. When the swaths do not alternate, both go to the same bank, and
+the same-index interlock and the write-first rule apply as in ``dbf``. The
+interlock compares the 10-bit index. Its result is registered, because the
+compare in front of the fetch's fan-out to four macros and the pending entries
+missed the cycle in synthesis (-0.61 ns). The registered value is one cycle
+old, which is safe because its inputs change only in cycles in which the
+fetch is held anyway: a new pending entry keeps the fetch busy for the
+following cycles, and the cycle after a segment start is skipped. A fetch that
+a write-back of the same index held therefore starts one cycle later than in
+``dbf``. The testbench asserts in every cycle that no fetch is issued while
+the unregistered compare finds its index pending.
+
+Clear sweep
+~~~~~~~~~~~
+
+After a beam reset the clear sweep takes 512 cycles, as in ``dbf``. It steps
+through the 512 beam addresses and writes both banks of each memory in the
+same cycle, with the clear values of section Beam state: invalid tracking and
+detector state, and segment 255 with a zero sample. ``in_ready`` stays 0
+during the sweep.
+
+Rated load
+~~~~~~~~~~
+
+Throughput stays one pair per cycle, 80 M pairs/s at 80 MHz. Shared by two
+swaths of 512 beams, that allows up to 78.1 kS/s per beam. The rated load is
+75 kS/s per beam, 76.8 M pairs/s, which leaves 4% of headroom against 36% in
+``dbf``.
+
+Registers and identifier
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register map is that of release 1.4, with two differences: the value of
+ID and the rule of STATUS bit 2 (next section).
+
+ID reads 0xD512 in bits 31:16, the code of ``dbf512``. Bits 15:8 count the
+metal revisions made on the base layers of ``dbf512``, and bits 7:0 hold its
+base-layer revision, which starts at 1. The first release reads 0xD5120001,
+and later releases count in these two fields by the rule of section Block
+identifier. Software tells the two blocks apart by bits 31:16, which decide
+the width of the beam index and the meaning of detection bit 50. A code of its
+own is needed because the rule of ``dbf`` fixes bits 31:16 at 0x0DBF, and a
+derivative under that rule could only read a value of one of the releases of
+``dbf``.
+
+Exact commit replaced flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dbf512`` sets STATUS bit 2 when a COMMIT write finds STATUS bit 0 set,
+except in a load cycle, the cycle in which the pending set is loaded into the
+holding register. In a load cycle the older set is sent and nothing is
+replaced. The flag stays clear, and the COMMIT's set becomes pending as in
+release 1.4. Release 1.4 kept the plain rule only because the exact rule found
+no third OAI spare within the spares' distance bound (section Commit replaced
+flag). A new base layout has no such limit.
+
+This is the one intended difference from release 1.4. A COMMIT whose data
+phase falls in a load cycle leaves the flag clear in ``dbf512`` and sets it in
+release 1.4. After a fabric reset the defaults are pending until they are
+loaded in the fifth fabric cycle, which is a load cycle. With a single COMMIT
+after the release, whose data phase comes at the earliest in the second
+cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fabric cycle of the COMMIT's data phase
+     - STATUS bit 0 in that cycle
+     - STATUS bit 2, release 1.4
+     - STATUS bit 2, ``dbf512``
+   * - 2 to 4
+     - 1, defaults pending
+     - set
+     - set
+   * - 5
+     - 1, defaults loaded in this cycle
+     - set
+     - clear
+   * - 6
+     - 0, nothing pending
+     - clear
+     - clear
+
+Clearing, resets and reads of the flag behave as in section Commit replaced
+flag. With the exact rule the flag never reports a replacement that did not
+happen, so software need not read STATUS bit 0 as 0 before it writes COMMIT.
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Macro area
+     - 4 x 479.78 x 397.50 + 6 x 683.10 x 416.54 = 2.470 mm2
+   * - Cells
+     - about 38,000 placed: about 36,400 of logic (``dbf`` placed 35,920
+       before its spares) and about 1,560 spare and tie cells
+   * - Cells and taps
+     - about 0.45 mm2, 48% utilisation with the macros
+   * - Core
+     - 3,025 by 2,017 um (1.5:1, 6.101 mm2)
+   * - Die
+     - 3,045.24 by 2,038.76 um, 6.209 mm2
+
+The logic grows by the capture registers and multiplexers of the second banks,
+the registered interlock and the wider index. The first synthesis with N = 12
+gave 33,534 cells, of them 5,765 registers, against 32,883 for ``dbf``, so the
+micro-rotation count stays at 12. The placed layout of run N5 holds 37,951
+cells, of which 36,393 are logic, repair and clock cells and 1,558 are spare
+and tie cells, and the routed layout 38,638. The plan's figure of about 36,500
+with the spares assumed a spare share like that of ``dbf`` (330 cells). The
+slew-derived bound of section Spare cells and decaps of dbf512 needs about
+4.7 times as many, and the planned size is corrected to about 38,000 placed
+cells. The logic itself lies within 500 cells of that of ``dbf``.
+
+The outline is fixed at the RTL freeze from the measured area by the rule of
+section RTL freeze (see section RTL freeze of dbf512).
+
+Floorplan of dbf512
+~~~~~~~~~~~~~~~~~~~
+
+Ten macros do not fit two rows in the order of ``dbf``. A north row with the
+two upper segment-buffer macros and the four beam-state macros of one kind
+would need 2 x 479.78 + 4 x 683.10 + 7 x 38.4 = 3,961 um against a core
+width of about 3,015 um. The macros stand as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - North row, 15 to 22 um below the north core edge
+     - ``u_trk_ram0``, ``u_trk_ram1``, ``u_dst_ram0``, ``u_dst_ram1``
+       (2,732 um of macros), orientation N (R0), port-0 pins facing the band
+   * - South row, 15 to 22 um above the south core edge
+     - ``u_segbuf_ram2``, ``u_segbuf_ram3``, ``u_send_ram0``,
+       ``u_send_ram1`` (2,326 um of macros), orientation FS (MX), port-0
+       pins facing the band
+   * - West end of the band
+     - ``u_segbuf_ram0`` and ``u_segbuf_ram1`` side by side, about 190 um
+       above the south row and about 100 um inside the west edge, over
+       ``u_segbuf_ram2`` and ``u_segbuf_ram3``, orientation N (R0), port-0
+       pins facing south
+   * - Channels between macros and at row ends
+     - the rules of section Floorplan: at least 35 um, no cells
+   * - Band between the rows
+     - about 1,150 um high
+
+The channels follow the kit's spacing between SRAMs of 60 um rather than the
+plan's 55 um. The north row keeps row ends of 40.02 um (west) and 38.68 um
+(east) and shares the rest equally, which gives channels of 71.30 um. The
+south row and the segment-buffer pair have channels of 60.26 um, so the
+south-east corner is 418.18 um wide, against the plan's 490 um, which is ample
+for the AHB-Lite slave, the register file and the crossings (about
+17,000 um2 of cells in synthesis). Every macro's top edge lies about 0.8 um
+above a multiple of 6.9 um from the core's lower edge, which routed cleanly
+in ``dbf``, and so the rows stand 17.52 um (south) and 19.18 um (north)
+inside the core edges. The band between the rows is 1,166 um high, and the
+segment-buffer pair stands 191.70 um above the south row and 100.28 um inside
+the west edge. The macros' pin data confirm the arrangement. Every port-0 pin
+lies on the lower edge or low on the west edge of its macro, and port 1 is
+tied off, so the upright pair over the flipped south pair gives all four
+port-0 edges of the segment buffer one shared gap.
+
+The four segment-buffer macros enclose a corner at the west end, and every
+port-0 face looks into it. The capture registers sit close to all four.
+A stack of two segment-buffer macros would not work. It would put the upper
+macro's port-0 pins against the lower one's port-1 edge, over 430 um from the
+capture registers, against the 27.56 fF that a ``dout0`` pin may drive.
+
+Data flows from west to east through the band. The input logic lies between
+the west edge and the segment-buffer macros, next to the ``in_*`` pins, and
+the write packing, capture registers and skid buffer lie in the enclosed
+corner. The estimator lies next to ``u_send_ram0`` and ``u_send_ram1``. About
+560 um of band stay free between the upper segment-buffer macros and the
+tracking banks, and the rotator and residual loop stand there and east of
+it, under the tracking banks. The detector and output stages lie at the east
+end under the detector banks, next to the ``cb_*`` and ``det_*`` pins. The
+west edge carries 68 signal pins and the east edge 135.
+
+The places below are those of the frozen outline (run N5), in um from the
+die's lower-left corner. The core runs from (10.12, 10.88) to
+(3,035.12, 2,027.88).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Orientation
+     - Lower left x (um)
+     - Lower left y (um)
+   * - ``u_trk_ram0``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - N
+     - 50.14
+     - 1,592.16
+   * - ``u_trk_ram1``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - N
+     - 804.54
+     - 1,592.16
+   * - ``u_dst_ram0``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - N
+     - 1,558.94
+     - 1,592.16
+   * - ``u_dst_ram1``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - N
+     - 2,313.34
+     - 1,592.16
+   * - ``u_segbuf_ram0``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - N
+     - 110.40
+     - 617.60
+   * - ``u_segbuf_ram1``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - N
+     - 650.44
+     - 617.60
+   * - ``u_segbuf_ram2``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - FS
+     - 110.40
+     - 28.40
+   * - ``u_segbuf_ram3``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - FS
+     - 650.44
+     - 28.40
+   * - ``u_send_ram0``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - FS
+     - 1,190.48
+     - 28.40
+   * - ``u_send_ram1``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - FS
+     - 1,933.84
+     - 28.40
+
+Timing of dbf512
+~~~~~~~~~~~~~~~~
+
+The timing budget, the port budgets and the stage margins are those of
+``dbf``. Three kinds of path are new, and registered interfaces and the
+pipeline keep each of them within one register stage.
+
+- The bank multiplexer on the state read data has a whole cycle between the
+  capture registers and the register after it.
+- The same-index interlock compares one bit more than in ``dbf``.
+- Wires of up to about 3 mm run from the segment buffer in the south-west to
+  the outputs in the east, the drain enable among them, which leaves
+  registers in ``dbf_output``.
+
+The read path from each bank into its capture registers keeps the half cycle
+of section Timing budget.
+
+Power of dbf512
+~~~~~~~~~~~~~~~
+
+Ten macros at 4 mW each take 40 mW, and the logic is expected to take 50 to
+55 mW. The block then needs 90 to 95 mW, about 53 mA at 1.8 V. The grid is
+that of ``dbf``, scaled to the core, and the static drop limit stays 3% of
+1.8 V per rail.
+
+Spare cells and decaps of dbf512
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spare clusters and decaps are part of the first layout of ``dbf512``. The
+layout flow places them itself, and no spare ECO adds them to a routed
+layout later. The clusters are placed with the logic, so that repair, the
+clock tree and the router work around them from the start. Names, ties,
+the tied clocks of the spare flip-flops and their place outside the scan
+chains follow section Spare cells, and the decaps follow section Decap fill. The bound, pitch, mix and count differ, and are derived
+below.
+
+Distance bound
+^^^^^^^^^^^^^^
+
+The bound of ``dbf`` holds delay, and release 1.4 showed that the transition
+limit binds first (run record of release 1.4, section Timing through the used
+spares). The bound of ``dbf512`` is therefore derived from the slew. The
+metal ECO estimates a changed net's slew at the slow corner as
+2.5e-4 ns per kOhm of its driver's resistance and per um of the half
+perimeter of its pins, and keeps 10% of the 1.2 ns limit free (flow library
+guide, section Metal ECO). A driver of R kOhm can then take a branch of up to
+1.08 / (2.5e-4 x R) = 4,320 / R um. The resistances below are the timer's
+drive resistances from the kit's Liberty at ss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Drive (kOhm)
+     - Longest branch (um)
+   * - ``nand2``
+     - ``nand2_2``
+     - 7.95
+     - 543
+   * - ``nor2``
+     - ``nor2_2``
+     - 16.64
+     - 260
+   * - ``inv``
+     - ``inv_2``
+     - 7.04
+     - 614
+   * - ``aoi21``
+     - ``a21oi_2``
+     - 18.39
+     - 235
+   * - ``oai21``
+     - ``o21ai_2``
+     - 17.24
+     - 251
+   * - ``xor2``
+     - ``xor2_2``
+     - 17.42
+     - 248
+   * - ``mux2``
+     - ``mux2_2``
+     - 7.92
+     - 545
+   * - ``buffer``
+     - ``buf_8``
+     - 2.37
+     - 1,823
+   * - ``flop``
+     - ``dfrtp_1``
+     - 13.29
+     - 325
+
+A fix routes one wire from the logic near a flip-flop to a spare and one back.
+The spare drives the wire back, and a net of the layout drives the wire out.
+The weakest spare kind, the AOI, takes 235 um. The layout's drive-1
+inverters, NAND gates, buffers and flip-flops (12.1 to 18.2 kOhm) take 237 to
+358 um, and a bound that suits the AOI suits the wire out of them. The bound
+is 230 um, from any flip-flop to the nearest spare of each kind, rounded down
+because the slew estimate is a fit to one layout.
+
+At 230 um the delay holds even with the slowest gate of the mix (13.5 ps per
+fF) instead of the mean of section Spare cells. The two wires take
+2 x 13.5 kOhm x 0.158 fF/um x 230 um + 1.67 ohm/um x 0.144 fF/um x
+(230 um)\ :sup:`2` = 0.98 + 0.01 = 0.99 ns, inside the 1.25 ns of that
+derivation.
+
+A net of a weaker layout cell takes a shorter branch, 137 to 154 um from the
+drive-1 NOR, AOI, OAI and XOR gates (28 to 32 kOhm) and 123 um at 35 kOhm.
+A fix taps such a function on a stronger net, or puts a buffer spare next to
+the weak driver, as the metal ECO's binding does. Stronger masters for the
+weak spare kinds would not lengthen the bound, because the wire out of the
+layout's drive-1 cells limits it at about the same length.
+
+Pitch and tiles
+^^^^^^^^^^^^^^^
+
+In release 1.3 of ``dbf`` the grid of 320 um left the farthest flip-flop
+333.9 um from a spare, 1.04 times the pitch, under a bound of 1.25 times the
+pitch. The same ratio gives 230 / 1.25 = 184 um, and the pitch is 180 um.
+The farthest flip-flop is then expected at about 1.04 x 180 = 188 um, 42 um
+inside the bound. A tile gets a cluster when it holds at least 15 logic cells.
+The density of the rule of ``dbf`` (100 cells in a tile of 320 um is 32 in a
+tile of 180 um) left thin strips of logic at the band's edges without a
+cluster: at 30 cells the placed layout had one flip-flop
+(``u_segbuf.dr_gate_open``) 237.9 um from its nearest multiplexer spare, and
+at 15 every flip-flop has each kind within 179 um.
+
+Cluster mix
+^^^^^^^^^^^
+
+Inside the band, at this pitch, at least two clusters lie within 230 um of
+any point.
+A point midway along a tile's edge is 90 um from two tile centres and 270 um
+from the next ones, and a point in the middle of the band has four or five.
+The mix is sized so that two clusters hold a fix of the size of release 1.4's,
+which took 22 spares and a buffer. That fix lacked a third OAI near the
+register file, which kept the exact rule out of release 1.4, and inverters.
+It needed 9, one of them a duplicate that one inverter could have served (run
+record of release 1.4, section Not checked), and took 4 from a NOR, an OAI
+and the two multiplexer spares. It used no XOR spare, and the multiplexers
+served only as inverters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - In a cluster of ``dbf``
+     - In a cluster of ``dbf512``
+     - In ``dbf512`` (82 clusters)
+     - Release 1.4's fix
+   * - ``nand2``
+     - ``nand2_2``
+     - 3
+     - 3
+     - 246
+     - 5
+   * - ``nor2``
+     - ``nor2_2``
+     - 3
+     - 3
+     - 246
+     - 4
+   * - ``inv``
+     - ``inv_2``
+     - 2
+     - 4
+     - 328
+     - 9, of which 4 stand-ins
+   * - ``aoi21``
+     - ``a21oi_2``
+     - 1
+     - 2
+     - 164
+     - 2
+   * - ``oai21``
+     - ``o21ai_2``
+     - 1
+     - 2
+     - 164
+     - 1, and 3 for the exact rule
+   * - ``xor2``
+     - ``xor2_2``
+     - 1
+     - 1
+     - 82
+     - 0
+   * - ``mux2``
+     - ``mux2_2``
+     - 1
+     - 1
+     - 82
+     - 0, besides 2 as inverters
+   * - ``buffer``
+     - ``buf_8``
+     - 1
+     - 1
+     - 82
+     - 1
+   * - ``flop``
+     - ``dfrtp_1``
+     - 1
+     - 1
+     - 82
+     - 1
+   * - tie
+     - ``conb_1``
+     - 1
+     - 1
+     - 82
+     - \-
+
+Two clusters then hold 8 inverters, 4 AOI and 4 OAI gates, 6 NAND and 6 NOR
+gates, 2 flip-flops and 2 buffers, which covers that fix without stand-ins
+once the duplicate inverter goes. The XOR stays at one a cluster. It is the
+largest spare gate, release 1.4 used none, and release 1.1's change, which
+took 6 XOR or XNOR gates of 39, lay in the status counters, where the extra
+clusters below add more. The multiplexers stay for data selects, now that
+inverters no longer need stand-ins.
+
+Release 1.4's fix in the register file and the AHB-Lite slave had to reach
+300 to 467 um. ``dbf512`` therefore adds one cluster of the same mix at the
+centre of the cells of each of ``u_regs``, ``u_ahb`` and ``u_cdc``, three in
+all. A fix in the fabric logic can then draw on up to five clusters within
+the bound.
+
+Count
+^^^^^
+
+The band and the south-east corner, less the two segment-buffer macros that
+stand in the band, cover about 3.3 mm2, or about 100 tiles of 180 um. On the
+placed layout of the frozen outline (run N5), 79 tiles hold 15 logic cells or
+more, and with the three extra clusters that makes 82 clusters of 18 spares
+and a tie cell, 1,558 cells (1,476 spares and 82 tie cells). That is 4.0% of
+the placed cells, against 0.92% in ``dbf``. The share follows from the bound.
+Against the 330 cells of ``dbf`` the spares grow by (320 / 180)\ :sup:`2` =
+3.2 for the pitch and 19 / 15 for the larger mix, and the extra clusters add
+57 cells. The count of the grid follows the placed logic, and the layout
+settings carry it, since the placement stage stops when the grid gives
+another number. The farthest flip-flop lies 176.9 um from a spare of its kind
+(``make BLOCK=dbf512 check-spares``, run N5), inside the bound of 230 um.
+
+RTL freeze of dbf512
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL of ``dbf512`` is frozen at commit a445e1d, with the units shared with
+``dbf`` as they stand there. Later RTL changes need a reason from a report, a
+review or a failing test, as for ``dbf``. The first full layouts called for
+no RTL change. Placed setup slack at ss was +0.70 ns (run N2) with scan,
+clock gates, OCV and uncertainty in, and every miss after that lay in the
+floorplan, the scan ports or the layout flow.
+
+At freeze the first routed layout on the estimated core of 3,012 by 2,008 um
+(run N3) had 458,059 um2 of cells and taps, without decaps and fill, beside
+2,470,081 um2 of macros. The outline follows from that area at 48%
+utilisation and 1.5:1, by the rule of section RTL freeze. Cells, taps and
+macros of 2,928,140 um2 at 48% need a core of 6.100 mm2, which at 1.5:1 is
+3,025 by 2,017 um. The die adds the pin margin of ``dbf``, 10.12 um east and
+west and 10.88 um north and south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (mm2)
+   * - Core
+     - 3,025.00
+     - 2,017.00
+     - 6.101
+   * - Die
+     - 3,045.24
+     - 2,038.76
+     - 6.209
+
+The die area may lie between 6.157 and 6.260 mm2, which holds utilisation
+between about 47.6% and 48.4% for the frozen design's area at 1.5:1. The
+routed layouts on the frozen outline gave 47.96% (run N4) and 47.93% (runs N5
+and N6), and the layout settings hold the routed utilisation to that window.
+The die-area goal can join the limits of ``dbf512`` with these figures.
