@@ -3,85 +3,96 @@ Flow library guide
 
 The layout flow takes a block from RTL to a routed, extracted and merged GDS
 on sky130hd, with the hand-off views for the top level and the checks that
-hold the pre-route estimates to the routed result. Its first block is
-``dbf``. The flow is split into three kinds of file. The library files name
-no block and serve any block. The kit file ``flow/kits/sky130hd.tcl`` holds
-all that the kit decides. The block's files hold its settings, its
-floorplan, pins, power grid, clock tree and timing ECO, the block-specific
-parts of its benches, its constraints and its sign-off configuration. The tool
-behind each step is listed in Team tools, section Steps.
+hold the pre-route estimates to the routed result. It serves two blocks,
+``dbf`` and its 512-beam derivative ``dbf512``. The flow is split into three
+kinds of file. The library files name no block and serve any block. The kit
+file ``flow/kits/sky130hd.tcl`` holds all that the kit decides. The block's
+files hold its make settings and its settings, its floorplan, pins and power
+grid, the block-specific parts of its benches, its constraints and its
+sign-off configuration, and its own clock tree and timing ECO where the
+library's do not serve. The tool behind each step is listed in Team tools,
+section Steps.
 
 In this guide NAME stands for the block's design name, and ``blocks/NAME`` is
-its folder, which make knows as ``BLOCK_DIR``.
+its folder, which make knows as ``BLOCK_DIR``. Make works on one block at a
+time, which ``BLOCK`` names (section How make finds the block).
 
 Library files
 -------------
 
 The library files are these:
 
-===================================  ==================================================================
-File                                 Contents
-===================================  ==================================================================
-``flow/flow.mk``                     Top make include with settings, release order, content stamps,
-                                     technology set-up, synthesis, equivalence, sign-off and
-                                     continuous integration
-``flow/layout.mk``                   Layout stages, extraction, pictures, stage margins, layer RC fit
-                                     and check, and the floorplan, clock and spare checks
-``flow/checks.mk``                   Scan and four-state checks
-``flow/handoff.mk``                  Hand-off views
-``flow/eco.mk``                      Releases built as ECOs on the release before, and the make of
-                                     each such release, which continues the chain
-``flow/eco_stages.mk``               Stages that every ECO build shares, which copy the scan chains
-                                     and run the timing check and the timing ECO
-``flow/functional_eco_stages.mk``    Routed stage of a functional ECO
-``flow/spare_eco_stages.mk``         Routed stage of a spare ECO
-``flow/metal_eco_stages.mk``         Routed stage of a metal ECO
-``flow/setup.tcl``                   Reads the block's settings and its kit, and derives the lists that
-                                     the stages and make use
-``flow/setting.tcl``                 Prints settings for make
-``flow/tech.tcl``                    Technology set-up
-``flow/floorplan.tcl``               Floorplan stage
-``flow/scan_swap.tcl``               Swap of each flop for its scan twin
-``flow/place.tcl``                   Placement stage
-``flow/scan_stitch.tcl``             Scan stitch, by the chains of the settings
-``flow/route.tcl``                   Routing stage
-``flow/extract.tcl``                 Routed extraction at each corner
-``flow/final.tcl``                   Final database, netlist, GDS and timing
-``flow/merge_gds.py``                GDS merge, with the kit's layer numbers
-``flow/picture*.tcl``                Layout pictures
-``flow/fit_rc.tcl``                  Layer RC fit to the routed extraction
-``flow/check_rc.tcl``                Layer RC check against a fresh fit
-``flow/margins.tcl``                 Stage margin check
-``flow/check_floorplan.tcl``         Die, macros, supply pins, utilisation, scan chains and signal
-                                     layers of the placed DEF, or of the final DEF in an ECO build
-``flow/check_clocks.tcl``            Utilisation, skew and insertion delay of the routed layout
-``flow/check_spares.tcl``            Count, contents, ties and distance bound of the spare clusters
-``flow/functional_eco.tcl``          Functional ECO on a routed database
-``flow/spare_eco.tcl``               Spare cells and decap fill on a routed database
-``flow/metal_eco.tcl``               Changed cones mapped onto the spares of a routed database
-``flow/metal_route.tcl``             Routing of a metal ECO's changed nets below the held layers
-``flow/metal_finish.tcl``            Routed database of a metal ECO, with its cell, net and mask
-                                     counts
-``flow/netlist.tcl``                 Readers of the synthesized and the layout netlists
-``flow/check_metal.tcl``             Timing through the spares that a metal ECO used
-``flow/lef_pins_in_order.tcl``       Copy of an abstract with its PIN blocks in name order, for the
-                                     abstract comparison
-``flow/timing_check.tcl``            Timing check that decides the timing ECO of an ECO build
-``flow/handoff_*.tcl``               Hand-off views, constraints, models, read-back and model
-                                     comparison
-``tools/``                           Tool make include ``tools.mk``, synthesis script ``synth.tcl``,
-                                     and the equivalence job's template and port script, described
-                                     in Team tools
-``tests/scan/scan_tb.sv``            Scan shift testbench, which drives the block through its harness
-``tests/scan/cut_link.tcl``          Netlist edit that cuts one chain link, for the scan check's
-                                     negative case
-``tests/scan/outside_chains.tcl``    List of the flip-flops outside the scan chains, for the scan
-                                     check
-``tests/cases/*.awk``                Edits that make the other negative cases, given the block's
-                                     objects with ``-v``
-``tests/cases/spare_shortage.patch`` RTL change whose cone needs more XOR spares than the design
-                                     holds, for the metal ECO's negative case
-===================================  ==================================================================
+======================================  ==================================================================
+File                                    Contents
+======================================  ==================================================================
+``flow/blocks.mk``                      Choice of the block, and sign-off and continuous integration
+                                        over every block
+``flow/flow.mk``                        Top make include with settings, release order, content stamps,
+                                        technology set-up, synthesis, equivalence, sign-off and
+                                        continuous integration of one block
+``flow/layout.mk``                      Layout stages, extraction, pictures, stage margins, layer RC fit
+                                        and check, and the floorplan, clock and spare checks
+``flow/checks.mk``                      Scan and four-state checks
+``flow/handoff.mk``                     Hand-off views
+``flow/eco.mk``                         Releases built as ECOs on the release before, and the make of
+                                        each such release, which continues the chain
+``flow/eco_stages.mk``                  Stages that every ECO build shares, which copy the scan chains
+                                        and run the timing check and the timing ECO
+``flow/functional_eco_stages.mk``       Routed stage of a functional ECO
+``flow/spare_eco_stages.mk``            Routed stage of a spare ECO
+``flow/metal_eco_stages.mk``            Routed stage of a metal ECO
+``flow/setup.tcl``                      Reads the block's settings and its kit, and derives the lists that
+                                        the stages and make use
+``flow/setting.tcl``                    Prints settings for make
+``flow/tech.tcl``                       Technology set-up
+``flow/floorplan.tcl``                  Floorplan stage
+``flow/scan_swap.tcl``                  Swap of each flop for its scan twin
+``flow/place.tcl``                      Placement stage, with the spare clusters where the block asks
+                                        for them
+``flow/scan_stitch.tcl``                Scan stitch, by the chains of the settings
+``flow/cts.tcl``                        Clock tree stage of a block without its own
+``flow/eco.tcl``                        Timing ECO stage of a block without its own, with the decap fill
+                                        where the block asks for it
+``flow/spares.tcl``                     Procedures of the spare clusters and the decap fill, shared by
+                                        the placement stage, the timing ECO and the spare ECO
+``flow/route.tcl``                      Routing stage
+``flow/extract.tcl``                    Routed extraction at each corner
+``flow/final.tcl``                      Final database, netlist, GDS and timing
+``flow/merge_gds.py``                   GDS merge, with the kit's layer numbers
+``flow/picture*.tcl``                   Layout pictures
+``flow/fit_rc.tcl``                     Layer RC fit to the routed extraction
+``flow/check_rc.tcl``                   Layer RC check against a fresh fit
+``flow/margins.tcl``                    Stage margin check
+``flow/check_floorplan.tcl``            Die, macros, supply pins, utilisation, scan chains and signal
+                                        layers of the placed DEF, or of the final DEF in an ECO build
+``flow/check_clocks.tcl``               Utilisation, skew and insertion delay of the routed layout
+``flow/check_spares.tcl``               Count, contents, ties and distance bound of the spare clusters
+``flow/functional_eco.tcl``             Functional ECO on a routed database
+``flow/spare_eco.tcl``                  Spare cells and decap fill on a routed database
+``flow/metal_eco.tcl``                  Changed cones mapped onto the spares of a routed database
+``flow/metal_route.tcl``                Routing of a metal ECO's changed nets below the held layers
+``flow/metal_finish.tcl``               Routed database of a metal ECO, with its cell, net and mask
+                                        counts
+``flow/netlist.tcl``                    Readers of the synthesized and the layout netlists
+``flow/check_metal.tcl``                Timing through the spares that a metal ECO used
+``flow/lef_pins_in_order.tcl``          Copy of an abstract with its PIN blocks in name order, for the
+                                        abstract comparison
+``flow/timing_check.tcl``               Timing check that decides the timing ECO of an ECO build
+``flow/handoff_*.tcl``                  Hand-off views, constraints, models, read-back and model
+                                        comparison
+``tools/``                              Tool make include ``tools.mk``, synthesis script ``synth.tcl``,
+                                        and the equivalence job's template and port script, described
+                                        in Team tools
+``tests/scan/scan_tb.sv``               Scan shift testbench, which drives the block through its harness
+``tests/scan/cut_link.tcl``             Netlist edit that cuts one chain link, for the scan check's
+                                        negative case
+``tests/scan/outside_chains.tcl``       List of the flip-flops outside the scan chains, for the scan
+                                        check
+``tests/cases/*.awk``                   Edits that make the other negative cases, given the block's
+                                        objects with ``-v``
+``tests/cases/spare_shortage.patch``    RTL change of ``dbf`` whose cone needs more XOR spares than the
+                                        design holds, for the metal ECO's negative case
+======================================  ==================================================================
 
 The kit file
 ------------
@@ -112,8 +123,9 @@ Cell views             ``tech_lef``, ``cell_lefs``,      Technology and merged c
                                                          resistances, the kit's GDS and Verilog models
 SRAM views             ``macro_view``,                   Liberty, LEF, GDS and Verilog of a master from the
                        ``macro_liberty_suffix``,         SRAM folder, the typical view ``_TT_1p8V_25C``,
-                       ``macro_supplies``,               supplies ``vccd1`` and ``vssd1``, and 0.06 um2 of
-                       ``macro_antenna_gate_area``       gate area for each input of the LEF copies
+                       ``macro_supplies``,               supplies ``vccd1`` and ``vssd1``, 0.06 um2 of
+                       ``macro_antenna_gate_area``,      gate area for each input of the LEF copies, and
+                       ``macro_clock_pins``              the clock pins ``clk0`` and ``clk1``
 Cell lists             ``dont_use_patterns``,            The patterns of section Cell lists, and
                        ``clock_cell_patterns``,          ``buf_*``, ``fill_*`` and ``decap_*``
                        ``buffer_pattern``,
@@ -136,7 +148,7 @@ Flip-flops             ``flop_pattern``                  ``*df*``, by which the 
                                                          the flip-flops
 Decaps                 ``decap_cells``                   ``decap_12``, ``decap_8``, ``decap_6``,
                                                          ``decap_4`` and ``decap_3``, widest first, for the
-                                                         decap fill of a spare ECO
+                                                         decap fill
 Spares                 ``spare_masters``,                ``nand2_2``, ``nor2_2``, ``inv_2``, ``a21oi_2``,
                        ``tie_low_pin``,                  ``o21ai_2``, ``xor2_2``, ``mux2_2``, ``buf_8`` and
                        ``tie_high_pin``                  ``dfrtp_1``, one for each spare kind of section
@@ -168,131 +180,199 @@ A new kit is a new file ``flow/kits/KIT.tcl`` that sets the same variables.
 What a block provides
 ---------------------
 
-A block's files are its folder ``blocks/NAME``, its constraints, its
-sign-off configuration, its ECO releases in ``eco``, and the root
-``Makefile`` and ``design.json`` with the ``rtl`` and ``tb`` folders that
-``design.json`` names. A repository holds one block. All files in
-``constraints`` are read as the block's, and a release built as an ECO copies
-``rtl``, ``tb`` and ``design.json`` whole from the build that it starts from.
-Make reads the RTL files from ``design.json``, an ECO release reads its bench,
-and the sign-off configuration points ``design`` at it.
+A block's files are its folder ``blocks/NAME``, its design file, its
+constraints, its sign-off configuration and its ECO releases in
+``eco/NAME`` (``eco`` itself for ``dbf``), which make knows as ``ECO_DIR``. The
+folder holds the make settings ``block.mk``, the settings ``settings.tcl``
+and the block's scripts and benches. The design file names the top, the RTL
+files, the clocks and resets and the bench. It is ``blocks/NAME/design.json``,
+except for ``dbf``, whose design file stays at the root as ``design.json``.
+Its paths count from the repository's root, so that blocks can share RTL
+files. Make reads the RTL files from the design file, an ECO release reads
+its bench, and the sign-off configuration points ``design`` at it.
+
+A block's constraint files are those of its setting ``sdc_files`` (section
+Constraints), so the files of one block never enter the stamps of another. A
+release built as an ECO copies the design file and the folders that hold its
+RTL and bench files whole from the build that it starts from (``rtl`` and
+``tb`` for ``dbf``, ``rtl``, ``units`` and ``tb`` for ``dbf512``).
+
+The two blocks share their RTL units. A unit that differs between them only
+in its widths or banking is parameterized in ``rtl``, with defaults that give
+``dbf`` exactly, and the top ``rtl/dbf512.sv`` sets the parameters. The units
+that the releases of ``dbf`` change by patch, ``dbf_regs`` and ``dbf_cdc``,
+stay in ``rtl`` as release 1.0 has them, since the patches in ``eco`` apply
+to them there. Their shared forms carry release 1.4's function with
+parameters and stand in ``units``, and the design file of ``dbf512`` names
+them in place of the files in ``rtl``.
+
+Shared RTL
+~~~~~~~~~~
+
+Both blocks are built from one set of RTL units, shared by parameters rather
+than by copies, because one source per unit keeps a fix to a shared unit from
+reaching only one block. A parameter's default gives ``dbf`` as released, so
+that ``rtl/dbf.sv`` instantiates the units unchanged. Before the shared form
+was taken for release 1.0, ``dbf``'s synthesized netlists of releases 1.0 and
+1.1 were rebuilt from it and compared: both were byte-identical to those of
+the released builds, so the shared units in ``rtl`` serve release 1.0 too, and
+its layout is unchanged.
+
+``dbf_regs`` and ``dbf_cdc`` cannot be shared in that way. Release 1.0's text
+of them must stay, because the patches of releases 1.1 and 1.4 apply to it,
+and a shared form that also carries those releases' function would change
+1.0's netlist. Their shared forms in ``units`` therefore exist beside 1.0's,
+and ``make in-step`` keeps the two in step. It rebuilds the last release of
+``dbf`` with the shared forms at their defaults in place of the release's
+copies and proves the result equal to that release's RTL with the
+equivalence checker. ``make in-step-bad`` shows that the same proof finds the
+difference against release 1.0's RTL. A block names such units in
+``SHARED_UNITS`` of its ``block.mk``, and both targets run in continuous
+integration and in ``make signoff``. A change to a shared unit that should
+reach a released block goes into ``units`` and into a patch of that block's
+next release, and the proof then holds against the new release.
 
 Settings
 ~~~~~~~~
 
 ``blocks/NAME/settings.tcl`` is plain Tcl, which ``flow/setup.tcl`` sources
 for each script. Paths in the block folder are written with ``$block_dir``,
-which is set before the file is read. The settings of ``dbf``, by group:
+which is set before the file is read. The settings of both blocks, by group:
 
-================================  ====================================================  ================================
-Setting                           Meaning                                               ``dbf``
-================================  ====================================================  ================================
+================================  ==============================================  ==============================  ==============================
+Setting                           Meaning                                         ``dbf``                         ``dbf512``
+================================  ==============================================  ==============================  ==============================
 Block
-------------------------------------------------------------------------------------------------------------------------
-``design``                        Top module, and the stem of the sign-off and          ``dbf``
+------------------------------------------------------------------------------------------------------------------------------------------------
+``design``                        Top module, and the stem of the sign-off and    ``dbf``                         ``dbf512``
                                   hand-off file names
-``kit``                           Kit file in ``flow/kits``                             ``sky130hd``
+``kit``                           Kit file in ``flow/kits``                       ``sky130hd``                    ``sky130hd``
 Outline
-------------------------------------------------------------------------------------------------------------------------
-``core_width``, ``core_height``   Core size in um. The die adds a pin margin of about   2518.0 by 1679.0
-                                  10 um on each side.
+------------------------------------------------------------------------------------------------------------------------------------------------
+``core_width``, ``core_height``   Core size in um. The die adds a pin margin of   2518.0 by 1679.0                3012.0 by 2008.0, until the
+                                  about 10 um on each side.                                                       outline is fixed
 Macros
-------------------------------------------------------------------------------------------------------------------------
-``sram_masters``                  SRAM masters, whose views the kit's ``macro_view``    The 1 kbyte and 2 kbyte SRAMs
-                                  finds
-``sram_instances``                Array of each SRAM instance and its master, for the   Seven instances
-                                  SRAM pin list, the macro count of the floorplan
-                                  check and the model comparison
+------------------------------------------------------------------------------------------------------------------------------------------------
+``sram_masters``                  SRAM masters, whose views the kit's             The 1 kbyte and 2 kbyte SRAMs   As ``dbf``
+                                  ``macro_view`` finds
+``sram_instances``                Array of each SRAM instance and its master,     Seven instances                 Ten instances
+                                  for the SRAM pin list, the macro count of the
+                                  floorplan check and the model comparison
 Clocks
-------------------------------------------------------------------------------------------------------------------------
-``clocks``                        Clock names, the same for the port and the            ``beam_clk``, ``fabric_clk``
+------------------------------------------------------------------------------------------------------------------------------------------------
+``clocks``                        Clock names, the same for the port and the      ``beam_clk``, ``fabric_clk``    As ``dbf``
                                   constraints
 Synthesis
-------------------------------------------------------------------------------------------------------------------------
-``clock_gate_instance``           Instance name of the instantiated clock gates, which  ``u_cell``
-                                  synthesis keeps
-``unit_pattern``                  Top-level instances that synthesis reports as units   ``u_*``
+------------------------------------------------------------------------------------------------------------------------------------------------
+``clock_gate_instance``           Instance name of the instantiated clock gates,  ``u_cell``                      As ``dbf``
+                                  which synthesis keeps
+``unit_pattern``                  Top-level instances that synthesis reports as   ``u_*``                         As ``dbf``
+                                  units
 Electrical limits
-------------------------------------------------------------------------------------------------------------------------
-``max_transition``                Transition limit in ns. The Liberty copies lower      1.2
-                                  every higher limit to it.
+------------------------------------------------------------------------------------------------------------------------------------------------
+``max_transition``                Transition limit in ns. The Liberty copies      1.2                             1.2
+                                  lower every higher limit to it.
 Routing
-------------------------------------------------------------------------------------------------------------------------
-``signal_layers``                 Lowest and highest signal layer                       ``met1``, ``met4``
-``supply_layers``                 Layers of the grid straps. The highest holds the      ``met4``, ``met5``
-                                  block's supply pins, and signals must stay below it.
+------------------------------------------------------------------------------------------------------------------------------------------------
+``signal_layers``                 Lowest and highest signal layer                 ``met1``, ``met4``              As ``dbf``
+``supply_layers``                 Layers of the grid straps. The highest holds    ``met4``, ``met5``              As ``dbf``
+                                  the block's supply pins, and signals must stay
+                                  below it.
 Setup margins by stage
-------------------------------------------------------------------------------------------------------------------------
-The seven ``*_margin``            Setup and hold margins of the stages in ns            Section Stage margins
+------------------------------------------------------------------------------------------------------------------------------------------------
+The seven ``*_margin``            Setup and hold margins of the stages in ns      Section Stage margins           ``dbf``'s, until derived
 Constraints
-------------------------------------------------------------------------------------------------------------------------
-``sdc_func``, ``sdc_shift``       Mode files of the functional and shift modes          ``constraints/dbf_func.sdc``,
-                                                                                        ``constraints/dbf_shift.sdc``
-``modes``                         Modes of the hand-off constraints                     ``func``, ``shift``
+------------------------------------------------------------------------------------------------------------------------------------------------
+``sdc_func``, ``sdc_shift``       Mode files of the functional and shift modes    ``constraints/dbf_func.sdc``,   As ``dbf``
+                                                                                  ``constraints/dbf_shift.sdc``
+``sdc_files``                     Every constraint file of the block, for the     Default: ``dbf_common.sdc``,    Default, as ``dbf``
+                                  stamps and the hand-off. Optional, by default   ``dbf_func.sdc``,
+                                  the mode files and the files that they source   ``dbf_shift.sdc``
+                                  from their own folder, in name order.
+``modes``                         Modes of the hand-off constraints               ``func``, ``shift``             As ``dbf``
 Scan
-------------------------------------------------------------------------------------------------------------------------
-``scan_enable``                   Scan enable port, joined to the enable of every scan  ``scan_en``
-                                  flop
-``test_inputs``                   Ports that the functional mode holds by case          ``scan_en``, ``scan_mode``
-                                  analysis. Design repair frees them, and placement
-                                  buffers them.
-``scan_chains``                   One entry a chain, with its input port, output port   Eight chains, seven of
-                                  and clock. The flops of a clock are divided among     ``beam_clk`` and one of
-                                  its chains in the listed order.                       ``fabric_clk``
-``scan_harness``                  The block's harness for the scan testbench            ``scan_harness.sv`` of the block
-                                                                                        folder
+------------------------------------------------------------------------------------------------------------------------------------------------
+``scan_enable``                   Scan enable port, joined to the enable of       ``scan_en``                     As ``dbf``
+                                  every scan flop
+``test_inputs``                   Ports that the functional mode holds by case    ``scan_en``, ``scan_mode``      As ``dbf``
+                                  analysis. Design repair frees them, and
+                                  placement buffers them.
+``scan_chains``                   One entry a chain, with its input port, output  Eight chains, seven of          As ``dbf``
+                                  port and clock. The flops of a clock are        ``beam_clk`` and one of
+                                  divided among its chains in the listed order.   ``fabric_clk``
+``scan_harness``                  The block's harness for the scan testbench      ``scan_harness.sv`` of the      ``scan_harness.sv`` of the
+                                                                                  block folder                    block folder
 Floorplan check
-------------------------------------------------------------------------------------------------------------------------
-``utilisation_target``            Utilisation in percent that the placed layout must    48.0
-                                  stay under
-``utilisation_window``            Utilisation in percent that the routed layout must    47.9 to 48.7
-                                  lie within
-``floorplan_check``               The block's floorplan rules, sourced by the           ``check_floorplan.tcl`` of the
-                                  floorplan check                                       block folder
+------------------------------------------------------------------------------------------------------------------------------------------------
+``utilisation_target``            Utilisation in percent that the placed layout   48.0                            48.0
+                                  must stay under
+``utilisation_window``            Utilisation in percent that the routed layout   47.9 to 48.7                    47.9 to 48.7
+                                  must lie within
+``floorplan_check``               The block's floorplan rules, sourced by the     ``check_floorplan.tcl`` of the  ``check_floorplan.tcl`` of the
+                                  floorplan check                                 block folder                    block folder
 Clock tree limits
-------------------------------------------------------------------------------------------------------------------------
-``skew_share``                    Skew limit of each clock, as a share of its period    0.03
-``insertion_share``               Insertion delay limit, as a share of the period       0.30
-Spare cells
-------------------------------------------------------------------------------------------------------------------------
-``spare_cluster``                 Kinds and counts of the spares in one cluster, by     Section Spare ECO
-                                  the kinds of the kit's ``spare_masters``
-``spare_pitch``                   Side of the square grid tiles in um                   320.0
-``spare_min_cells``               Logic cells that a tile must hold to get a cluster    100
-``spare_clusters``                Number of clusters, which the grid must give          22
-``spare_distance``                Bound in um on the Manhattan distance from any        400.0
+------------------------------------------------------------------------------------------------------------------------------------------------
+``skew_share``                    Skew limit of each clock, as a share of its     0.03                            0.03
+                                  period
+``insertion_share``               Insertion delay limit, as a share of the        0.30                            0.30
+                                  period
+Spare cells and decaps
+------------------------------------------------------------------------------------------------------------------------------------------------
+``spare_cluster``                 Kinds and counts of the spares in one cluster,  Section Spare ECO               As ``dbf``, until derived
+                                  by the kinds of the kit's ``spare_masters``
+``spare_pitch``                   Side of the square grid tiles in um             320.0                           320.0
+``spare_min_cells``               Logic cells that a tile must hold to get a      100                             100
+                                  cluster
+``spare_clusters``                Number of grid clusters, which the grid must    22                              24
+                                  give
+``spare_focus``                   Optional. Extra clusters near given logic, as   None                            ``u_ahb.*`` 2, ``u_regs.*`` 1,
+                                  pairs of a pattern of the layout's cell names                                   ``u_cdc.*`` 1
+                                  and a count of clusters. Default none.
+``spare_distance``                Bound in um on the Manhattan distance from any  400.0                           400.0
                                   flip-flop to the nearest spare of each kind
-``metal_route_layers``            Lowest and highest layer of a metal ECO's new wires   ``met1 met3``
-``metal_slew_factor``             Slew estimate in ns per kOhm of drive and um of the   2.5e-4
-                                  half perimeter of a net's pins, at the slow corner
-``metal_slew_margin``             Share of the transition limit kept free by the        0.1
+``place_spares``                  Optional. 1 to create the spare clusters in     0 (default)                     1
+                                  the placement stage, 0 (default) to leave them
+                                  to a spare ECO
+``decap_fill``                    Optional. 1 to fill the free sites with decaps  0 (default)                     1
+                                  in the first layout, 0 (default) to leave them
+                                  to a spare ECO
+``metal_route_layers``            Lowest and highest layer of a metal ECO's new   ``met1 met3``                   As ``dbf``
+                                  wires
+``metal_slew_factor``             Slew estimate in ns per kOhm of drive and um    2.5e-4                          As ``dbf``
+                                  of the half perimeter of a net's pins, at the
+                                  slow corner
+``metal_slew_margin``             Share of the transition limit kept free by the  0.1                             0.1
                                   binding's slew estimate
 Hand-off interfaces
-------------------------------------------------------------------------------------------------------------------------
-``handoff_interfaces``            Name, clock, inputs and outputs of each interface     Six interfaces
-                                  that the model comparison times
-``handoff_skipped``               Ports left out of the comparison, each with its       Clocks, test inputs and
-                                  reason                                                ``beam_rst_n``
+------------------------------------------------------------------------------------------------------------------------------------------------
+``handoff_interfaces``            Name, clock, inputs and outputs of each         Six interfaces                  As ``dbf``
+                                  interface that the model comparison times
+``handoff_skipped``               Ports left out of the comparison, each with     Clocks, test inputs and         As ``dbf``
+                                  its reason                                      ``beam_rst_n``
 Four-state run
-------------------------------------------------------------------------------------------------------------------------
-``xprop_bench``                   The block's four-state bench                          ``xprop_tb.sv`` of the block
-                                                                                        folder
-``xprop_top``                     Its top module                                        ``xprop_tb``
+------------------------------------------------------------------------------------------------------------------------------------------------
+``xprop_bench``                   The block's four-state bench                    ``xprop_tb.sv`` of the block    ``xprop_tb.sv`` of the block
+                                                                                  folder                          folder
+``xprop_top``                     Its top module                                  ``xprop_tb``                    ``xprop_tb``
 Objects of the negative cases
-------------------------------------------------------------------------------------------------------------------------
-``bad_macro``                     Macro that ``check-floorplan-bad`` flips              ``u_dst_ram.u_macro``
-``bad_clock``                     Clock whose large buffers ``check-clocks-bad``        ``beam_clk``
+------------------------------------------------------------------------------------------------------------------------------------------------
+``bad_macro``                     Macro that ``check-floorplan-bad`` flips        ``u_dst_ram.u_macro``           ``u_dst_ram0.u_macro``
+``bad_clock``                     Clock whose large buffers ``check-clocks-bad``  ``beam_clk``                    ``beam_clk``
                                   weakens
-``bad_chain``                     Chain that ``check-scan-bad`` cuts, and whose first   3
-                                  flip-flop it drops from the chain list
-``bad_reset_register``            Register whose reset ``check-xprop-bad`` removes      ``cb_valid``
-``bad_reset_file``                RTL file that holds that register                     ``dbf_output.sv``
-``bad_rc_layer``                  Layer whose capacitance ``check-rc-bad`` raises by    ``met2``
-                                  10%
-``bad_spare_region``              Region whose spares ``check-spares-bad`` removes,     ``{0 0 900 1679}``
-                                  given as lower-left and upper-right corner in um
-                                  from the core's lower-left corner
-================================  ====================================================  ================================
+``bad_chain``                     Chain that ``check-scan-bad`` cuts, and whose   3                               3
+                                  first flip-flop it drops from the chain list
+``bad_reset_register``            Register whose reset ``check-xprop-bad``        ``cb_valid``                    ``cb_valid``
+                                  removes
+``bad_reset_file``                RTL file that holds that register               ``dbf_output.sv``               ``dbf_output.sv``
+``bad_rc_layer``                  Layer whose capacitance ``check-rc-bad``        ``met2``                        ``met2``
+                                  raises by 10%
+``bad_spare_region``              Region whose spares ``check-spares-bad``        ``{0 0 900 1679}``              ``{0 0 1080 2010}``
+                                  removes, given as lower-left and upper-right
+                                  corner in um from the core's lower-left corner
+================================  ==============================================  ==============================  ==============================
+
+A block may leave out a setting marked optional, and ``flow/setup.tcl`` then
+sets the default, which keeps the behaviour that ``dbf`` was built with.
 
 The edit of ``check-xprop-bad`` removes the register's assignment of zero in
 a reset branch written as ``if (!RESET) begin``, where the reset's name
@@ -304,7 +384,11 @@ Block scripts and benches
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The scripts in the block folder are whole stages or parts of library stages.
-Each must do the following:
+The clock tree and timing ECO stages are optional, since the library has
+stages of its own (``flow/cts.tcl`` and ``flow/eco.tcl``) that make runs for
+a block whose folder lacks them. ``dbf`` keeps its own, with which its
+releases were built, and ``dbf512`` can use the library's. Each script must do
+the following:
 
 =========================  =====================================================================
 File                       What it must do
@@ -323,19 +407,29 @@ File                       What it must do
 ``pdn.tcl``                Sourced last by the floorplan stage. It connects the supply pins,
                            those of the SRAMs (``macro_supplies``) included, and builds the
                            power grid with the supply pins on the highest of
-                           ``supply_layers``.
-``cts.tcl``                The whole clock tree stage. It reads ``3_place.odb`` and must write
-                           ``4_cts.odb``, ``4_cts.def`` and ``reports/4_cts_endpoints.txt``,
-                           which ``make margins`` reads. The ``dbf`` script builds the trees
-                           from the cells of ``clock_cells.txt``, sets ``::clock_tree_built``
-                           and reads the constraints again, and repairs setup by
-                           ``cts_setup_margin`` and hold by ``hold_margin``. Its reports name
-                           the two clocks of ``dbf``, which you change for another block.
-``eco.tcl``                The whole timing ECO stage (section ECO stage). It reads
+                           ``supply_layers``. The strap pitch follows the block's current,
+                           and the SRAM grid of ``dbf`` takes the masters ``small_sram`` and
+                           ``large_sram`` from its ``floorplan.tcl``.
+``cts.tcl``                Optional. The whole clock tree stage. It reads ``3_place.odb`` and
+                           must write ``4_cts.odb``, ``4_cts.def`` and
+                           ``reports/4_cts_endpoints.txt``, which ``make margins`` reads. The
+                           library's stage builds the trees from the cells of
+                           ``clock_cells.txt`` with a skew bound of 0.15 ns, sets
+                           ``::clock_tree_built`` and reads the constraints again, repairs
+                           setup by ``cts_setup_margin`` and hold by ``hold_margin``, and
+                           reports the latency of every clock of ``clocks`` and of each SRAM
+                           clock pin (the kit's ``macro_clock_pins``) under the clock that
+                           reaches it. The script of ``dbf`` does the same with its two
+                           clocks and ``clk0`` of every SRAM on ``beam_clk`` written out.
+``eco.tcl``                Optional. The whole timing ECO stage (section ECO stage). It reads
                            ``5_route.odb`` and the routed extraction at the slow and fast
                            corners, and must write ``5_eco.odb`` and ``5_eco.def``. A
                            release built as an ECO runs it where its changed layout
-                           misses.
+                           misses. With ``decap_fill`` set, it must take the decaps out
+                           with the fill (``remove_decaps``) and fill the free sites again
+                           (``insert_decaps``) after its last legalisation and before
+                           detailed routing, as the library's stage does (section Spares
+                           and decaps in the first layout).
 ``check_floorplan.tcl``    Sourced by ``flow/check_floorplan.tcl`` after the die and the
                            macro count are checked. It holds the placed DEF to the block's
                            floorplan rules and reports through the procedures ``fail``
@@ -363,7 +457,12 @@ Constraints
 
 A block has two mode files, named by ``sdc_func`` and ``sdc_shift``, and a
 common file (``constraints/dbf_func.sdc``, ``dbf_shift.sdc`` and
-``dbf_common.sdc``). The library knows only the modes ``func`` and
+``dbf_common.sdc``). Make stamps the files of ``sdc_files``, which by default
+are the two mode files and the files that they source from their own folder.
+Blocks whose ports, clocks and instance paths are the same can share their
+constraint files, and ``dbf512`` reads those of ``dbf``. Then name the shared
+functional file also under ``flow``, ``sdc`` of the design file, where
+sign-off looks for it. The library knows only the modes ``func`` and
 ``shift``. The stages read the functional mode, and the hand-off writes
 both. Each mode file creates the clocks, sets their uncertainty and the case
 analysis of the test inputs, and then sources the common file from its own
@@ -389,18 +488,22 @@ Sign-off configuration
 File                               Contents
 =================================  ==============================================================
 ``signoff/NAME.toml``              Sign-off of the release. It includes ``NAME.common.toml``,
-                                   points ``design`` at ``design.json`` and ``files`` at the
-                                   build's ``1_synth.v``, ``6_final.def`` and ``6_final.gds``.
+                                   points ``design`` at the block's design file and ``files`` at
+                                   the build's ``1_synth.v``, ``6_final.def`` and ``6_final.gds``.
 ``signoff/NAME.common.toml``       Settings that every release shares, with the modes and their
                                    constraint files, the SRAM LEF copies, the SRAM pin and port
                                    settings, the allowed constant outputs and unread inputs, the
                                    crossings and the scan ports inserted by the layout. It
                                    includes the locked limits.
-``signoff/NAME.limits.toml``       The specification's limits, which are locked and which the
-                                   project does not edit
+``signoff/NAME.limits.toml``       The specification's limits, which come locked with the
+                                   specification and which the project does not edit
 ``signoff/NAME-RELEASE.toml``      Sign-off of a release built as an ECO (sections Functional ECO
                                    and Spare ECO)
 =================================  ==============================================================
+
+A block with a single release can keep all settings in ``NAME.toml`` and
+include the limits there, as ``dbf512`` does. The common file is split off
+when the first release built as an ECO needs the same settings.
 
 Make passes the build folder as ``-D build=$(BUILD)``. ``make
 signoff-function`` runs the groups that need only the sources, ``make
@@ -412,113 +515,181 @@ case.
 How make finds the block
 ------------------------
 
-The root ``Makefile`` names the block and its releases and includes the
-library:
+The root ``Makefile`` lists the blocks and includes the library:
 
 ::
 
     # Hooghly-DBF build
 
-    # Block and builds
-    BLOCK_DIR := blocks/dbf
-    BUILD ?= build/dbf
+    # Blocks
+    # Make works on the first block unless BLOCK names another, and make signoff
+    # and make ci without BLOCK cover them all.
+    BLOCKS := dbf dbf512
 
-    # Releases in order
-    # Each release after the first is an ECO on the one before it.
-    RELEASES := 1.0 1.1 1.3
-    ECO_KIND_1.1 := functional
-    ECO_KIND_1.3 := spare
-
+    include flow/blocks.mk
     include flow/flow.mk
 
+``flow/blocks.mk`` sets ``BLOCK_DIR`` to ``blocks/$(BLOCK)`` and includes the
+block's make settings, ``blocks/NAME/block.mk``. ``make TARGET`` works on
+``dbf``, and ``make BLOCK=dbf512 TARGET`` works on ``dbf512``, for every
+target of this guide. The commands of this guide work on the block that
+``BLOCK`` names. The make settings are these:
+
+==========================  ===========================================  ==============================  ==============================
+Variable                    Meaning                                      ``dbf``                         ``dbf512``
+==========================  ===========================================  ==============================  ==============================
+``BUILD``                   Build folder of the first release, by        ``build/dbf``                   ``build/dbf512``
+                            default ``build/NAME``
+``DESIGN_JSON``             Design file, by default                      ``design.json``                 ``blocks/dbf512/design.json``
+                            ``blocks/NAME/design.json``
+``RELEASES``                Releases in order                            1.0, 1.1, 1.3, 1.4              1.0
+``ECO_KIND_R``              Kind of the later release R                  ``functional``, ``spare`` and
+                                                                         ``metal`` for 1.1, 1.3 and 1.4
+``FUNCTION_GROUPS``         Sign-off groups of ``make                    The default                     ``lock,design,bench,mutants``
+                            signoff-function``, by default                                               until the RTL freeze
+                            ``lock,design,bench,coverage,mutants``
+``SIGNOFF_THREADS``         Thread count of the layouts in ``make        8                               8
+                            signoff`` over every block, by default
+                            ``THREADS``
+``ECO_DIR``                 Folder of the releases' patches and tests,   ``eco``                         ``eco/dbf512``
+                            by default ``eco/NAME``
+``METAL_SHORTAGE_PATCH``,   RTL change and spare kind of the metal       ``tests/cases/``
+``METAL_SHORTAGE_KIND``     ECO's negative case                          ``spare_shortage.patch``,
+                                                                         ``xor2``
+==========================  ===========================================  ==============================  ==============================
+
 ``flow/flow.mk`` exports ``BLOCK_DIR``, ``BUILD`` and ``THREADS`` to the
-commands it runs, reads the RTL files from ``design.json`` and includes
+commands it runs, reads the RTL files from the design file and includes
 ``tools/tools.mk``, ``flow/layout.mk``, ``flow/handoff.mk`` and
 ``flow/checks.mk``.
 
 ``RELEASES`` lists the block's releases in order. The first is built from the
 sources in ``BUILD``, and each later release is built as an ECO on the final
 database of the release before it. ``ECO_KIND_R`` gives the kind of release
-R, either ``functional`` (section Functional ECO) or ``spare`` (section Spare
-ECO). Make stops on a later release that has no kind.
+R, ``functional`` (section Functional ECO), ``spare`` (section Spare ECO) or
+``metal`` (section Metal ECO). Make stops on a later release that has no
+kind.
 
 ``RELEASE`` names the release of the build that make works on, and it
 defaults to the first of ``RELEASES``. When a release follows it,
 ``flow/flow.mk`` also includes ``flow/eco.mk``, which builds that next release
 R in ``$(RELEASE_BUILD)-R``. ``RELEASE_BUILD`` is the first release's build
 folder, so the releases of ``dbf`` are built in ``build/dbf``,
-``build/dbf-1.1`` and ``build/dbf-1.3``. The next release's make is run with
-``BUILD=$(RELEASE_BUILD)-R``, ``RELEASE=R`` and ``ECO_BASE`` set to this
-build. In that make the ECO's stages take the place of the layout stages up
-to routing, and the release after R is found in the same way, so the chain
-continues to the last release.
+``build/dbf-1.1``, ``build/dbf-1.3`` and ``build/dbf-1.4``. The next release's
+make is run with ``BUILD=$(RELEASE_BUILD)-R``, ``RELEASE=R`` and ``ECO_BASE``
+set to this build. In that make the ECO's stages take the place of the layout
+stages up to routing, and the release after R is found in the same way, so the
+chain continues to the last release. While ``RELEASES`` holds a single
+release, as for ``dbf512``, no ECO target exists.
 
 The next release's targets carry the prefix ``eco-`` (section Functional ECO),
 and ``make next-TARGET`` runs TARGET in the next release's make. From the root,
 ``make eco-check-clocks`` therefore checks release 1.1, and ``make
 next-eco-check-spares`` checks the spares of release 1.3. ``make layout``
-builds every release in order. ``make signoff`` builds the layouts first and
-then lists its steps in a make of its own, because each next release's make
-names the steps of the releases after it (``make release-signoff-steps``) only
-once its sources exist. Those steps run with the prefix ``next-``. Continuous
-integration collects its steps in the same way, with ``make
-release-ci-steps``.
+builds every release in order. ``make BLOCK=NAME signoff`` builds the layouts
+first and then lists its steps in a make of its own, because each next
+release's make names the steps of the releases after it (``make
+release-signoff-steps``) only once its sources exist. Those steps run with the
+prefix ``next-``. Continuous integration collects its steps in the same way,
+with ``make release-ci-steps``.
+
+Both blocks run the same steps in continuous integration: sign-off's
+``FUNCTION_GROUPS`` (``make signoff-function``), the flow through placement,
+the equivalence proof of ``3_place.v``, sign-off's early run on the placed
+DEF, and the floorplan check with its negative case. ``dbf`` adds the steps
+of its later releases. ``make signoff`` adds the spare check and its negative
+case for a block whose placement adds the spares.
+
+Without ``BLOCK``, ``make signoff`` and ``make ci`` cover every block of
+``BLOCKS``. ``make signoff`` builds the layouts of all blocks side by side,
+each on its block's ``SIGNOFF_THREADS``. ``dbf`` keeps 8, the count that its
+releases were built with, since another count gives another layout. It then
+runs the steps of every block one at a time, block after block, so that no two
+sign-off runs overlap, and closes with one count. A block whose layout fails
+counts one failure and runs no step. ``make ci`` runs the blocks' steps side by
+side, each block's in its own order, and closes with each block's count and
+the sum. In both, every line of a block's output is marked with the block's
+name in brackets and kept in ``build/logs/signoff_NAME.log`` or
+``build/logs/ci_NAME.log``. Give ``BLOCK`` to sign off one block or to run its
+integration alone. ``BUILD`` without ``BLOCK`` stops these two targets, since
+it would put every block into one folder.
 
 Every Tcl script of the flow, the block's stage scripts included, begins by
 sourcing ``flow/setup.tcl``. It stops when ``BLOCK_DIR`` is not set. It
-sources ``$BLOCK_DIR/settings.tcl`` and then ``flow/kits/$kit.tcl``, and
-derives the rest: the Liberty files of each corner with the SRAM copies last,
-the SRAM LEF copies and GDS, the paths of the technology set-up's files and of
+sources ``$BLOCK_DIR/settings.tcl`` and then ``flow/kits/$kit.tcl``, sets the
+optional settings that the block leaves out, and derives the rest: the
+Liberty files of each corner with the SRAM copies last, the SRAM LEF copies
+and GDS, the paths of the technology set-up's files and of
 ``layer_rc_fitted.tcl`` in the block folder, and the lists that make needs.
 It also defines the procedures ``layer_range`` and
 ``repair_design_with_test_inputs``.
 
 Make reads a setting with ``$(call setting,NAME)``, which runs ``tclsh
 flow/setting.tcl NAME`` with the same set-up and prints the value, a list
-flattened onto one line. ``DESIGN`` is ``$(call setting,design)``. A setting
-that neither the block, the kit nor the set-up defines stops make with
-``blocks/dbf gives no NAME``.
+flattened onto one line. ``DESIGN`` is ``$(call setting,design)``, and the
+constraint files are ``$(call setting,sdc_files)``. A setting that neither
+the block, the kit nor the set-up defines stops make with ``blocks/NAME gives
+no SETTING``.
 
 The stamp of each stage includes ``$(SETTINGS)``, which holds ``flow/setup.tcl``,
 the kit file and the block's ``settings.tcl``. A change to any setting
 therefore reruns all stages from the technology set-up, even where only a
-check reads it. The layout stamps also hold the block's scripts of their
-stage, and the technology stamp holds ``layer_rc_fitted.tcl``.
+check reads it. The layout stamps also hold the stage's scripts, the block's
+or the library's, and the technology stamp holds ``layer_rc_fitted.tcl``.
+The stamps of one block never hold another block's files.
 
 Starting a new block
 --------------------
 
-Start from a repository that holds the library (``flow``, ``tools`` and
-``tests``) and your block's RTL in ``rtl`` and testbench in ``tb``. Then:
+A new block joins the repository beside the others, and ``dbf512`` was
+started from ``dbf`` in these steps:
 
-1. Copy ``blocks/dbf`` to ``blocks/NAME``.
-2. Edit ``blocks/NAME/settings.tcl`` group by group, and rewrite the block's
-   scripts and benches for its macros, ports, clocks and current, as section
-   What a block provides describes.
-3. Delete ``blocks/NAME/layer_rc_fitted.tcl``, so that the flow starts from
-   the kit values.
-4. Write ``constraints/NAME_func.sdc``, ``NAME_shift.sdc`` and
-   ``NAME_common.sdc``.
-5. Write ``signoff/NAME.toml`` and ``NAME.common.toml``, and add the locked
-   ``NAME.limits.toml``.
-6. Write the root ``Makefile`` with ``BLOCK_DIR`` set to ``blocks/NAME``,
-   ``BUILD`` to ``build/NAME`` and ``RELEASES`` holding only the first
-   release's name, or left empty, and write ``design.json`` for the RTL and
-   the testbench. A release built as an ECO is added later.
-7. Fit the layer RC as section Layer RC describes.
-8. Derive the stage margins as section Stage margins describes, starting from
-   the values of ``dbf``.
+1. Add the block's name to ``BLOCKS`` in the root ``Makefile``, after the
+   first block, which stays the default.
+2. Copy ``blocks/dbf`` to ``blocks/NAME``. Delete
+   ``blocks/NAME/layer_rc_fitted.tcl``, so that the flow starts from the kit
+   values, and delete ``cts.tcl`` and ``eco.tcl`` unless the block needs its
+   own, so that the library's stages run.
+3. Write ``blocks/NAME/block.mk`` with ``BUILD``, ``DESIGN_JSON``,
+   ``RELEASES`` holding only the first release's name, ``SIGNOFF_THREADS``
+   and, until the RTL freeze, ``FUNCTION_GROUPS`` without coverage. A release
+   built as an ECO is added later.
+4. Edit ``blocks/NAME/settings.tcl`` group by group, and rewrite the block's
+   floorplan, pins, grid, floorplan rules, scan harness and four-state bench
+   for its macros, ports, clocks and current, as section What a block
+   provides describes. The copied comments and reports name ``dbf``, which
+   you change.
+5. Write the design file ``blocks/NAME/design.json`` with paths from the
+   repository's root, and name the RTL that the block shares with another
+   where it stands.
+6. Point ``sdc_func`` and ``sdc_shift`` at the block's constraint files.
+   Write ``constraints/NAME_func.sdc``, ``NAME_shift.sdc`` and
+   ``NAME_common.sdc`` only where the block's ports, clocks or instance paths
+   differ from another block's (section Constraints).
+7. Write ``signoff/NAME.toml`` with ``design`` pointing at
+   ``blocks/NAME/design.json``, and the settings that ``dbf`` keeps in
+   ``dbf.common.toml``. The locked ``NAME.limits.toml`` comes with the
+   specification.
+8. Run ``make BLOCK=NAME synth`` and ``make BLOCK=NAME place``, and judge the
+   floorplan at placement.
+9. For spares and decaps in the first layout, set ``place_spares``,
+   ``spare_clusters``, ``spare_focus`` and ``decap_fill`` (section Spares and
+   decaps in the first layout).
+10. Fit the layer RC as section Layer RC describes.
+11. Derive the stage margins as section Stage margins describes, starting
+    from the values of ``dbf``.
 
-Then run ``make signoff``, which builds the layout and runs sign-off's whole
-run and the own checks.
+Then run ``make BLOCK=NAME signoff``, which builds the layout and runs
+sign-off's whole run and the own checks.
 
 Stages
 ------
 
 Each stage reads ``flow/setup.tcl`` and writes its log to ``$(BUILD)/logs``
 and its reports to ``$(BUILD)/reports``. ``make layout`` runs all stages
-through ``final``. The clock tree and ECO stages run the block's scripts,
-and the floorplan stage sources three of them.
+through ``final``. The clock tree and ECO stages run the block's scripts
+where its folder holds them and the library's otherwise, and the floorplan
+stage sources three of the block's scripts.
 
 =====================  ================================  ==============================================================  ====================
 Target                 Script                            Saves in ``$(BUILD)``                                           Run by
@@ -530,10 +701,12 @@ Target                 Script                            Saves in ``$(BUILD)``  
                        and ``pdn.tcl`` of the block
 ``make place``         ``flow/place.tcl``                ``3_gpl.odb``, ``.def`` after global placement and stitch,      the layout tool
                                                          then ``3_place.odb``, ``.def``, ``.v``
-``make cts``           ``blocks/NAME/cts.tcl``           ``4_cts.odb``, ``.def``                                         the layout tool
+``make cts``           ``blocks/NAME/cts.tcl`` or        ``4_cts.odb``, ``.def``                                         the layout tool
+                       ``flow/cts.tcl``
 ``make route``         ``flow/route.tcl``                ``5_route.odb``, ``.def``                                       the layout tool
 (before ``eco``)       ``flow/extract.tcl``              ``5_route_ss.spef``, ``_tt``, ``_ff``                           OpenROAD
-``make eco``           ``blocks/NAME/eco.tcl``           ``5_eco.odb``, ``.def``                                         the layout tool
+``make eco``           ``blocks/NAME/eco.tcl`` or        ``5_eco.odb``, ``.def``                                         the layout tool
+                       ``flow/eco.tcl``
 (before ``final``)     ``flow/extract.tcl``              ``5_eco_ss.spef``, ``_tt``, ``_ff``                             OpenROAD
 ``make final``         ``flow/final.tcl``                ``6_final.odb``, ``.def``, ``.v``, ``.gds``,                    the layout tool,
                                                          ``reports/6_final_timing.rpt``                                  KLayout for the GDS
@@ -562,7 +735,7 @@ stages after it rerun when you next build them, if the stage's result has
 changed. To force a stage, remove its stamp (for example
 ``$(BUILD)/stamps/route.md5``) and build it again.
 
-``BUILD`` selects the build folder (``build/dbf`` for ``dbf``) and
+``BUILD`` selects the build folder (by default ``build/NAME``) and
 ``THREADS`` the thread count (default 4). The thread count is in no stamp.
 Keep it at one value for runs that must repeat exactly.
 
@@ -669,7 +842,8 @@ the released run are in the Hooghly-DBF README, section Releases.
 ECO stage
 ---------
 
-The ECO stage runs the block's ``eco.tcl``. That of ``dbf`` reads
+The ECO stage runs the block's ``eco.tcl``, or ``flow/eco.tcl`` for a block
+without one, which does the same as that of ``dbf``. That of ``dbf`` reads
 ``5_route.odb`` and the routed extraction at the slow and fast corners, then
 the constraints, since the port budgets are measured from the clock arrivals
 when the constraints are read. It repairs slew and capacitance with the test
@@ -695,7 +869,7 @@ A functional ECO changes a signed-off block's logic on its routed database,
 without a rebuild. Use it for a late change to a few registers' next-state
 logic. The frozen release's RTL, bench, constraints and layout scripts stay as
 they are, so that ``make layout`` still rebuilds its database exactly, and the
-change lives in ``eco/RELEASE``:
+change lives in ``$(ECO_DIR)/RELEASE`` (``eco/RELEASE`` for ``dbf``):
 
 ===========================  ================================================================
 File                         Contents
@@ -831,17 +1005,21 @@ To set up a spare release, add its name to ``RELEASES`` and set
 ``ECO_KIND_RELEASE := spare`` in the root ``Makefile``, then write its
 sign-off configuration. A spare release takes no patch. Its sources are copied
 unchanged from the build that it starts from, and make stops if
-``eco/RELEASE`` holds a ``*.patch`` file. Release 1.3 of ``dbf`` starts from
+``$(ECO_DIR)/RELEASE`` holds a ``*.patch`` file. Release 1.3 of ``dbf`` starts from
 release 1.1.
 
 In the release's build, ``flow/eco_stages.mk`` replaces the stages up to
 routing, and ``flow/spare_eco_stages.mk`` runs ``flow/spare_eco.tcl`` for the
-routed stage. The script works in this order:
+routed stage. It takes the grid, the clusters and the decap fill from the
+procedures of ``flow/spares.tcl``, which the placement stage and the timing
+ECO share (section Spares and decaps in the first layout). The script works
+in this order:
 
 1. It reads the start release's ``6_final.odb``.
 2. It removes the fill cells and opens incremental global routing.
 3. It finds the grid tiles of the logic. Only cells whose master is of type
-   ``CORE`` count, so taps, antenna diodes and macros are left out.
+   ``CORE`` count, so taps, antenna diodes and macros are left out, and so
+   are decaps. Clusters of ``spare_focus`` follow those of the grid.
 4. For each tile it creates the cluster's tie cell and spares at the centre
    of the tile's logic cells. Spares are named ``spare_NN_KIND_I``, where
    ``NN`` is the cluster's number from ``00`` and ``I`` the index within the
@@ -934,6 +1112,66 @@ do fill, and both the final netlist ``6_final.v`` and the hand-off netlist
 ``make eco-picture`` draws ``reports/6_final_spares.png`` in the release's
 build with the spares marked.
 
+Spares and decaps in the first layout
+-------------------------------------
+
+A block can have its spare cells and decap fill in its first layout, so that
+its first release can already take a fix in metal. ``dbf512`` does so, while
+``dbf`` got them from its spare ECO, release 1.3. The clusters, their
+contents and names, the tie nets and the grid are those of section Spare ECO,
+and the procedures are shared with that stage.
+
+With ``place_spares`` set to 1, the placement stage creates the clusters
+after global placement, the scan stitch and design repair, and before the
+first legalisation, so that they are legalised with the rest and later
+stages move them like any other cell. Design repair goes first because its
+tie repair would give each spare input a tie cell of its own. The grid is
+counted on the globally placed cells, and ``spare_clusters`` must equal the
+number of tiles with ``spare_min_cells`` or more, or the stage stops and
+lists those tiles with their counts. While the RTL or the floorplan still
+changes, a tile near ``spare_min_cells`` can move the count by one, and you
+then set ``spare_clusters`` from that list. The count is held exactly because
+the spare check counts every cluster against it. The spare gates, the tie cells and the
+tie nets get ``dont_touch``, so that repair leaves them alone. The spare
+flip-flops get none, since a ``dont_touch`` flip-flop stops the clock tree
+builder. Their clock pins lie on the tie nets, so no tree reaches them.
+``reports/3_place_spares.txt`` lists each cluster with its place, its tile or
+pattern and the logic cells that it serves.
+
+``spare_focus`` adds clusters near given logic, as pairs of a pattern and a
+count. The layout joins the levels of a cell's name with a dot, so that
+``u_ahb.*`` matches every cell of ``u_ahb``. The matching cells are cut into
+as many slices as the count, along the longer side of their bounding box, and
+a cluster goes to the centre of each slice. Focus clusters are numbered after
+those of the grid, and the spare check expects ``spare_clusters`` and the
+focus counts together. ``dbf512`` adds two clusters near ``u_ahb`` and one
+each near ``u_regs`` and ``u_cdc``, where release 1.4's fix of ``dbf`` had to
+reach far for its spares.
+
+The placement stage places no decaps. A full fill covers nearly all free
+sites (98.6% in release 1.3 of ``dbf``) and leaves only gaps narrower than
+three sites, while the clock tree, repair and routing stages of ``dbf`` still
+add 606 cells and 8,700 um2 after placement (35,249 placed cells and 35,855
+routed), and the timing ECO adds and resizes more. Those cells would find no
+room. With ``decap_fill`` set to 1, the timing ECO therefore fills the free
+sites with decaps once no cell moves any more, after its last legalisation
+and just before its detailed routing, widest first as in the spare ECO. Fill
+cells take the rest after routing. In a release built as an ECO on such a
+layout, the timing ECO takes the decaps out with the fill before it repairs
+and puts them back in the same way.
+
+For such a block, ``make signoff`` also runs ``make check-spares`` and
+``make check-spares-bad`` on the first release. With ``decap_fill`` set, the
+spare check also reports the decaps and their share of the free sites and
+fails on a layout without them. The scan check lists the spare flip-flops
+outside the chains, and the floorplan check counts the spares into
+utilisation and leaves the decaps out.
+
+The functional ECO stage does not take decaps out, so its new cells find
+almost no free sites in a layout with decap fill, and a spare ECO on a layout
+that already holds clusters would add a second set under the same names.
+Neither has been needed yet.
+
 Metal ECO
 ---------
 
@@ -946,7 +1184,7 @@ ECO on release 1.3.
 
 To set up a metal release, add its name to ``RELEASES`` and set
 ``ECO_KIND_RELEASE := metal`` in the root ``Makefile``, put its patches in
-``eco/RELEASE`` as for a functional ECO, and write its sign-off configuration.
+``$(ECO_DIR)/RELEASE`` as for a functional ECO, and write its sign-off configuration.
 The next fix on the same spares then needs only a new patch.
 
 In the release's build, ``flow/metal_eco_stages.mk`` makes the routed stage
