@@ -260,4 +260,11 @@ module dbf_state #(
     end
   end
 
+  // Interlock check
+  // With banks the fetch reads the registered interlock, which is safe only
+  // if the live compare never finds the fetched index pending.
+  fetch_with_pending_index: assert property (@(posedge clk) disable iff (!rst_n)
+    !(STATE_BANKS == 2 && fetch && interlock))
+    else $error("fetch of an index that still waits for its write-back");
+
 endmodule

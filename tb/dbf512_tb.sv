@@ -162,14 +162,6 @@ module dbf512_tb;
     end
   endfunction
 
-  // Check the registered interlock
-  // The banked state registers its same-index compare. That is safe only if
-  // no fetch is ever issued while the live compare finds the index pending.
-  always @(posedge beam_clk) begin
-    if (dut.u_state.rst_n && dut.u_state.fetch && dut.u_state.interlock)
-      fail("u_state fetches an index that still waits for its write-back");
-  end
-
   // Beam-side state shared with the tests
   typedef struct {
     bit [47:0] data;
