@@ -1074,8 +1074,8 @@ old, which is safe because its inputs change only in cycles in which the
 fetch is held anyway: a new pending entry keeps the fetch busy for the
 following cycles, and the cycle after a segment start is skipped. A fetch that
 a write-back of the same index held therefore starts one cycle later than in
-``dbf``. The testbench asserts in every cycle that no fetch is issued while
-the unregistered compare finds its index pending.
+``dbf``. An assertion of the state unit checks in every cycle that no fetch
+is issued while the unregistered compare finds its index pending.
 
 Clear sweep
 ~~~~~~~~~~~
@@ -1557,10 +1557,13 @@ another number. The farthest flip-flop lies 176.9 um from a spare of its kind
 RTL freeze of dbf512
 ~~~~~~~~~~~~~~~~~~~~
 
-The RTL of ``dbf512`` is frozen at commit a445e1d, with the units shared with
+The RTL of ``dbf512`` is frozen at commit f0077bf, with the units shared with
 ``dbf`` as they stand there. Later RTL changes need a reason from a report, a
 review or a failing test, as for ``dbf``. The first full layouts called for
-no RTL change. Placed setup slack at ss was +0.70 ns (run N2) with scan,
+no change of function or timing. The one change after the first commit of the
+derivative's RTL (a445e1d) moved the check of the registered interlock from
+the testbench into an assertion of the state unit, because sign-off refuses a
+bench that reaches inside the design, and it left both netlists unchanged. Placed setup slack at ss was +0.70 ns (run N2) with scan,
 clock gates, OCV and uncertainty in, and every miss after that lay in the
 floorplan, the scan ports or the layout flow.
 
