@@ -545,9 +545,9 @@ Variable                    Meaning                                      ``dbf``
 ``RELEASES``                Releases in order                            1.0, 1.1, 1.3, 1.4              1.0
 ``ECO_KIND_R``              Kind of the later release R                  ``functional``, ``spare`` and
                                                                          ``metal`` for 1.1, 1.3 and 1.4
-``FUNCTION_GROUPS``         Sign-off groups of ``make                    The default                     ``lock,design,bench,mutants``
-                            signoff-function``, by default                                               until the RTL freeze
-                            ``lock,design,bench,coverage,mutants``
+``FUNCTION_GROUPS``         Sign-off groups of ``make                    The default                     The default since the RTL
+                            signoff-function``, by default                                               freeze, ``lock,design,bench,``
+                            ``lock,design,bench,coverage,mutants``                                       ``mutants`` before it
 ``SIGNOFF_THREADS``         Thread count of the layouts in ``make        8                               8
                             signoff`` over every block, by default
                             ``THREADS``

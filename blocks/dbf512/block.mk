@@ -7,7 +7,7 @@ DESIGN_JSON ?= blocks/dbf512/design.json
 RELEASES := 1.0
 
 # Sign-off
-# Coverage joins the sign-off groups of continuous integration at the RTL
+# Coverage joined the sign-off groups of continuous integration at the RTL
 # freeze. The layouts are built on 8 threads.
-FUNCTION_GROUPS ?= lock,design,bench,mutants
+FUNCTION_GROUPS ?= lock,design,bench,coverage,mutants
 SIGNOFF_THREADS := 8
