@@ -74,6 +74,7 @@ dbf512,exceptions,14
 dbf512,hold_slack_ns,0.139729
 dbf512,max_delays_ns,10
 dbf512,period_ns,12.5
+dbf512,power_mw,102.134
 dbf512,setup_slack_ns,0.156388
 dbf512,synth_cells,33524
 dbf512,timed_endpoints,30533
