@@ -286,3 +286,78 @@ figure.
      - 0
      - as P1
      - ``release-1.4.rst``
+   * - N1
+     - working tree, first ``dbf512`` RTL, core 3,015 x 2,010 um
+     - ``dbf512`` placement (no layer RC, see N3)
+     - +0.703
+     - 0
+     - -
+     - 1 track on one edge (trial global route)
+     - -
+     - -
+     - ``dbf512-1.rst``
+   * - N2
+     - working tree, ``dbf512`` RTL of a445e1d, core 3,012 x 2,008 um
+     - ``dbf512`` placement (no layer RC, see N3)
+     - +0.700
+     - 0
+     - -
+     - 0 (trial global route)
+     - -
+     - 47.87% placed
+     - ``dbf512-1.rst``
+   * - N3
+     - working tree, kit layer RC, derived spares
+     - ``dbf512`` final; spare bound missed by 7.9 um
+     - -0.113 (``scan_out[1]``)
+     - -0.113
+     - +0.143
+     - 0
+     - 0
+     - 48.41% routed, set the outline
+     - ``dbf512-1.rst``
+   * - N4
+     - working tree, frozen outline 3,025 x 2,017 um
+     - ``dbf512`` final; layer RC fitted to it
+     - +0.170
+     - 0
+     - +0.134
+     - 0
+     - 0
+     - 47.96% routed
+     - ``dbf512-1.rst``
+   * - N5
+     - working tree, fitted layer RC
+     - ``dbf512`` sign-off: FAIL on ``electrical`` (port buffer) and
+       ``record``, 28 passed
+     - +0.157
+     - 0
+     - +0.140
+     - 0
+     - 0
+     - 47.93% routed, 82 spare clusters
+     - ``dbf512-1.rst``
+   * - N6
+     - working tree of e0783fe to a41725b, ports buffered in the ECO
+     - ``dbf512`` sign-off with ``--record``: FAIL on ``design`` (bench
+       reached inside) and the groups that build the bench, 24 passed
+     - +0.156
+     - 0
+     - +0.140
+     - 0
+     - 0
+     - as N5
+     - ``dbf512-1.rst``
+   * - N7
+     - fcba634, clean checkout, ``make signoff`` over both blocks
+     - ``dbf`` 1.0, 1.1, 1.3, 1.4: SIGNOFF PASS for all four, every own check
+       and negative case passed, DEF checksums of the releases; ``dbf512``:
+       layout with N6's DEF checksum, its sign-off still running when
+       recorded
+     - as M2 (``dbf``), as N6 (``dbf512``)
+     - 0
+     - +0.138 (``dbf``)
+     - 0
+     - 0
+     - as M2, as N6
+     - ``dbf512-1.rst``

@@ -6,7 +6,9 @@ beam samples per cycle from the FFT beam stage, removes each beam's Doppler
 phase ramp with a tracking loop, and finds the bottom of each segment by the
 interferometric zero crossing. The block `dbf` is implemented flat on sky130hd
 at 80 MHz, with about 36,000 placed cells and seven SRAM macros, on a die of
-2,538.24 x 1,700.76 um.
+2,538.24 x 1,700.76 um. Its derivative `dbf512`, for 512 beams a swath, is
+built from the same RTL units and flow library, with ten SRAM macros on a die
+of 3,045.24 x 2,038.76 um (section dbf512).
 
 | Routed layout (releases 1.0 and 1.1) | Release 1.3, spare clusters in green over the decap fill | Release 1.4, used spares in green and their new nets in yellow |
 |---|---|---|
@@ -61,6 +63,16 @@ pending set is loaded for sending (Hooghly-DBF specification, section Commit
 replaced flag, gives the reason and the case). The release chain builds 1.0,
 1.1, 1.3 and then 1.4.
 
+From a clean checkout of commit fcba634 with an empty home folder, `make
+signoff` over both blocks (run N7) rebuilt releases 1.0, 1.1, 1.3 and 1.4 with
+the shared RTL units and the changed flow library and gave `SIGNOFF PASS dbf:
+30 passed`, `dbf-1.1: 31 passed`, `dbf-1.3: 31 passed` and `dbf-1.4: 31
+passed`, with all 70 of `dbf`'s steps (the four whole runs and 66 own checks, negative cases and hand-off steps)
+passing, `make in-step` and `in-step-bad` among them. The final DEF checksums
+stayed those of the releases: 1.0 6c2e9872140b2ded148eb64ca9df6caf, 1.1
+74102e71eb050cd314c6aa21f6b9f083, 1.3 b02ab2021e775a592806fd094dfe0364 and
+1.4 f2b3986293120325f434f5a4b57edbe3.
+
 From a clean checkout of commit ed554f0 with an empty home folder, `make
 signoff THREADS=8 SIGNOFF_FLAGS=--release` (run M2) rebuilt releases 1.0,
 1.1, 1.3 and 1.4 and ran sign-off's whole run with the release bars on all
@@ -91,7 +103,7 @@ GDS layouts and every hand-off view equal to those of B1, a clean build of
 commit c422d76, apart from date stamps (`runs/release-1.2.rst`).
 
 Releases 1.0, 1.1, 1.3 and 1.4 are **signed off**, and release 1.2 rebuilds
-1.0 and 1.1 unchanged. Nothing is on the pending list. The RTL of 1.0 is
+1.0 and 1.1 unchanged. Nothing of `dbf` is on the pending list. The RTL of 1.0 is
 frozen at commit 091abf0.
 
 | Target | Specification | 1.0 | 1.1 | 1.3 | 1.4 | Run |
@@ -211,6 +223,83 @@ Known weaknesses:
 - The release chain has been run with one functional, one spare and one
   metal release.
 
+## dbf512
+
+`dbf512` is the 512-beam derivative of `dbf`: the function of release 1.4
+with 512 beams in each swath (`in_beam[8:0]`, `cb_beam[8:0]`), an 18-bit
+segment tag, beam bit 8 in detection bit 50, 1,024 beam states in six banked
+512 x 32 macros (ten macros in all), ID 0xD5120001 and the commit replaced
+flag under the exact rule, clear in a load cycle (Hooghly-DBF specification
+and interface specification, parts Derivative dbf512). It is built from the
+same RTL units as `dbf`, shared by parameters, with the register file and
+crossings in `units` (flow library guide, section Shared RTL), and from its
+own block folder `blocks/dbf512` through the same flow library.
+
+![Routed layout of dbf512, run N6](runs/dbf512_routed.png)
+
+Its RTL is frozen at commit f0077bf, and the outline is derived from the
+measured routed area (specification, section RTL freeze of dbf512): core
+3,025 x 2,017 um, die 3,045.24 x 2,038.76 um = 6.209 mm2, window 6.157 to
+6.260 mm2 for 47.6% to 48.4% utilisation. The locked limits of `dbf512` carry
+no die-area goal yet. The runs are recorded in `runs/dbf512-1.rst`.
+
+**Not signed off.** Its sign-off run N6, on the working tree, passed 24
+groups and failed `design`, because the bench read the state unit's interlock
+from inside the design, and the four groups that build that bench. The check
+moved into an RTL assertion (commit f0077bf), which left both netlists
+unchanged. Run N7, a clean checkout of commit fcba634 with an empty home
+folder, `make signoff` over both blocks, rebuilt `dbf512`'s final DEF with
+the same checksum as N6 (a4ec75a5a67e3d8e35c4055d19f2cf48); its sign-off
+run on `dbf512` was still running when these figures were written, so the
+block's verdict from a clean checkout is open.
+
+Pending (`signoff/pending`): the synthesis setup margin, 1.6 ns from `dbf`,
+holds 94.1% of the endpoints against 95% (1.75 ns is derived and waits for
+the next layout), and the hand-off constraints read back in the timer differ
+from the layout tool's worst setup slack at ss by 55 ps against a tolerance
+of 50 ps (not traced).
+
+Known weaknesses of `dbf512`:
+
+- The spare count must equal the grid's exactly, so a change that moves the
+  placed logic can stop the placement stage until the setting follows.
+- Decaps go in at the timing ECO, before detailed routing, not at
+  placement, because a fill there would take the sites that the clock tree
+  and repair need.
+- Power is 102.1 mW on the workload (estimate), above the plan's 90 to 95 mW.
+- The scan ports sit in the south-east corner, up to 2.2 mm from chain ends;
+  on the estimated core of N3 one such path missed by 0.113 ns.
+- Code repeats where a frozen release keeps its own copy: `units` against
+  release 1.0's register file and crossings (held in step by `make in-step`),
+  `dbf512`'s top, bench, scan harness and four-state bench against `dbf`'s,
+  and `blocks/dbf512/cts.tcl` against the library's `flow/cts.tcl`, which
+  gave the same figures and replaces it at the next layout.
+- The registered interlock delays a fetch that a write-back held by one
+  cycle; an assertion holds its safety, not a proof.
+
+
+| Target | Specification | dbf512 | Run |
+|---|---|---|---|
+| Setup, both clocks, both modes, every corner | 12.5 ns and 20 ns | worst slack +0.156 ns | N6 sign-off |
+| Hold, both modes, every corner | 0.05 ns uncertainty | worst slack +0.140 ns | N6 sign-off |
+| Placed setup at ss | within about 5% of the period | +0.70 ns (no RTL change needed) | N2 |
+| Throughput | 80 M pairs/s | 80.00 M pairs/s | N6, bench `workload` |
+| Rated load with random stalls | bit exact at 76.8 M pairs/s | bit exact | N6, bench `rate` |
+| Size | about 36,500 cells planned, corrected to about 38,000 | 33,524 synthesized, 37,951 placed (1,558 spare and tie cells), 38,638 routed | N5 |
+| Utilisation | 48%, about 1.5:1 | 47.77% placed, 47.93% routed | N6, `check-floorplan` |
+| Die area | 6.157 to 6.260 mm2 (not yet a limit) | 6.209 mm2 | N6 sign-off |
+| Spares | every flip-flop within 230 um of each kind | 82 clusters, farthest 176.9 um | N5, `check-spares` |
+| Decap fill | decaps wherever one fits | on about 99% of the free sites | N5, `check-spares` |
+| Pre-route layer R and C | within 5% of the routed extraction | fitted to N4, worst 2.3% on N6 | N6, `check-rc` |
+| Clock skew | 3% of the period | 0.297 ns beam, 0.094 ns fabric at ss | N6, `check-clocks` |
+| Scan | full scan, 8 chains, domains apart | 8 chains shift 256 bits each, 0 wrong | N6, `check-scan` |
+| Control outputs after reset | never unknown | none unknown, RTL and netlists | N6, `check-xprop` |
+| Stage setup margins | 95% of endpoints within margin | synthesis 94.1% (pending), placement 95.3%, clock tree 96.6% | N6, `margins` |
+| Power | | 102.1 mW on the workload, estimate | N6 layout, sign-off `--only power` |
+| Coverage | sign-off's bars | 99.8% of lines, 99.1% of branches | N6 sign-off |
+| Mutants caught | 85% of all, 70% of control | 96.7% (29 of 30), 90% (18 of 20); the survivors are those of `dbf`, judged equivalent | N5 sign-off |
+| DRC, LVS, antennas | clean | clean | N6 sign-off |
+
 ## Tools
 
 Sign-off is the installed command `signoff`, which this project needs and does
@@ -226,18 +315,24 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the sign-off groups that need only the sources (lock, design, bench,
-coverage, mutants), the flow through placement, the equivalence proof of the
-placed netlist, sign-off's early run on the placed DEF, and the floorplan check
-with its negative case. For release 1.1 it applies the patches and runs
-sign-off's lock, design and bench on the patched copy, the new `discards` test
-on 1.0's RTL, which must fail on DISCARDS, and the long `wrap` test. For
-release 1.3 it copies 1.1's sources and runs sign-off's lock, design and bench
-on them. For release 1.4 it applies its patches to 1.3's sources, runs
-sign-off's lock, design and bench on them, and the new `replaced` test on
-1.3's RTL, which must fail on ID and STATUS bit 2. It needs `signoff`, the four team tools, Verilator, OpenROAD, OpenSTA
-and `patch`. In a clean clone of commit ed554f0 with an empty home folder,
-`.ci/run` passed (`12 passed, 0 failed`) in 9 minutes 1 second.
+It runs the steps of both blocks side by side, with each line marked by its
+block, and closes with one count. For each block it runs the sign-off groups
+that need only the sources (lock, design, bench, mutants, and coverage for
+`dbf`), the flow through placement, the equivalence proof of the placed
+netlist, sign-off's early run on the placed DEF, and the floorplan and scan
+check with its negative case. For `dbf` it also proves its shared register
+and crossing units equal to release 1.4's copies (`make in-step`) and shows
+the proof failing against release 1.0's (`make in-step-bad`). For release 1.1
+it applies the patches and runs sign-off's lock, design and bench on the
+patched copy, the new `discards` test on 1.0's RTL, which must fail on
+DISCARDS, and the long `wrap` test. For release 1.3 it copies 1.1's sources
+and runs sign-off's lock, design and bench on them. For release 1.4 it
+applies its patches to 1.3's sources, runs sign-off's lock, design and bench
+on them, and the new `replaced` test on 1.3's RTL, which must fail on ID and
+STATUS bit 2. It needs `signoff`, the four team tools, Verilator, OpenROAD,
+OpenSTA and `patch`. In a clean clone of commit 81ecbd0 with an empty home
+folder, `.ci/run` passed (`20 passed, 0 failed`: 14 steps of `dbf`, 6 of
+`dbf512`) in 10 minutes 50 seconds.
 
 ## Build
 
@@ -255,7 +350,9 @@ and `patch`. In a clean clone of commit ed554f0 with an empty home folder,
 | `make equivalence` | proof of `3_place.v` against the RTL |
 | `make check-floorplan` | the floorplan and scan targets held to the placed DEF |
 | `make handoff` | GDS, LEF abstract, Liberty models at ss, tt and ff, netlists, SPEF, SDC of each mode, read back and compared (`build/dbf/handoff`) |
-| `make signoff` | releases 1.0, 1.1, 1.3 and 1.4: the layouts, the whole sign-off runs, every own check and the hand-off views |
+| `make signoff` | every block: `dbf`'s releases 1.0, 1.1, 1.3 and 1.4 and `dbf512`, the layouts side by side, then the whole sign-off runs one at a time, every own check and the hand-off views, with one count |
+| `make BLOCK=dbf512 TARGET` | any target on `dbf512` in `build/dbf512` (`make BLOCK=dbf512 check-spares` holds its spares and decaps) |
+| `make in-step`, `in-step-bad` | `dbf`'s shared register and crossing units proved equal to release 1.4's copies, and shown to differ from release 1.0's |
 | `make eco-registers-bad` | release 1.1: the functional ECO stage stopped by a changed register mapped to another kind of flip-flop |
 | `make eco-layout` | release 1.1: the patched copy in `build/dbf-1.1/src`, its synthesis and the functional ECO on 1.0's `6_final.odb`, with `6_final.odb`, `.def`, `.v`, `.gds` in `build/dbf-1.1` and the change list in `reports/functional_eco.txt` |
 | `make signoff-eco-full`, `eco-equivalence` | release 1.1's whole sign-off run and the equivalence proof of its final netlist |
@@ -272,8 +369,10 @@ and `patch`. In a clean clone of commit ed554f0 with an empty home folder,
 | `make check-scan`, `check-xprop`, `check-rc`, `check-clocks`, `margins`, `handoff` | own checks, each with a `-bad` negative case |
 | `make fit-rc` | a new layer RC fit from the routed extraction (`blocks/dbf/layer_rc_fitted.tcl`) |
 
-The root `Makefile` names the block folder and the releases with the kind of
-each ECO, and includes the flow library's `flow/flow.mk`. Each release's make
+The root `Makefile` names the blocks, each block's `block.mk` its build
+folder, design file and releases with the kind of each ECO, and the root
+includes the flow library's `flow/blocks.mk` and `flow/flow.mk`. `BLOCK`
+picks the block, `dbf` by default. Each release's make
 runs the targets of the release after it with the prefix `eco-`, and those of
 later ones with `next-`. Stages are redone when their inputs' content changes. Set
 `THREADS` to pin the thread count (default 4) and `BUILD` for another build
@@ -285,13 +384,15 @@ passes `--release` or `--record` to sign-off's whole run.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface specification, design review, integration notes, flow library guide |
-| `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking testbench and bit-exact reference model |
-| `constraints/` | constraints of the `func` and `shift` modes |
+| `rtl/` | SystemVerilog, one module per file: the units shared by both blocks, parameterized, `dbf`'s top and release 1.0's register file and crossings, and `dbf512`'s top |
+| `units/` | shared forms of the register file and crossings with release 1.4's function, which `dbf512` uses |
+| `tb/` | self-checking testbenches and bit-exact reference models of both blocks |
+| `constraints/` | constraints of the `func` and `shift` modes, which both blocks use |
 | `flow/` | the flow library: technology set-up, layout stages, functional and spare ECOs, extraction, checks and hand-off views; the sky130hd kit file in `flow/kits` |
-| `blocks/dbf/` | `dbf`'s settings, macro placement, pins, power grid, clock tree, timing ECO, floorplan rules, layer RC fit, scan harness and four-state bench |
+| `blocks/dbf512/` | `dbf512`'s design file, make settings, settings, macro placement, pins, power grid, clock tree, floorplan rules, layer RC fit, scan harness and four-state bench |
+| `blocks/dbf/` | `dbf`'s make settings, settings, macro placement, pins, power grid, clock tree, timing ECO, floorplan rules, layer RC fit, scan harness and four-state bench |
 | `tests/` | the scan shift bench; `tests/cases` holds the edits that make each negative case (no test file is taken from elsewhere, so there is no `tests/fixtures`) |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configurations of releases 1.0, 1.1 and 1.3, their shared settings, locked limits, pending items |
+| `signoff/` | sign-off configurations of `dbf`'s releases and of `dbf512`, their locked limits, pending items |
 | `eco/` | each functional release's patches against the sources before it, its list of changed registers and its own tests (release 1.3 takes none) |
 | `runs/` | run table, run records, pictures and recorded sign-off figures |
