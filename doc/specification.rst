@@ -1334,7 +1334,10 @@ Power of dbf512
 Ten macros at 4 mW each take 40 mW, and the logic is expected to take 50 to
 55 mW. The block then needs 90 to 95 mW, about 53 mA at 1.8 V. The grid is
 that of ``dbf``, scaled to the core, and the static drop limit stays 3% of
-1.8 V per rail.
+1.8 V per rail. The routed layout of run N6 takes 102.1 mW on the workload,
+which is an estimate on the macros' 4 mW and their typical views; the logic's
+62 mW lies above the plan's figure, and the grid's static drop passed at that
+current (run N5).
 
 Spare cells and decaps of dbf512
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
