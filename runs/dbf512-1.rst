@@ -128,9 +128,29 @@ hand-off step, ``make in-step`` and ``in-step-bad`` included. The final DEFs
 kept the releases' checksums (1.0 6c2e9872140b2ded148eb64ca9df6caf, 1.1
 74102e71eb050cd314c6aa21f6b9f083, 1.3 b02ab2021e775a592806fd094dfe0364,
 1.4 f2b3986293120325f434f5a4b57edbe3). ``dbf512``'s final DEF equals N6's
-(a4ec75a5a67e3d8e35c4055d19f2cf48). Its sign-off run and own checks came
-last and were still running when this record was written, so ``dbf512``'s
-verdict from a clean checkout is not recorded here. The commits after
+(a4ec75a5a67e3d8e35c4055d19f2cf48). Its sign-off run failed on one item
+alone, and its own checks failed on the two pending items:
+
+::
+
+    FAIL  record       16 of 17 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): power_mw
+    SIGNOFF FAIL dbf512 (not signed off): 29 passed; failed: record
+    signoff: FAIL dbf512 margins
+    signoff: FAIL dbf512 handoff
+    84 passed, 3 failed
+
+N6's recording run had no power figure, since its power group could not
+build the bench, and commit 81ecbd0 added the row from a run with ``--only
+power --record`` on the same layout (102.134 mW, N7 102.13). N7 took 153
+minutes.
+
+N8 ran sign-off's whole run again on the working build of commit 4e1495f,
+whose layout is N6's and N7's, with the power row in place::
+
+    SIGNOFF PASS dbf512: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The commits after
 fcba634 change ``dbf512``'s CI groups (coverage from the RTL freeze), the
 pending list, the power row of the recorded figures and documents.
 

@@ -352,12 +352,23 @@ figure.
      - fcba634, clean checkout, ``make signoff`` over both blocks
      - ``dbf`` 1.0, 1.1, 1.3, 1.4: SIGNOFF PASS for all four, every own check
        and negative case passed, DEF checksums of the releases; ``dbf512``:
-       layout with N6's DEF checksum, its sign-off still running when
-       recorded
+       N6's DEF checksum, SIGNOFF FAIL on ``record`` alone (no power row at
+       fcba634), 29 passed; own checks fail on margins and hand-off read-back
+       (pending); 84 of 87 steps
      - as M2 (``dbf``), as N6 (``dbf512``)
      - 0
      - +0.138 (``dbf``)
      - 0
      - 0
      - as M2, as N6
+     - ``dbf512-1.rst``
+   * - N8
+     - 4e1495f, working build with N6's layout
+     - ``dbf512`` sign-off: SIGNOFF PASS, 30 passed
+     - +0.156
+     - 0
+     - +0.140
+     - 0
+     - 0
+     - as N6
      - ``dbf512-1.rst``

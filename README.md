@@ -243,15 +243,20 @@ measured routed area (specification, section RTL freeze of dbf512): core
 6.260 mm2 for 47.6% to 48.4% utilisation. The locked limits of `dbf512` carry
 no die-area goal yet. The runs are recorded in `runs/dbf512-1.rst`.
 
-**Not signed off.** Its sign-off run N6, on the working tree, passed 24
+**Not signed off** (two own checks pending, below). Its sign-off run N6, on the working tree, passed 24
 groups and failed `design`, because the bench read the state unit's interlock
 from inside the design, and the four groups that build that bench. The check
 moved into an RTL assertion (commit f0077bf), which left both netlists
 unchanged. Run N7, a clean checkout of commit fcba634 with an empty home
 folder, `make signoff` over both blocks, rebuilt `dbf512`'s final DEF with
-the same checksum as N6 (a4ec75a5a67e3d8e35c4055d19f2cf48); its sign-off
-run on `dbf512` was still running when these figures were written, so the
-block's verdict from a clean checkout is open.
+the same checksum as N6 (a4ec75a5a67e3d8e35c4055d19f2cf48), and its
+sign-off run gave `SIGNOFF FAIL dbf512: 29 passed; failed: record`, the one
+item being the power figure, which N6's recording run had not written
+(added in commit 81ecbd0). Of N7's 87 steps over both blocks 84 passed; the
+other two failures are the pending margin and hand-off items below. Run N8,
+the whole sign-off run again on the working build of commit 4e1495f (the
+same layout, with the power row), gave `SIGNOFF PASS dbf512: 30 passed`. The
+block still has the two pending own-check misses, so it is not signed off.
 
 Pending (`signoff/pending`): the synthesis setup margin, 1.6 ns from `dbf`,
 holds 94.1% of the endpoints against 95% (1.75 ns is derived and waits for
