@@ -285,14 +285,14 @@ Known weaknesses of `dbf512`:
 
 | Target | Specification | dbf512 | Run |
 |---|---|---|---|
-| Setup, both clocks, both modes, every corner | 12.5 ns and 20 ns | worst slack +0.156 ns | N6 sign-off |
-| Hold, both modes, every corner | 0.05 ns uncertainty | worst slack +0.140 ns | N6 sign-off |
+| Setup, both clocks, both modes, every corner | 12.5 ns and 20 ns | worst slack +0.156 ns | N6 and N8 sign-off |
+| Hold, both modes, every corner | 0.05 ns uncertainty | worst slack +0.140 ns | N6 and N8 sign-off |
 | Placed setup at ss | within about 5% of the period | +0.70 ns (no RTL change needed) | N2 |
 | Throughput | 80 M pairs/s | 80.00 M pairs/s | N6, bench `workload` |
 | Rated load with random stalls | bit exact at 76.8 M pairs/s | bit exact | N6, bench `rate` |
 | Size | about 36,500 cells planned, corrected to about 38,000 | 33,524 synthesized, 37,951 placed (1,558 spare and tie cells), 38,638 routed | N5 |
 | Utilisation | 48%, about 1.5:1 | 47.77% placed, 47.93% routed | N6, `check-floorplan` |
-| Die area | 6.157 to 6.260 mm2 (not yet a limit) | 6.209 mm2 | N6 sign-off |
+| Die area | 6.157 to 6.260 mm2 (not yet a limit) | 6.209 mm2 | N6 and N8 sign-off |
 | Spares | every flip-flop within 230 um of each kind | 82 clusters, farthest 176.9 um | N5, `check-spares` |
 | Decap fill | decaps wherever one fits | on about 99% of the free sites | N5, `check-spares` |
 | Pre-route layer R and C | within 5% of the routed extraction | fitted to N4, worst 2.3% on N6 | N6, `check-rc` |
