@@ -73,3 +73,12 @@ macro_mw = { "sky130_sram_1kbyte_1rw1r_32x256_8" = 4.0, "sky130_sram_2kbyte_1rw1
 [[goal]]
 figure = "bench_throughput_mpairs_per_s"
 min = 80.0
+
+# Outline, fixed at RTL freeze: 48% utilisation of the core by cells, taps and
+# macros (2.928 mm2 at freeze, routed), about 1.5:1, plus the pin margin. That
+# gives a core of about 3,025 x 2,017 um and a die of about 6.209 mm2; the
+# window holds utilisation between about 47.6% and 48.4%.
+[[goal]]
+figure = "die_area_um2"
+min = 6.157e6
+max = 6.260e6
