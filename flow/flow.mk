@@ -94,7 +94,7 @@ signoff-early: $(BUILD)/3_place.def
 # its negative case, then run even after a failure, and the count closes. A
 # block whose placement adds the spares also has its spares checked.
 SIGNOFF_STEPS = signoff-full check-scan check-scan-bad check-xprop check-xprop-bad \
-  check-rc check-rc-bad check-clocks check-clocks-bad margins margins-bad handoff handoff-bad \
+  check-rc check-rc-bad check-clocks check-clocks-bad margins margins-bad handoff handoff-bad handoff-readback-bad \
   $(if $(filter 1,$(call setting,place_spares)),check-spares check-spares-bad) \
   $(if $(SHARED_UNITS),in-step in-step-bad) $(ECO_SIGNOFF_STEPS_ALL)
 

@@ -11,7 +11,7 @@ HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(cor
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc $(HANDOFF)/readback/sdc_$(mode)_layout.txt)
 MODEL_SDC := $(addprefix $(HANDOFF)/model_sdc/,$(notdir $(CONSTRAINTS)))
 
-.PHONY: handoff handoff-bad
+.PHONY: handoff handoff-bad handoff-readback-bad
 
 # Copy the constraints without port drivers for the timing models
 # A driving cell on the clock ports would be counted into every arc of a
@@ -85,3 +85,19 @@ handoff-bad: $(HANDOFF)/compare_$(TYPICAL_CORNER).passed
 	  && ! grep -E " (hold|late|early) .*over tolerance" $(HANDOFF)/scratch/compare_$(TYPICAL_CORNER)_short_setup.rpt \
 	  || { echo "check: the check failed, but not on the setup checks alone"; exit 1; }
 	@echo "check: the short setup checks were caught"
+
+# Show that the read-back fails on parasitics of the wrong corner
+# The slow corner's SPEF is swapped for the fast one's in a copy of the views.
+handoff-readback-bad: $(HANDOFF)/readback/sdc_func.passed
+	rm -rf $(HANDOFF)/scratch/readback && mkdir -p $(HANDOFF)/scratch/readback/readback
+	cp $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/scratch/readback/
+	cp $(HANDOFF)/readback/sdc_func_layout.txt $(HANDOFF)/scratch/readback/readback/
+	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF)/$(DESIGN)_$$corner.spef $(HANDOFF)/scratch/readback/; done
+	cp $(HANDOFF)/$(DESIGN)_$(call setting,fast_corner).spef $(HANDOFF)/scratch/readback/$(DESIGN)_$(call setting,slow_corner).spef
+	@if BUILD=$(BUILD) MODE=func READBACK_DIR=$(HANDOFF)/scratch/readback $(STA) -no_splash -exit flow/handoff_readback.tcl \
+	    > $(BUILD)/logs/handoff_readback_bad.log 2>&1; then \
+	  grep "^handoff:" $(BUILD)/logs/handoff_readback_bad.log; echo "check: the swapped parasitics passed"; exit 1; \
+	fi
+	@grep "over tolerance" $(BUILD)/logs/handoff_readback_bad.log
+	@grep -q "over tolerance" $(BUILD)/logs/handoff_readback_bad.log || { echo "check: the read-back failed, but on no figure"; exit 1; }
+	@echo "check: the swapped parasitics were caught"

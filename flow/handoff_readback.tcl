@@ -3,6 +3,7 @@
 source flow/setup.tcl
 
 set handoff $build/handoff
+if {[info exists ::env(READBACK_DIR)]} { set handoff $::env(READBACK_DIR) }
 set mode $::env(MODE)
 
 # Tolerance
@@ -66,22 +67,46 @@ set defined_clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
 if {$defined_clocks ne [lsort $clocks]} { fail "the constraints define the clocks $defined_clocks, not [lsort $clocks]" }
 
 # Compare the worst slacks with the layout tool's from the source constraints
+# Register endpoints compare by slack. An output compares by the arrival of
+# its worst path, because the two tools price the reference register of its
+# budget differently (early latency with the common path credited in the
+# layout tool, late latency without credit here), and its slacks are listed.
+proc worst_register_path {corner delay} {
+  foreach path [find_timing_paths -corner $corner -path_delay $delay -sort_by_slack -group_path_count 1000 -endpoint_path_count 1] {
+    if {[string first / [get_full_name [get_property $path endpoint]]] >= 0} { return $path }
+  }
+  fail "no $delay path to a register at $corner"
+}
+
+proc compare {line quantity timer layout} {
+  global tolerance failures results
+  set difference [expr {$timer - $layout}]
+  set status [expr {abs($difference) > $tolerance ? "over tolerance" : "ok"}]
+  if {$status ne "ok"} { incr failures }
+  set text [format "%s %s timer %.4f layout %.4f difference %.4f %s" $line $quantity $timer $layout $difference $status]
+  puts $results $text
+  puts "handoff: $text"
+}
+
 set failures 0
 set channel [open $handoff/readback/sdc_${mode}_layout.txt]
 set results [open $handoff/readback/sdc_${mode}.txt w]
 foreach line [split [string trim [read $channel]] \n] {
-  lassign $line - corner delay layout_slack
-  set paths [find_timing_paths -corner $corner -path_delay $delay -sort_by_slack -group_path_count 1]
-  if {![llength $paths]} { fail "no $delay path at $corner" }
-  set slack [get_property [lindex $paths 0] slack]
-  set difference [expr {$slack - $layout_slack}]
-  set status [expr {abs($difference) > $tolerance ? "over tolerance" : "ok"}]
-  if {$status ne "ok"} { incr failures }
-  set line [format "%s %s %s timer %.4f layout %.4f difference %.4f %s" $mode $corner $delay $slack $layout_slack $difference $status]
-  puts $results $line
-  puts "handoff: $line"
+  if {[llength $line] != 9 || [lindex $line 3] ne "registers" || [lindex $line 5] ne "outputs"} {
+    fail "unreadable line in $handoff/readback/sdc_${mode}_layout.txt: $line"
+  }
+  lassign $line - corner delay - register_slack - output_slack port arrival
+  set path [worst_register_path $corner $delay]
+  compare "$mode $corner $delay registers" slack [get_property $path slack] $register_slack
+  set output [lindex [find_timing_paths -corner $corner -path_delay $delay -to [get_ports $port]] 0]
+  if {$output eq ""} { fail "no $delay path to $port at $corner" }
+  compare "$mode $corner $delay output $port" arrival [get_property [lindex [get_property $output points] end] arrival] $arrival
+  set text [format "%s %s %s outputs worst %s slack timer %.4f layout %.4f (priced apart)" $mode $corner $delay $port \
+    [get_property $output slack] $output_slack]
+  puts $results $text
+  puts "handoff: $text"
 }
 close $channel
 close $results
-if {$failures} { fail "$failures worst slacks of the $mode constraints differ by more than $tolerance ns" }
+if {$failures} { fail "$failures figures of the $mode constraints differ by more than $tolerance ns" }
 puts "handoff: PASS $mode constraints and parasitics read back"
