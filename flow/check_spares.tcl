@@ -47,8 +47,32 @@ foreach inst [$block getInsts] {
 set clusters [lsort -unique [concat [dict keys $ties] [lmap spare $spares { lindex $spare 1 }]]]
 
 # Count the grid clusters and the focus clusters
-set cluster_count $spare_clusters
-foreach {pattern focus_clusters} $spare_focus { incr cluster_count $focus_clusters }
+# Without spare_clusters in the settings, the count is the one that the
+# placement stage derived from the grid, as its report gives it.
+if {[info exists spare_clusters]} {
+  set cluster_count $spare_clusters
+  foreach {pattern focus_clusters} $spare_focus { incr cluster_count $focus_clusters }
+} else {
+  set placed_report $build/reports/3_place_spares.txt
+  if {![file exists $placed_report]} {
+    puts "spares: FAIL, $placed_report is missing"
+    exit 1
+  }
+  set channel [open $placed_report]
+  set head [gets $channel]
+  close $channel
+  if {[scan $head "clusters %d grid %d focus %d" cluster_count grid_count focus_count] != 3} {
+    puts "spares: FAIL, $placed_report gives no cluster count"
+    exit 1
+  }
+  set focus_asked 0
+  foreach {pattern focus_clusters} $spare_focus { incr focus_asked $focus_clusters }
+  if {$focus_count != $focus_asked || $grid_count + $focus_count != $cluster_count} {
+    puts "spares: FAIL, $placed_report gives $grid_count grid and $focus_count focus clusters, the settings ask for $focus_asked focus clusters"
+    exit 1
+  }
+  puts "spares: the placement stage derived $grid_count grid clusters and $focus_count focus clusters"
+}
 puts "spares: [llength $flops] flip-flops, [llength $spares] spares and [dict size $ties] tie cells in [llength $clusters] clusters"
 
 # Find the centre of an instance

@@ -139,8 +139,11 @@ stage_time "design repair" $start
 # flip-flops get no dont_touch, since it stops the clock tree builder.
 if {$place_spares} {
   source flow/spares.tcl
-  set targets [concat [spare_tiles $block place] [spare_focus_places $block place]]
+  set grid_targets [spare_tiles $block place]
+  set focus_targets [spare_focus_places $block place]
+  set targets [concat $grid_targets $focus_targets]
   set report [open $build/reports/3_place_spares.txt w]
+  puts $report "clusters [llength $targets] grid [llength $grid_targets] focus [llength $focus_targets]"
   puts $report "# cluster x y (um), tile or focus pattern and slice, logic cells"
   set cluster 0
   foreach target $targets {

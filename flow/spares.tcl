@@ -3,7 +3,8 @@
 # Find the grid tiles that hold logic
 # Only core cells count, so that taps, fill, decaps, antenna diodes and
 # macros leave a tile empty. Each tile with enough logic gets one cluster at
-# the centre of its logic cells.
+# the centre of its logic cells. A block that sets spare_clusters holds the
+# grid to that count, as a frozen release's spare ECO must.
 proc spare_tiles {block label} {
   global spare_pitch spare_min_cells spare_clusters decap_pattern
   set core [$block getCoreArea]
@@ -29,7 +30,7 @@ proc spare_tiles {block label} {
     lappend targets [list $tile $count [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   }
   puts "$label: [llength $targets] of [dict size $tiles] tiles of $spare_pitch um hold $spare_min_cells or more logic cells"
-  if {[llength $targets] != $spare_clusters} {
+  if {[info exists spare_clusters] && [llength $targets] != $spare_clusters} {
     foreach target $targets { puts "$label: tile [lindex $target 0] holds [lindex $target 1] cells" }
     error "$label: the grid gives [llength $targets] clusters, the settings ask for $spare_clusters"
   }

@@ -88,15 +88,14 @@ set insertion_share 0.30
 # The first layout holds the spare clusters and the decap fill. The bound
 # comes from the slew of the weakest spare kind, the pitch and mix follow
 # from it (specification, section Spare cells and decaps of dbf512), and the
-# grid's cluster count follows from the placed logic. The register file, the
-# bus slave and the crossings get a cluster each of their own, since late
-# fixes land there most.
+# placement stage counts the grid's clusters on the placed logic. The
+# register file, the bus slave and the crossings get a cluster each of their
+# own, since late fixes land there most.
 set place_spares 1
 set decap_fill 1
 set spare_cluster {nand2 3 nor2 3 inv 4 aoi21 2 oai21 2 xor2 1 mux2 1 buffer 1 flop 1}
 set spare_pitch 180.0
 set spare_min_cells 15
-set spare_clusters 79
 set spare_focus {u_regs.* 1 u_ahb.* 1 u_cdc.* 1}
 set spare_distance 230.0
 
