@@ -249,6 +249,22 @@ proc drive_scan_out {index port_name flop} {
   $buffer setPlacementStatus PLACED
 }
 
+proc port_centre {name} {
+  set pins [[$::block findBTerm $name] getBPins]
+  if {[llength $pins] == 0} { error "scan stitch: port $name is not placed" }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc flop_centre {flop} {
+  set box [$flop getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc manhattan {from to} {
+  expr {double(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / $::dbu}
+}
+
 # Stitch the chains
 set report [open $build/reports/scan_chains.txt w]
 puts $report "# chain index instance, one line a flop, scan input to scan output"
@@ -279,3 +295,18 @@ for {set i 0} {$i < [llength $chains]} {incr i} {
   puts [format "scan stitch: chain %d (%s) %d flops, %.1f mm between flops" $i $clock [llength $chain] [expr {$length / $dbu / 1000.0}]]
 }
 close $report
+
+# Report how far each chain ends from its ports
+set longest 0.0
+for {set i 0} {$i < [llength $chains]} {incr i} {
+  set chain [lindex $chains $i]
+  lassign [lindex $scan_chains $i] scan_input scan_output
+  set in_distance [manhattan [port_centre $scan_input] [flop_centre [lindex $chain 0]]]
+  set out_distance [manhattan [flop_centre [lindex $chain end]] [port_centre $scan_output]]
+  set longest [expr {max($longest, $in_distance, $out_distance)}]
+  set x_sum 0.0
+  foreach flop $chain { set x_sum [expr {$x_sum + [lindex [flop_centre $flop] 0]}] }
+  puts [format "scan stitch: chain %d in %.1f um, out %.1f um from its ports, slice centre at x %.0f um" \
+    $i $in_distance $out_distance [expr {$x_sum / [llength $chain] / $dbu}]]
+}
+puts [format "scan stitch: longest %.1f um from a chain end to its port" $longest]

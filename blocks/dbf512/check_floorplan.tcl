@@ -161,6 +161,16 @@ foreach inst $row(south) { set south_end [expr {max($south_end, [um [[$inst getB
 set gap_bottom [um [[[lindex $row(south) 0] getBBox] yMax]]
 set gap_top [um [[[lindex $row(pair) 0] getBBox] yMin]]
 set third [expr {$core_width / 3}]
+set clock_channel_west [um [[[lindex $row(south) 1] getBBox] xMax]]
+set clock_channel_east [um [[[lindex $row(south) 2] getBBox] xMin]]
+
+proc under_south_row {x} {
+  foreach inst $::row(south) {
+    set box [$inst getBBox]
+    if {$x >= [um [$box xMin]] && $x <= [um [$box xMax]]} { return 1 }
+  }
+  return 0
+}
 
 proc pin_place {bterm} {
   foreach pin [$bterm getBPins] {
@@ -205,8 +215,13 @@ foreach bterm [$block getBTerms] {
     cb_* - det_* {
       if {$edge ne "east" || $y < $band_bottom || $y > $band_top} { set problem "not on the east edge facing the band" }
     }
-    ahb_* - fabric_rst_n - beam_rst_n - scan_* {
+    ahb_* - fabric_rst_n - beam_rst_n - scan_en - scan_mode {
       if {$edge ne "south" || $x < $south_end} { set problem "not in the south-east corner" }
+    }
+    scan_in* - scan_out* {
+      if {$edge ne "south" || [under_south_row $x] || ($x > $clock_channel_west && $x < $clock_channel_east)} {
+        set problem "not in a free stretch of the south edge outside the clock channel"
+      }
     }
     beam_clk - fabric_clk {
       if {$edge ne "south" || abs($x - ($core_llx + $core_urx) / 2) > $third / 2} {
