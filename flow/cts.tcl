@@ -41,10 +41,13 @@ set_placement_padding -masters $padded_cells -left 1 -right 1
 # Build the trees
 # The tree builder balances the SRAM clock pins with the registers of their
 # clock, which the report below confirms pin by pin. The skew bound
-# includes the builder's reserve for legalisation and routing.
+# includes the builder's reserve for legalisation and routing. Where that
+# reserve takes up the whole bound, the builder balances at the cost of
+# insertion delay, so a block can set a wider bound of its own.
+if {![info exists cts_max_skew]} { set cts_max_skew 0.15 }
 set start [clock seconds]
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_cells -max_skew 0.15
+clock_tree_synthesis -buf_list $clock_cells -max_skew $cts_max_skew
 report_cts -out_file $build/reports/4_cts_tree.rpt
 stage_time "clock tree synthesis" $start
 
@@ -86,6 +89,19 @@ proc rise_latency {pin clock corner} {
   expr {($early + $late) / 2}
 }
 
+# The SRAMs launch their read data on the falling edge, which the tree
+# builder does not balance, so the report lists that edge beside the rising
+# one, less half a period.
+proc fall_latency {pin clock corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+  set head "($clock v) r "
+  set at [string first $head $text]
+  if {$at < 0} { return "" }
+  if {![regexp {^\S+\s+f\s+(\S+)} [string range $text [expr {$at + [string length $head]}] end] -> window]} { return "" }
+  if {[scan $window %f:%f early late] != 2} { return "" }
+  expr {($early + $late) / 2 - [get_property [get_clocks $clock] period] / 2}
+}
+
 set report [open $build/reports/4_cts_clocks.rpt w]
 puts $report [format "%-10s %-14s %8s %8s %8s %8s %8s" clock corner registers min_ns mean_ns max_ns skew_ns]
 foreach clock $clocks {
@@ -112,8 +128,9 @@ foreach clock $clocks {
       $clock $corner_kit($corner) $low $high $mean [expr {$high - $low}]]
     foreach pin $macros {
       set latency [rise_latency $pin $clock $corner]
-      puts $report [format "  %-40s %8.3f ns, %+.3f ns from the register mean" \
-        [get_full_name $pin] $latency [expr {$latency - $mean}]]
+      set falling [fall_latency $pin $clock $corner]
+      puts $report [format "  %-40s %8.3f ns, %+.3f ns from the register mean, falling edge %+.3f ns" \
+        [get_full_name $pin] $latency [expr {$latency - $mean}] [expr {$falling - $mean}]]
     }
   }
 }

@@ -81,8 +81,12 @@ set utilisation_window {47.6 48.4}
 set floorplan_check $block_dir/check_floorplan.tcl
 
 # Clock tree limits
+# The tree builder's skew bound is the skew limit of beam_clk. The library's
+# 0.15 ns is taken up whole by the builder's reserve for legalisation and
+# routing on this die, and the builder then pads every branch.
 set skew_share 0.03
 set insertion_share 0.30
+set cts_max_skew 0.375
 
 # Spare cells
 # The first layout holds the spare clusters and the decap fill. The bound
