@@ -77,14 +77,12 @@ set start [clock seconds]
 remove_fillers
 if {$decap_fill} { remove_decaps $block }
 global_route -start_incremental
-repair_design_with_test_inputs
-repair_timing -setup -setup_margin $eco_setup_margin -skip_size_down -skip_buffer_removal
-repair_timing -hold -hold_margin $eco_hold_margin
 
 # Buffer the input ports that repair left on logic
 # Sign-off wants a buffer between every switching port and the logic, and
 # the earlier stages' repair can split a port net between a new buffer and
-# the old loads. Antenna diodes are not loads.
+# the old loads. Antenna diodes are not loads. The buffers go in ahead of
+# repair, which then times them.
 foreach port [get_ports -quiet *] {
   if {[get_property $port direction] ne "input"} continue
   set net [get_nets -quiet -of_objects $port]
@@ -96,6 +94,11 @@ foreach port [get_ports -quiet *] {
   puts "eco: [get_name $port] drives [llength $loads] loads, buffered"
   insert_buffer -buffer_cell $port_buffer -net $net -buffer_name ${name}_port_buffer -net_name ${name}_port_buffered
 }
+repair_design_with_test_inputs
+repair_timing -setup -setup_margin $eco_setup_margin -skip_size_down -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Legalise the new and resized cells
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
