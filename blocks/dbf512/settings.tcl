@@ -45,9 +45,9 @@ set supply_layers {met4 met5}
 # Setup margins by stage
 # These start from the values of dbf and are derived again from the stage
 # margin report of the first signed-off run.
-set synth_setup_margin 1.75
+set synth_setup_margin 1.85
 set place_setup_margin 0.65
-set cts_setup_margin 0.35
+set cts_setup_margin 0.40
 set route_setup_margin 0.2
 set hold_margin 0.15
 set eco_setup_margin 0.05
