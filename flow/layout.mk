@@ -91,7 +91,12 @@ $(eval $(call extraction,5_eco))
 $(BUILD)/reports/%.png: $(BUILD)/%.def flow/picture.tcl
 	$(call run_layout,QT_QPA_PLATFORM=offscreen STAGE=$* openroad -no_splash -gui -exit flow/picture.tcl,picture_$*)
 
-.PHONY: floorplan place cts route eco final layout margins margins-bad picture picture-final check-floorplan check-floorplan-bad \
+# Draw the route stage's global route congestion
+# The drawing tool routes the clock tree stage again to get the gcell usage.
+$(BUILD)/reports/5_route_congestion.png: $(BUILD)/4_cts.def $(SETTINGS) flow/picture_congestion.tcl
+	$(call run_layout,QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture_congestion.tcl,picture_congestion)
+
+.PHONY: floorplan place cts route eco final layout margins margins-bad picture picture-final picture-congestion check-floorplan check-floorplan-bad \
   fit-rc check-rc check-rc-bad check-clocks check-clocks-bad check-spares check-spares-bad check-metal
 
 floorplan: $(BUILD)/2_floorplan.odb
@@ -179,6 +184,8 @@ check-clocks-bad: $(BUILD)/6_final.odb
 picture: $(BUILD)/reports/3_place.png
 
 picture-final: $(BUILD)/reports/6_final.png
+
+picture-congestion: $(BUILD)/reports/5_route_congestion.png
 
 # Check the floorplan of the placed layout
 # An ECO's build has no placed stage, so its final layout is checked, with
