@@ -43,8 +43,9 @@ set signal_layers {met1 met4}
 set supply_layers {met4 met5}
 
 # Setup margins by stage
-# These start from the values of dbf and are derived again from the stage
-# margin report of the first signed-off run.
+# The stage margin report of the closure layout derived synthesis and the
+# clock tree stage anew (specification, section Timing of dbf512). The others
+# are those of dbf.
 set synth_setup_margin 1.85
 set place_setup_margin 0.65
 set cts_setup_margin 0.40
