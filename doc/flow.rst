@@ -316,6 +316,8 @@ Clock tree limits
                                   period
 ``insertion_share``               Insertion delay limit, as a share of the        0.30                            0.30
                                   period
+``cts_max_skew``                  Optional. Skew bound of the library's clock     Not used (own stage)            0.375
+                                  tree stage in ns. Default 0.15.
 Spare cells and decaps
 ------------------------------------------------------------------------------------------------------------------------------------------------
 ``spare_cluster``                 Kinds and counts of the spares in one cluster,  Section Spare ECO               As ``dbf``, until derived
@@ -323,8 +325,9 @@ Spare cells and decaps
 ``spare_pitch``                   Side of the square grid tiles in um             320.0                           320.0
 ``spare_min_cells``               Logic cells that a tile must hold to get a      100                             100
                                   cluster
-``spare_clusters``                Number of grid clusters, which the grid must    22                              24
-                                  give
+``spare_clusters``                Optional. Number of grid clusters, which the    22                              Not set (derived by the stage)
+                                  grid must give. Without it the placement
+                                  stage derives the count.
 ``spare_focus``                   Optional. Extra clusters near given logic, as   None                            ``u_ahb.*`` 2, ``u_regs.*`` 1,
                                   pairs of a pattern of the layout's cell names                                   ``u_cdc.*`` 1
                                   and a count of clusters. Default none.
@@ -387,7 +390,7 @@ The scripts in the block folder are whole stages or parts of library stages.
 The clock tree and timing ECO stages are optional, since the library has
 stages of its own (``flow/cts.tcl`` and ``flow/eco.tcl``) that make runs for
 a block whose folder lacks them. ``dbf`` keeps its own, with which its
-releases were built, and ``dbf512`` can use the library's. Each script must do
+releases were built, and ``dbf512`` uses the library's. Each script must do
 the following:
 
 =========================  =====================================================================
@@ -414,7 +417,8 @@ File                       What it must do
                            must write ``4_cts.odb``, ``4_cts.def`` and
                            ``reports/4_cts_endpoints.txt``, which ``make margins`` reads. The
                            library's stage builds the trees from the cells of
-                           ``clock_cells.txt`` with a skew bound of 0.15 ns, sets
+                           ``clock_cells.txt`` with a skew bound of ``cts_max_skew``
+                           (0.15 ns if unset), sets
                            ``::clock_tree_built`` and reads the constraints again, repairs
                            setup by ``cts_setup_margin`` and hold by ``hold_margin``, and
                            reports the latency of every clock of ``clocks`` and of each SRAM
@@ -711,6 +715,7 @@ Target                 Script                            Saves in ``$(BUILD)``  
 ``make final``         ``flow/final.tcl``                ``6_final.odb``, ``.def``, ``.v``, ``.gds``,                    the layout tool,
                                                          ``reports/6_final_timing.rpt``                                  KLayout for the GDS
 ``make picture``       ``flow/picture.tcl``              ``reports/3_place.png`` (``picture-final``: ``6_final.png``)    OpenROAD
+``picture-congestion`` ``flow/picture_congestion.tcl``   ``reports/5_route_congestion.png`` and ``.csv``                 OpenROAD
 =====================  ================================  ==============================================================  ====================
 
 The extraction runs in the open tool that sign-off extracts with, from the
@@ -850,7 +855,9 @@ when the constraints are read. It repairs slew and capacitance with the test
 inputs free of case analysis, then setup and hold with the ECO margins, by
 sizing and buffering. Fill cells are removed first to make room. During
 legalisation each cell whose master is unchanged is locked, and only new and
-resized cells move.
+resized cells move. The library's stage first buffers each input port that
+drives more than one load, before repair, so that repair times the new
+buffer.
 
 The wires of each net whose pins changed, or whose cells are new, moved or
 resized, are destroyed. Incremental global routing, antenna repair, detailed
@@ -994,8 +1001,10 @@ Kind        Master        In a cluster
 
 The clusters stand on a square grid of tiles of ``spare_pitch`` from the
 core's lower-left corner. Each tile that holds at least ``spare_min_cells``
-logic cells gets one cluster. Set ``spare_clusters`` to the number of such
-tiles. When the grid gives another number, the stage stops and lists the
+logic cells gets one cluster. The placement stage counts such tiles and
+writes the count at the head of ``reports/3_place_spares.txt``. A block that
+sets ``spare_clusters`` holds the grid to it instead, as ``dbf``'s spare ECO
+does: when the grid gives another number, the stage stops and lists the
 tiles that hold enough logic, with their cell counts. ``spare_distance``
 bounds the Manhattan distance between cell centres from any flip-flop to the
 nearest spare of each kind, and ``make check-spares`` holds the layout to it.
@@ -1084,9 +1093,11 @@ Step                            Contents
 finds the spares and tie cells by their names and the flip-flops by the kit's
 ``flop_pattern``, and it fails in any of these cases:
 
-* The count of a master differs from ``spare_clusters`` times its count in
-  ``spare_cluster``.
-* The number of clusters differs from ``spare_clusters``, a cluster's
+* The count of a master differs from the number of clusters times its count
+  in ``spare_cluster``. The number of clusters is ``spare_clusters`` and the
+  focus clusters, or without that setting the count in the placement stage's
+  report, whose focus count must match ``spare_focus``.
+* The number of clusters differs from that number, a cluster's
   contents differ from ``spare_cluster``, or a cluster has other than one tie
   cell.
 * For some master, the largest Manhattan distance from any flip-flop to the
@@ -1332,10 +1343,22 @@ File                                     Contents
                                          without port drivers
 ``compare_*.passed``                     Each model against the flat block, port slacks of
                                          ``handoff_interfaces`` within 20 ps
-``readback/sdc_*.passed``                Netlist, parasitics and each mode's constraints read by the timer,
-                                         worst slacks within 50 ps of the layout tool's
+``readback/sdc_*.passed``                Netlist, parasitics and each mode's constraints read by the timer:
+                                         the worst slack over register endpoints and the arrival of the
+                                         worst output path within 50 ps of the layout tool's
 =======================================  =================================================================
 
 ``make handoff`` passes only when all views exist and none is empty.
 ``make handoff-bad`` shows the comparison failing on a typical-corner model
-whose setup checks are 50 ps short.
+whose setup checks are 50 ps short, and ``make handoff-readback-bad`` shows the
+read-back failing on views whose slow-corner SPEF is the fast one's.
+
+The constraints are written, and the layout tool's slacks taken, with the
+parasitics read before the constraints. The port budgets pick the register
+nearest the mean clock arrival as they are read, and without the extraction
+that is another register than the one of the final timing and sign-off. The
+read-back compares outputs by arrival and not by slack, because the layout
+tool prices an output budget's reference register at its early latency and
+credits the clock path it shares with the launching register, while the
+timer takes the late latency with no credit. The output slacks of both are
+listed, and at ss the layout tool's are 0.05 to 0.2 ns lower.
