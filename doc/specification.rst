@@ -1181,7 +1181,10 @@ and tie cells, and the routed layout 38,638. The plan's figure of about 36,500
 with the spares assumed a spare share like that of ``dbf`` (330 cells). The
 slew-derived bound of section Spare cells and decaps of dbf512 needs about
 4.7 times as many, and the planned size is corrected to about 38,000 placed
-cells. The logic itself lies within 500 cells of that of ``dbf``.
+cells. The logic itself lies within 500 cells of that of ``dbf``. The
+closure layout (run C4), synthesized with the margin of 1.85 ns of section
+Timing of dbf512, has 33,352 synthesized cells, 37,677 placed and 38,312
+routed.
 
 The outline is fixed at the RTL freeze from the measured area by the rule of
 section RTL freeze (see section RTL freeze of dbf512).
@@ -1247,6 +1250,19 @@ tracking banks, and the rotator and residual loop stand there and east of
 it, under the tracking banks. The detector and output stages lie at the east
 end under the detector banks, next to the ``cb_*`` and ``det_*`` pins. The
 west edge carries 68 signal pins and the east edge 135.
+
+The south edge carries the clocks, the scan ports, the beam reset and the
+AHB-Lite slave. Both clocks enter through the channel between
+``u_segbuf_ram3`` and ``u_send_ram0``, which no other pin shares. The scan
+stitch cuts each domain's flip-flops into slices of equal count from west to
+east, and each beam chain's ``scan_in`` and ``scan_out`` go into the free
+stretch of the south edge nearest its slice: the channel between
+``u_segbuf_ram2`` and ``u_segbuf_ram3`` (chain 0), the channel between
+``u_send_ram0`` and ``u_send_ram1`` (chains 1 to 4) and the south-east corner
+(chains 5 and 6). The slice centres that choose the stretch are those of the
+placed chains. The fabric chain's ports stand at the west end of the AHB-Lite
+pins, and ``beam_rst_n``, ``scan_en`` and ``scan_mode`` in the corner west of
+them.
 
 The places below are those of the frozen outline (run N5), in um from the
 die's lower-left corner. The core runs from (10.12, 10.88) to
@@ -1328,6 +1344,55 @@ pipeline keep each of them within one register stage.
 The read path from each bank into its capture registers keeps the half cycle
 of section Timing budget.
 
+The stage margins follow the rule of section Stage margins, judged on the
+closure layout (run C4). The margins of ``dbf`` left too little for
+synthesis, and a new synthesis margin moves the netlist, so synthesis and the
+clock tree stage were derived twice. At 1.60 ns synthesis held 94.1% of its
+endpoints (95th percentile 1.748 ns, run N6). At 1.75 ns the netlist moved,
+and synthesis held 94.7% (1.801 ns) and the clock tree stage 94.7% (0.360 ns,
+run C3). The margins below hold on run C4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin (ns)
+     - 95th percentile of the loss (ns)
+     - Endpoints within the margin
+   * - Synthesis
+     - 1.85
+     - 1.630
+     - 97.0% of 8,923
+   * - Placement
+     - 0.65
+     - 0.621
+     - 95.7% of 14,697
+   * - Clock tree
+     - 0.40
+     - 0.257
+     - 99.2% of 14,697
+
+The placed setup slack at ss on run C4 is +0.614 ns, with the fitted layer RC,
+the scan flip-flops, the clock gates, the 5% derates and the clock
+uncertainty in. It is timed on ideal clocks, as placement comes before the
+tree.
+
+Each scan chain's ports stand on the south edge in the free stretch nearest
+the chain's slice (section Floorplan of dbf512), because in the functional
+mode the budgets of section Timing budget hold on ``scan_in`` and
+``scan_out`` too. With every scan port in the south-east corner, chain ends
+lay up to 2,895 um from their ports, and ``scan_out[1]`` missed by 0.113 ns in
+run N3. On run C4 the longest distance is 1,262 um, from the last flip-flop of
+chain 6 to ``scan_out[6]``.
+
+The layout tool and sign-off price an output budget's reference register
+differently. The layout tool takes the register's early clock latency and
+credits the clock path that it shares with the launching register, and
+sign-off and the timer take its late latency with no credit. At ss an output
+then has 0.05 to 0.2 ns less slack in the layout tool. The timing ECO steers
+by the layout tool's figure, which is the lower. On run C4 the worst setup
+path at ss ends at a register, and both give +0.436 ns.
+
 Power of dbf512
 ~~~~~~~~~~~~~~~
 
@@ -1347,8 +1412,15 @@ layout flow places them itself, and no spare ECO adds them to a routed
 layout later. The clusters are placed with the logic, so that repair, the
 clock tree and the router work around them from the start. Names, ties,
 the tied clocks of the spare flip-flops and their place outside the scan
-chains follow section Spare cells, and the decaps follow section Decap fill. The bound, pitch, mix and count differ, and are derived
-below.
+chains follow section Spare cells. The bound, pitch, mix and count differ,
+and are derived below.
+
+The decaps follow the rule of section Decap fill, but they are placed by the
+timing ECO, ahead of its detailed route, and not at placement. A fill at
+placement would take the free sites that the clock tree and timing repair
+need for their buffers and resized cells. The ECO takes the decaps out while
+it repairs and puts them back in every free interval before it routes. The
+spare check counts the decaps and fails a layout without them.
 
 Distance bound
 ^^^^^^^^^^^^^^
@@ -1552,10 +1624,15 @@ and a tie cell, 1,558 cells (1,476 spares and 82 tie cells). That is 4.0% of
 the placed cells, against 0.92% in ``dbf``. The share follows from the bound.
 Against the 330 cells of ``dbf`` the spares grow by (320 / 180)\ :sup:`2` =
 3.2 for the pitch and 19 / 15 for the larger mix, and the extra clusters add
-57 cells. The count of the grid follows the placed logic, and the layout
-settings carry it, since the placement stage stops when the grid gives
-another number. The farthest flip-flop lies 176.9 um from a spare of its kind
-(``make BLOCK=dbf512 check-spares``, run N5), inside the bound of 230 um.
+57 cells. The count of the grid follows the placed logic. The placement stage
+derives it by the tile rule above and writes it at the head of its spare
+report, and the spare check holds the layout to that count. Before that, the
+settings carried a count that the stage had to match, and it came out 79, 81
+and 84 on one outline as pins and margins moved. On the closure layout
+(run C4) 80 tiles hold 15 logic cells or more, which with the three extra
+clusters gives 83 clusters and 1,577 cells. The farthest flip-flop lies
+183.0 um from a spare of its kind (``make BLOCK=dbf512 check-spares``, run
+C4), inside the bound of 230 um.
 
 RTL freeze of dbf512
 ~~~~~~~~~~~~~~~~~~~~
@@ -1566,9 +1643,13 @@ review or a failing test, as for ``dbf``. The first full layouts called for
 no change of function or timing. The one change after the first commit of the
 derivative's RTL (a445e1d) moved the check of the registered interlock from
 the testbench into an assertion of the state unit, because sign-off refuses a
-bench that reaches inside the design, and it left both netlists unchanged. Placed setup slack at ss was +0.70 ns (run N2) with scan,
-clock gates, OCV and uncertainty in, and every miss after that lay in the
-floorplan, the scan ports or the layout flow.
+bench that reaches inside the design, and it left both netlists unchanged.
+Run N2 gave a placed setup slack at ss of +0.70 ns, but N2 was timed without
+layer RC, so its wires were too fast. On the closure layout (run C4), with the
+fitted layer RC, scan, clock gates, OCV and uncertainty in, placed setup
+slack at ss is +0.614 ns. Every miss after the freeze lay in the floorplan,
+the scan ports, the stage margins or the layout flow, and none called for an
+RTL change.
 
 At freeze the first routed layout on the estimated core of 3,012 by 2,008 um
 (run N3) had 458,059 um2 of cells and taps, without decaps and fill, beside
