@@ -66,16 +66,16 @@ dbf-1.4,wire_length_um,1.48466e+06
 dbf512,bench_steady_end_ns,109025
 dbf512,bench_steady_start_ns,19425
 dbf512,bench_throughput_mpairs_per_s,80
-dbf512,cell_area_um2,400122
+dbf512,cell_area_um2,400458
 dbf512,core_area_um2,4.77218e+06
 dbf512,die_area_um2,6.20851e+06
 dbf512,excepted_endpoints,1174
 dbf512,exceptions,14
-dbf512,hold_slack_ns,0.139729
+dbf512,hold_slack_ns,0.135677
 dbf512,max_delays_ns,10
 dbf512,period_ns,12.5
-dbf512,power_mw,102.134
-dbf512,setup_slack_ns,0.156388
-dbf512,synth_cells,33524
+dbf512,power_mw,102.463
+dbf512,setup_slack_ns,0.436027
+dbf512,synth_cells,33342
 dbf512,timed_endpoints,30533
-dbf512,wire_length_um,1.82838e+06
+dbf512,wire_length_um,1.81686e+06
