@@ -1396,13 +1396,55 @@ path at ss ends at a register, and both give +0.436 ns.
 Power of dbf512
 ~~~~~~~~~~~~~~~
 
-Ten macros at 4 mW each take 40 mW, and the logic is expected to take 50 to
-55 mW. The block then needs 90 to 95 mW, about 53 mA at 1.8 V. The grid is
-that of ``dbf``, scaled to the core, and the static drop limit stays 3% of
-1.8 V per rail. The routed layout of run N6 takes 102.1 mW on the workload,
-which is an estimate on the macros' 4 mW and their typical views; the logic's
-62 mW lies above the plan's figure, and the grid's static drop passed at that
-current (run N5).
+The plan gave 90 to 95 mW: ten macros at 4 mW each and 50 to 55 mW of
+logic. It counted the macros at their fixed 4 mW alone, but sign-off adds the
+4 mW to what the macros' typical views give on the workload, 1.55 mW for a
+1 kbyte macro and 2.23 mW for a 2 kbyte one. The closure layout (run C4)
+takes 102.5 mW on the workload in sign-off's run R1, which is an estimate on
+the macros' views and fixed share. The expected power is therefore about
+103 mW, 57 mA at 1.8 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - ``dbf512`` (mW)
+     - ``dbf`` release 1.0 (mW)
+     - Difference (mW)
+   * - Clock network
+     - 10.2
+     - 8.9
+     - +1.3
+   * - Registers
+     - 20.6
+     - 19.7
+     - +0.9
+   * - Combinational logic
+     - 12.1
+     - 12.1
+     - 0.0
+   * - Macros
+     - 59.6 (40 fixed, 19.6 from the views)
+     - 40.9 (28 fixed, 12.9 from the views)
+     - +18.7
+   * - Spares and decaps, leakage
+     - 0.0007
+     - none (release 1.3 adds 0.0005)
+     - 0.0
+   * - Total
+     - 102.5
+     - 81.6
+     - +20.9
+
+Nine tenths of the difference from ``dbf`` are the three added 2 kbyte
+macros (3 x 6.23 mW). The clock network grows with the larger tree (436
+beam-clock buffers and inverters) and the registers with the second banks'
+capture registers. The logic of 42.9 mW lies below the plan's 50 to 55 mW.
+The 1,577 spare cells leak 0.004 uW and the 228,840 decaps 0.74 uW, which is
+nothing beside the rest. The grid is that of ``dbf``, scaled to the core, and
+the static drop limit stays 3% of 1.8 V per rail. The drop at 102.5 mW is
+0.89 mV on ``VDD`` (at ``u_send_ram0``) and 0.87 mV on ``VSS`` (at
+``u_dst_ram0``), an estimate on the same views.
 
 Spare cells and decaps of dbf512
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
