@@ -318,3 +318,361 @@ and are estimates at every corner:
 
 The port arcs of the models are not estimates, because no port's worst path
 passes an SRAM.
+
+Derivative dbf512
+-----------------
+
+``dbf512`` is the derivative of ``dbf`` for sonar heads with 512 beams in each
+swath. It is one flat hard block with ten SRAM macros and the function of
+release 1.4 of ``dbf``, widened to a 9-bit beam index and with the exact rule
+of the commit replaced flag (Hooghly-DBF specification, section Derivative
+dbf512). Its clocks, resets, modes, port budgets and routing layers are those
+of ``dbf``. You place it as a macro from the views that
+``make BLOCK=dbf512 handoff`` writes into ``build/dbf512/handoff``.
+
+The figures below come from run C4, the closure layout, and from sign-off's
+whole run R1 on it.
+
+Outline and pins of dbf512
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The origin is the lower-left corner of the die, which is also the abstract's
+origin. The core is the specification's 3,025 by 2,017 um (Hooghly-DBF
+specification, section RTL freeze of dbf512), cut down to whole sites of
+0.46 um and rows of 2.72 um.
+
+=====  ===============  ======================  ==============================
+Item   Lower left (um)  Upper right (um)        Size
+=====  ===============  ======================  ==============================
+Die    (0, 0)           (3,045.24, 2,038.76)    3,045.24 x 2,038.76 um, 6.209 mm2
+Core   (10.12, 10.88)   (3,035.08, 2,026.40)    3,024.96 x 2,015.52 um, 6.097 mm2
+=====  ===============  ======================  ==============================
+
+The 319 signal pins are grouped by interface on three edges, and the north edge
+has none. Positions are pin centres in run C4. The pins are placed again in
+every run inside the regions that the floorplan gives each group, so take the
+exact positions from the abstract that you integrate. The met3 pins are 0.80 by
+0.30 um and the met2 pins 0.14 by 0.485 um, as in ``dbf``.
+
+====================  ===============================================  =====  =====  ========================  ====
+Interface             Ports                                            Edge   Layer  Centres (um)              Pins
+====================  ===============================================  =====  =====  ========================  ====
+Beam input            ``in_*``                                         west   met3   y 412.42 to 631.38        68
+Detections            ``det_*``                                        east   met3   y 919.70 to 1,008.10      66
+Corrected beams       ``cb_*``                                         east   met3   y 1,029.86 to 1,194.42    69
+Scan chain 0          ``scan_in``, ``scan_out`` 0                      south  met2   x 598.23 and 638.71       2
+Clocks                ``beam_clk``, ``fabric_clk``                     south  met2   x 1,181.51 and 1,182.43   2
+Scan chains 1 to 4    ``scan_in``, ``scan_out`` 1 to 4                 south  met2   x 1,881.63 to 1,925.79    8
+Reset, scan 5 and 6   ``beam_rst_n``, ``scan_en``, ``scan_mode``,      south  met2   x 2,657.19 to 2,736.31    7
+                      ``scan_in``, ``scan_out`` 5 and 6
+Fabric scan chain     ``scan_in``, ``scan_out`` 7                      south  met2   x 2,757.47 and 2,762.07   2
+AHB-Lite slave        ``ahb_*``, ``fabric_rst_n``                      south  met2   x 2,787.83 to 3,015.07    95
+====================  ===============================================  =====  =====  ========================  ====
+
+Each beam chain's ports sit in the free stretch of the south edge nearest the
+flops of that chain. Chain 0 uses the channel between ``u_segbuf_ram2`` and
+``u_segbuf_ram3``, and chains 1 to 4 the channel between ``u_send_ram0`` and
+``u_send_ram1``. Chains 5 and 6 share the west end of the south-east corner
+with the beam reset and the scan controls. The clock pins enter through the
+channel between ``u_segbuf_ram3`` and ``u_send_ram0``, which opens straight
+into the band of logic between the macro rows, and no other signal pin shares
+that channel. The fabric chain and the AHB-Lite slave stand further east in
+the south-east corner.
+
+The constraints assume the drivers and loads of ``dbf``: a
+``sky130_fd_sc_hd__clkbuf_8`` on each clock pin, a ``sky130_fd_sc_hd__buf_4``
+on every other input and 20 fF on each output. Re-time the ports if your
+drivers or loads differ.
+
+Macros of dbf512
+~~~~~~~~~~~~~~~~
+
+The ten SRAMs stand in a north row, a south row and a pair at the west end of
+the band (Hooghly-DBF specification, section Floorplan of dbf512). Each macro
+is the instance ``u_macro`` inside the unit named in the table. Places are
+lower-left corners in um from the die's origin, and the halo is the block's
+own keep-out for cells on the west, south, east and north sides, as the
+floorplan set them in run C4.
+
+=================  =====================================  ======  ======================  ================================
+Unit               Master                                 Orient  Lower left (um)         Halo W, S, E, N (um)
+=================  =====================================  ======  ======================  ================================
+``u_trk_ram0``     ``sky130_sram_2kbyte_1rw1r_32x512_8``  N       (50.14, 1,592.16)       40.02, 2.00, 71.30, 19.18
+``u_trk_ram1``     ``sky130_sram_2kbyte_1rw1r_32x512_8``  N       (804.54, 1,592.16)      71.30, 2.00, 71.30, 19.18
+``u_dst_ram0``     ``sky130_sram_2kbyte_1rw1r_32x512_8``  N       (1,558.94, 1,592.16)    71.30, 2.00, 71.30, 19.18
+``u_dst_ram1``     ``sky130_sram_2kbyte_1rw1r_32x512_8``  N       (2,313.34, 1,592.16)    71.30, 2.00, 38.68, 19.18
+``u_segbuf_ram0``  ``sky130_sram_1kbyte_1rw1r_32x256_8``  N       (110.40, 617.60)        2.00, 2.00, 60.26, 2.00
+``u_segbuf_ram1``  ``sky130_sram_1kbyte_1rw1r_32x256_8``  N       (650.44, 617.60)        60.26, 2.00, 2.00, 2.00
+``u_segbuf_ram2``  ``sky130_sram_1kbyte_1rw1r_32x256_8``  FS      (110.40, 28.40)         2.00, 17.52, 60.26, 2.00
+``u_segbuf_ram3``  ``sky130_sram_1kbyte_1rw1r_32x256_8``  FS      (650.44, 28.40)         60.26, 17.52, 60.26, 2.00
+``u_send_ram0``    ``sky130_sram_2kbyte_1rw1r_32x512_8``  FS      (1,190.48, 28.40)       60.26, 17.52, 60.26, 2.00
+``u_send_ram1``    ``sky130_sram_2kbyte_1rw1r_32x512_8``  FS      (1,933.84, 28.40)       60.26, 17.52, 35.00, 2.00
+=================  =====================================  ======  ======================  ================================
+
+A halo fills each channel to the next macro of its row and reaches from each
+row to its core edge. The south row's west end is left open to the input
+logic, and ``u_send_ram1`` keeps 35 um clear to its east. Every other side
+keeps 2 um, so the channels and the outer strips hold no cells. The macros
+need nothing from you. The block's met5 straps cross them and join their met4
+supply pins, and the abstract obstructs li1 and met1 to met4 over the whole
+die, the macros included.
+
+Power of dbf512
+~~~~~~~~~~~~~~~
+
+The grid is that of ``dbf`` scaled to the core. It is met1 rails under
+vertical met4 straps and horizontal met5 straps, with the widths, pitches and
+offsets of ``dbf``. The supply pins ``VDD`` and ``VSS`` are the met5 straps
+themselves, and the block has no ring. The met5 straps also cross the SRAMs
+and join their met4 supply pins. Offsets run from the core's lower and west
+edges to the first ``VSS`` strap, and positions are strap centres.
+
+=====  ==========  ==============  ===========  =========================  ==============================
+Layer  Width (um)  Pitch, per net  Offset (um)  First ``VSS``, ``VDD``     Extent
+=====  ==========  ==============  ===========  =========================  ==============================
+met5   1.6         54.4 um         13.6         y 24.48, y 51.68           x 10.12 to 3,035.08, 37 a net
+met4   1.6         54.28 um        27.14        x 37.26, x 64.40           broken over the macros
+met1   0.48        every row       \-           \-                         the cell rows
+=====  ==========  ==============  ===========  =========================  ==============================
+
+You join your grid to the met5 straps. They stop at the core edge, 10.12 um
+inside the die on the west and 10.16 um on the east, and were sized to be fed
+at those two ends alone. The abstract obstructs li1 and met1 to met4 over the
+whole die, and your met4 straps must stop at the block's outline. Met5 is not
+obstructed and holds only the supply pins.
+
+The limit on the static drop is the specification's 3% of 1.8 V per rail, and
+the block's own drop below met5 leaves the rest for your grid, as for ``dbf``.
+
+=====  ========================  ==========  =======================
+Rail   Worst static drop (mV)    Limit (mV)  Left for your grid (mV)
+=====  ========================  ==========  =======================
+VDD    0.89 (``u_send_ram0``)    54          53.1
+VSS    0.87 (``u_dst_ram0``)     54          53.1
+=====  ========================  ==========  =======================
+
+Sign-off's power analysis of run C4 (run R1) gives the figures below at tt_025C_1v80
+in the func mode, with the switching activity of the bench's workload test on
+every pin. The SRAMs' share holds 40 mW that sign-off's limits count as a fixed
+4 mW for each active macro, besides the 19.6 mW that their typical views give.
+
+=================  ==========
+Part               Power (mW)
+=================  ==========
+Clock trees        10.2
+Registers          20.6
+Combinational      12.1
+SRAMs              59.6
+Total              102.5
+=================  ==========
+
+That is about 57 mA. The grid was sized for about 53 mA, at which an end-fed
+met5 strap drops about 10 mV along its length. At 57 mA that becomes about
+11 mV if you feed the straps at their ends only.
+
+Clocks and resets of dbf512
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks are asynchronous to each other in every mode, and each has its own
+tree. The latency in the table is the insertion delay from the clock pin to
+the registers, with the routed parasitics of each corner.
+
+==============  ========  ======  ============================  ============================
+Clock           func      shift   Latency at ss_100C_1v60 (ns)  Latency at ff_n40C_1v95 (ns)
+==============  ========  ======  ============================  ============================
+``beam_clk``    12.5 ns   50 ns   2.953 (2.831 to 3.033)        1.139 (1.097 to 1.166)
+``fabric_clk``  20 ns     50 ns   1.797 (1.775 to 1.849)        0.697 (0.686 to 0.717)
+==============  ========  ======  ============================  ============================
+
+Each entry is the mean latency from sign-off, with the range over the clock
+pins from the clock check of run C4 in parentheses. The beam tree reaches
+5,384 clock pins, the ``clk0`` pins of the ten SRAMs among them, and the
+fabric tree 391. The clock check holds skew to 3% of the period and insertion
+delay to 30%, which is 0.375 ns and 3.75 ns for ``beam_clk``.
+
+Your clock tree must allow for these latencies. Deliver each clock to the
+block's pin earlier than to your own registers by the block's mean latency,
+so that the edge reaches the block's registers with yours. If your tree
+builder balances to the clock pins, give each pin the mean latency of the
+table as its insertion delay. The latency of ``beam_clk`` falls by 1.81 ns
+from ss to ff and that of ``fabric_clk`` by 1.10 ns, and your balance must
+hold at both corners. The spread of the block's registers about the mean is
+timed inside the block. At the port registers it is at most 0.070 ns for
+``beam_clk`` and 0.051 ns for ``fabric_clk`` at ss.
+
+Each port budget is the external delay allowed outside the block, counted from
+the mean clock arrival at the block's registers (Hooghly-DBF interface,
+section Port budgets). ``dbf512`` reads the constraint files of ``dbf``, so the
+budgets are the same. Every minimum external delay is 0 ns.
+
+================================  ==========  ==========  ===========
+Interface                         Clock       Input (ns)  Output (ns)
+================================  ==========  ==========  ===========
+``in_*``                          beam_clk    4.5         4.5
+``cb_*``                          beam_clk    6.0         6.0
+``det_*``                         beam_clk    5.5         5.5
+``ahb_*``, ``fabric_rst_n``       fabric_clk  9.0         8.0
+``scan_in``, ``scan_out`` 0 to 6  beam_clk    10.0        10.0
+``scan_in``, ``scan_out`` 7       fabric_clk  10.0        10.0
+================================  ==========  ==========  ===========
+
+The resets behave as in ``dbf`` (section Clocks and resets). ``beam_rst_n`` is
+asynchronous and may be asserted and released at any time. Its release passes
+through ``reset_sync``, a two-stage synchroniser, and the pin is bounded to
+10 ns to every flop it resets. After the release the clear sweep runs for 512
+cycles and writes both banks of each state memory, and ``in_ready`` stays 0
+during the sweep. ``fabric_rst_n`` is HRESETn on the AHB-Lite side and reaches
+the fabric registers directly. You must release it synchronously to
+``fabric_clk`` within the AHB-Lite input budget. Its recovery and removal are
+checked at every fabric register.
+
+Scan of dbf512
+~~~~~~~~~~~~~~
+
+Full scan uses eight chains, seven in the beam domain and one in the fabric
+domain, each with its own ``scan_in`` and ``scan_out`` bit. No chain crosses a
+clock domain. The chains are stitched in the layout. ``scan_out`` is 0 in the
+RTL, and patterns must run on the netlist.
+
+=======  ==============  ==============================  ===============================================
+Chain    Clock           Flops in run C4                 Ports
+=======  ==============  ==============================  ===============================================
+0        ``beam_clk``    767                             channel of ``u_segbuf_ram2`` and ``u_segbuf_ram3``
+1 to 4   ``beam_clk``    768, and 767 in chain 3         channel of ``u_send_ram0`` and ``u_send_ram1``
+5 and 6  ``beam_clk``    768                             south-east corner
+7        ``fabric_clk``  391                             south-east corner
+=======  ==============  ==============================  ===============================================
+
+Hold ``scan_mode`` and ``scan_en`` at 0 in operation. To shift, hold both at 1
+and run both clocks at 20 MHz. ``scan_en`` selects every flop's scan input and
+holds every clock gate open. ``scan_mode`` takes both internal resets straight
+from their pins, bypassing ``reset_sync``, so your tester controls the beam
+reset directly. Your shift length must cover the 768-flop chains unless you
+join chains to even them out. The spare flip-flops are outside every chain.
+
+What software must do differently
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dbf512`` has the register map of release 1.4 of ``dbf`` with a new value of
+ID and the exact rule of STATUS bit 2, and its beam index is one bit wider
+(Hooghly-DBF interface, section Derivative dbf512).
+
+===========================================  ====================  ==========
+Item                                         ``dbf``, release 1.4  ``dbf512``
+===========================================  ====================  ==========
+ID                                           0x0DBF0101            0xD5120001
+Beams per swath                              256                   512
+``in_beam``, ``cb_beam``                     8 bits                9 bits
+Detection word bit 50                        0 (reserved)          beam bit 8
+Reserved detection bits, read as 0           62:50                 62:51
+STATUS bit 2 after a COMMIT in a load cycle  set                   clear
+===========================================  ====================  ==========
+
+Read ID first and tell the blocks apart by its bits 31:16. 0x0DBF means
+``dbf``, with an 8-bit beam index and bit 50 of the detection word at 0.
+0xD512 means ``dbf512``, with a 9-bit beam index and beam bit 8 in bit 50. In
+``dbf512`` bits 15:8 of ID count the metal revisions made on its base layers,
+and bits 7:0 hold its base-layer revision, which starts at 1 (Hooghly-DBF
+specification, section Registers and identifier). The other fields of the
+detection word keep their places, with beam bits 7:0 in bits 48:41. Software
+that takes the beam from bits 48:41 alone sees it modulo 256.
+
+A load cycle is the fabric cycle in which the pending set is loaded into the
+holding register for sending. In ``dbf512`` a COMMIT whose data phase falls in
+a load cycle leaves STATUS bit 2 clear, because the older set is sent and
+nothing is replaced. Every other COMMIT that finds STATUS bit 0 set sets
+bit 2, as in release 1.4. You can therefore trust bit 2 without reading bit 0
+as 0 before each COMMIT (Hooghly-DBF interface, section Commit replaced flag
+of dbf512).
+
+Views and corners of dbf512
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make BLOCK=dbf512 handoff`` writes every view into ``build/dbf512/handoff``.
+
+===========  ==========================================================  ===============================
+View         Files                                                       Use
+===========  ==========================================================  ===============================
+Abstract     ``dbf512.lef``                                              placement and routing
+Layout       ``dbf512.gds``                                              the GDS merge
+Models       ``dbf512_ss.lib``, ``dbf512_tt.lib``, ``dbf512_ff.lib``     top timing in the func mode
+Netlists     ``dbf512.v``, ``dbf512_physical.v``                         flat timing and simulation, LVS
+Parasitics   ``dbf512_ss.spef``, ``dbf512_tt.spef``, ``dbf512_ff.spef``  flat timing with ``dbf512.v``
+Constraints  ``dbf512_func.sdc``, ``dbf512_shift.sdc``                   flat timing, one mode each
+===========  ==========================================================  ===============================
+
+Close setup at ss_100C_1v60 with ``dbf512_ss.lib`` (parasitics from the max
+rules) and hold at ff_n40C_1v95 with ``dbf512_ff.lib`` (min rules). The tt
+views use the nominal rules. The models cover the func mode only. Time the
+shift mode with ``dbf512.v``, the parasitics and ``dbf512_shift.sdc``.
+
+The netlist holds the spare clusters that the layout placed with the logic,
+83 in run C4, each of 18 spares and a tie cell, named ``spare_NN_KIND_I`` and
+``spare_NN_tie`` (Hooghly-DBF specification, section Spare cells and decaps of
+dbf512). Every spare input is tied low and every spare output is open. The
+decaps are in the GDS and the physical netlist ``dbf512_physical.v`` only, as
+are taps and fill.
+
+As for ``dbf``, the models' setup and hold checks include the block's
+derates, but their clock-to-output delays do not. Apply the same derates to
+the ``dbf512`` instance in your top, 0.95 early and 1.05 late on cell and net
+delays. With them the models of run C4 matched the flat block on every port
+that has a timed path.
+
+======  ==========================  ========================  ==============
+Corner  Largest difference (ps)     Port and check            Tolerance (ps)
+======  ==========================  ========================  ==============
+ss      10.0                        ``cb_segment[4]`` late    20
+tt      3.7                         ``det_data[45]`` late     20
+ff      1.8                         ``scan_out[6]`` early     20
+======  ==========================  ========================  ==============
+
+The hand-off also reads the netlist, the parasitics and each mode's
+constraints back into the timer and compares its worst slacks with those of
+the layout tool on the same layout. Register endpoints compare by slack and
+outputs by the arrival of their worst path, each within 50 ps. The output
+slacks are listed apart, because the two tools price the reference register of
+an output budget differently. The layout tool takes that register's early
+latency and credits the common clock path, where the timer takes its late
+latency without that credit. The timer's output slacks are therefore larger,
+by 0.055 to 0.216 ns in run C4, while the arrivals agree within 2 ps.
+
+===============  ========================  =================  ========================  ========================
+Mode and check   Register slack (ns),      Worst output       Arrival (ns),             Output slack (ns),
+                 timer and layout                             timer and layout          timer and layout
+===============  ========================  =================  ========================  ========================
+func ss setup    0.437, 0.437              ``scan_out[6]``    4.581, 4.583              0.644, 0.497
+func ss hold     0.545, 0.544              ``scan_out[1]``    3.770, 3.770              0.915, 0.699
+func ff setup    1.561, 1.562              ``scan_out[6]``    1.700, 1.700              1.625, 1.571
+func ff hold     0.136, 0.136              ``scan_out[5]``    1.403, 1.403              0.268, 0.197
+shift ss setup   2.481, 2.480              ``scan_out[6]``    4.581, 4.583              37.019, 36.872
+shift ff setup   7.281, 7.281              ``scan_out[6]``    1.700, 1.700              38.000, 37.946
+===============  ========================  =================  ========================  ========================
+
+Sign-off's whole run R1 on run C4 gave the slacks below. The worst setup path in
+the func mode runs from ``scan_in[3]`` to a flop's scan data input, inside the
+10 ns budget of the scan ports.
+
+===================  ======  ============  ==========
+Check                Mode    Corner        Slack (ns)
+===================  ======  ============  ==========
+Setup                func    ss_100C_1v60  0.436
+Hold                 func    ff_n40C_1v95  0.136
+Setup and recovery   shift   ss_100C_1v60  2.481
+===================  ======  ============  ==========
+
+Estimates of dbf512
+~~~~~~~~~~~~~~~~~~~
+
+The SRAMs have a typical Liberty view only (1.8 V, 25 C), which every corner
+reads under a 10% derate, twice the cells'. Their power is counted at a fixed
+4 mW each from sign-off's limits on top of that view. The following figures
+rest on them and are estimates at every corner:
+
+- the power, its SRAM share above all, and the static drops once analysed,
+- paths that start or end at an SRAM inside the block,
+- the minimum periods that the models give for ``beam_clk`` and
+  ``fabric_clk``.
+
+The port arcs of the models are not estimates, because no port's worst path
+passes an SRAM at any corner.
