@@ -372,3 +372,76 @@ figure.
      - 0
      - as N6
      - ``dbf512-1.rst``
+   * - N9
+     - 90ee61b, working build on this machine
+     - ``dbf512`` final, N6's DEF checksum; traces of the hand-off read-back,
+       sign-off ``--only timing`` and ``--only power``
+     - +0.128 (layout tool), +0.156 (sign-off)
+     - 0
+     - +0.140
+     - 0
+     - 0
+     - 47.93% routed
+     - ``dbf512-2.rst``
+   * - C1
+     - working tree of 34a18dc, synthesis margin 1.75 ns, derived spare count
+     - ``dbf512`` final: the ECO's port buffer on ``scan_in[2]`` untimed
+     - -0.075
+     - -0.075
+     - +0.149
+     - 0
+     - 0
+     - 47.88% routed, 80 clusters
+     - ``dbf512-2.rst``
+   * - C2
+     - C1 with scan ports by their chains and port buffers ahead of repair
+     - ``dbf512`` final
+     - +0.125
+     - 0
+     - +0.140
+     - 0
+     - 0
+     - 47.93% routed, 83 clusters
+     - ``dbf512-2.rst``
+   * - C3
+     - C2 with the library clock tree stage, skew bound 0.375 ns (d1967ea)
+     - ``dbf512`` final and sign-off ``--only timing``; margins FAIL at
+       synthesis and clock tree (94.7% each)
+     - +0.287 (sign-off +0.2875)
+     - 0
+     - +0.137 (sign-off +0.1399)
+     - 0
+     - 0
+     - 47.93% routed
+     - ``dbf512-2.rst``
+   * - C4
+     - b2b9468 (margins 1.85 and 0.40 ns), closure layout; rebuilt at b3ed2f9 with the same DEF
+     - ``dbf512`` final, DEF c5d4b4044193df214a0ff58446cfde8b; margins,
+       hand-off and every own check with its negative case pass
+     - +0.437 (sign-off +0.4360)
+     - 0
+     - +0.136 (sign-off +0.1357)
+     - 0
+     - 0
+     - 47.94% routed, 83 clusters
+     - ``dbf512-2.rst``
+   * - R1
+     - 65aca60, working build of C4, ``--record``
+     - ``dbf512`` sign-off: SIGNOFF PASS, 29 passed
+     - +0.436
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - as C4
+     - ``dbf512-2.rst``
+   * - R2
+     - 8dd5a04, working build of C4, ``--release``
+     - ``dbf512`` sign-off: SIGNOFF PASS, 30 passed, record 18 of 18
+     - +0.436
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - as C4
+     - ``dbf512-2.rst``
