@@ -1391,7 +1391,7 @@ credits the clock path that it shares with the launching register, and
 sign-off and the timer take its late latency with no credit. At ss an output
 then has 0.05 to 0.2 ns less slack in the layout tool. The timing ECO steers
 by the layout tool's figure, which is the lower. On run C4 the worst setup
-path at ss ends at a register, and both give +0.436 ns.
+path at ss ends at a register, and the two give +0.437 and +0.436 ns.
 
 Power of dbf512
 ~~~~~~~~~~~~~~~

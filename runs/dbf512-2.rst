@@ -3,9 +3,9 @@ dbf512: closure and release 1.0
 
 These runs closed ``dbf512`` on its frozen RTL (f0077bf) and outline, took
 its two pending items to their causes and signed it off with the release
-bars. Every layout run used ``make BLOCK=dbf512`` with ``THREADS=4`` to ``8``;
-a run's result does not depend on the thread count of the stages that ran
-it. N9 rebuilt the layout of run N6 on this machine, and its DEF equals
+bars. Every layout run used ``make BLOCK=dbf512`` with ``THREADS=4`` to ``8``.
+C4 was built on 6 threads and again on 8 after a comment changed in the
+settings, and both gave the same final DEF. N9 rebuilt the layout of run N6 on this machine, and its DEF equals
 N6's (a4ec75a5a67e3d8e35c4055d19f2cf48), so N9 stands for N6 below. C1 to C4
 changed the flow step by step. C4 is the closure layout (final DEF
 c5d4b4044193df214a0ff58446cfde8b).
@@ -18,13 +18,13 @@ Run  Change                                    Stage    WNS (ns)  Hold (ns) Util
 ==== ========================================= ======== ========= ========= ======= ===============================
 N9   none, rebuild of 90ee61b                  final    +0.128    +0.140    47.93%  traces below
 C1   synthesis margin 1.75 ns, derived count   final    -0.075    +0.149    47.88%  port buffer after ECO repair
-C2   scan ports by chains, buffers first       final    +0.125    +0.140    47.93%  clock tree next
-C3   library clock tree, skew bound 0.375 ns   final    +0.287    +0.137    47.93%  margins again
+C2   scan ports by chains, buffers first       final    +0.125    +0.140    47.88%  clock tree next
+C3   library clock tree, skew bound 0.375 ns   final    +0.287    +0.145    47.89%  margins again
 C4   margins 1.85 ns and 0.40 ns               final    +0.437    +0.136    47.93%  closure layout
 ==== ========================================= ======== ========= ========= ======= ===============================
 
 WNS and hold are the layout tool's final timing (``reports/6_final_timing.rpt``,
-beam clock, ss and ff). Sign-off's timing group (``--only timing``) gave
+beam clock, ss and ff), and utilisation is the route stage's. Sign-off's timing group (``--only timing``) gave
 +0.2875 and +0.1399 ns on C3 and +0.4360 and +0.1357 ns on C4. Two studies
 on copies of N9 tried the scan ports (S1) and the clock tree (T1) alone; their
 figures are quoted where they decided something.

@@ -401,7 +401,7 @@ figure.
      - +0.140
      - 0
      - 0
-     - 47.93% routed, 83 clusters
+     - 47.88% routed, 83 clusters
      - ``dbf512-2.rst``
    * - C3
      - C2 with the library clock tree stage, skew bound 0.375 ns (d1967ea)
@@ -409,10 +409,10 @@ figure.
        synthesis and clock tree (94.7% each)
      - +0.287 (sign-off +0.2875)
      - 0
-     - +0.137 (sign-off +0.1399)
+     - +0.145 (sign-off +0.1399)
      - 0
      - 0
-     - 47.93% routed
+     - 47.89% routed
      - ``dbf512-2.rst``
    * - C4
      - b2b9468 (margins 1.85 and 0.40 ns), closure layout; rebuilt at b3ed2f9 with the same DEF
@@ -423,7 +423,7 @@ figure.
      - +0.136 (sign-off +0.1357)
      - 0
      - 0
-     - 47.94% routed, 83 clusters
+     - 47.93% routed (47.94% final), 83 clusters
      - ``dbf512-2.rst``
    * - R1
      - 65aca60, working build of C4, ``--record``
