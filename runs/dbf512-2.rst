@@ -361,3 +361,35 @@ list, four-state, floorplan and scan settings (utilisation 47.75% placed),
 skew and utilisation window (47.94% routed), layer RC (worst 1.3%), stage
 margins, spares (farthest 183.0 um) and hand-off (models within 10.0 ps at
 ss, 3.7 ps at tt, 1.8 ps at ff; read-back within 2 ps).
+
+Clean-checkout run
+------------------
+
+R3 ran on a clean checkout of commit 44d584c with an empty home folder:
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release``, from 23:56 to 02:16 on
+2026-12-23/24 (139 minutes). It rebuilt every layout and ran sign-off's whole
+run with the release bars on all five configurations::
+
+    SIGNOFF PASS dbf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dbf-1.1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS dbf-1.3: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS dbf-1.4: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS dbf512: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    89 passed, 0 failed
+
+The 89 steps are 72 of ``dbf``'s four releases and 17 of ``dbf512``'s
+(layout, whole run, scan, four-state, layer RC, clocks, margins, hand-off and
+spares, each with its negative case, and ``handoff-readback-bad``). Final DEF
+checksums: 1.0 6c2e9872140b2ded148eb64ca9df6caf, 1.1
+74102e71eb050cd314c6aa21f6b9f083, 1.3 b02ab2021e775a592806fd094dfe0364, 1.4
+f2b3986293120325f434f5a4b57edbe3, all unchanged, and ``dbf512``
+c5d4b4044193df214a0ff58446cfde8b, equal to C4's, on which R1 and R2 signed it
+off. The margins step gave 97.0%, 95.7% and 99.2% again.
+
+Not checked
+-----------
+
+The congestion picture is not drawn from the router's own global route. The
+scan pin stretches rest on slice centres read off placed chains. No own check
+holds the distance from a chain end to its port; the stitch only reports it.
+Study runs S1 and T1 were made on copies of N9 and are quoted, not repeated.

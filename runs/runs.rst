@@ -445,3 +445,17 @@ figure.
      - 0
      - as C4
      - ``dbf512-2.rst``
+   * - R3
+     - 44d584c, clean checkout, empty home, ``make signoff THREADS=8
+       SIGNOFF_FLAGS=--release``
+     - ``dbf`` 1.0, 1.1, 1.3, 1.4 and ``dbf512``: SIGNOFF PASS for all five
+       (30, 31, 31, 31, 30 passed); 89 of 89 steps, every own check and
+       negative case; DEF checksums of the four ``dbf`` releases and C4's;
+       139 minutes
+     - as M2 (``dbf``), +0.436 (``dbf512``)
+     - 0
+     - +0.138 (``dbf``), +0.136 (``dbf512``)
+     - 0
+     - 0
+     - as M2, as C4
+     - ``dbf512-2.rst``

@@ -23,6 +23,7 @@ of 3,045.24 x 2,038.76 um (section dbf512).
 | 1.2 | commit 323734b | flow library split into library, kit and block files; layouts and views of 1.0 and 1.1 unchanged |
 | 1.3 | commit 1f26f7d | 22 clusters of spare cells and decap fill added to 1.1's routed layout, no cell of 1.1 moved |
 | 1.4 | commit ed554f0 | commit replaced flag in STATUS bit 2 and ID 0x0DBF0101, as a metal revision of 1.3 on its spares: no cell added, removed or moved, via3 to met5 unchanged |
+| `dbf512` 1.0 | commit 44d584c | first release of the 512-beam derivative, ID 0xD5120001 (section dbf512) |
 
 Release 1.0 stays buildable as it was. Its RTL, bench and constraints are
 unchanged, and `make layout` rebuilds its `6_final.def` with the same checksum
@@ -103,7 +104,7 @@ GDS layouts and every hand-off view equal to those of B1, a clean build of
 commit c422d76, apart from date stamps (`runs/release-1.2.rst`).
 
 Releases 1.0, 1.1, 1.3 and 1.4 are **signed off**, and release 1.2 rebuilds
-1.0 and 1.1 unchanged. Nothing of `dbf` is on the pending list. The RTL of 1.0 is
+1.0 and 1.1 unchanged. Nothing of `dbf` or `dbf512` is on the pending list. The RTL of 1.0 is
 frozen at commit 091abf0.
 
 | Target | Specification | 1.0 | 1.1 | 1.3 | 1.4 | Run |
@@ -235,75 +236,119 @@ same RTL units as `dbf`, shared by parameters, with the register file and
 crossings in `units` (flow library guide, section Shared RTL), and from its
 own block folder `blocks/dbf512` through the same flow library.
 
-![Routed layout of dbf512, run N6](runs/dbf512_routed.png)
+| Routed layout, run C4 | Global-route congestion of C4 (red is full; the macros read full) |
+|---|---|
+| ![Routed layout of dbf512, run C4](runs/dbf512_routed.png) | ![Routing congestion of dbf512, run C4](runs/dbf512_congestion.png) |
 
 Its RTL is frozen at commit f0077bf, and the outline is derived from the
 measured routed area (specification, section RTL freeze of dbf512): core
-3,025 x 2,017 um, die 3,045.24 x 2,038.76 um = 6.209 mm2, window 6.157 to
-6.260 mm2 for 47.6% to 48.4% utilisation. The locked limits of `dbf512` carry
-no die-area goal yet. The runs are recorded in `runs/dbf512-1.rst`.
+3,025 x 2,017 um, die 3,045.24 x 2,038.76 um = 6.209 mm2, which the locked
+limits hold to 6.157 to 6.260 mm2 (47.6% to 48.4% utilisation). The runs are
+recorded in `runs/dbf512-1.rst` (first pass and freeze) and
+`runs/dbf512-2.rst` (closure and release).
 
-**Not signed off** (two own checks pending, below). Its sign-off run N6, on the working tree, passed 24
-groups and failed `design`, because the bench read the state unit's interlock
-from inside the design, and the four groups that build that bench. The check
-moved into an RTL assertion (commit f0077bf), which left both netlists
-unchanged. Run N7, a clean checkout of commit fcba634 with an empty home
-folder, `make signoff` over both blocks, rebuilt `dbf512`'s final DEF with
-the same checksum as N6 (a4ec75a5a67e3d8e35c4055d19f2cf48), and its
-sign-off run gave `SIGNOFF FAIL dbf512: 29 passed; failed: record`, the one
-item being the power figure, which N6's recording run had not written
-(added in commit 81ecbd0). Of N7's 87 steps over both blocks 84 passed; the
-other two failures are the pending margin and hand-off items below. Run N8,
-the whole sign-off run again on the working build of commit 4e1495f (the
-same layout, with the power row), gave `SIGNOFF PASS dbf512: 30 passed`. The
-block still has the two pending own-check misses, so it is not signed off.
+Release 1.0 of `dbf512` is **signed off**, built from commit 44d584c. Its
+figures come from the closure layout C4 (final DEF
+c5d4b4044193df214a0ff58446cfde8b) and sign-off's whole runs R1 (`--record`,
+`SIGNOFF PASS dbf512: 29 passed`) and R2 (`--release`, `SIGNOFF PASS dbf512:
+30 passed`) on it. Nothing is on the pending list. Run R3, a clean checkout of
+commit 44d584c with an empty home folder, `make signoff THREADS=8
+SIGNOFF_FLAGS=--release`, gave `SIGNOFF PASS` for `dbf` (30 passed),
+`dbf-1.1` (31), `dbf-1.3` (31), `dbf-1.4` (31) and `dbf512` (30), with all
+89 steps passing (72 of `dbf`'s releases, 17 of `dbf512`'s, every own check
+and negative case among them) in 139 minutes. The final DEFs kept their
+checksums: 1.0 6c2e9872140b2ded148eb64ca9df6caf, 1.1
+74102e71eb050cd314c6aa21f6b9f083, 1.3 b02ab2021e775a592806fd094dfe0364, 1.4
+f2b3986293120325f434f5a4b57edbe3 and `dbf512` c5d4b4044193df214a0ff58446cfde8b,
+that of C4. Commits after 44d584c change only documents and run records.
 
-Pending (`signoff/pending`): the synthesis setup margin, 1.6 ns from `dbf`,
-holds 94.1% of the endpoints against 95% (1.75 ns is derived and waits for
-the next layout), and the hand-off constraints read back in the timer differ
-from the layout tool's worst setup slack at ss by 55 ps against a tolerance
-of 50 ps (not traced).
+The closure layout C4 differs from the first pass (N6) in five ways, each
+taken to its cause in `runs/dbf512-2.rst`:
+
+- Synthesis runs with a setup margin of 1.85 ns and the clock tree stage
+  with 0.40 ns, derived from the stage margin report (1.60 ns held 94.1% of
+  endpoints on N6, and 1.75 ns moved the netlist).
+- Each scan chain's ports stand on the south edge by the chain: the longest
+  distance from a chain end to its port fell from 2,895 to 1,262 um.
+- The library's clock tree stage builds both trees with a skew bound of
+  0.375 ns. At 0.15 ns the builder's own reserve took the whole bound and it
+  padded every branch: the beam-clock insertion at ss fell from 3.383 to
+  3.033 ns and the skew from 0.297 to 0.202 ns.
+- The timing ECO buffers input ports before it repairs, not after.
+- The placement stage derives the spare count from the grid.
+
+The hand-off read-back had missed by 55 ps on N6. The hand-off constraints
+had been written with the SPEF read after the SDC, so the port budgets named
+a reference register chosen on unextracted latencies, and the read-back
+compared an output path in the layout tool with an input path in the timer.
+The two tools price an output budget's reference register differently (the
+layout tool at its early latency with the shared clock path credited, the
+timer and sign-off at its late latency), which shows only where the worst
+path is an output, as the far scan ports made it in `dbf512`. The read-back
+now compares register endpoints by slack and outputs by arrival, within the
+same 50 ps, and lists both output slacks. The fix also gives the hand-off
+constraints of `dbf`'s releases other reference registers; their layouts are
+unchanged. The layout tool's worst setup at ss
+against sign-off's is +0.182 against +0.180 ns for `dbf` and +0.437 against
++0.436 ns for `dbf512` (C4).
 
 Known weaknesses of `dbf512`:
 
-- The spare count must equal the grid's exactly, so a change that moves the
-  placed logic can stop the placement stage until the setting follows.
+- Power is 102.5 mW on the workload (estimate), above the plan's 90 to
+  95 mW. The ten SRAMs take 59.6 mW of it, 40 mW as the fixed 4 mW per macro
+  of the limits; the difference from the plan and from `dbf` lies in the
+  three added macros and the wider state logic (specification, section Power
+  of dbf512).
+- Chains 1 and 6 keep ends 1,069 to 1,262 um from their ports. Chain 1's
+  nearest free stretch of the south edge is the clock channel, which no other
+  pin may share, and chain 6's U ends high in the east of the band.
+- The slice centres that choose each scan chain's stretch of the south edge
+  are taken from placed chains and written into `blocks/dbf512/pins.tcl`, so a
+  change that moves the placement much needs them again.
+- The SRAMs' falling clock edge, which launches their read data, sets the
+  routed beam-clock skew (0.202 ns at ss), and the tree builder balances only
+  the rising edge.
+- The congestion picture comes from a global route of the clock tree
+  database by the drawing tool with the route stage's layers and
+  adjustments, since the router's guides carry no usage; its usage is 1 to 8%
+  off the router's per layer (per-gcell correlation 0.94 to 0.97).
+- The layout tool and sign-off price an output budget's reference register
+  differently, by up to 0.2 ns at ss; the timing ECO steers by the layout
+  tool's, the lower figure.
 - Decaps go in at the timing ECO, before detailed routing, not at
   placement, because a fill there would take the sites that the clock tree
-  and repair need.
-- Power is 102.1 mW on the workload (estimate), above the plan's 90 to 95 mW.
-- The scan ports sit in the south-east corner, up to 2.2 mm from chain ends;
-  on the estimated core of N3 one such path missed by 0.113 ns.
+  and repair need (specification, section Spare cells and decaps of dbf512).
 - Code repeats where a frozen release keeps its own copy: `units` against
   release 1.0's register file and crossings (held in step by `make in-step`),
-  `dbf512`'s top, bench, scan harness and four-state bench against `dbf`'s,
-  and `blocks/dbf512/cts.tcl` against the library's `flow/cts.tcl`, which
-  gave the same figures and replaces it at the next layout.
+  and `dbf512`'s top, bench, scan harness and four-state bench against
+  `dbf`'s.
 - The registered interlock delays a fetch that a write-back held by one
   cycle; an assertion holds its safety, not a proof.
 
-
-| Target | Specification | dbf512 | Run |
+| Target | Specification | dbf512 release 1.0 | Run |
 |---|---|---|---|
-| Setup, both clocks, both modes, every corner | 12.5 ns and 20 ns | worst slack +0.156 ns | N6 and N8 sign-off |
-| Hold, both modes, every corner | 0.05 ns uncertainty | worst slack +0.140 ns | N6 and N8 sign-off |
-| Placed setup at ss | within about 5% of the period | +0.70 ns (no RTL change needed) | N2 |
-| Throughput | 80 M pairs/s | 80.00 M pairs/s | N6, bench `workload` |
-| Rated load with random stalls | bit exact at 76.8 M pairs/s | bit exact | N6, bench `rate` |
-| Size | about 36,500 cells planned, corrected to about 38,000 | 33,524 synthesized, 37,951 placed (1,558 spare and tie cells), 38,638 routed | N5 |
-| Utilisation | 48%, about 1.5:1 | 47.77% placed, 47.93% routed | N6, `check-floorplan` |
-| Die area | 6.157 to 6.260 mm2 (not yet a limit) | 6.209 mm2 | N6 and N8 sign-off |
-| Spares | every flip-flop within 230 um of each kind | 82 clusters, farthest 176.9 um | N5, `check-spares` |
-| Decap fill | decaps wherever one fits | on about 99% of the free sites | N5, `check-spares` |
-| Pre-route layer R and C | within 5% of the routed extraction | fitted to N4, worst 2.3% on N6 | N6, `check-rc` |
-| Clock skew | 3% of the period | 0.297 ns beam, 0.094 ns fabric at ss | N6, `check-clocks` |
-| Scan | full scan, 8 chains, domains apart | 8 chains shift 256 bits each, 0 wrong | N6, `check-scan` |
-| Control outputs after reset | never unknown | none unknown, RTL and netlists | N6, `check-xprop` |
-| Stage setup margins | 95% of endpoints within margin | synthesis 94.1% (pending), placement 95.3%, clock tree 96.6% | N6, `margins` |
-| Power | | 102.1 mW on the workload, estimate | N6 layout, sign-off `--only power` |
-| Coverage | sign-off's bars | 99.8% of lines, 99.1% of branches | N6 sign-off |
-| Mutants caught | 85% of all, 70% of control | 96.7% (29 of 30), 90% (18 of 20); the survivors are those of `dbf`, judged equivalent | N5 sign-off |
-| DRC, LVS, antennas | clean | clean | N6 sign-off |
+| Setup, both clocks, both modes, every corner | 12.5 ns and 20 ns | worst slack +0.436 ns (layout tool +0.437 ns) | R1 and R2 sign-off |
+| Hold, both modes, every corner | 0.05 ns uncertainty | worst slack +0.136 ns | R1 and R2 sign-off |
+| Placed setup at ss | within about 5% of the period | +0.614 ns with the fitted layer RC (N2's +0.70 ns had no layer RC) | C4, `reports/3_place_timing.rpt` |
+| Throughput | 80 M pairs/s | 80.00 M pairs/s | R1, bench `workload` |
+| Rated load with random stalls | bit exact at 76.8 M pairs/s | bit exact | R1, bench `rate` |
+| Size | about 38,000 placed cells | 33,352 synthesized, 37,677 placed (1,577 spare and tie cells), 38,312 routed | C4 |
+| Utilisation | 48%, about 1.5:1 | 47.75% placed, 47.94% routed | C4, `check-floorplan`, `check-clocks` |
+| Die area (goal) | 6.157 to 6.260 mm2 | 6.209 mm2 | R1 and R2 sign-off |
+| Spares | every flip-flop within 230 um of each kind | 83 clusters (count derived by the stage), farthest 183.0 um | C4, `check-spares` |
+| Decap fill | decaps wherever one fits | 228,840 decaps, placed by the timing ECO | C4, `check-spares` |
+| Pre-route layer R and C | within 5% of the routed extraction | fitted to N4, worst 1.3% on C4 | C4, `check-rc` |
+| Clock skew | 3% of the period | 0.202 ns beam, 0.074 ns fabric at ss; beam insertion 3.033 ns | C4, `check-clocks` |
+| Scan | full scan, 8 chains, domains apart | 8 chains shift 256 bits each; chain ends at most 1,262 um from their ports | C4, `check-scan` |
+| Control outputs after reset | never unknown | none unknown, RTL and netlists | C4, `check-xprop` |
+| Stage setup margins | 95% of endpoints within margin | synthesis 97.0% (1.85 ns), placement 95.7% (0.65 ns), clock tree 99.2% (0.40 ns) | C4 and R1, `margins` |
+| Hand-off timing models | within 20 ps of flat timing | within 10.0 ps at ss, 3.7 ps at tt, 1.8 ps at ff | C4, `handoff` |
+| Hand-off read-back | within 50 ps of the layout tool | register slacks within 1 ps, output arrivals within 2 ps | C4, `handoff` |
+| Static IR drop | 3% per rail (54 mV) | 0.89 mV (0.05%), estimate | R1 sign-off |
+| Power | | 102.5 mW on the workload, estimate | R1 sign-off |
+| Coverage | sign-off's bars | 99.8% of lines, 99.1% of branches | R1 sign-off |
+| Mutants caught | 85% of all, 70% of control | 96.7% (29 of 30), 90% (18 of 20); the survivors are those of `dbf`, judged equivalent | R1 sign-off |
+| DRC, LVS, antennas | clean | clean | R1 and R2 sign-off |
 
 ## Tools
 
