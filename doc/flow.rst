@@ -715,7 +715,7 @@ Target                 Script                            Saves in ``$(BUILD)``  
 ``make final``         ``flow/final.tcl``                ``6_final.odb``, ``.def``, ``.v``, ``.gds``,                    the layout tool,
                                                          ``reports/6_final_timing.rpt``                                  KLayout for the GDS
 ``make picture``       ``flow/picture.tcl``              ``reports/3_place.png`` (``picture-final``: ``6_final.png``)    OpenROAD
-``picture-congestion`` ``flow/picture_congestion.tcl``   ``reports/5_route_congestion.png`` and ``.csv``                 OpenROAD
+(congestion)           ``flow/picture_congestion.tcl``   ``reports/5_route_congestion.png`` (``picture-congestion``)     OpenROAD
 =====================  ================================  ==============================================================  ====================
 
 The extraction runs in the open tool that sign-off extracts with, from the
