@@ -5,6 +5,10 @@ THREADS ?= 4
 DESIGN_JSON ?= $(BLOCK_DIR)/design.json
 export BUILD THREADS BLOCK_DIR
 
+# Files of another block that this block's settings and scripts source, listed
+# in BLOCK_SOURCES by its make settings, count among its settings.
+BLOCK_SOURCES ?=
+
 # Read the block's settings
 # A setting that the block lacks stops make.
 setting = $(or $(shell BLOCK_DIR=$(BLOCK_DIR) BUILD=$(BUILD) tclsh flow/setting.tcl $(1)),$(error $(BLOCK_DIR) gives no $(1)))
@@ -13,7 +17,7 @@ DESIGN := $(call setting,design)
 STAMPS := $(BUILD)/stamps
 RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 CONSTRAINTS := $(call setting,sdc_files)
-SETTINGS := flow/setup.tcl flow/kits/$(call setting,kit).tcl $(BLOCK_DIR)/settings.tcl
+SETTINGS := flow/setup.tcl flow/kits/$(call setting,kit).tcl $(BLOCK_DIR)/settings.tcl $(BLOCK_SOURCES)
 TECH_OUTPUTS := $(addprefix $(BUILD)/tech/,dont_use.txt clock_cells.txt macro_pins.txt layer_rc.tcl layer_rc_kit.tcl cut_resistance.tcl) \
   $(call setting,tech_libraries macro_lefs)
 
@@ -55,7 +59,7 @@ $(TECH_OUTPUTS) &: $(STAMPS)/tech.md5
 	tclsh flow/tech.tcl
 
 $(STAMPS)/tech.md5: FORCE
-	$(call content_stamp,flow/tech.tcl $(SETTINGS) $(wildcard $(BLOCK_DIR)/layer_rc_fitted.tcl),$(PDK_ROOT))
+	$(call content_stamp,flow/tech.tcl $(SETTINGS) $(wildcard $(call setting,layer_rc_fitted_file)),$(PDK_ROOT))
 
 # Synthesis
 synth: $(BUILD)/1_synth.v
@@ -77,6 +81,7 @@ $(STAMPS)/equivalence.md5: FORCE | $(EQUIV_NETLIST) $(BUILD)/1_synth.v
 # block's make settings can leave groups out of FUNCTION_GROUPS, such as
 # coverage before its RTL freeze.
 SIGNOFF ?= signoff
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 FUNCTION_GROUPS ?= lock,design,bench,coverage,mutants
 CI_STEPS = signoff-function place equivalence signoff-early check-floorplan check-floorplan-bad \
   $(if $(SHARED_UNITS),in-step in-step-bad) $(ECO_CI_STEPS_ALL)
@@ -84,10 +89,10 @@ CI_STEPS = signoff-function place equivalence signoff-early check-floorplan chec
 .PHONY: signoff-function signoff-early
 
 signoff-function:
-	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --only $(FUNCTION_GROUPS) --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only $(FUNCTION_GROUPS) --out $(BUILD)/signoff/function
 
 signoff-early: $(BUILD)/3_place.def
-	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --early $(BUILD)/3_place.def --out $(BUILD)/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(BUILD)/3_place.def --out $(BUILD)/signoff/early
 
 # Sign-off of the layout
 # The layout is made first. Sign-off's whole run and the own checks, each with
@@ -119,7 +124,7 @@ show-%:
 SIGNOFF_FLAGS ?=
 
 signoff-full:
-	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 
 # The steps are listed by a make of their own, which starts once every
 # release's layout and sources exist. Without BLOCK, flow/blocks.mk gives

@@ -237,3 +237,13 @@ check-spares-bad: $(BUILD)/6_final.def
 	@grep -q "^spares: FAIL .*over the bound" $(BUILD)/logs/check_spares_bad.log \
 	  || { echo "check: the check failed, but not on the distance bound"; exit 1; }
 	@echo "check: the layout without the spares of $(BAD_SPARE_REGION) was caught"
+
+# Tabulate the worst setup slack by group of registers
+# The block's setting slack_groups names the groups, as a table of the
+# specification does.
+.PHONY: groups
+
+groups: $(BUILD)/reports/3_place_groups.txt $(BUILD)/reports/6_final_setup_groups.txt
+
+$(BUILD)/reports/%_groups.txt: $(BUILD)/reports/%_endpoints.txt flow/group_slack.tcl $(SETTINGS)
+	BUILD=$(BUILD) tclsh flow/group_slack.tcl $< $@

@@ -50,7 +50,7 @@ set clock_cells_file $tech_dir/clock_cells.txt
 set macro_pins_file $tech_dir/macro_pins.txt
 set layer_rc_file $tech_dir/layer_rc.tcl
 set layer_rc_kit_file $tech_dir/layer_rc_kit.tcl
-set layer_rc_fitted_file $block_dir/layer_rc_fitted.tcl
+if {![info exists layer_rc_fitted_file]} { set layer_rc_fitted_file $block_dir/layer_rc_fitted.tcl }
 set cut_resistance_file $tech_dir/cut_resistance.tcl
 set rc_rules $corner_rc($slow_corner)
 
