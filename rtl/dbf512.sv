@@ -1,6 +1,8 @@
 // Hooghly-DBF beamformer back end, 512 beams
 module dbf512 #(
-  parameter int CORDIC_STEPS = 12
+  parameter int CORDIC_STEPS = 12,
+  // The speed grade's choices come from the grade's package
+  parameter bit READY_FROM_STATE = dbf512_grade::READY_FROM_STATE
 ) (
   input  logic        in_valid,
   output logic        in_ready,
@@ -303,7 +305,8 @@ module dbf512 #(
 
   // input side
   dbf_input #(
-    .BEAM_BITS (BEAM_BITS)
+    .BEAM_BITS        (BEAM_BITS),
+    .READY_FROM_STATE (READY_FROM_STATE)
   ) u_input (
     .clk             (beam_clk),
     .rst_n           (beam_reset_n),

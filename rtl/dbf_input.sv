@@ -1,9 +1,14 @@
 // Beam input and segment framing
 module dbf_input #(
-  parameter int BEAM_BITS = 8
+  parameter int BEAM_BITS = 8,
+  // in_ready from registered state alone, not from in_valid (the speed grade)
+  parameter bit READY_FROM_STATE = 1'b0
 ) (
   input  logic        clk,
+  // assertions also sample the reset
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   input  logic        in_valid,
   output logic        in_ready,
@@ -47,6 +52,9 @@ module dbf_input #(
   logic [9:0]  held_next;
   logic [9:0]  discard_amount;
   logic [9:0]  free_amount;
+  logic [9:0]  held_base;
+  logic [9:0]  held_taken;
+  logic [9:0]  held_offered;
 
   assign accept = in_valid & in_ready;
 
@@ -122,14 +130,30 @@ module dbf_input #(
   assign free_amount = read_free ? 10'd2 : 10'd0;
   assign held_next = held_count + {9'd0, accept} - free_amount - discard_amount;
 
+  // With READY_FROM_STATE the count leaves this cycle's pair to the last
+  // multiplexer, and in_ready counts the pair offered as taken whenever it is
+  // high, so that in_valid reaches no adder and not in_ready at all.
+  assign held_base = held_count - free_amount - discard_amount;
+  assign held_taken = held_base + 10'd1;
+  assign held_offered = held_base + {9'd0, in_ready};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_count <= 10'd0;
       in_ready <= 1'b0;
+    end else if (READY_FROM_STATE) begin
+      held_count <= accept ? held_taken : held_base;
+      in_ready <= sweep_done_next & config_valid & (held_offered < 10'd512);
     end else begin
       held_count <= held_next;
       in_ready <= sweep_done_next & config_valid & (held_next < 10'd512);
     end
   end
+
+  // Count check
+  // The segment buffer and the input register hold 512 pairs at most.
+  held_in_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    held_count <= 10'd512)
+    else $error("more than 512 pairs held");
 
 endmodule

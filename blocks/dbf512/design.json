@@ -1,6 +1,7 @@
 {
   "top": "dbf512",
   "files": [
+    "rtl/dbf512_grade.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
