@@ -1,0 +1,20 @@
+# Make settings of dbf512-90
+
+BUILD ?= build/dbf512-90
+DESIGN_JSON ?= blocks/dbf512-90/design.json
+
+# The speed grade keeps the top module of dbf512 and has a sign-off
+# configuration of its own.
+SIGNOFF_CONFIG := signoff/dbf512-90.toml
+
+# The settings, floorplan, grid and pins of dbf512 that the grade sources
+BLOCK_SOURCES := $(addprefix blocks/dbf512/,settings.tcl floorplan.tcl pins.tcl pdn.tcl)
+
+# Releases in order
+# The grade has none yet.
+RELEASES :=
+
+# Sign-off
+# The layouts are built on 8 threads.
+FUNCTION_GROUPS ?= lock,design,bench,mutants
+SIGNOFF_THREADS := 8
