@@ -52,9 +52,6 @@ module dbf_input #(
   logic [9:0]  held_next;
   logic [9:0]  discard_amount;
   logic [9:0]  free_amount;
-  logic [9:0]  held_base;
-  logic [9:0]  held_taken;
-  logic [9:0]  held_offered;
 
   assign accept = in_valid & in_ready;
 
@@ -130,23 +127,35 @@ module dbf_input #(
   assign free_amount = read_free ? 10'd2 : 10'd0;
   assign held_next = held_count + {9'd0, accept} - free_amount - discard_amount;
 
-  // With READY_FROM_STATE the count leaves this cycle's pair to the last
-  // multiplexer, and in_ready counts the pair offered as taken whenever it is
-  // high, so that in_valid reaches no adder and not in_ready at all.
-  assign held_base = held_count - free_amount - discard_amount;
-  assign held_taken = held_base + 10'd1;
-  assign held_offered = held_base + {9'd0, in_ready};
+  // Ready
+  // Release 1.0 registers in_ready from the count after this cycle's pair,
+  // so in_valid runs through the count's adder into it. With
+  // READY_FROM_STATE the same value is formed after the registers, from the
+  // held count and a registered enable, so that in_ready depends on
+  // registered state alone and is 1 in the same cycles.
+  if (READY_FROM_STATE) begin : g_ready_from_state
+    logic ready_enable;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_count <= 10'd0;
-      in_ready <= 1'b0;
-    end else if (READY_FROM_STATE) begin
-      held_count <= accept ? held_taken : held_base;
-      in_ready <= sweep_done_next & config_valid & (held_offered < 10'd512);
-    end else begin
-      held_count <= held_next;
-      in_ready <= sweep_done_next & config_valid & (held_next < 10'd512);
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_count <= 10'd0;
+        ready_enable <= 1'b0;
+      end else begin
+        held_count <= held_next;
+        ready_enable <= sweep_done_next & config_valid;
+      end
+    end
+
+    assign in_ready = ready_enable & (held_count < 10'd512);
+  end else begin : g_ready_registered
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_count <= 10'd0;
+        in_ready <= 1'b0;
+      end else begin
+        held_count <= held_next;
+        in_ready <= sweep_done_next & config_valid & (held_next < 10'd512);
+      end
     end
   end
 
