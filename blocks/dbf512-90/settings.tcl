@@ -20,7 +20,10 @@ set layer_rc_fitted_file blocks/dbf512/layer_rc_fitted.tcl
 set sdc_func constraints/dbf512-90_func.sdc
 
 # Setup margins by stage
-set synth_setup_margin 1.85
+# Derived from the grade's own runs (specification, part Speed grade
+# dbf512-90, section Stage margins of dbf512-90). At dbf512's 1.85 ns the
+# 95th percentile of synthesis's loss was 1.901 ns on the first full layout.
+set synth_setup_margin 2.0
 set place_setup_margin 0.65
 set cts_setup_margin 0.40
 
