@@ -247,3 +247,10 @@ groups: $(BUILD)/reports/3_place_groups.txt $(BUILD)/reports/6_final_setup_group
 
 $(BUILD)/reports/%_groups.txt: $(BUILD)/reports/%_endpoints.txt flow/group_slack.tcl $(SETTINGS)
 	BUILD=$(BUILD) tclsh flow/group_slack.tcl $< $@
+
+# Report the worst placed path to each endpoint pin or output port of PATHS_TO
+# Patterns take *, as in PATHS_TO='u_input.in_ready*/D'.
+.PHONY: paths
+
+paths: $(BUILD)/3_place.odb
+	$(call run_layout,PATHS_TO='$(PATHS_TO)' $(PNR) -exit flow/report_paths.tcl,report_paths)
