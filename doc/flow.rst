@@ -528,7 +528,7 @@ The root ``Makefile`` lists the blocks and includes the library:
     # Blocks
     # Make works on the first block unless BLOCK names another, and make signoff
     # and make ci without BLOCK cover them all.
-    BLOCKS := dbf dbf512
+    BLOCKS := dbf dbf512 dbf512-90
 
     include flow/blocks.mk
     include flow/flow.mk
@@ -560,6 +560,10 @@ Variable                    Meaning                                      ``dbf``
 ``METAL_SHORTAGE_PATCH``,   RTL change and spare kind of the metal       ``tests/cases/``
 ``METAL_SHORTAGE_KIND``     ECO's negative case                          ``spare_shortage.patch``,
                                                                          ``xor2``
+``SIGNOFF_CONFIG``          Sign-off configuration, by default           the default                     the default
+                            ``signoff/DESIGN.toml``
+``BLOCK_SOURCES``           Files of another block that this block's     none                            none
+                            settings and scripts source
 ==========================  ===========================================  ==============================  ==============================
 
 ``flow/flow.mk`` exports ``BLOCK_DIR``, ``BUILD`` and ``THREADS`` to the
@@ -624,7 +628,8 @@ sources ``$BLOCK_DIR/settings.tcl`` and then ``flow/kits/$kit.tcl``, sets the
 optional settings that the block leaves out, and derives the rest: the
 Liberty files of each corner with the SRAM copies last, the SRAM LEF copies
 and GDS, the paths of the technology set-up's files and of
-``layer_rc_fitted.tcl`` in the block folder, and the lists that make needs.
+``layer_rc_fitted.tcl`` in the block folder unless the setting
+``layer_rc_fitted_file`` names another, and the lists that make needs.
 It also defines the procedures ``layer_range`` and
 ``repair_design_with_test_inputs``.
 
@@ -636,11 +641,13 @@ the block, the kit nor the set-up defines stops make with ``blocks/NAME gives
 no SETTING``.
 
 The stamp of each stage includes ``$(SETTINGS)``, which holds ``flow/setup.tcl``,
-the kit file and the block's ``settings.tcl``. A change to any setting
-therefore reruns all stages from the technology set-up, even where only a
-check reads it. The layout stamps also hold the stage's scripts, the block's
-or the library's, and the technology stamp holds ``layer_rc_fitted.tcl``.
-The stamps of one block never hold another block's files.
+the kit file, the block's ``settings.tcl`` and the files of ``BLOCK_SOURCES``.
+A change to any setting therefore reruns all stages from the technology
+set-up, even where only a check reads it. The layout stamps also hold the
+stage's scripts, the block's or the library's, and the technology stamp holds
+the layer RC file in use. A block's stamps hold another block's files only
+where its ``BLOCK_SOURCES`` names them, as a speed grade's do (section A speed
+grade of a block).
 
 Starting a new block
 --------------------
@@ -685,6 +692,42 @@ started from ``dbf`` in these steps:
 
 Then run ``make BLOCK=NAME signoff``, which builds the layout and runs
 sign-off's whole run and the own checks.
+
+A speed grade of a block
+------------------------
+
+A speed grade is a block of its own that keeps another block's top module,
+floorplan and most settings and closes at another clock, as ``dbf512-90``
+does for ``dbf512``. Its folder holds only what differs:
+
+- ``block.mk`` sets ``SIGNOFF_CONFIG`` to the grade's configuration, since
+  ``DESIGN``, the top module, is the other block's, and lists in
+  ``BLOCK_SOURCES`` the other block's files that the grade sources, so that
+  its stamps follow them.
+- ``settings.tcl`` sources the other block's settings and then sets what
+  differs: the functional constraint file, the stage margins, the tree
+  builder's skew bound, and the files that the other block's settings name
+  through ``$block_dir``, which now points at the grade's folder. A grade on
+  the same outline may take the other block's layer RC through the setting
+  ``layer_rc_fitted_file``.
+- ``floorplan.tcl``, ``pins.tcl`` and ``pdn.tcl`` source the other block's,
+  or replace them where the grade has its own outline or pins.
+- ``design.json`` names the grade's clock period and the grade's file of the
+  RTL's choices. ``dbf512`` takes them from the package ``dbf512_grade``, of
+  which each grade's design file lists one file, so the released block keeps
+  its sources and its netlist byte for byte.
+- The constraint file of the functional mode carries the grade's clock and
+  any budget that follows from it, and the shift mode's file is shared.
+
+``make groups`` tabulates the worst setup slack of the placed and the final
+stage by the groups of registers that the setting ``slack_groups`` names,
+each a name, a role (``loop`` for a tracking-loop stage) and patterns on the
+register names, into ``reports/3_place_groups.txt`` and
+``reports/6_final_setup_groups.txt``. ``make paths PATHS_TO='PIN ...'`` writes
+the worst placed path to each named endpoint pin or output port, in full
+with its clock paths, into ``reports/3_place_paths.txt``; with ``PATHS_DEF``
+the script reads a kept placed DEF, which gives the path before a change from
+an earlier run's layout.
 
 Stages
 ------
