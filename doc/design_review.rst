@@ -259,3 +259,158 @@ are those of the bench of ``dbf512``.
      - Figure corrected. The conclusion stands, since the row does not fit a
        core of about 3,015 um.
      - none needed
+
+Review of the power recovery plan of dbf512
+-------------------------------------------
+
+The plan to recover power in ``dbf512`` with clock gates on the beam-state
+macros is held and has not been built (specification, part Power recovery
+of dbf512). Its review added the findings DR-18 to
+DR-22. They belong to the held plan: the tests and runs in the last column are
+the ones that the plan must pass when it is built, and none of them has run
+yet. The review found sound the power table, the macros' clock energy of 2.21
+and 1.53 mW at 80 MHz, the two accesses of each state bank in 512 cycles, the
+gating check at ss (worst state-macro chip-select slack 4.29 ns), hold at ff
+(0.31 ns), the half-cycle reads, skew, the gates' own power and the static
+drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-18
+     - serious (held plan)
+     - A latch-based gate closes with its output low. The macro registers its
+       chip select at each rising edge and enables a word line from the low
+       clock phase and the registered select, so if the clock stops right
+       after an access, the last row stays selected with precharge off: about
+       510 cycles at the rated load, and without end while the input idles.
+     - Each gate's enable is the chip select or the chip select of the cycle
+       before, so the macro takes one more edge with the select low before
+       its clock stops.
+     - held plan, not run: an RTL assertion that every gated macro takes a
+       rising edge with its chip select low after each access; the bench at
+       the rated load and with the input idle
+   * - DR-19
+     - serious (held plan)
+     - The typical views charge 13.81 pJ for each ``clk0`` edge whatever
+       ``csb0`` and ``web0`` hold. In the kit's netlist a deselected macro
+       switches only its clock buffers and 47 input registers, about 0.2 mW,
+       so gating six macros takes about 12.5 mW off the estimate and about
+       1 mW off the silicon.
+     - The saving is given as an estimate on the views' flat clock energy,
+       with the netlist's figure beside it.
+     - held plan, not run: the run record gives both figures, and no target
+       rests on the views alone
+   * - DR-20
+     - moderate (held plan)
+     - Reset, the 512-cycle clear sweep and start-up keep every bank selected
+       for about 562 of the workload's 9,600 cycles, so the six macros keep
+       0.78 mW. The saving is 12.5 mW and the total about 90.0 mW, not 13.3
+       and 89 mW.
+     - Budget corrected. The segment buffer is judged at the rated load,
+       where it never idles.
+     - held plan, not run: the workload's power report by group
+   * - DR-21
+     - moderate (held plan)
+     - The configuration and status holds already sit behind instantiated
+       gates, and the estimator's accumulators load on every pair, so the
+       plan's further saving from inferred gates named no register that could
+       give it, and a gate behind a gate adds insertion.
+     - Inferred gates are budgeted only once the candidate registers are
+       listed with their bit counts and enable rates, none behind an existing
+       gate.
+     - held plan, not run: synthesis's gate report, and the tree's insertion
+       before and after
+   * - DR-22
+     - moderate (held plan)
+     - Gates written into the top module would change the sources of release
+       1.0, and its final DEF would lose its checksum.
+     - The change goes in as a patch on a copy, as the releases of ``dbf``
+       do.
+     - held plan, not run: the rebuild of release 1.0 in ``make signoff``
+       keeps its checksum
+
+Review of the speed grade dbf512-90
+-----------------------------------
+
+The plan of the speed grade was first drawn for 100 MHz. Its review, made
+from the requirements, the plan and the routed reports of release 1.0 of
+``dbf512`` by reading and hand calculation alone, added the findings DR-23 to
+DR-27, and the grade was set at 90 MHz. It found sound the periods and
+uncertainties, the ports' inside windows, the scan ports' functional budget
+leaving nothing at 10 ns, the throughput and per-beam rates, the loop latency
+against the model's loop delay, the slack rows of the residual, input,
+rotator, detector and detection groups, the count of failing endpoints, the
+cells against the ceiling, power and static drop, the crossings' capture
+bounds, the half-cycle reads, the SRAMs' minimum period, reset recovery and
+hold. The tests named below are those of the bench of ``dbf512``, run at the
+grade's period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-23
+     - serious
+     - At 10 ns nearly every stage of the tracking loop misses on release
+       1.0's layout: the residual products by 1.76 ns, the rotator by up to
+       1.38 ns, each residual CORDIC stage by 0.50 to 1.03 ns, about 13.7 ns
+       over the loop against 2.2 ns to spare. The wide operators are already
+       fast structures, the residual products already take radix-4 digits,
+       and the model's loop delay allows no added stage.
+     - The grade runs at 90 MHz, where the loop misses by 0.68 ns at most and
+       the correction, increment and phase stages keep 0.35 to 0.72 ns. The
+       loop is synthesized and placed at the grade's period first, and if a
+       stage still misses after rebalancing, the fastest clock that closes is
+       recorded.
+     - the grade's first synthesis and placement at 11.11 ns, each loop
+       stage's slack in its run record (runs G1 and G2); ``loop`` at
+       11.11 ns against the model
+   * - DR-24
+     - serious
+     - ``cb_segment[5]`` keeps +2.332 ns at 12.5 ns but -0.093 ns at 10 ns
+       through the two-slot output multiplexer; the plan had quoted
+       ``cb_data`` alone.
+     - The table names ``cb_segment``, which keeps +0.984 ns at 11.11 ns.
+     - sign-off's port timing in the ``func`` mode at ss on the grade's
+       routed layout (run G3)
+   * - DR-25
+     - serious
+     - The project's clock check bounds insertion at 30% of the period, 3.00
+       ns at 10 ns, and release 1.0's beam tree reaches 3.033 ns.
+     - At 11.11 ns the bound is 3.33 ns, stated in the budget table, and the
+       grade's tree is held to it.
+     - the project's clock check on the grade's routed layout (run G3)
+   * - DR-26
+     - serious
+     - The utilisation window of 47.6% to 48.4% leaves about 6% of the cell
+       area, and the plan's 10% growth would have put a drop-in at about
+       48.6% routed.
+     - Growth estimated at 2% to 5% at 90 MHz. The outline is decided from the
+       first synthesis at the grade's period, before the first full pass, and
+       the drop-in holds only below about 5% growth.
+     - the floorplan and clock checks' utilisation on the grade's layouts
+       (runs G2 and G3)
+   * - DR-27
+     - serious
+     - The state compare (``u_state.difference``, -0.43 ns at 10 ns) and the
+       estimator's accumulator (-0.64 ns) are one-cycle paths on which each
+       segment start waits. A stage there would delay every segment start by
+       a cycle, 256 pairs in 257 cycles, which the bench's own checks do not
+       see.
+     - Both are listed; they meet at 11.11 ns (+0.644 and +0.441 ns) and gain
+       no stage. The limits' throughput goal of 90.0 M pairs/s catches a loss
+       of one pair in 257.
+     - ``workload``: the throughput figure against the goal (90.01 M pairs/s
+       at 11.11 ns)

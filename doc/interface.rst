@@ -599,3 +599,20 @@ case is as there.
    * - fabric reset, then a COMMIT
      - a data phase in cycles 2 to 4 after release sets STATUS bit 2, one in
        cycle 5 or later does not
+
+Speed grade dbf512-90
+---------------------
+
+``dbf512-90`` is ``dbf512`` at a beam clock of 90 MHz. Its ports, the budgets
+of section Port budgets, its register map, identifier (0xD5120001), cycles
+and outline are those of ``dbf512``; only the clock and the rates differ. The
+Hooghly-DBF specification, part Speed grade dbf512-90, gives its timing,
+with the functional-mode budget of the beam scan chains' ports, which serve
+only the tester.
+
+- The beam clock runs at up to 90 MHz, a period of 11.11 ns, where ``dbf512``
+  takes 12.5 ns. The fabric clock and the scan shift clocks are unchanged.
+- The block takes one pair per cycle, 90 M pairs/s, up to 87.9 kS/s for each
+  of the 1,024 beams. The rated load is 86.4 M pairs/s, 84.4 kS/s a beam.
+- The port budgets of section Port budgets hold in nanoseconds at the faster
+  clock.

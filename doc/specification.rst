@@ -1722,3 +1722,398 @@ between about 47.6% and 48.4% for the frozen design's area at 1.5:1. The
 routed layouts on the frozen outline gave 47.96% (run N4) and 47.93% (runs N5
 and N6), and the layout settings hold the routed utilisation to that window.
 The die-area goal can join the limits of ``dbf512`` with these figures.
+
+Power recovery of dbf512
+------------------------
+
+A plan to take power out of ``dbf512`` with clock gates is held: it is not
+scheduled and nothing of it is built. It stands here, corrected by its review
+(design review, section Review of the power recovery plan of dbf512, findings
+DR-18 to DR-22), for a later release.
+
+On the workload at tt, release 1.0 of ``dbf512`` takes 102.46 mW in sign-off's
+run R1: 40.00 mW of fixed macro power (4 mW for each of ten SRAMs), 19.58 mW
+from the macros' views, 20.63 mW in registers, 12.09 mW in combinational
+logic and 10.17 mW in the clock network. The typical views charge each
+``clk0`` edge the same energy whatever ``csb0`` and ``web0`` hold, 13.81 pJ for
+a 2 kbyte macro and 9.59 pJ for a 1 kbyte one, so the six beam-state macros,
+selected about twice in 512 cycles, are charged 13.3 mW.
+
+- A clock gate on each beam-state macro would be enabled by the bank's chip
+  select or by the chip select of the cycle before, so that the macro takes
+  one edge with its select low before its clock stops (DR-18). On the views
+  this saves 12.5 mW on the workload, to about 90.0 mW in all, since reset,
+  the clear sweep and start-up keep every bank selected for about 562 of the
+  workload's 9,600 cycles (DR-20). The saving rests on the views' flat clock
+  energy. In the kit's netlist a deselected macro switches only its clock
+  buffers and 47 input registers, about 0.2 mW, so the silicon would save
+  about 1 mW; the run record of the change is to give both figures (DR-19).
+- Clock gates inferred on registers loaded once a segment are budgeted only
+  once the candidates are listed with their bit counts and enable rates, none
+  of them behind an existing gate (DR-21).
+
+The change would go in as a patch on a copy of the sources, as the releases
+of ``dbf`` do, so that release 1.0 still rebuilds to its checksum (DR-22).
+Every figure of this plan is an estimate on typical-only views.
+
+Speed grade dbf512-90
+---------------------
+
+``dbf512-90`` is ``dbf512`` closed at 90 MHz. Its function, ports, register map
+and identifier (0xD5120001) are those of release 1.0 of ``dbf512``, bit exact
+on the same model and testbench, and the tracking loop's latency stays 14
+cycles (section Loop latency). The grade is a level of its own, with the
+block folder ``blocks/dbf512-90``, the sign-off configuration
+``signoff/dbf512-90.toml`` and its limits, and the build folder
+``build/dbf512-90``. Everything in part Derivative dbf512 holds for the grade
+unless a section below changes it. Release 1.0 of ``dbf512`` and the four
+releases of ``dbf`` rebuild to their final DEF checksums, so every change that
+the grade needs is a parameter or a file of the grade (section RTL for 90
+MHz).
+
+Rates
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate
+     - ``dbf512``
+     - ``dbf512-90``
+   * - Beam clock
+     - 80 MHz, 12.5 ns
+     - 90 MHz, 11.11 ns
+   * - One pair a cycle
+     - 80 M pairs/s, 78.1 kS/s a beam
+     - 90 M pairs/s, 87.9 kS/s a beam
+   * - Rated load, 24 pairs in 25 cycles
+     - 76.8 M pairs/s, 75.0 kS/s a beam
+     - 86.4 M pairs/s, 84.4 kS/s a beam
+
+A beam's rate is the pair rate over the 1,024 beams of both swaths. The period
+is 11.11 ns rather than 11.111 ns because the testbench builds its clock from
+half periods in whole picoseconds: at 11.111 ns it would run at 11.112 ns and
+its workload run would fail its own one-pair-a-cycle check. 11.11 ns is
+90.009 MHz.
+
+Clocks and budgets of dbf512-90
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``dbf512``
+     - ``dbf512-90``
+   * - Beam clock, ``func``
+     - 12.5 ns, setup uncertainty 0.375 ns
+     - 11.11 ns, 0.333 ns
+   * - Fabric clock, ``func``
+     - 20 ns, 0.6 ns
+     - unchanged
+   * - Both clocks, ``shift``
+     - 50 ns, 1.5 ns
+     - unchanged
+   * - Hold uncertainty
+     - 0.05 ns
+     - unchanged
+   * - Skew limit, 3% of the period
+     - 0.375 ns
+     - 0.333 ns
+   * - Insertion bound, 30% of the period
+     - 3.75 ns
+     - 3.33 ns
+   * - ``in_*`` budget, and what it leaves inside
+     - 4.5 ns, 7.6 ns
+     - 4.5 ns, 6.3 ns
+   * - ``cb_*``
+     - 6.0 ns, 6.1 ns
+     - 6.0 ns, 4.8 ns
+   * - ``det_*``
+     - 5.5 ns, 6.6 ns
+     - 5.5 ns, 5.3 ns
+   * - ``ahb_*``, fabric clock
+     - 9 ns in, 8 ns out
+     - unchanged
+   * - ``scan_in``, ``scan_out`` of the beam chains, ``func``
+     - 10 ns, 2.1 ns
+     - 2.2 ns, 8.6 ns
+   * - ``scan_in[7]``, ``scan_out[7]`` (fabric chain), ``func``
+     - 10 ns
+     - unchanged
+   * - Every scan port, ``shift``
+     - 10 ns
+     - unchanged
+
+The port budgets of the requirements stay in nanoseconds, since the
+neighbours' delays do not shrink with this block's clock, and each leaves less
+inside the block. The requirements give the scan ports no budget. ``dbf512``
+gives them the shift mode's 10 ns in both modes, which at 11.11 ns would leave
+0.78 ns inside, against the 1.69 ns that the worst scan input of release 1.0
+takes through its hold buffer. The scan ports serve only the tester, which in
+the shift mode takes a fifth of the period on each side (section Timing of
+dbf512). In the functional mode a scan port matters only where the tester
+drives it at the functional clock, so the grade gives the beam chains' ports
+the same fifth of the functional period, 2.2 ns, and 8.6 ns inside. The
+fabric chain's clock is unchanged, and its ports keep 10 ns. The shift mode
+keeps 10 ns on every scan port.
+
+Tracking loop at 11.11 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model's loop delay fixes the loop latency at 14 cycles (section Loop
+latency), so no stage may be added inside the loop, and each stage must close
+within one period. At ss a stage has 11.11 ns less 0.333 ns of uncertainty
+and 0.6 to 0.7 ns of the scan flip-flop's setup, about 10.1 ns for the
+launching register's clock-to-output, its logic and wires, all with the 5%
+derate. On release 1.0's routed layout, with 1.348 ns taken off every slack,
+the residual products would miss by 0.679 ns and the rotator stages by 0.305
+ns (design review, DR-23). That layout was built at 12.5 ns, and its repair
+stopped once 12.5 ns was met.
+
+Synthesized and placed at the grade's own period (run G1, release 1.0's RTL),
+every loop stage meets with more than 1.4 ns in hand. The loop was therefore
+not rebalanced: its RTL, its stages and their count are those of release 1.0.
+The table gives each loop stage's worst setup slack at ss with the fitted
+layer RC, the scan flip-flops, the clock gates, the 5% derates and the
+uncertainty in; placement is timed on ideal clocks and the routed figure is
+the layout tool's on the extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop step (cycles)
+     - Registers
+     - Placed, G1 (ns)
+     - Placed, G4 (ns)
+     - Routed, G4 (ns)
+   * - Rotation CORDIC (5)
+     - ``u_rotator.rs_a*``, ``a_x``, ``a_y``, ``b_x``, ``b_y``, ``phase``
+     - +1.459
+     - +1.492
+     - +1.026
+   * - Conjugate product and sum (2)
+     - ``u_residual.product_*``, ``vector_y``
+     - +1.661
+     - +1.476
+     - +1.106
+   * - Vectoring CORDIC (6)
+     - ``u_residual.u_cordic.*``
+     - +1.598
+     - +1.519
+     - +1.248
+   * - Correction into the increment (1)
+     - ``u_residual.corr*``, ``u_rotator.increment``, ``retire_increment``,
+       ``retire_phase``
+     - +2.012
+     - +1.553
+     - +1.230
+
+The run record of the first pass of dbf512-90 gives the worst slack of every
+register group on runs G1 to G4, placed and routed.
+
+Had a loop stage missed, the plan was to move logic between loop stages
+without changing their count, towards the correction, increment and phase
+stages, and after three such rebalancings to record the fastest clock at which
+the loop closes. Neither was needed.
+
+RTL for 90 MHz
+~~~~~~~~~~~~~~
+
+One change was made, outside the loop. Every other path closed at 11.11 ns by
+synthesis and layout at the grade's period.
+
+*Input handshake.* In release 1.0, ``in_ready`` is a register whose input is
+formed from the held count after this cycle's pair. ``in_valid`` arrives 4.5
+ns into the cycle and runs through the count's adder and the compare into it:
+on run G1 that path (``in_valid`` to ``u_input.in_ready``) had 4.0 ns of logic
+after the port and +1.575 ns placed, and on release 1.0's layout at 11.11 ns
+it would miss by 0.616 ns (the plan's figure, release 1.0's routed slack
+less 1.348 ns). The grade forms
+the same value after the registers: ``in_ready`` is a registered enable AND
+the held count below 512, so it depends on registered state alone and is 1
+in exactly the cycles in which release 1.0's register is 1. The held count
+still adds the pair taken; its worst path from ``in_valid`` had +1.771 ns
+placed on G1 and +1.921 ns on G4 (``held_count``), and ``in_ready`` became an
+output from two registers through one gate, +3.197 ns placed on G4 against its
+4.5 ns budget. The change is ``READY_FROM_STATE`` in ``dbf_input``, off by
+default. On G1 the old path already met, so the grade does not need the
+change to close at 11.11 ns. It was made because the plan asks for
+``in_ready`` from registered state: the neighbour's 4.5 ns now ends at the
+input register and the held count, and no longer runs into ``in_ready``.
+
+A first form counted the offered pair as taken whenever ``in_ready`` was high
+(run G2). It dropped ``in_ready`` for a cycle at 511 pairs held when no pair was
+offered, which would have changed the interface, and it was replaced before
+the first full pass.
+
+*Not changed.* The detector's products and CORDIC stages closed by synthesis
+at the grade's period (+1.449 and +1.415 ns placed on G1, +1.510 and +1.483
+ns on G4), so no stage was added there. The state compare (``u_state.difference``)
+and the estimator's accumulator are one-cycle paths on which each segment
+start waits; they kept their single stage (+1.288 and +1.350 ns routed on G4), and
+the workload's throughput of 90.01 M pairs/s shows no added cycle (design
+review, DR-27).
+
+*One source.* ``dbf512`` takes the grade's choices from a package,
+``dbf512_grade``, that each grade's design file lists once:
+``rtl/dbf512_grade.sv`` holds release 1.0's choice and
+``blocks/dbf512-90/dbf512_grade.sv`` the grade's. The alternative, a second
+copy of ``dbf512.sv`` and ``dbf_input.sv`` for the grade, would have to be kept
+in step with release 1.0 by hand. With the parameter off, ``dbf`` and
+``dbf512`` synthesize to netlists byte for byte equal to their releases', and
+``dbf512``'s layout rebuilds to its final DEF checksum
+(c5d4b4044193df214a0ff58446cfde8b).
+
+*Checks.* The locked bench passes all 12 runs at 11.11 ns, the loop test among
+them, with a throughput of 90.01 M pairs/s. An assertion in ``dbf_input`` holds
+the count to 512; with the ready compare moved to 514 it fails three runs of
+the bench, which sign-off's planted fault shows. Mutants and the equivalence
+proof of the grade's placed netlist are in the run record.
+
+Size and outline of dbf512-90
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis at 11.11 ns (run G1, release 1.0's RTL, synthesis margin
+1.85 ns) gave 34,466 cells, 3.3% more than ``dbf512``'s 33,352, and 340,067
+um2 of logic, 2.7% more than its 331,024 um2. That is below the growth of about
+5% at which the plan keeps ``dbf512``'s outline, so the grade keeps its
+outline, macro places and pins and is a drop-in for the top.
+
+The RTL at freeze, with the input handshake changed, synthesized to 35,857
+cells at a synthesis margin of 1.85 ns (run G3) and to 35,190 at the grade's
+derived margin of 2.0 ns (run G4), 5.5% more than ``dbf512``, with 344,376 um2
+of logic, 4.0% more. Synthesis at a target it cannot reach moves its count by
+a few percent with small changes of the RTL or the margin (34,125 cells on
+run G2, whose RTL differs by three lines). The utilisation that the outline
+rests on moved far less: 47.90% placed and 48.07% routed on G4, inside the
+window of 47.6% to 48.4%, against 47.75% and 47.94% for ``dbf512`` (run C4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``dbf512`` release 1.0 (run C4)
+     - ``dbf512-90`` (run G4)
+   * - Synthesized cells
+     - 33,352
+     - 35,190 (+5.5%)
+   * - Placed cells, with 1,558 to 1,577 spare and tie cells
+     - 37,677
+     - 39,678 (+5.3%)
+   * - Routed cells
+     - 38,312
+     - 40,549 (+5.8%)
+   * - Utilisation, placed and routed
+     - 47.75%, 47.94%
+     - 47.90%, 48.07%
+   * - Spare clusters
+     - 83
+     - 82
+
+Power of dbf512-90
+~~~~~~~~~~~~~~~~~~
+
+Power scales with the clock, apart from the macros' fixed 40 mW: 40 + 62.5 x
+1.125, about 110 mW on the workload. Sign-off gives 110.57 mW on the workload
+of run G4 at 11.11 ns (an estimate on the macros' typical views and fixed
+share), against 102.46 mW for ``dbf512`` at 12.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - ``dbf512`` (mW, run R1)
+     - ``dbf512-90`` (mW, run G4)
+   * - Clock network
+     - 10.17
+     - 11.02
+   * - Registers
+     - 20.63
+     - 23.01
+   * - Combinational logic
+     - 12.09
+     - 14.53
+   * - Macros, 40 mW of them fixed
+     - 59.58
+     - 62.01
+   * - Total
+     - 102.46
+     - 110.57
+
+The logic's share grows by about the clock ratio and by the larger cells of
+the faster netlist. The static drop is 0.93 mV, 0.05% of 1.8 V, against the
+limit of 3%.
+
+Stage margins of dbf512-90
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage margins follow the rule of section Stage margins, judged on the
+grade's own routed layouts. On run G3, with the margins of ``dbf512``,
+synthesis at 1.85 ns held 94.6% of its endpoints (95th percentile of the loss
+1.901 ns), and placement (96.2%, 0.581 ns) and the clock tree stage (97.1%,
+0.360 ns) held. Synthesis was set to 2.0 ns, one step above the rounded
+1.95 ns, because a new synthesis margin moves the netlist (section Timing of
+dbf512). On run G4 every stage holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin (ns)
+     - 95th percentile of the loss (ns)
+     - Endpoints within the margin
+   * - Synthesis
+     - 2.00
+     - 1.877
+     - 95.8% of 8,923
+   * - Placement
+     - 0.65
+     - 0.647
+     - 95.0% of 14,697
+   * - Clock tree
+     - 0.40
+     - 0.295
+     - 97.9% of 14,697
+
+Placement holds with 3 ps to spare, so the next layout that moves the
+netlist may need 0.70 ns there.
+
+RTL freeze of dbf512-90
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of ``dbf512-90`` is frozen at commit 82333a6: the units and top of
+``dbf512`` release 1.0 with the grade's package, which turns
+``READY_FROM_STATE`` on. Later RTL changes need a reason from a report, a
+review or a failing test, as for ``dbf``. The first full pass (run G4) is
+built from that RTL with the derived margins of section Stage margins of
+dbf512-90.
+
+The grade keeps the outline of ``dbf512`` (section Size and outline of
+dbf512-90). On run G4 the routed block has 462,594 um2 of cells and taps,
+without decaps and fill, beside 2,470,081 um2 of macros, 2,932,675 um2 in
+all, 48.07% of ``dbf512``'s core. By the rule of section RTL freeze, that
+area at 48% and 1.5:1 needs a core of 6.110 mm2, 0.15% more than the core
+kept, so the drop-in outline stands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (mm2)
+   * - Core
+     - 3,025.00
+     - 2,017.00
+     - 6.101
+   * - Die
+     - 3,045.24
+     - 2,038.76
+     - 6.209
+
+For the grade's area at 1.5:1, utilisation between 47.6% and 48.4% needs a
+die area between 6.166 and 6.269 mm2. The drop-in's 6.209 mm2 lies inside
+that window and inside ``dbf512``'s window of 6.157 to 6.260 mm2. The
+die-area goal can join the limits of ``dbf512-90`` with these figures, and
+the layout settings hold its routed utilisation to 47.6% to 48.4%.
