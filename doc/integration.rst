@@ -676,3 +676,29 @@ rest on them and are estimates at every corner:
 
 The port arcs of the models are not estimates, because no port's worst path
 passes an SRAM at any corner.
+
+Speed grade dbf512-90
+---------------------
+
+``dbf512-90`` is ``dbf512`` with the beam clock at 90 MHz (11.11 ns). It is
+not released yet: the figures below are those of its first full pass, run
+G4, and the views come from ``make BLOCK=dbf512-90 handoff`` in
+``build/dbf512-90/handoff``. Everything in part Derivative dbf512 holds for
+it except what follows.
+
+- The outline, the macro places and every pin are those of ``dbf512``, so the
+  grade drops into the same place in the top. The abstract's module name is
+  ``dbf512``.
+- ``beam_clk`` runs at up to 90 MHz. The fabric clock and the scan shift
+  clocks are unchanged.
+- The port budgets of ``in_*``, ``cb_*``, ``det_*`` and ``ahb_*`` are the same
+  nanoseconds as for ``dbf512``, which leaves less inside the block. In the
+  functional mode the beam chains' ``scan_in`` and ``scan_out`` 0 to 6 carry
+  2.2 ns, a fifth of the period; the fabric chain and the shift mode keep
+  10 ns.
+- At ss the beam clock's insertion delay runs from 2.724 to 3.019 ns (mean
+  2.865 ns), skew 0.295 ns, and at ff from 1.055 to 1.148 ns. The fabric
+  clock's runs from 1.826 to 1.902 ns at ss and 0.701 to 0.731 ns at ff.
+- The block takes 110.6 mW on the workload at 11.11 ns, an estimate on the
+  SRAMs' typical views and fixed share (``dbf512``: 102.5 mW), and the static
+  drop is 0.93 mV.
