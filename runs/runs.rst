@@ -459,3 +459,81 @@ figure.
      - 0
      - as M2, as C4
      - ``dbf512-2.rst``
+   * - G1
+     - working tree before 37eeb5f: release 1.0's RTL, ``dbf512-90`` at
+       11.11 ns with ``dbf512``'s margins
+     - final
+     - +1.059 (placed +1.415)
+     - 0
+     - +0.140
+     - 0
+     - -
+     - 34,466 synthesized, 39,219 placed; 48.06% routed
+     - ``dbf512-90-1.rst``
+   * - G2
+     - d93d3f2 RTL, grade folder of 31c21e6 (first form of
+       ``READY_FROM_STATE``)
+     - final
+     - +0.827 (placed +1.305)
+     - 0
+     - +0.110
+     - 0
+     - -
+     - 34,125 synthesized, 38,815 placed; 48.06% routed
+     - ``dbf512-90-1.rst``
+   * - G3
+     - 82333a6, ``make BLOCK=dbf512-90 signoff``
+     - ``dbf512-90`` sign-off: SIGNOFF FAIL, 30 passed, failed record (no
+       row yet); margins check failed (synthesis 94.6%)
+     - +0.660
+     - 0
+     - +0.137
+     - 0
+     - 0
+     - 35,857 synthesized, 40,098 placed; 48.12% routed
+     - ``dbf512-90-1.rst``
+   * - G4
+     - 6ff3aa3, ``make BLOCK=dbf512-90 signoff SIGNOFF_FLAGS=--record``
+     - ``dbf512-90`` sign-off: SIGNOFF PASS, 30 passed; 17 of 17 steps, every
+       own check and negative case
+     - +1.023 (placed +1.476)
+     - 0
+     - +0.135
+     - 0
+     - 0
+     - 35,190 synthesized, 39,678 placed, 40,549 routed; 47.90% placed,
+       48.07% routed
+     - ``dbf512-90-1.rst``
+   * - K1
+     - 6ff3aa3, ``make BLOCK=dbf BUILD=build/tdbf THREADS=8 layout``
+     - ``dbf`` releases 1.0, 1.1, 1.3 and 1.4 rebuilt: final DEFs equal to
+       the releases' checksums
+     - as M2
+     - 0
+     - as M2
+     - 0
+     - -
+     - as M2
+     - ``dbf512-90-1.rst``
+   * - K2
+     - d93d3f2, ``make BLOCK=dbf512 BUILD=build/t512 THREADS=8 layout``;
+       its stamps unchanged on 82333a6
+     - ``dbf512`` release 1.0 rebuilt: final DEF
+       c5d4b4044193df214a0ff58446cfde8b
+     - as C4
+     - 0
+     - as C4
+     - 0
+     - -
+     - as C4
+     - ``dbf512-90-1.rst``
+   * - G4R
+     - 6ff3aa3, working build of G4, ``make BLOCK=dbf512-90 signoff-full``
+     - ``dbf512-90`` sign-off: SIGNOFF PASS, 31 passed, record 18 of 18
+     - +1.023
+     - 0
+     - +0.135
+     - 0
+     - 0
+     - as G4
+     - ``dbf512-90-1.rst``
