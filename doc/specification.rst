@@ -1985,7 +1985,8 @@ cells at a synthesis margin of 1.85 ns (run G3) and to 35,190 at the grade's
 derived margin of 2.0 ns (run G4), 5.5% more than ``dbf512``, with 344,376 um2
 of logic, 4.0% more. Synthesis at a target it cannot reach moves its count by
 a few percent with small changes of the RTL or the margin (34,125 cells on
-run G2, whose RTL differs by three lines). The utilisation that the outline
+run G2, whose RTL differs only in the form of the input handshake). The
+utilisation that the outline
 rests on moved far less: 47.90% placed and 48.07% routed on G4, inside the
 window of 47.6% to 48.4%, against 47.75% and 47.94% for ``dbf512`` (run C4).
 

@@ -8,7 +8,10 @@ interferometric zero crossing. The block `dbf` is implemented flat on sky130hd
 at 80 MHz, with about 36,000 placed cells and seven SRAM macros, on a die of
 2,538.24 x 1,700.76 um. Its derivative `dbf512`, for 512 beams a swath, is
 built from the same RTL units and flow library, with ten SRAM macros on a die
-of 3,045.24 x 2,038.76 um (section dbf512).
+of 3,045.24 x 2,038.76 um (section dbf512). Its speed grade `dbf512-90`
+closes the same design at 90 MHz on the same outline; its RTL is frozen and
+its first full pass is signed off by sign-off's whole run, and it is not yet
+released (section dbf512-90).
 
 | Routed layout (releases 1.0 and 1.1) | Release 1.3, spare clusters in green over the decap fill | Release 1.4, used spares in green and their new nets in yellow |
 |---|---|---|
@@ -104,7 +107,7 @@ GDS layouts and every hand-off view equal to those of B1, a clean build of
 commit c422d76, apart from date stamps (`runs/release-1.2.rst`).
 
 Releases 1.0, 1.1, 1.3 and 1.4 are **signed off**, and release 1.2 rebuilds
-1.0 and 1.1 unchanged. Nothing of `dbf` or `dbf512` is on the pending list. The RTL of 1.0 is
+1.0 and 1.1 unchanged. Nothing of `dbf`, `dbf512` or `dbf512-90` is on the pending list. The RTL of 1.0 is
 frozen at commit 091abf0.
 
 | Target | Specification | 1.0 | 1.1 | 1.3 | 1.4 | Run |
@@ -350,6 +353,81 @@ Known weaknesses of `dbf512`:
 | Mutants caught | 85% of all, 70% of control | 96.7% (29 of 30), 90% (18 of 20); the survivors are those of `dbf`, judged equivalent | R1 sign-off |
 | DRC, LVS, antennas | clean | clean | R1 and R2 sign-off |
 
+## dbf512-90
+
+`dbf512-90` is the 90 MHz speed grade of `dbf512`: the same function, ports,
+register map and ID (0xD5120001), bit exact on the same model and bench, with
+the beam clock at 11.11 ns and 0.333 ns setup uncertainty. It takes 90 M
+pairs/s at one pair a cycle and is rated for 86.4 M pairs/s, 84.4 kS/s a
+beam (Hooghly-DBF specification, part Speed grade dbf512-90; interface
+specification, section Speed grade dbf512-90). Its block folder
+`blocks/dbf512-90` sources `dbf512`'s settings, floorplan, pins and grid and
+sets what differs: the functional constraints
+`constraints/dbf512-90_func.sdc`, the stage margins, the tree builder's skew
+bound and the RTL package file that turns `READY_FROM_STATE` on (flow
+library guide, section A speed grade of a block). Build it with
+`make BLOCK=dbf512-90 TARGET`.
+
+![Routed layout of dbf512-90, run G4](runs/dbf512-90_routed.png)
+
+**Closed:** the RTL is frozen at commit 82333a6, and the first full pass, run
+G4 (commit 6ff3aa3, final DEF e28b60ef7c1cbf0aa800cefc8d45b7ba), gave
+`SIGNOFF PASS dbf512-90: 30 passed` in sign-off's whole run with `--record`,
+and every own check with its negative case passed (`17 passed, 0 failed`).
+The plain whole run on the same layout, run G4R, gave `SIGNOFF PASS
+dbf512-90: 31 passed` with the record judged (18 of 18). Nothing of the grade
+is on the pending list.
+The runs are recorded in `runs/dbf512-90-1.rst`.
+
+- Synthesized and placed at 11.11 ns (run G1, release 1.0's RTL), every group
+  of paths meets, the tracking loop's stages by more than 1.4 ns placed, so
+  the loop kept its 14 stages unchanged and needed no rebalancing and no
+  slower fallback clock.
+- One RTL change, a parameter of the shared input unit taken from the
+  grade's package: `in_ready` is formed from the held count and a
+  registered enable, so it depends on registered state alone and is 1 in the
+  same cycles as in `dbf512`. The old path met on G1 (+1.575 ns placed), so
+  the change is not what closes the grade; the grade's plan asked for it
+  (specification, section RTL for 90 MHz).
+- The first synthesis grew by 3.3% in cells (34,466 against 33,352), below
+  about 5%, so the grade keeps `dbf512`'s outline, macro places and pins and
+  is a drop-in for the top. At freeze the routed utilisation is 48.07%
+  (window 47.6% to 48.4%), and the die-area window by the rule of the
+  specification is 6.166 to 6.269 mm2, which holds the drop-in's 6.209 mm2.
+- The synthesis margin was derived again on the grade's own layout: 1.85 ns
+  held 94.6% on G3, and 2.0 ns holds 95.8% on G4.
+- Release 1.0 of `dbf512` and the four releases of `dbf` rebuild from the
+  changed sources to their final DEF checksums (runs K1 and K2).
+
+**Open:** the grade is not released; closure and release follow once its
+die-area goal is locked. Placement holds its margin with 3 ps to spare; the
+held count still takes `in_valid` through its adder; the synthesized cell
+count moves by several percent with small changes (34,125 to 35,857 cells
+over G2 to G4); chain ends lie up to 1,276 um from their ports, as in
+`dbf512`; power is 110.6 mW (estimate), 8% above `dbf512`'s.
+
+| Target | Specification | dbf512-90, first full pass | Run |
+|---|---|---|---|
+| Setup, both clocks, both modes, every corner | 11.11 ns and 20 ns | worst slack +1.023 ns | G4 sign-off |
+| Hold, both modes, every corner | 0.05 ns uncertainty | worst slack +0.135 ns | G4 sign-off |
+| Placed setup at ss | within about 5% of the period | +1.476 ns | G4, `reports/3_place_timing.rpt` |
+| Throughput | 90.0 M pairs/s | 90.01 M pairs/s | G4, bench `workload` at 11.11 ns |
+| Tracking loop latency | 14 cycles | 14 cycles, loop stages +1.026 ns or more routed | G4, bench `loop`, `make groups` |
+| Size | about 39,000 placed cells, at most 78,000 | 35,190 synthesized, 39,678 placed, 40,549 routed | G4 |
+| Utilisation | 48%, about 1.5:1 | 47.90% placed, 48.07% routed | G4, `check-floorplan`, `check-clocks` |
+| Clock skew | 3% of the period, 0.333 ns | 0.295 ns beam, 0.076 ns fabric at ss | G4, `check-clocks` |
+| Clock insertion | 30% of the period, 3.33 ns | 3.019 ns beam at ss | G4, `check-clocks` |
+| Stage setup margins | 95% of endpoints within margin | synthesis 95.8% (2.0 ns), placement 95.0% (0.65 ns), clock tree 97.9% (0.40 ns) | G4, `margins` |
+| Scan | full scan, 8 chains, domains apart | 8 chains shift 256 bits each; chain ends at most 1,276 um from their ports | G4, `check-scan` |
+| Spares | every flip-flop within 230 um of each kind | 82 clusters, farthest 177.6 um | G4, `check-spares` |
+| Pre-route layer R and C | within 5% of the routed extraction | `dbf512`'s fit, worst 1.1% on G4 | G4, `check-rc` |
+| Hand-off timing models | within 20 ps of flat timing | within 9.2 ps at ss, 4.7 ps at tt, 2.2 ps at ff | G4, `handoff` |
+| Static IR drop | 3% per rail (54 mV) | 0.93 mV, estimate | G4 sign-off |
+| Power | about 110 mW | 110.57 mW on the workload, estimate | G4 sign-off |
+| Coverage | sign-off's bars | 99.8% of lines, 99.1% of branches | G4 sign-off |
+| Mutants caught | 85% of all, 70% of control | 96.7% (29 of 30), 90% (18 of 20) | G4 sign-off |
+| DRC, LVS, antennas | clean | clean | G4 sign-off |
+
 ## Tools
 
 Sign-off is the installed command `signoff`, which this project needs and does
@@ -365,10 +443,11 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the steps of both blocks side by side, with each line marked by its
-block, and closes with one count. For each block it runs the sign-off groups
-that need only the sources (lock, design, bench, mutants, and coverage for
-`dbf`), the flow through placement, the equivalence proof of the placed
+It runs the steps of the three blocks `dbf`, `dbf512` and `dbf512-90` side
+by side, with each line marked by its block, and closes with one count. For
+each block it runs the sign-off groups that need only the sources (lock,
+design, bench, mutants, and coverage for `dbf` and `dbf512`), the flow
+through placement, the equivalence proof of the placed
 netlist, sign-off's early run on the placed DEF, and the floorplan and scan
 check with its negative case. For `dbf` it also proves its shared register
 and crossing units equal to release 1.4's copies (`make in-step`) and shows
@@ -380,9 +459,10 @@ and runs sign-off's lock, design and bench on them. For release 1.4 it
 applies its patches to 1.3's sources, runs sign-off's lock, design and bench
 on them, and the new `replaced` test on 1.3's RTL, which must fail on ID and
 STATUS bit 2. It needs `signoff`, the four team tools, Verilator, OpenROAD,
-OpenSTA and `patch`. In a clean clone of commit 81ecbd0 with an empty home
-folder, `.ci/run` passed (`20 passed, 0 failed`: 14 steps of `dbf`, 6 of
-`dbf512`) in 10 minutes 50 seconds.
+OpenSTA and `patch`. In a clean clone of commit 008baec with an empty home
+folder, `.ci/run` passed (`26 passed, 0 failed`: 14 steps of `dbf`, 6 of
+`dbf512`, 6 of `dbf512-90`) in 12 minutes 44 seconds, with a sign-off run
+beside it on the same machine.
 
 ## Build
 
@@ -400,8 +480,10 @@ folder, `.ci/run` passed (`20 passed, 0 failed`: 14 steps of `dbf`, 6 of
 | `make equivalence` | proof of `3_place.v` against the RTL |
 | `make check-floorplan` | the floorplan and scan targets held to the placed DEF |
 | `make handoff` | GDS, LEF abstract, Liberty models at ss, tt and ff, netlists, SPEF, SDC of each mode, read back and compared (`build/dbf/handoff`) |
-| `make signoff` | every block: `dbf`'s releases 1.0, 1.1, 1.3 and 1.4 and `dbf512`, the layouts side by side, then the whole sign-off runs one at a time, every own check and the hand-off views, with one count |
+| `make signoff` | every block: `dbf`'s releases 1.0, 1.1, 1.3 and 1.4, `dbf512` and `dbf512-90`, the layouts side by side, then the whole sign-off runs one at a time, every own check and the hand-off views, with one count |
 | `make BLOCK=dbf512 TARGET` | any target on `dbf512` in `build/dbf512` (`make BLOCK=dbf512 check-spares` holds its spares and decaps) |
+| `make BLOCK=dbf512-90 TARGET` | any target on the speed grade `dbf512-90` in `build/dbf512-90` |
+| `make groups`, `make paths PATHS_TO='PIN ...'` | worst setup slack by register group, placed and final; the worst placed path to each named endpoint |
 | `make in-step`, `in-step-bad` | `dbf`'s shared register and crossing units proved equal to release 1.4's copies, and shown to differ from release 1.0's |
 | `make eco-registers-bad` | release 1.1: the functional ECO stage stopped by a changed register mapped to another kind of flip-flop |
 | `make eco-layout` | release 1.1: the patched copy in `build/dbf-1.1/src`, its synthesis and the functional ECO on 1.0's `6_final.odb`, with `6_final.odb`, `.def`, `.v`, `.gds` in `build/dbf-1.1` and the change list in `reports/functional_eco.txt` |
@@ -434,15 +516,16 @@ passes `--release` or `--record` to sign-off's whole run.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface specification, design review, integration notes, flow library guide |
-| `rtl/` | SystemVerilog, one module per file: the units shared by both blocks, parameterized, `dbf`'s top and release 1.0's register file and crossings, and `dbf512`'s top |
+| `rtl/` | SystemVerilog, one module or package per file: the units shared by both blocks, parameterized, `dbf`'s top and release 1.0's register file and crossings, `dbf512`'s top and its grade package of release 1.0 |
 | `units/` | shared forms of the register file and crossings with release 1.4's function, which `dbf512` uses |
 | `tb/` | self-checking testbenches and bit-exact reference models of both blocks |
-| `constraints/` | constraints of the `func` and `shift` modes, which both blocks use |
+| `constraints/` | constraints of the `func` and `shift` modes, which both blocks use, and the speed grade's `func` constraints |
 | `flow/` | the flow library: technology set-up, layout stages, functional and spare ECOs, extraction, checks and hand-off views; the sky130hd kit file in `flow/kits` |
+| `blocks/dbf512-90/` | the speed grade's design file, make settings, settings, RTL package file, and floorplan, pins and grid that source `dbf512`'s |
 | `blocks/dbf512/` | `dbf512`'s design file, make settings, settings, macro placement, pins, power grid, clock tree, floorplan rules, layer RC fit, scan harness and four-state bench |
 | `blocks/dbf/` | `dbf`'s make settings, settings, macro placement, pins, power grid, clock tree, timing ECO, floorplan rules, layer RC fit, scan harness and four-state bench |
 | `tests/` | the scan shift bench; `tests/cases` holds the edits that make each negative case (no test file is taken from elsewhere, so there is no `tests/fixtures`) |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configurations of `dbf`'s releases and of `dbf512`, their locked limits, pending items |
+| `signoff/` | sign-off configurations of `dbf`'s releases, of `dbf512` and of `dbf512-90`, their locked limits, pending items |
 | `eco/` | each functional release's patches against the sources before it, its list of changed registers and its own tests (release 1.3 takes none) |
 | `runs/` | run table, run records, pictures and recorded sign-off figures |
