@@ -384,6 +384,22 @@ BLOCK=dbf512-90 THREADS=8 signoff-full`` on 6ff3aa3 with the rows written)
 judged the record too: ``SIGNOFF PASS dbf512-90: 31 passed; not applicable:
 frozen, rebuilt, levels``, record 18 of 18.
 
+Clean rebuild of every block
+----------------------------
+
+Run R4 is a clean clone of 6eca10d with an empty home folder, ``make signoff
+THREADS=8`` over ``dbf``, ``dbf512`` and ``dbf512-90``. The three blocks'
+layouts, built side by side, gave the final DEFs 1.0
+6c2e9872140b2ded148eb64ca9df6caf, 1.1 74102e71eb050cd314c6aa21f6b9f083, 1.3
+b02ab2021e775a592806fd094dfe0364, 1.4 f2b3986293120325f434f5a4b57edbe3,
+``dbf512`` c5d4b4044193df214a0ff58446cfde8b and ``dbf512-90``
+e28b60ef7c1cbf0aa800cefc8d45b7ba, each equal to its release's or to G4's.
+Sign-off gave ``SIGNOFF PASS`` for ``dbf`` (30 passed), ``dbf-1.1`` (31),
+``dbf-1.3`` (31), ``dbf-1.4`` (31) and ``dbf512`` (30), and all 72 steps of
+``dbf``'s releases and 17 of ``dbf512`` passed. The grade's whole run and
+steps were still running when this record was written, about 2 h 45 min into
+R4, and their outcome is not recorded here.
+
 Continuous integration
 ----------------------
 

@@ -537,3 +537,16 @@ figure.
      - 0
      - as G4
      - ``dbf512-90-1.rst``
+   * - R4
+     - 6eca10d, clean clone, empty home, ``make signoff THREADS=8``
+     - every layout's final DEF equal to the releases' and to G4's; SIGNOFF
+       PASS for ``dbf`` 1.0, 1.1, 1.3, 1.4 and ``dbf512`` (30, 31, 31, 31,
+       30 passed); 72 and 17 steps passed; the grade's steps not recorded
+       (still running)
+     - as M2, C4 and G4
+     - 0
+     - as M2, C4 and G4
+     - 0
+     - 0
+     - as M2, C4 and G4
+     - ``dbf512-90-1.rst``

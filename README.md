@@ -397,7 +397,17 @@ The runs are recorded in `runs/dbf512-90-1.rst`.
 - The synthesis margin was derived again on the grade's own layout: 1.85 ns
   held 94.6% on G3, and 2.0 ns holds 95.8% on G4.
 - Release 1.0 of `dbf512` and the four releases of `dbf` rebuild from the
-  changed sources to their final DEF checksums (runs K1 and K2).
+  changed sources to their final DEF checksums (runs K1 and K2). Run R4, a
+  clean clone of commit 6eca10d with an empty home folder, `make signoff
+  THREADS=8` over all three blocks, rebuilt every layout to the same
+  checksums, 1.0 6c2e9872140b2ded148eb64ca9df6caf, 1.1
+  74102e71eb050cd314c6aa21f6b9f083, 1.3 b02ab2021e775a592806fd094dfe0364,
+  1.4 f2b3986293120325f434f5a4b57edbe3, `dbf512` c5d4b4044193df214a0ff58446cfde8b
+  and the grade's G4 DEF e28b60ef7c1cbf0aa800cefc8d45b7ba, and gave `SIGNOFF
+  PASS` for `dbf` (30 passed), `dbf-1.1` (31), `dbf-1.3` (31), `dbf-1.4` (31)
+  and `dbf512` (30), with all 72 steps of `dbf` and 17 of `dbf512` passing.
+  The grade's steps in R4 were still running when these figures were
+  written and are not counted here; G4 and G4R ran them on the same DEF.
 
 **Open:** the grade is not released; closure and release follow once its
 die-area goal is locked. Placement holds its margin with 3 ps to spare; the
