@@ -395,10 +395,10 @@ b02ab2021e775a592806fd094dfe0364, 1.4 f2b3986293120325f434f5a4b57edbe3,
 ``dbf512`` c5d4b4044193df214a0ff58446cfde8b and ``dbf512-90``
 e28b60ef7c1cbf0aa800cefc8d45b7ba, each equal to its release's or to G4's.
 Sign-off gave ``SIGNOFF PASS`` for ``dbf`` (30 passed), ``dbf-1.1`` (31),
-``dbf-1.3`` (31), ``dbf-1.4`` (31) and ``dbf512`` (30), and all 72 steps of
-``dbf``'s releases and 17 of ``dbf512`` passed. The grade's whole run and
-steps were still running when this record was written, about 2 h 45 min into
-R4, and their outcome is not recorded here.
+``dbf-1.3`` (31), ``dbf-1.4`` (31), ``dbf512`` (30) and ``dbf512-90`` (31,
+record 18 of 18), and the run closed with ``106 passed, 0 failed``: 72 steps
+of ``dbf``'s releases, 17 of ``dbf512`` and 17 of ``dbf512-90``, every own
+check and negative case among them, in 10,486 s (175 minutes).
 
 Continuous integration
 ----------------------

@@ -540,9 +540,8 @@ figure.
    * - R4
      - 6eca10d, clean clone, empty home, ``make signoff THREADS=8``
      - every layout's final DEF equal to the releases' and to G4's; SIGNOFF
-       PASS for ``dbf`` 1.0, 1.1, 1.3, 1.4 and ``dbf512`` (30, 31, 31, 31,
-       30 passed); 72 and 17 steps passed; the grade's steps not recorded
-       (still running)
+       PASS for ``dbf`` 1.0, 1.1, 1.3, 1.4, ``dbf512`` and ``dbf512-90`` (30,
+       31, 31, 31, 30, 31 passed); 106 of 106 steps; 175 minutes
      - as M2, C4 and G4
      - 0
      - as M2, C4 and G4

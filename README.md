@@ -405,9 +405,9 @@ The runs are recorded in `runs/dbf512-90-1.rst`.
   1.4 f2b3986293120325f434f5a4b57edbe3, `dbf512` c5d4b4044193df214a0ff58446cfde8b
   and the grade's G4 DEF e28b60ef7c1cbf0aa800cefc8d45b7ba, and gave `SIGNOFF
   PASS` for `dbf` (30 passed), `dbf-1.1` (31), `dbf-1.3` (31), `dbf-1.4` (31)
-  and `dbf512` (30), with all 72 steps of `dbf` and 17 of `dbf512` passing.
-  The grade's steps in R4 were still running when these figures were
-  written and are not counted here; G4 and G4R ran them on the same DEF.
+  and `dbf512` (30) and `dbf512-90` (31 passed, record 18 of 18), with all
+  106 steps passing (72 of `dbf`, 17 of `dbf512`, 17 of `dbf512-90`, every
+  own check and negative case among them) in 175 minutes.
 
 **Open:** the grade is not released; closure and release follow once its
 die-area goal is locked. Placement holds its margin with 3 ps to spare; the
