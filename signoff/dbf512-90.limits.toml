@@ -75,3 +75,12 @@ macro_mw = { "sky130_sram_1kbyte_1rw1r_32x256_8" = 4.0, "sky130_sram_2kbyte_1rw1
 [[goal]]
 figure = "bench_throughput_mpairs_per_s"
 min = 90.0
+
+# Outline from the grade's RTL freeze (Hooghly-DBF specification, section RTL
+# freeze of dbf512-90): the drop-in outline of dbf512, die 3,045.24 x 2,038.76 um,
+# 6.209 mm2. For the grade's routed cell, tap and macro area at 1.5:1 the window
+# holds utilisation between about 47.6% and 48.4%.
+[[goal]]
+figure = "die_area_um2"
+min = 6.166e6
+max = 6.269e6
