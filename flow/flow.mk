@@ -12,6 +12,8 @@ BLOCK_SOURCES ?=
 # Read the block's settings
 # A setting that the block lacks stops make.
 setting = $(or $(shell BLOCK_DIR=$(BLOCK_DIR) BUILD=$(BUILD) tclsh flow/setting.tcl $(1)),$(error $(BLOCK_DIR) gives no $(1)))
+# A setting that may be empty, such as one whose default is none
+optional_setting = $(shell BLOCK_DIR=$(BLOCK_DIR) BUILD=$(BUILD) tclsh flow/setting.tcl $(1))
 
 DESIGN := $(call setting,design)
 STAMPS := $(BUILD)/stamps
@@ -97,10 +99,12 @@ signoff-early: $(BUILD)/3_place.def
 # Sign-off of the layout
 # The layout is made first. Sign-off's whole run and the own checks, each with
 # its negative case, then run even after a failure, and the count closes. A
-# block whose placement adds the spares also has its spares checked.
+# block whose placement adds the spares also has its spares checked, and a
+# block that takes another's pins has its abstract compared with them.
 SIGNOFF_STEPS = signoff-full check-scan check-scan-bad check-xprop check-xprop-bad \
   check-rc check-rc-bad check-clocks check-clocks-bad margins margins-bad handoff handoff-bad handoff-readback-bad \
   $(if $(filter 1,$(call setting,place_spares)),check-spares check-spares-bad) \
+  $(if $(call optional_setting,pin_reference),check-pins check-pins-bad check-pins-reference) \
   $(if $(SHARED_UNITS),in-step in-step-bad) $(ECO_SIGNOFF_STEPS_ALL)
 
 .PHONY: signoff signoff-full signoff-steps release-ci-steps release-signoff-steps list-signoff-steps

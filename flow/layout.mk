@@ -7,7 +7,7 @@
 # block's settings ask for spares in its first layout.
 LAYOUT_SETTINGS := $(SETTINGS) $(BUILD)/tech/layer_rc.tcl $(CONSTRAINTS)
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl $(addprefix $(BLOCK_DIR)/,floorplan.tcl pins.tcl pdn.tcl)
-PLACE_SCRIPTS := $(strip flow/place.tcl flow/scan_stitch.tcl $(if $(filter 1,$(call setting,place_spares)),flow/spares.tcl))
+PLACE_SCRIPTS := $(strip flow/place.tcl flow/scan_stitch.tcl flow/scan_order.tcl $(if $(filter 1,$(call setting,place_spares)),flow/spares.tcl))
 CTS_SCRIPTS := $(firstword $(wildcard $(BLOCK_DIR)/cts.tcl) flow/cts.tcl)
 ROUTE_SCRIPTS := flow/route.tcl
 ECO_SCRIPT := $(firstword $(wildcard $(BLOCK_DIR)/eco.tcl) flow/eco.tcl)

@@ -127,40 +127,7 @@ foreach domain $domains {
 puts "scan stitch: [dict size $first_stages] flops may not end a chain"
 
 # Order flops along a U
-# The flops of one chain go up the west half of their area and come back
-# down the east half, in bands that alternate direction, so the chain starts
-# and ends near the scan pins on the south edge.
-proc placed_items {insts} {
-  lmap inst $insts {
-    set box [$inst getBBox]
-    list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-}
-
-proc serpentine {items upward} {
-  if {[llength $items] == 0} { return {} }
-  set xs [lmap item $items { lindex $item 1 }]
-  set ys [lmap item $items { lindex $item 2 }]
-  set x_span [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
-  set y_min [tcl::mathfunc::min {*}$ys]
-  set y_span [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y_min)}]
-  set bands [expr {max(1, int(sqrt(double($y_span) * [llength $items] / $x_span)))}]
-  set keyed {}
-  foreach item $items {
-    lassign $item inst x y
-    set band [expr {min($bands - 1, int(double($y - $y_min) * $bands / $y_span))}]
-    if {!$upward} { set band [expr {$bands - 1 - $band}] }
-    set along [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $along $inst]
-  }
-  lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
-}
-
-proc order_along_u {items} {
-  set items [lsort -integer -index 1 $items]
-  set half [expr {[llength $items] / 2}]
-  concat [serpentine [lrange $items 0 $half-1] 1] [serpentine [lrange $items $half end] 0]
-}
+source flow/scan_order.tcl
 
 # Keep a chain from ending on a first stage
 proc fix_end {chain} {
@@ -263,6 +230,47 @@ proc flop_centre {flop} {
 
 proc manhattan {from to} {
   expr {double(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / $::dbu}
+}
+
+# Begin and end each chain at its ports
+# With the setting scan_ends_at_ports, a chain begins at the flop of its
+# slice nearest its scan input and ends at the flop nearest its scan output
+# that may end a chain. The flops between keep their order along the U, run
+# in the direction that joins them to the two ends with less wire.
+proc nearest_flop {flops point excluded} {
+  set best ""
+  foreach flop $flops {
+    if {[dict exists $excluded [$flop getName]]} continue
+    set distance [manhattan $point [flop_centre $flop]]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $flop
+    }
+  }
+  if {$best eq ""} { error "scan stitch: no flop may end the chain" }
+  return $nearest
+}
+
+if {$scan_ends_at_ports} {
+  for {set i 0} {$i < [llength $chains]} {incr i} {
+    lassign [lindex $scan_chains $i] scan_input scan_output
+    set chain [lindex $chains $i]
+    set first [nearest_flop $chain [port_centre $scan_input] {}]
+    set last [nearest_flop $chain [port_centre $scan_output] [dict merge $first_stages [dict create [$first getName] 1]]]
+    set between {}
+    foreach flop $chain {
+      if {$flop ne $first && $flop ne $last} { lappend between $flop }
+    }
+    if {[llength $between] > 1} {
+      set forward [expr {[manhattan [flop_centre $first] [flop_centre [lindex $between 0]]] +
+                         [manhattan [flop_centre [lindex $between end]] [flop_centre $last]]}]
+      set backward [expr {[manhattan [flop_centre $first] [flop_centre [lindex $between end]]] +
+                          [manhattan [flop_centre [lindex $between 0]] [flop_centre $last]]}]
+      if {$backward < $forward} { set between [lreverse $between] }
+    }
+    lset chains $i [concat [list $first] $between [list $last]]
+  }
+  puts "scan stitch: each chain begins and ends at the flops of its slice nearest its ports"
 }
 
 # Stitch the chains

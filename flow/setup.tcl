@@ -31,6 +31,11 @@ if {![info exists sdc_files]} {
 if {![info exists place_spares]} { set place_spares 0 }
 if {![info exists spare_focus]} { set spare_focus {} }
 if {![info exists decap_fill]} { set decap_fill 0 }
+if {![info exists scan_ends_at_ports]} { set scan_ends_at_ports 0 }
+if {![info exists scan_end_bound]} { set scan_end_bound {} }
+if {![info exists pin_reference]} { set pin_reference {} }
+if {![info exists pin_reference_abstract]} { set pin_reference_abstract {} }
+if {![info exists bad_pin]} { set bad_pin {} }
 
 # Libraries
 # Cells come from the copies that the technology set-up writes, the SRAMs'
