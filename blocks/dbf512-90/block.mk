@@ -7,8 +7,9 @@ DESIGN_JSON ?= blocks/dbf512-90/design.json
 # configuration of its own.
 SIGNOFF_CONFIG := signoff/dbf512-90.toml
 
-# The settings, floorplan, grid and pins of dbf512 that the grade sources
-BLOCK_SOURCES := $(addprefix blocks/dbf512/,settings.tcl floorplan.tcl pins.tcl pdn.tcl)
+# The settings, floorplan and grid of dbf512 that the grade sources, and the
+# table of dbf512 release 1.0's pins that its pins take
+BLOCK_SOURCES := $(addprefix blocks/dbf512/,settings.tcl floorplan.tcl pdn.tcl) blocks/dbf512-90/dbf512-1.0_pins.txt
 
 # Releases in order
 # The grade has none yet.

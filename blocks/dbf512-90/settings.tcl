@@ -52,3 +52,20 @@ set slack_groups {
   "Corrected-beam outputs" other {cb_segment cb_data}
   "Detection outputs" other {det_data}
 }
+
+# Pins of dbf512 release 1.0
+# The grade's pins take the places, layers and sizes of dbf512 release 1.0's
+# pins from this table of its abstract, which the pin check compares the
+# grade's abstract with. make pin-reference writes the table again from
+# dbf512's hand-off abstract. The negative case moves scan_out[6] by one met2
+# track (0.46 um).
+set pin_reference blocks/dbf512-90/dbf512-1.0_pins.txt
+set pin_reference_abstract build/dbf512/handoff/dbf512.lef
+set bad_pin {scan_out[6] 0.46 0}
+
+# Scan chain ends
+# Each chain begins and ends at the flops of its slice nearest its ports, and
+# the scan check holds each end within 100 um of the least distance that its
+# slice allows.
+set scan_ends_at_ports 1
+set scan_end_bound 100
