@@ -32,7 +32,7 @@ File                                    Contents
                                         continuous integration of one block
 ``flow/layout.mk``                      Layout stages, extraction, pictures, stage margins, layer RC fit
                                         and check, and the floorplan, clock and spare checks
-``flow/checks.mk``                      Scan and four-state checks
+``flow/checks.mk``                      Scan, four-state and pin checks
 ``flow/handoff.mk``                     Hand-off views
 ``flow/eco.mk``                         Releases built as ECOs on the release before, and the make of
                                         each such release, which continues the chain
@@ -49,7 +49,12 @@ File                                    Contents
 ``flow/scan_swap.tcl``                  Swap of each flop for its scan twin
 ``flow/place.tcl``                      Placement stage, with the spare clusters where the block asks
                                         for them
-``flow/scan_stitch.tcl``                Scan stitch, by the chains of the settings
+``flow/scan_stitch.tcl``                Scan stitch, by the chains of the settings, with each chain's ends
+                                        at its ports where the block asks for it
+``flow/scan_order.tcl``                 Order of a slice's flops along a U, shared by the stitch and the
+                                        scan check's negative case
+``flow/check_scan_ends.tcl``            Distance of each chain end to its port beside the least that the
+                                        chain's flops allow, for the scan check
 ``flow/cts.tcl``                        Clock tree stage of a block without its own
 ``flow/eco.tcl``                        Timing ECO stage of a block without its own, with the decap fill
                                         where the block asks for it
@@ -75,6 +80,8 @@ File                                    Contents
                                         counts
 ``flow/netlist.tcl``                    Readers of the synthesized and the layout netlists
 ``flow/check_metal.tcl``                Timing through the spares that a metal ECO used
+``flow/abstract_pins.tcl``              Table of an abstract's outline and pin shapes, and the comparison
+                                        of an abstract with such a table, for the pin check
 ``flow/lef_pins_in_order.tcl``          Copy of an abstract with its PIN blocks in name order, for the
                                         abstract comparison
 ``flow/timing_check.tcl``               Timing check that decides the timing ECO of an ECO build
@@ -90,6 +97,8 @@ File                                    Contents
                                         check
 ``tests/cases/*.awk``                   Edits that make the other negative cases, given the block's
                                         objects with ``-v``
+``tests/cases/move_pin.tcl``            Abstract edit that moves one pin, for the pin check's negative
+                                        case
 ``tests/cases/spare_shortage.patch``    RTL change of ``dbf`` whose cone needs more XOR spares than the
                                         design holds, for the metal ECO's negative case
 ======================================  ==================================================================
@@ -302,6 +311,22 @@ Scan
                                   divided among its chains in the listed order.   ``fabric_clk``
 ``scan_harness``                  The block's harness for the scan testbench      ``scan_harness.sv`` of the      ``scan_harness.sv`` of the
                                                                                   block folder                    block folder
+``scan_ends_at_ports``            Optional. 1 to begin each chain at the flop of  0 (default)                     0 (default)
+                                  its slice nearest its scan input and end it at
+                                  the one nearest its scan output. Default 0,
+                                  the order along a U.
+``scan_end_bound``                Optional. Bound in um on how far a chain end    None (default)                  None (default)
+                                  may lie beyond the least distance to its port
+                                  that its slice allows. Default none: the scan
+                                  check reports the distances and bounds none.
+Pins of another block
+------------------------------------------------------------------------------------------------------------------------------------------------
+``pin_reference``                 Optional. Table of another block's pins, which  None (default)                  None (default)
+                                  the block's pins take and its abstract is
+                                  compared with (section Pins of another block).
+                                  Default none.
+``pin_reference_abstract``        Optional. That block's abstract, from which     None (default)                  None (default)
+                                  ``make pin-reference`` writes the table
 Floorplan check
 ------------------------------------------------------------------------------------------------------------------------------------------------
 ``utilisation_target``            Utilisation in percent that the placed layout   48.0                            48.0
@@ -372,6 +397,8 @@ Objects of the negative cases
 ``bad_spare_region``              Region whose spares ``check-spares-bad``        ``{0 0 900 1679}``              ``{0 0 1080 2010}``
                                   removes, given as lower-left and upper-right
                                   corner in um from the core's lower-left corner
+``bad_pin``                       Optional. Pin that ``check-pins-bad`` moves,    None (default)                  None (default)
+                                  with the move in um along x and y
 ================================  ==============================================  ==============================  ==============================
 
 A block may leave out a setting marked optional, and ``flow/setup.tcl`` then
@@ -710,8 +737,11 @@ does for ``dbf512``. Its folder holds only what differs:
   through ``$block_dir``, which now points at the grade's folder. A grade on
   the same outline may take the other block's layer RC through the setting
   ``layer_rc_fitted_file``.
-- ``floorplan.tcl``, ``pins.tcl`` and ``pdn.tcl`` source the other block's,
-  or replace them where the grade has its own outline or pins.
+- ``floorplan.tcl`` and ``pdn.tcl`` source the other block's, or replace
+  them where the grade has its own outline. A drop-in grade's ``pins.tcl``
+  sets every signal pin from the table of a release's abstract (section Pins
+  of another block), since the other block's region rules place its pins
+  again in each run and need not find the same places.
 - ``design.json`` names the grade's clock period and the grade's file of the
   RTL's choices. ``dbf512`` takes them from the package ``dbf512_grade``, of
   which each grade's design file lists one file, so the released block keeps
@@ -728,6 +758,35 @@ the worst placed path to each named endpoint pin or output port, in full
 with its clock paths, into ``reports/3_place_paths.txt``; with ``PATHS_DEF``
 the script reads a kept placed DEF, which gives the path before a change from
 an earlier run's layout.
+
+Pins of another block
+---------------------
+
+A block that must fit where another block's release sat, as a drop-in speed
+grade does, takes that release's pins exactly. The setting
+``pin_reference`` names a table of the release's abstract, which
+``flow/abstract_pins.tcl`` writes: the outline, then one line a pin shape
+with the pin's name, direction, use, layer and rectangle in um, in name
+order. ``make pin-reference`` writes it from the abstract that
+``pin_reference_abstract`` names, the other block's hand-off LEF, and the
+table's head gives that layout's final DEF checksum. The table is committed,
+so the block builds from committed files alone.
+
+The block's ``pins.tcl`` reads the table and gives each signal port one pin
+with the table's layer and rectangle, set directly in the database rather
+than by the pin placer, whose own rounding moves a pin of odd height by a
+few nanometres. The supply pins come from the grid.
+
+``make check-pins`` compares the block's hand-off abstract with the table:
+the outline, and for every pin, supply pins too, its direction, use, layer
+and rectangles, to the nanometre. A pin missing from either side fails, as
+does any line of a PIN block that the script does not understand.
+``make check-pins-bad`` moves the pin of ``bad_pin`` by the given distance in
+a copy of the abstract, one track of its layer, and the comparison must fail
+on that pin alone. ``make check-pins-reference`` compares the table with the
+other block's abstract, which must have been built, as it is in ``make
+signoff`` over every block before the grade's steps run. The three join the
+sign-off steps of a block that sets ``pin_reference``.
 
 Stages
 ------
@@ -1159,6 +1218,15 @@ outside the chains of ``reports/scan_chains.txt``. It fails on such a
 flip-flop whose name does not match ``spare_*``, and on a chained flip-flop
 that the netlist lacks. Its negative case also drops the first flip-flop of
 chain ``bad_chain`` from the chain list and expects the check to fail on it.
+
+The scan check then measures, on the final database, each chain end's
+Manhattan distance from its port's pin to the first or last flop's centre,
+beside the least distance that the chain's own flops allow to that pin. With
+``scan_end_bound`` set, it fails when an end lies more than the bound beyond
+its least distance, and its negative case reorders the chain list along the
+U, as the stitch orders a slice without ``scan_ends_at_ports``, and expects
+the check to fail on it. Without a bound the check reports the distances
+only, and its negative case says that it does not try the old order.
 The floorplan and clock checks leave decap cells out of utilisation as they
 do fill, and both the final netlist ``6_final.v`` and the hand-off netlist
 ``NAME.v`` leave them out.
