@@ -82,16 +82,16 @@ dbf512,wire_length_um,1.81686e+06
 dbf512-90,bench_steady_end_ns,96901.4
 dbf512-90,bench_steady_start_ns,17264.9
 dbf512-90,bench_throughput_mpairs_per_s,90.01
-dbf512-90,cell_area_um2,408337
+dbf512-90,cell_area_um2,409540
 dbf512-90,core_area_um2,4.77218e+06
 dbf512-90,die_area_um2,6.20851e+06
 dbf512-90,excepted_endpoints,1174
 dbf512-90,exceptions,14
-dbf512-90,hold_slack_ns,0.135117
+dbf512-90,hold_slack_ns,0.134588
 dbf512-90,max_delays_ns,10
 dbf512-90,period_ns,11.11
-dbf512-90,power_mw,110.568
-dbf512-90,setup_slack_ns,1.02324
+dbf512-90,power_mw,110.525
+dbf512-90,setup_slack_ns,0.915149
 dbf512-90,synth_cells,35180
 dbf512-90,timed_endpoints,30533
-dbf512-90,wire_length_um,1.83332e+06
+dbf512-90,wire_length_um,1.82795e+06

@@ -12,10 +12,11 @@ SIGNOFF_CONFIG := signoff/dbf512-90.toml
 BLOCK_SOURCES := $(addprefix blocks/dbf512/,settings.tcl floorplan.tcl pdn.tcl) blocks/dbf512-90/dbf512-1.0_pins.txt
 
 # Releases in order
-# The grade has none yet.
-RELEASES :=
+RELEASES := 1.0
 
 # Sign-off
-# The layouts are built on 8 threads.
-FUNCTION_GROUPS ?= lock,design,bench,mutants
+# Coverage joined the sign-off groups of continuous integration at the
+# grade's release, as at dbf512's RTL freeze. The layouts are built on 8
+# threads.
+FUNCTION_GROUPS ?= lock,design,bench,coverage,mutants
 SIGNOFF_THREADS := 8
