@@ -414,3 +414,65 @@ grade's period.
        of one pair in 257.
      - ``workload``: the throughput figure against the goal (90.01 M pairs/s
        at 11.11 ns)
+
+Review of the grade's first full pass
+-------------------------------------
+
+A second reading of the grade, of its first full pass as landed (the run
+record of the grade's first step, RTL and first full pass; the
+specification's part Speed grade dbf512-90; the integration notes' section
+of the grade), ran no flow. It corrected the method of DR-23, DR-24 and
+DR-27: their slacks at 11.11 ns were release 1.0's routed slacks at 12.5 ns
+less the period difference, but release 1.0 was repaired only until 12.5 ns
+was met, so the method overstates the delay at a shorter period. On run G1
+every loop stage met by +1.46 to +2.01 ns placed, about 2.1 ns above those
+figures; the grade of 90 MHz stands, and a faster grade is judged only on its
+own first synthesis and placement at its period. It added three findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-28
+     - serious
+     - The grade is called a drop-in with every pin of ``dbf512``, but its
+       pins were placed again by region rules in each run, so their exact
+       places could differ from release 1.0's, and a top built on 1.0's
+       abstract would miss them. Nothing compared the two (on run G4, 247
+       of 321 pins differed in place).
+     - The grade's pins take the exact layers and rectangles of ``dbf512``
+       release 1.0's from a committed table of its abstract; a check
+       compares the grade's abstract with that table pin by pin, and the
+       outline (specification, section Pins of dbf512-90).
+     - ``check-pins`` on the release layout (run G5: all 321 pins and the
+       outline equal), ``check-pins-bad`` (``scan_out[6]`` moved by one
+       met2 track: caught) and ``check-pins-reference`` (the table against
+       ``dbf512``'s own abstract)
+   * - DR-29
+     - moderate
+     - The first full pass asked for chain ends near their ports; they lay
+       up to 1,277 um from them (chain 6's ``scan_out``, 976.5 um beyond the
+       least that its slice allows), and neither the stitch's settings nor
+       the scan check bounded that distance.
+     - Each chain of the grade begins and ends at the flip-flops of its
+       slice nearest its ports, a setting of the grade, so that ``dbf512``
+       release 1.0 rebuilds to its checksum; the scan check states each
+       end's distance beside its least and holds it within 100 um of it
+       (specification, section Scan chain ends of dbf512-90).
+     - ``check-scan`` on the release layout (run G5: worst end 11.0 um
+       beyond its least distance), ``check-scan-bad`` (the chain list in
+       the old order: 9 ends over the bound, caught)
+   * - DR-30
+     - minor
+     - The placement margin held 95.0% of endpoints with 3 ps to spare, so
+       any change to the layout could tip the margins check.
+     - The stage margins are derived again on the release layout and stated
+       with their spare (specification, section Stage margins of
+       dbf512-90).
+     - ``margins`` on the release layout (run G5: synthesis 96.9%,
+       placement 96.4%, clock tree 99.1%)

@@ -680,25 +680,104 @@ passes an SRAM at any corner.
 Speed grade dbf512-90
 ---------------------
 
-``dbf512-90`` is ``dbf512`` with the beam clock at 90 MHz (11.11 ns). It is
-not released yet: the figures below are those of its first full pass, run
-G4, and the views come from ``make BLOCK=dbf512-90 handoff`` in
-``build/dbf512-90/handoff``. Everything in part Derivative dbf512 holds for
-it except what follows.
+``dbf512-90`` is ``dbf512`` with the beam clock at 90 MHz (11.11 ns), a
+drop-in for ``dbf512`` release 1.0: same function, register map, ID
+(0xD5120001), outline, macro places and pins (Hooghly-DBF specification, part
+Speed grade dbf512-90). Release 1.0 of the grade is built from commit 1b12a4f;
+the figures below come from its release layout, run G5 (final DEF
+b8d6b7918a68f8e34e2036d395162683), and from sign-off's whole runs on it.
+Everything in part Derivative dbf512 holds for the grade except what
+follows.
 
-- The outline, the macro places and every pin are those of ``dbf512``, so the
-  grade drops into the same place in the top. The abstract's module name is
-  ``dbf512``.
-- ``beam_clk`` runs at up to 90 MHz. The fabric clock and the scan shift
-  clocks are unchanged.
+What differs from dbf512 for the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``beam_clk`` runs at up to 90 MHz, with 0.333 ns of setup uncertainty. The
+  fabric clock and the scan shift clocks are unchanged. At one pair a cycle
+  the block takes 90 M pairs/s and is rated for 86.4 M pairs/s (24 pairs in
+  25 cycles), 84.4 kS/s a beam on two swaths of 512 beams.
 - The port budgets of ``in_*``, ``cb_*``, ``det_*`` and ``ahb_*`` are the same
   nanoseconds as for ``dbf512``, which leaves less inside the block. In the
   functional mode the beam chains' ``scan_in`` and ``scan_out`` 0 to 6 carry
   2.2 ns, a fifth of the period; the fabric chain and the shift mode keep
   10 ns.
-- At ss the beam clock's insertion delay runs from 2.724 to 3.019 ns (mean
-  2.865 ns), skew 0.295 ns, and at ff from 1.055 to 1.148 ns. The fabric
-  clock's runs from 1.826 to 1.902 ns at ss and 0.701 to 0.731 ns at ff.
-- The block takes 110.6 mW on the workload at 11.11 ns, an estimate on the
-  SRAMs' typical views and fixed share (``dbf512``: 102.5 mW), and the static
-  drop is 0.93 mV.
+- ``in_ready`` is formed from registered state alone, the ready enable and
+  the held-pair count through one gate, where ``dbf512`` drives it from one
+  register; it is 1 in the same cycles. In the ss model its clock-to-output
+  delay at the least load is 5.13 to 5.33 ns against 4.60 to 4.75 ns for
+  ``dbf512`` release 1.0, about 0.5 ns later (tt 2.79 to 2.89 ns, ff 1.82 to
+  1.89 ns). Sign-off times it at ss with +3.245 ns of setup slack against
+  the 4.5 ns budget (``dbf512`` release 1.0: +5.269 ns at 12.5 ns, run R4),
+  and at ff with +0.804 ns of hold slack.
+- At ss the beam clock's insertion delay runs from 2.739 to 2.978 ns (mean
+  2.862 ns), skew 0.240 ns, and at ff from 1.052 to 1.122 ns. The fabric
+  clock's runs from 1.887 to 1.984 ns at ss and 0.720 to 0.749 ns at ff.
+- The block takes 110.5 mW on the workload at 11.11 ns, an estimate on the
+  SRAMs' typical views and fixed share (``dbf512``: 102.5 mW at 12.5 ns),
+  and the static drop is 0.93 mV.
+
+Pins and outline of dbf512-90
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline and every pin are ``dbf512`` release 1.0's, to the nanometre:
+the die of 3,045.24 x 2,038.76 um, the 319 signal pins with their layers and
+rectangles, and the supply pins of the same grid, so a top built on 1.0's
+abstract takes the grade unchanged. The grade does not place its pins: it
+takes them from ``blocks/dbf512-90/dbf512-1.0_pins.txt``, a table of 1.0's
+abstract. The pin check, ``make BLOCK=dbf512-90 check-pins``, compares the
+grade's abstract with that table pin by pin (name, direction, use, layer and
+rectangle) and the outline, and fails on one pin moved by one track
+(``check-pins-bad``); ``check-pins-reference`` compares the table with
+``dbf512``'s own abstract. On G5 all 321 pins and the outline are equal. The
+abstract's module name is ``dbf512``.
+
+Each scan chain of the grade begins at the flip-flop of its slice nearest
+its ``scan_in`` and ends at the one nearest its ``scan_out``, so the chain
+ends lie 0 to 11 um beyond the least distance that their slices allow. The
+beam chains' ends still lie 497 to 978 um from their pins, since the south
+macro row stands between the pins and the logic.
+
+Views and corners of dbf512-90
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make BLOCK=dbf512-90 handoff`` writes every view into
+``build/dbf512-90/handoff`` from the committed sources. The files have
+``dbf512``'s names, since the top module is ``dbf512``.
+
+===========  ==========================================================  ===============================
+View         Files                                                       Use
+===========  ==========================================================  ===============================
+Abstract     ``dbf512.lef``                                              placement and routing
+Layout       ``dbf512.gds``                                              the GDS merge
+Models       ``dbf512_ss.lib``, ``dbf512_tt.lib``, ``dbf512_ff.lib``     top timing in the func mode
+Netlists     ``dbf512.v``, ``dbf512_physical.v``                         flat timing and simulation, LVS
+Parasitics   ``dbf512_ss.spef``, ``dbf512_tt.spef``, ``dbf512_ff.spef``  flat timing with ``dbf512.v``
+Constraints  ``dbf512_func.sdc``, ``dbf512_shift.sdc``                   flat timing, one mode each
+===========  ==========================================================  ===============================
+
+The corners, the derates to apply in your top and the use of each view are
+those of ``dbf512``. With them the models of G5 matched the flat block on
+every port with a timed path, within 8.6 ps at ss (``scan_out[1]`` early),
+3.5 ps at tt (``scan_out[2]`` early) and 3.2 ps at ff (``scan_out[1]``
+late), against 20 ps. The read-back of the netlist, parasitics and each
+mode's constraints agreed with the layout tool within 1.4 ps on register
+slacks and 1.0 ps on output arrivals.
+
+Sign-off's whole run on G5 gave these worst slacks:
+
+===================  ======  ============  ==========
+Check                Mode    Corner        Slack (ns)
+===================  ======  ============  ==========
+Setup                func    ss_100C_1v60  0.915
+Setup                func    tt_025C_1v80  3.106
+Setup                func    ff_n40C_1v95  3.766
+Hold                 func    ss_100C_1v60  0.571
+Hold                 func    tt_025C_1v80  0.254
+Hold                 func    ff_n40C_1v95  0.135
+Setup and recovery   shift   ss_100C_1v60  2.961
+===================  ======  ============  ==========
+
+The worst setup path at ss is a stage of the tracking loop inside the
+rotator; at tt and ff it is the output unit's drain enable, whose port
+budget does not shrink with the corner. The estimates of section Estimates
+of dbf512 hold for the grade.

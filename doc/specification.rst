@@ -2077,8 +2077,38 @@ dbf512). On run G4 every stage holds:
      - 0.295
      - 97.9% of 14,697
 
-Placement holds with 3 ps to spare, so the next layout that moves the
-netlist may need 0.70 ns there.
+Placement held with 3 ps to spare on G4, so the margins were derived again
+on the release layout, run G5, which has 1.0's exact pins and the chains'
+new ends. Every stage holds there with room:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin (ns)
+     - 95th percentile of the loss on G5 (ns)
+     - Spare (ns)
+     - Endpoints within the margin
+   * - Synthesis
+     - 2.00
+     - 1.707
+     - 0.293
+     - 96.9% of 8,923
+   * - Placement
+     - 0.65
+     - 0.567
+     - 0.083
+     - 96.4% of 14,697
+   * - Clock tree
+     - 0.40
+     - 0.280
+     - 0.120
+     - 99.1% of 14,697
+
+The margins are kept rather than lowered to the derived percentiles: a new
+synthesis or placement margin moves the netlist and the layout, which would
+have to be judged again on another full pass, and each stage already holds
+95% with a spare of at least 83 ps.
 
 RTL freeze of dbf512-90
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -2116,5 +2146,100 @@ kept, so the drop-in outline stands:
 For the grade's area at 1.5:1, utilisation between 47.6% and 48.4% needs a
 die area between 6.166 and 6.269 mm2. The drop-in's 6.209 mm2 lies inside
 that window and inside ``dbf512``'s window of 6.157 to 6.260 mm2. The
-die-area goal can join the limits of ``dbf512-90`` with these figures, and
-the layout settings hold its routed utilisation to 47.6% to 48.4%.
+die-area goal of the limits of ``dbf512-90`` carries these figures, and the
+layout settings hold its routed utilisation to 47.6% to 48.4%.
+
+Pins of dbf512-90
+~~~~~~~~~~~~~~~~~
+
+A drop-in must put every pin where the top expects ``dbf512`` release 1.0's.
+Placed again by ``dbf512``'s region rules, the grade's pins did not land in
+the same places: 247 of the 321 pins of run G4 differed from 1.0's in place,
+though none in edge or layer. The grade therefore takes 1.0's pins as they
+are. The table ``blocks/dbf512-90/dbf512-1.0_pins.txt`` holds 1.0's outline
+(3,045.24 x 2,038.76 um) and its 393 pin shapes, 319 signal pins and the two
+supply pins with 37 met5 stripes each, by name, direction, use, layer and
+rectangle. It is written by ``make BLOCK=dbf512-90 pin-reference`` from
+1.0's hand-off abstract, whose layout's final DEF has the checksum
+c5d4b4044193df214a0ff58446cfde8b, and is committed, so the grade builds from
+committed files alone. The floorplan stage gives each signal port one pin
+with the table's layer and rectangle, set directly in the database; the pin
+placer was not used for this, since it rounds the centre of a pin of odd
+height (0.485 um on met2) by a few nanometres. The supply pins come from
+``dbf512``'s grid, which the grade keeps.
+
+The pin check compares the grade's hand-off abstract with the table: the
+outline, and every pin's direction, use, layer and rectangles, to the
+nanometre. Its negative case moves ``scan_out[6]`` by one met2 track, 0.46
+um, and the check must fail on that pin alone. A third step compares the
+table with ``dbf512``'s own abstract where ``make signoff`` has just built
+it.
+
+Scan chain ends of dbf512-90
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan pins are those of ``dbf512``, each chain's pair in the stretch of
+the south edge nearest its slice, and the beam chains' slices lie in the
+band above the south macro row. No beam flip-flop lies nearer than about
+500 um to a south-edge pin, so the least distance that a slice allows runs
+from 497.5 um (chain 0) to 974.0 um (chain 1); the fabric chain's slice
+reaches to within 54.9 um of its pins. Along the U that ``dbf512`` uses, a
+chain starts at the south-west corner of its slice and ends at the
+south-east, wherever its pins lie, and on run G4 the ends lay up to
+1,277.0 um from their pins, up to 976.5 um beyond the least distance
+(chain 6's ``scan_out``).
+
+The grade sets ``scan_ends_at_ports``: after the slices are cut and ordered,
+each chain begins at the flip-flop of its slice nearest its ``scan_in`` and
+ends at the flip-flop nearest its ``scan_out`` that may end a chain (not a
+synchroniser's first stage), and the flip-flops between keep their order
+along the U, run in the direction that needs less wire to the two ends.
+Domains and slices are unchanged, and the chains shift as before. The scan
+check reports each end's distance beside its least distance and fails when
+an end lies more than 100 um beyond it (``scan_end_bound``). Its negative
+case reorders the release's chain list along the U, which the check must
+fail.
+
+Release 1.0 of dbf512-90
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 of the grade is built from commit 1b12a4f: the RTL frozen at
+82333a6, the derived margins, 1.0's pins (section Pins of dbf512-90) and the
+chains' ends at their ports (section Scan chain ends of dbf512-90). Its
+release layout is run G5, final DEF b8d6b7918a68f8e34e2036d395162683, which
+``make signoff`` rebuilds beside the releases of ``dbf`` and ``dbf512``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First full pass (run G4)
+     - Release 1.0 (run G5)
+   * - Setup at ss, func and shift (ns)
+     - +1.023, +2.581
+     - +0.915, +2.961
+   * - Hold at ff (ns)
+     - +0.135
+     - +0.135
+   * - Cells synthesized, placed, routed
+     - 35,190, 39,678, 40,549
+     - 35,190, 39,832, 40,698
+   * - Utilisation placed, routed
+     - 47.90%, 48.07%
+     - 47.93%, 48.09%
+   * - Beam clock skew and insertion at ss (ns)
+     - 0.295, 3.019
+     - 0.240, 2.978
+   * - Pins equal to release 1.0 of ``dbf512``
+     - 74 of 321
+     - 321 of 321
+   * - Worst chain end beyond its least distance (um)
+     - 976.5
+     - 11.0
+   * - Power on the workload (mW, estimate)
+     - 110.57
+     - 110.53
+
+The fixed pins cost about 0.1 ns of setup slack at ss, and every stage of
+the tracking loop keeps more than 0.9 ns. The die of 6.209 mm2 lies inside
+the die-area goal of 6.166 to 6.269 mm2.

@@ -549,3 +549,40 @@ figure.
      - 0
      - as M2, C4 and G4
      - ``dbf512-90-1.rst``
+   * - G5
+     - working tree of 732e293, ``make BLOCK=dbf512-90 THREADS=8 layout``
+     - release layout of ``dbf512-90`` 1.0 (1.0's pins of ``dbf512``, chain
+       ends at their ports): final DEF b8d6b7918a68f8e34e2036d395162683
+     - +0.914 final, +1.372 placed
+     - 0
+     - +0.135
+     - 0
+     - 0
+     - 35,190 synthesized, 39,832 placed, 40,698 routed; 47.93% placed,
+       48.09% routed
+     - ``dbf512-90-2.rst``
+   * - K3
+     - working tree of 732e293, ``make BLOCK=dbf THREADS=8 layout`` and
+       ``make BLOCK=dbf512 THREADS=8 layout``
+     - every release of ``dbf`` and ``dbf512`` rebuilt after the stitch
+       change, final DEFs unchanged (6c2e9872..., 74102e71..., b02ab202...,
+       f2b39862..., c5d4b404...)
+     - as M2 and C4
+     - 0
+     - as M2 and C4
+     - 0
+     - 0
+     - as M2 and C4
+     - ``dbf512-90-2.rst``
+   * - G5R1
+     - working build of 732e293, ``make BLOCK=dbf512-90 THREADS=8
+       SIGNOFF_FLAGS=--record signoff``
+     - ``dbf512-90`` sign-off: SIGNOFF PASS, 30 passed; 20 of 20 steps, every
+       own check and negative case, the pin check among them
+     - +0.915
+     - 0
+     - +0.135
+     - 0
+     - 0
+     - as G5
+     - ``dbf512-90-2.rst``
