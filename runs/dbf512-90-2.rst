@@ -210,3 +210,18 @@ steps all passed (``20 passed, 0 failed``): layout, the whole run, scan with
 the chain-end bound, four-state, layer RC, clocks, margins, hand-off, spares
 and pins, each with its negative case, ``handoff-readback-bad`` and
 ``check-pins-reference``.
+
+G5R2, ``make BLOCK=dbf512-90 THREADS=8 SIGNOFF_FLAGS=--release
+signoff-full`` on the same build at commit 1b12a4f, gave ``SIGNOFF PASS
+dbf512-90: 31 passed; not applicable: frozen, rebuilt, levels`` with the
+release bars, its record check 18 of 18 and the die-area goal met, in 37
+minutes beside the continuous integration run below. Nothing of the grade is
+on the pending list.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of 1b12a4f with an empty home folder passed
+(``26 passed, 0 failed``: 14 steps of ``dbf``, 6 of ``dbf512``, 6 of
+``dbf512-90``, coverage now among the grade's function groups) in 1,015 s,
+with G5R2 running beside it.

@@ -586,3 +586,15 @@ figure.
      - 0
      - as G5
      - ``dbf512-90-2.rst``
+   * - G5R2
+     - 1b12a4f, working build of G5, ``make BLOCK=dbf512-90 THREADS=8
+       SIGNOFF_FLAGS=--release signoff-full``
+     - ``dbf512-90`` sign-off with the release bars: SIGNOFF PASS, 31 passed,
+       record 18 of 18
+     - +0.915
+     - 0
+     - +0.135
+     - 0
+     - 0
+     - as G5
+     - ``dbf512-90-2.rst``
