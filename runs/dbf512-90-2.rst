@@ -225,3 +225,52 @@ Continuous integration
 (``26 passed, 0 failed``: 14 steps of ``dbf``, 6 of ``dbf512``, 6 of
 ``dbf512-90``, coverage now among the grade's function groups) in 1,015 s,
 with G5R2 running beside it.
+
+Clean-checkout run
+------------------
+
+Run R5 is the run behind the release: a clean clone of the release commit
+1b12a4f with an empty home folder, ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release``, from 16:06:43 to 19:16:22 on 2026-12-24 (11,379 s,
+190 minutes). It built the six layouts side by side and then ran sign-off's
+whole run with the release bars on each, one at a time.
+
+==============  ========================  =============  ================================
+Configuration   Sign-off verdict          Passed checks  Final DEF checksum
+==============  ========================  =============  ================================
+``dbf`` 1.0     ``SIGNOFF PASS``          30             6c2e9872140b2ded148eb64ca9df6caf
+``dbf-1.1``     ``SIGNOFF PASS``          31             74102e71eb050cd314c6aa21f6b9f083
+``dbf-1.3``     ``SIGNOFF PASS``          31             b02ab2021e775a592806fd094dfe0364
+``dbf-1.4``     ``SIGNOFF PASS``          31             f2b3986293120325f434f5a4b57edbe3
+``dbf512``      ``SIGNOFF PASS``          30             c5d4b4044193df214a0ff58446cfde8b
+``dbf512-90``   ``SIGNOFF PASS``          31             b8d6b7918a68f8e34e2036d395162683
+==============  ========================  =============  ================================
+
+The grade's run named frozen, rebuilt and levels as not applicable and passed
+its record check 18 of 18. Each checksum equals the README's: those of
+``dbf``'s four releases and of ``dbf512`` 1.0 as they were released, and the
+grade's G5's. The run closed with ``109 passed, 0 failed``: 72 steps of
+``dbf``'s releases, 17 of ``dbf512`` and 20 of ``dbf512-90``, every own check
+and negative case among them. The grade's margins step gave 96.9%, 96.4% and
+99.1% again, the pin comparison 321 of 321 pins equal, and the scan check's
+worst chain end 11.0 um beyond its least distance, as on G5. The run's build
+folder was not kept, so no report of it is committed beyond these figures.
+
+Not checked
+-----------
+
+- The beam chains' ends lie 497 to 978 um from their pins. That is the least
+  their slices allow with the south macro row between the pins and the logic;
+  no stitch order shortens it, and no run tried another slice plan.
+- ``make margins`` judges whatever sign-off run the build folder holds; its
+  verdict counts only after sign-off's whole run on the same layout, as
+  ``make signoff`` orders it. Nothing checks that the two belong together.
+- The hand-off's SPEF copies keep their sources' times cut to whole seconds,
+  so the views are written again, with the same content, before each later
+  step that reads them.
+- On ``dbf`` and ``dbf512`` the scan check reports each chain end's distance
+  but holds no bound, since neither sets ``scan_ends_at_ports``.
+- ``in_ready`` leaves the grade about 0.5 ns later than it leaves ``dbf512``
+  (sign-off output slack +3.245 ns in G5R1 against +5.269 ns for ``dbf512``
+  in R4); the integration notes give the top this figure, and no top-level
+  timing run was made.

@@ -598,3 +598,17 @@ figure.
      - 0
      - as G5
      - ``dbf512-90-2.rst``
+   * - R5
+     - 1b12a4f, clean clone, empty home, ``make signoff THREADS=8
+       SIGNOFF_FLAGS=--release``
+     - every layout's final DEF equal to the README's; SIGNOFF PASS with the
+       release bars for ``dbf`` 1.0, 1.1, 1.3, 1.4, ``dbf512`` and
+       ``dbf512-90`` (30, 31, 31, 31, 30, 31 passed, the grade's record 18 of
+       18); 109 of 109 steps; 190 minutes
+     - as M2, C4 and G5
+     - 0
+     - as M2, C4 and G5
+     - 0
+     - 0
+     - as M2, C4 and G5
+     - ``dbf512-90-2.rst``

@@ -9,9 +9,8 @@ at 80 MHz, with about 36,000 placed cells and seven SRAM macros, on a die of
 2,538.24 x 1,700.76 um. Its derivative `dbf512`, for 512 beams a swath, is
 built from the same RTL units and flow library, with ten SRAM macros on a die
 of 3,045.24 x 2,038.76 um (section dbf512). Its speed grade `dbf512-90`
-closes the same design at 90 MHz on the same outline; its RTL is frozen and
-its first full pass is signed off by sign-off's whole run, and it is not yet
-released (section dbf512-90).
+closes the same design at 90 MHz as a drop-in for `dbf512` release 1.0, with
+its outline and pins, and is released (section dbf512-90).
 
 | Routed layout (releases 1.0 and 1.1) | Release 1.3, spare clusters in green over the decap fill | Release 1.4, used spares in green and their new nets in yellow |
 |---|---|---|
@@ -27,6 +26,7 @@ released (section dbf512-90).
 | 1.3 | commit 1f26f7d | 22 clusters of spare cells and decap fill added to 1.1's routed layout, no cell of 1.1 moved |
 | 1.4 | commit ed554f0 | commit replaced flag in STATUS bit 2 and ID 0x0DBF0101, as a metal revision of 1.3 on its spares: no cell added, removed or moved, via3 to met5 unchanged |
 | `dbf512` 1.0 | commit 44d584c | first release of the 512-beam derivative, ID 0xD5120001 (section dbf512) |
+| `dbf512-90` 1.0 | commit 1b12a4f | first release of the 90 MHz speed grade of `dbf512`, a drop-in with `dbf512` 1.0's outline and pins (section dbf512-90) |
 
 Release 1.0 stays buildable as it was. Its RTL, bench and constraints are
 unchanged, and `make layout` rebuilds its `6_final.def` with the same checksum
@@ -304,7 +304,11 @@ Known weaknesses of `dbf512`:
   of dbf512).
 - Chains 1 and 6 keep ends 1,069 to 1,262 um from their ports. Chain 1's
   nearest free stretch of the south edge is the clock channel, which no other
-  pin may share, and chain 6's U ends high in the east of the band.
+  pin may share, and chain 6's U ends high in the east of the band. The scan
+  check now reports each end's distance beside the least that its slice
+  allows (worst 883.5 um beyond it on `dbf512`, 869.7 um on `dbf`'s
+  releases) but bounds it only for `dbf512-90`, since the released layouts
+  keep their chain order and checksums.
 - The slice centres that choose each scan chain's stretch of the south edge
   are taken from placed chains and written into `blocks/dbf512/pins.tcl`, so a
   change that moves the placement much needs them again.
@@ -360,83 +364,103 @@ register map and ID (0xD5120001), bit exact on the same model and bench, with
 the beam clock at 11.11 ns and 0.333 ns setup uncertainty. It takes 90 M
 pairs/s at one pair a cycle and is rated for 86.4 M pairs/s, 84.4 kS/s a
 beam (Hooghly-DBF specification, part Speed grade dbf512-90; interface
-specification, section Speed grade dbf512-90). Its block folder
-`blocks/dbf512-90` sources `dbf512`'s settings, floorplan, pins and grid and
-sets what differs: the functional constraints
+specification, section Speed grade dbf512-90). It is a drop-in for `dbf512`
+release 1.0: the same outline, macro places and pins, to the nanometre. Its
+block folder `blocks/dbf512-90` sources `dbf512`'s settings, floorplan and
+grid and sets what differs: the functional constraints
 `constraints/dbf512-90_func.sdc`, the stage margins, the tree builder's skew
-bound and the RTL package file that turns `READY_FROM_STATE` on (flow
-library guide, section A speed grade of a block). Build it with
-`make BLOCK=dbf512-90 TARGET`.
+bound, the RTL package file that turns `READY_FROM_STATE` on, the pins from
+the table of 1.0's abstract and the chains' ends at their ports (flow
+library guide, sections A speed grade of a block and Pins of another block).
+Build it with `make BLOCK=dbf512-90 TARGET`.
 
-![Routed layout of dbf512-90, run G4](runs/dbf512-90_routed.png)
+![Routed layout of dbf512-90 release 1.0, run G5](runs/dbf512-90-1.0_routed.png)
 
-**Closed:** the RTL is frozen at commit 82333a6, and the first full pass, run
-G4 (commit 6ff3aa3, final DEF e28b60ef7c1cbf0aa800cefc8d45b7ba), gave
-`SIGNOFF PASS dbf512-90: 30 passed` in sign-off's whole run with `--record`,
-and every own check with its negative case passed (`17 passed, 0 failed`).
-The plain whole run on the same layout, run G4R, gave `SIGNOFF PASS
-dbf512-90: 31 passed` with the record judged (18 of 18). Nothing of the grade
-is on the pending list.
-The runs are recorded in `runs/dbf512-90-1.rst`.
+**Closed:** release 1.0, built from commit 1b12a4f on the RTL frozen at
+82333a6. Its release layout is run G5 (final DEF
+b8d6b7918a68f8e34e2036d395162683). G5R1, `make BLOCK=dbf512-90 THREADS=8
+SIGNOFF_FLAGS=--record signoff`, gave `SIGNOFF PASS dbf512-90: 30 passed`,
+and all 20 steps passed, every own check and negative case among them; G5R2,
+sign-off's whole run with `--release` on the same build of 1b12a4f, gave
+`SIGNOFF PASS dbf512-90: 31 passed`, its record check 18 of 18. Nothing is on the pending list. The
+runs are recorded in `runs/dbf512-90-1.rst` (first step to first full pass)
+and `runs/dbf512-90-2.rst` (closure and release).
 
+- Pins: every signal pin takes the layer and rectangle of `dbf512` release
+  1.0's from `blocks/dbf512-90/dbf512-1.0_pins.txt`, a table of 1.0's
+  abstract written by `make BLOCK=dbf512-90 pin-reference`. `make
+  check-pins` compares the grade's abstract with it pin by pin and the
+  outline (all 321 pins equal on G5, against 74 on the first full pass G4),
+  `check-pins-bad` moves one pin by one track and is caught, and
+  `check-pins-reference` compares the table with `dbf512`'s own abstract.
+- Scan: each chain begins and ends at the flip-flops of its slice nearest its
+  ports (setting `scan_ends_at_ports`), and the scan check bounds each end at
+  100 um beyond the least distance that its slice allows: worst 11.0 um on
+  G5, against 976.5 um on G4; the chains in the old order are caught.
+- Stage margins derived again on G5: synthesis 2.0 ns holds 96.9% (spare
+  0.293 ns), placement 0.65 ns 96.4% (spare 0.083 ns), clock tree 0.40 ns
+  99.1% (spare 0.120 ns).
 - Synthesized and placed at 11.11 ns (run G1, release 1.0's RTL), every group
-  of paths meets, the tracking loop's stages by more than 1.4 ns placed, so
-  the loop kept its 14 stages unchanged and needed no rebalancing and no
-  slower fallback clock.
-- One RTL change, a parameter of the shared input unit taken from the
-  grade's package: `in_ready` is formed from the held count and a
-  registered enable, so it depends on registered state alone and is 1 in the
-  same cycles as in `dbf512`. The old path met on G1 (+1.575 ns placed), so
-  the change is not what closes the grade; the grade's plan asked for it
-  (specification, section RTL for 90 MHz).
-- The first synthesis grew by 3.3% in cells (34,466 against 33,352), below
-  about 5%, so the grade keeps `dbf512`'s outline, macro places and pins and
-  is a drop-in for the top. At freeze the routed utilisation is 48.07%
-  (window 47.6% to 48.4%), and the die-area window by the rule of the
-  specification is 6.166 to 6.269 mm2, which holds the drop-in's 6.209 mm2.
-- The synthesis margin was derived again on the grade's own layout: 1.85 ns
-  held 94.6% on G3, and 2.0 ns holds 95.8% on G4.
-- Release 1.0 of `dbf512` and the four releases of `dbf` rebuild from the
-  changed sources to their final DEF checksums (runs K1 and K2). Run R4, a
-  clean clone of commit 6eca10d with an empty home folder, `make signoff
-  THREADS=8` over all three blocks, rebuilt every layout to the same
-  checksums, 1.0 6c2e9872140b2ded148eb64ca9df6caf, 1.1
-  74102e71eb050cd314c6aa21f6b9f083, 1.3 b02ab2021e775a592806fd094dfe0364,
-  1.4 f2b3986293120325f434f5a4b57edbe3, `dbf512` c5d4b4044193df214a0ff58446cfde8b
-  and the grade's G4 DEF e28b60ef7c1cbf0aa800cefc8d45b7ba, and gave `SIGNOFF
-  PASS` for `dbf` (30 passed), `dbf-1.1` (31), `dbf-1.3` (31), `dbf-1.4` (31)
-  and `dbf512` (30) and `dbf512-90` (31 passed, record 18 of 18), with all
-  106 steps passing (72 of `dbf`, 17 of `dbf512`, 17 of `dbf512-90`, every
-  own check and negative case among them) in 175 minutes.
+  of paths met, the tracking loop's stages by more than 1.4 ns placed, so
+  the loop kept its 14 stages unchanged. One RTL change, a parameter of the
+  shared input unit taken from the grade's package: `in_ready` is formed
+  from the held count and a registered enable, so it depends on registered
+  state alone and is 1 in the same cycles as in `dbf512` (specification,
+  section RTL for 90 MHz).
+- Hand-off views from `make BLOCK=dbf512-90 handoff`: abstract, GDS, Liberty
+  models at ss, tt and ff (within 8.6, 3.5 and 3.2 ps of the flat block),
+  netlists, parasitics and constraints; the integration notes' section Speed
+  grade dbf512-90 says what differs for the top (clock, rates, `in_ready`'s
+  timing, insertion delay, power).
+- The releases of `dbf` and `dbf512` rebuild after the flow's changes to
+  their final DEF checksums (run K3). The
+  release's run is R5: a clean clone of the release commit 1b12a4f with an
+  empty home folder, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` over
+  `dbf` 1.0, 1.1, 1.3 and 1.4, `dbf512` and `dbf512-90`, gave `SIGNOFF PASS`
+  for all six (30, 31, 31, 31, 30 and 31 passed, the grade's record 18 of
+  18) and `109 passed, 0 failed` in 190 minutes, and every final DEF equal
+  to this README's: 6c2e9872..., 74102e71..., b02ab202..., f2b39862...,
+  c5d4b404... and b8d6b791... (`runs/dbf512-90-2.rst`, section Clean-checkout
+  run).
 
-**Open:** the grade is not released; closure and release follow once its
-die-area goal is locked. Placement holds its margin with 3 ps to spare; the
-held count still takes `in_valid` through its adder; the synthesized cell
-count moves by several percent with small changes (34,125 to 35,857 cells
-over G2 to G4); chain ends lie up to 1,276 um from their ports, as in
-`dbf512`; power is 110.6 mW (estimate), 8% above `dbf512`'s.
+**Open:** the held count still takes `in_valid` through its adder (it meets
+with +1.088 ns routed); the synthesized cell count moves by several percent
+with small changes (34,125 to 35,857 cells over G2 to G4); the beam chains'
+ends lie 497 to 978 um from their pins, the least that their slices allow,
+since the south macro row stands between the pins and the logic; power is
+110.5 mW (estimate), 8% above `dbf512`'s; `in_ready` leaves the block about
+0.5 ns later than in `dbf512` (integration notes). `make margins` judges
+whatever sign-off run the build folder holds, so its verdict counts only
+after sign-off's whole run on the same layout, as `make signoff` orders it.
+The hand-off's SPEF copies keep their sources' times cut to whole seconds, so
+make takes the views for out of date and writes them again, with the same
+content, before each later step that reads them (`handoff-bad`,
+`handoff-readback-bad`, `check-pins`, `check-pins-bad`); this holds for
+every block and costs about 20 s a step.
 
-| Target | Specification | dbf512-90, first full pass | Run |
+| Target | Specification | dbf512-90 release 1.0 | Run |
 |---|---|---|---|
-| Setup, both clocks, both modes, every corner | 11.11 ns and 20 ns | worst slack +1.023 ns | G4 sign-off |
-| Hold, both modes, every corner | 0.05 ns uncertainty | worst slack +0.135 ns | G4 sign-off |
-| Placed setup at ss | within about 5% of the period | +1.476 ns | G4, `reports/3_place_timing.rpt` |
-| Throughput | 90.0 M pairs/s | 90.01 M pairs/s | G4, bench `workload` at 11.11 ns |
-| Tracking loop latency | 14 cycles | 14 cycles, loop stages +1.026 ns or more routed | G4, bench `loop`, `make groups` |
-| Size | about 39,000 placed cells, at most 78,000 | 35,190 synthesized, 39,678 placed, 40,549 routed | G4 |
-| Utilisation | 48%, about 1.5:1 | 47.90% placed, 48.07% routed | G4, `check-floorplan`, `check-clocks` |
-| Clock skew | 3% of the period, 0.333 ns | 0.295 ns beam, 0.076 ns fabric at ss | G4, `check-clocks` |
-| Clock insertion | 30% of the period, 3.33 ns | 3.019 ns beam at ss | G4, `check-clocks` |
-| Stage setup margins | 95% of endpoints within margin | synthesis 95.8% (2.0 ns), placement 95.0% (0.65 ns), clock tree 97.9% (0.40 ns) | G4, `margins` |
-| Scan | full scan, 8 chains, domains apart | 8 chains shift 256 bits each; chain ends at most 1,276 um from their ports | G4, `check-scan` |
-| Spares | every flip-flop within 230 um of each kind | 82 clusters, farthest 177.6 um | G4, `check-spares` |
-| Pre-route layer R and C | within 5% of the routed extraction | `dbf512`'s fit, worst 1.1% on G4 | G4, `check-rc` |
-| Hand-off timing models | within 20 ps of flat timing | within 9.2 ps at ss, 4.7 ps at tt, 2.2 ps at ff | G4, `handoff` |
-| Static IR drop | 3% per rail (54 mV) | 0.93 mV, estimate | G4 sign-off |
-| Power | about 110 mW | 110.57 mW on the workload, estimate | G4 sign-off |
-| Coverage | sign-off's bars | 99.8% of lines, 99.1% of branches | G4 sign-off |
-| Mutants caught | 85% of all, 70% of control | 96.7% (29 of 30), 90% (18 of 20) | G4 sign-off |
-| DRC, LVS, antennas | clean | clean | G4 sign-off |
+| Setup, both clocks, both modes, every corner | 11.11 ns and 20 ns | worst slack +0.915 ns (func ss), +2.961 ns (shift ss) | G5R1 |
+| Hold, both modes, every corner | 0.05 ns uncertainty | worst slack +0.135 ns | G5R1 |
+| Placed setup at ss | within about 5% of the period | +1.372 ns | G5, `reports/3_place_timing.rpt` |
+| Throughput | 90.0 M pairs/s | 90.01 M pairs/s | G5R1, bench `workload` at 11.11 ns |
+| Tracking loop latency | 14 cycles | 14 cycles, loop stages +0.914 ns or more routed | G5R1, bench `loop`, `make groups` |
+| Size | about 39,000 placed cells, at most 78,000 | 35,190 synthesized, 39,832 placed, 40,698 routed | G5 |
+| Outline | die area 6.166 to 6.269 mm2 | 3,045.24 x 2,038.76 um, 6.209 mm2, `dbf512` 1.0's | G5R1, `check-pins` |
+| Pins | a drop-in for `dbf512` 1.0 | all 321 pins equal to 1.0's | G5R1 steps, `check-pins` |
+| Utilisation | 48%, about 1.5:1 | 47.93% placed, 48.09% routed | G5, `check-floorplan`, `check-clocks` |
+| Clock skew | 3% of the period, 0.333 ns | 0.240 ns beam, 0.097 ns fabric at ss | G5, `check-clocks` |
+| Clock insertion | 30% of the period, 3.33 ns | 2.978 ns beam at ss | G5, `check-clocks` |
+| Stage setup margins | 95% of endpoints within margin | synthesis 96.9% (2.0 ns), placement 96.4% (0.65 ns), clock tree 99.1% (0.40 ns) | G5R1, `margins` |
+| Scan | full scan, 8 chains, domains apart, ends near their ports | 8 chains shift 256 bits each; ends at most 11.0 um beyond their least distance, bound 100 um | G5R1, `check-scan` |
+| Spares | every flip-flop within 230 um of each kind | 84 clusters, farthest 184.2 um | G5R1, `check-spares` |
+| Pre-route layer R and C | within 5% of the routed extraction | `dbf512`'s fit, worst 1.3% on G5 | G5R1, `check-rc` |
+| Hand-off timing models | within 20 ps of flat timing | within 8.6 ps at ss, 3.5 ps at tt, 3.2 ps at ff | G5R1, `handoff` |
+| Static IR drop | 3% per rail (54 mV) | 0.93 mV, estimate | G5R1 sign-off |
+| Power | about 110 mW | 110.53 mW on the workload, estimate | G5R1 sign-off |
+| Coverage | sign-off's bars | 99.8% of lines, 99.1% of branches | G5R1 sign-off |
+| Mutants caught | 85% of all, 70% of control | 96.7% (29 of 30), 90% (18 of 20) | G5R1 sign-off |
+| DRC, LVS, antennas | clean | clean | G5R1 sign-off |
 
 ## Tools
 
@@ -456,7 +480,7 @@ The test command, which `.ci/run` calls:
 It runs the steps of the three blocks `dbf`, `dbf512` and `dbf512-90` side
 by side, with each line marked by its block, and closes with one count. For
 each block it runs the sign-off groups that need only the sources (lock,
-design, bench, mutants, and coverage for `dbf` and `dbf512`), the flow
+design, bench, coverage and mutants), the flow
 through placement, the equivalence proof of the placed
 netlist, sign-off's early run on the placed DEF, and the floorplan and scan
 check with its negative case. For `dbf` it also proves its shared register
@@ -469,10 +493,10 @@ and runs sign-off's lock, design and bench on them. For release 1.4 it
 applies its patches to 1.3's sources, runs sign-off's lock, design and bench
 on them, and the new `replaced` test on 1.3's RTL, which must fail on ID and
 STATUS bit 2. It needs `signoff`, the four team tools, Verilator, OpenROAD,
-OpenSTA and `patch`. In a clean clone of commit 008baec with an empty home
+OpenSTA and `patch`. In a clean clone of commit 1b12a4f with an empty home
 folder, `.ci/run` passed (`26 passed, 0 failed`: 14 steps of `dbf`, 6 of
-`dbf512`, 6 of `dbf512-90`) in 12 minutes 44 seconds, with a sign-off run
-beside it on the same machine.
+`dbf512`, 6 of `dbf512-90`) in 16 minutes 55 seconds, with sign-off's whole
+run on `dbf512-90` beside it on the same machine.
 
 ## Build
 
@@ -509,6 +533,7 @@ beside it on the same machine.
 | `make next-next-eco-check-metal`, `next-next-eco-metal-bad` | timing through 1.4's used spares, and the metal ECO stopped by a cone that needs more XOR spares than the design holds |
 | `make next-next-eco-check-spares` and the other `next-next-eco-` checks, `next-next-eco-handoff`, `next-next-eco-abstract`, `next-next-eco-bench-release`, `next-next-eco-picture` | own checks and hand-off views of release 1.4, each with its negative case, the comparison of its abstract with 1.3's, the new test on 1.3's RTL, and the picture |
 | `make check-scan`, `check-xprop`, `check-rc`, `check-clocks`, `margins`, `handoff` | own checks, each with a `-bad` negative case |
+| `make BLOCK=dbf512-90 check-pins`, `check-pins-bad`, `check-pins-reference`, `pin-reference` | the grade's abstract against the table of `dbf512` 1.0's pins and outline, its negative case with one pin moved by a track, the table against `dbf512`'s own abstract, and the table written again from it |
 | `make fit-rc` | a new layer RC fit from the routed extraction (`blocks/dbf/layer_rc_fitted.tcl`) |
 
 The root `Makefile` names the blocks, each block's `block.mk` its build
@@ -531,7 +556,7 @@ passes `--release` or `--record` to sign-off's whole run.
 | `tb/` | self-checking testbenches and bit-exact reference models of both blocks |
 | `constraints/` | constraints of the `func` and `shift` modes, which both blocks use, and the speed grade's `func` constraints |
 | `flow/` | the flow library: technology set-up, layout stages, functional and spare ECOs, extraction, checks and hand-off views; the sky130hd kit file in `flow/kits` |
-| `blocks/dbf512-90/` | the speed grade's design file, make settings, settings, RTL package file, and floorplan, pins and grid that source `dbf512`'s |
+| `blocks/dbf512-90/` | the speed grade's design file, make settings, settings, RTL package file, floorplan and grid that source `dbf512`'s, its pins and the table of `dbf512` 1.0's pins that they take |
 | `blocks/dbf512/` | `dbf512`'s design file, make settings, settings, macro placement, pins, power grid, clock tree, floorplan rules, layer RC fit, scan harness and four-state bench |
 | `blocks/dbf/` | `dbf`'s make settings, settings, macro placement, pins, power grid, clock tree, timing ECO, floorplan rules, layer RC fit, scan harness and four-state bench |
 | `tests/` | the scan shift bench; `tests/cases` holds the edits that make each negative case (no test file is taken from elsewhere, so there is no `tests/fixtures`) |
