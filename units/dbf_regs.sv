@@ -1,6 +1,6 @@
 // Register file
 module dbf_regs #(
-  parameter logic [31:0] BLOCK_ID = 32'h0DBF0101,
+  parameter logic [31:0] BLOCK_ID = 32'h0DBF0201,
   parameter bit FLAG_EXACT = 1'b0
 ) (
   input  logic        clk,
@@ -123,7 +123,7 @@ module dbf_regs #(
   always_comb begin
     case (read_address)
       ADDRESS_ID:         read_data = BLOCK_ID;
-      ADDRESS_STATUS:     read_data = {29'd0, replaced_next, status_busy, status_pending};
+      ADDRESS_STATUS:     read_data = {29'd0, replaced_next, status_busy, status_pending | commit};
       ADDRESS_GAIN:       read_data = gain_next;
       ADDRESS_LOOP:       read_data = loop_next;
       ADDRESS_RESEED:     read_data = reseed_next;

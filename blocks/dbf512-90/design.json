@@ -18,7 +18,7 @@
     "rtl/dbf_detector.sv",
     "rtl/dbf_output.sv",
     "rtl/dbf_ahb.sv",
-    "units/dbf_regs.sv",
+    "rtl/dbf512-1.0/dbf_regs.sv",
     "units/dbf_cdc.sv",
     "rtl/dbf512.sv"
   ],
