@@ -14,10 +14,11 @@ endif
 ECO_BUILD := $(RELEASE_BUILD)-$(ECO_RELEASE)
 ECO_SOURCES := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/$(ECO_RELEASE)/*.patch))
-ECO_CONFIG := signoff/$(DESIGN)-$(ECO_RELEASE).toml
+ECO_CONFIG = $(basename $(SIGNOFF_CONFIG))-$(ECO_RELEASE).toml
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RELEASE=$(ECO_RELEASE) RELEASE_BUILD=$(RELEASE_BUILD) \
   DESIGN_JSON=$(ECO_SOURCES)/design.json ECO_BASE=$(BUILD) \
-  ECO_REGISTERS=$(ECO_DIR)/$(ECO_RELEASE)/registers.txt ECO_PREFIX=eco_$(subst .,_,$(ECO_RELEASE))
+  ECO_REGISTERS=$(ECO_DIR)/$(ECO_RELEASE)/registers.txt ECO_DIRECTIONS=$(ECO_DIR)/$(ECO_RELEASE)/metal.txt \
+  ECO_PREFIX=eco_$(subst .,_,$(ECO_RELEASE))
 BENCH_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("bench", {}).get("files", [])))' $(DESIGN_JSON)))
 BENCH_TOP := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("bench", {}).get("top", ""))' $(DESIGN_JSON)))
 
@@ -119,7 +120,7 @@ eco-metal-bad: eco-layout
 	rm -rf $(SHORTAGE)
 	mkdir -p $(SHORTAGE)
 	ln -s $(abspath $(ECO_BUILD)/tech) $(SHORTAGE)/tech
-	cp -r $(ECO_SOURCES)/rtl $(SHORTAGE)/rtl
+	cp -r $(addprefix $(ECO_SOURCES)/,$(SOURCE_FOLDERS)) $(SHORTAGE)/
 	patch --no-backup-if-mismatch --forward -s -d $(SHORTAGE) -p1 < $(SHORTAGE_PATCH)
 	$(call spare_synthesize,$(SHORTAGE_RTL),$(SHORTAGE)/1_spare_synth.v,$(SHORTAGE)/spare_synth.log)
 	@if BUILD=$(SHORTAGE) ECO_BASE=$(BUILD) METAL_NETLIST=$(SHORTAGE)/1_spare_synth.v ECO_PREFIX=eco_$(subst .,_,$(ECO_RELEASE)) \

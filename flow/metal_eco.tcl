@@ -15,6 +15,68 @@ set edit_def $build/metal_edit.def
 set change_list $build/reports/metal_changes.txt
 set report $build/reports/metal_eco.txt
 
+# Take over the registers that earlier revisions put on spare flip-flops
+# A start that is itself a metal revision holds registers under their spares'
+# names, which its report pairs with their RTL names.
+set kept_registers [dict create]
+if {[file exists $base/reports/metal_eco.txt]} {
+  set channel [open $base/reports/metal_eco.txt]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^used (\S+) \S+ as flop .* for (\S+)$} $line -> spare register]
+        || [regexp {^kept register (\S+) on (\S+)$} $line -> register spare]} {
+      dict set kept_registers $spare $register
+    }
+  }
+  close $channel
+}
+
+# Read the release's directions
+# A change that shows only where several buses meet a decode at once, such as
+# a read that meets a write's data phase, escapes random samples. The release
+# then names that case as source values (port or register lines), which a
+# quarter of the samples take together. A nand line builds the patch of the
+# named register from NAND gates and an inverter, and a rebuild line builds
+# every gate of an AOI or OAI kind from NAND, NOR and inverter spares, where
+# no spare of that kind is free near the logic.
+# An avoid line keeps spare inputs off the layout nets whose drivers match
+# its cell pattern, for cells whose slew the estimate understates.
+# A rewire line moves one input pin of a layout cell to a spare gate of two
+# layout nets (~ before a net puts a spare inverter in front), where that one
+# gate makes the change, and a move line moves a pin to another layout net,
+# where logic that is in place already makes it.
+set directed [dict create]
+set directed_used [dict create]
+set nand_registers {}
+set rebuilt_kinds {}
+set avoided_drivers {}
+set rewires {}
+set moves {}
+if {[info exists ::env(METAL_DIRECTIONS)] && $::env(METAL_DIRECTIONS) ne ""} {
+  set channel [open $::env(METAL_DIRECTIONS)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(#.*)?$} $line]} continue
+    if {[regexp {^(port|register) (\S+) (0x[0-9a-fA-F]+|[0-9]+)$} $line -> kind name value]} {
+      dict set directed "$kind $name" [expr {$value}]
+    } elseif {[regexp {^nand (\S+)$} $line -> name]} {
+      lappend nand_registers $name
+    } elseif {[regexp {^rebuild (aoi21|oai21)$} $line -> kind]} {
+      lappend rebuilt_kinds $kind
+    } elseif {[regexp {^avoid (\S+)$} $line -> pattern]} {
+      lappend avoided_drivers $pattern
+    } elseif {[regexp {^rewire (\S+) (\S+) (nand2|nor2) (\S+) (\S+)$} $line -> instance pin kind first second]} {
+      lappend rewires [list $instance $pin $kind [list $first $second]]
+    } elseif {[regexp {^move (\S+) (\S+) (\S+)$} $line -> instance pin net]} {
+      lappend moves [list $instance $pin $net]
+    } else {
+      error "metal eco: unread line in $::env(METAL_DIRECTIONS): $line"
+    }
+  }
+  close $channel
+  puts "metal eco: [dict size $directed] directed sources, [llength $nand_registers] NAND patches,\
+    [llength $rebuilt_kinds] rebuilt kinds, [llength $avoided_drivers] avoided drivers, [llength $rewires] rewired and [llength $moves] moved pins\
+    from $::env(METAL_DIRECTIONS)"
+}
+
 define_corners $slow_corner $fast_corner
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
@@ -35,6 +97,47 @@ lassign [read_structural $patched_netlist $db] new_cells new_connections new_inp
 puts "metal eco: read [dict size $new_cells] cells of $patched_netlist"
 lassign [read_structural $base/6_final.v $db] old_cells old_connections old_inputs old_drivers
 puts "metal eco: read [dict size $old_cells] cells of $base/6_final.v"
+
+# Put the moves and each rewire's gates into the layout's netlist
+# A rewire's gates and their nets are named rewire_N until spares take them.
+proc check_pin {instance pin} {
+  if {![dict exists $::old_connections $instance] || ![dict exists [dict get $::old_connections $instance] $pin]} {
+    error "metal eco: the directions name $instance/$pin, which the layout's netlist lacks"
+  }
+}
+proc check_net {net} {
+  if {![dict exists $::old_drivers $net]} { error "metal eco: the directions name the net $net, which nothing drives" }
+}
+proc add_rewire_cell {name master pins output} {
+  dict set ::old_cells $name $master
+  dict set ::old_connections $name [dict merge $pins [dict create $output $name]]
+  dict set ::old_drivers $name [list pin $name $output]
+}
+foreach move $moves {
+  lassign $move instance pin net
+  check_pin $instance $pin
+  check_net $net
+  dict set old_connections $instance $pin $net
+  puts "metal eco: $instance/$pin moves to $net"
+}
+set rewire_count 0
+foreach rewire $rewires {
+  lassign $rewire instance pin kind inputs
+  check_pin $instance $pin
+  set pins {}
+  foreach net $inputs input {A B} {
+    check_net [string trimleft $net ~]
+    if {[string match ~* $net]} {
+      add_rewire_cell rewire_${rewire_count}_$input [dict get $spare_masters inv] [list A [string trimleft $net ~]] Y
+      set net rewire_${rewire_count}_$input
+    }
+    lappend pins $input $net
+  }
+  add_rewire_cell rewire_$rewire_count [dict get $spare_masters $kind] $pins Y
+  dict set old_connections $instance $pin rewire_$rewire_count
+  puts "metal eco: $instance/$pin moves to a $kind of [join $inputs { and }]"
+  incr rewire_count
+}
 
 # Index the database's nets and cells by their plain names
 # The database escapes the brackets of names that are no bus bits.
@@ -145,6 +248,10 @@ proc random_word {} {
   return $word
 }
 
+# Draw the samples in which the directed sources take their values
+set directed_mask 0
+if {[dict size $directed]} { set directed_mask [expr {[random_word] & [random_word]}] }
+
 set source_words [dict create]
 set bus_kinds [dict create]
 set small_widths {3 4 5 6 8}
@@ -170,19 +277,30 @@ proc source_word {name} {
   foreach small $::small_widths kind_mask [lrange $kinds 3 end] {
     if {$bit < $small} { set word [expr {$word | ([random_word] & $kind_mask)}] }
   }
+  foreach key [list $name $bus] {
+    if {![dict exists $::directed $key]} continue
+    set value [expr {([dict get $::directed $key] >> ($key eq $name ? 0 : $bit)) & 1}]
+    set word [expr {$value ? $word | $::directed_mask : $word & ($::mask ^ $::directed_mask)}]
+    dict set ::directed_used $key 1
+    break
+  }
   dict set ::source_words $name $word
   return $word
 }
 
 # Registers go by their RTL names, with brackets unescaped
 proc register_base {name} { regsub {\$.*$} [string map {\\[ [ \\] ]} $name] "" }
+proc register_name {instance} {
+  if {[dict exists $::kept_registers $instance]} { set instance [dict get $::kept_registers $instance] }
+  register_base $instance
+}
 proc plain_name {name} { string map {\\[ [ \\] ]} $name }
 
 proc output_source {instance master_name pin} {
   set master [$::db findMaster $master_name]
   if {[$master getType] eq "BLOCK"} { return [source_word "macro [plain_name $instance]/$pin"] }
   if {[$master isSequential]} {
-    set word [source_word "register [register_base $instance]"]
+    set word [source_word "register [register_name $instance]"]
     if {[string match *_N $pin]} { set word [expr {($::mask ^ $word) & $::mask}] }
     return $word
   }
@@ -242,15 +360,16 @@ proc next_state {master_name pin_words q_word} {
 }
 
 # Pair the registers and macros of both netlists
-# Spare cells are left out, since the patched netlist knows nothing of them.
+# Spare cells are left out, since the patched netlist knows nothing of them,
+# except the flip-flops that hold registers of earlier revisions.
 proc is_spare {name} { string match spare_* $name }
 
 set old_boundary [dict create]
 dict for {instance master_name} $old_cells {
-  if {[is_spare $instance]} continue
+  if {[is_spare $instance] && ![dict exists $kept_registers $instance]} continue
   set master [$db findMaster $master_name]
   if {[$master isSequential]} {
-    dict set old_boundary "register [register_base $instance]" $instance
+    dict set old_boundary "register [register_name $instance]" $instance
   } elseif {[$master getType] eq "BLOCK"} {
     dict set old_boundary "macro [plain_name $instance]" $instance
   }
@@ -330,6 +449,9 @@ foreach bterm [$block getBTerms] {
 puts "metal eco: [llength $endpoints] changed registers, [llength $new_registers] new registers"
 foreach endpoint $endpoints { puts "metal eco: changed register [[lindex $endpoint 1] getName]" }
 foreach instance $new_registers { puts "metal eco: new register $instance" }
+foreach key [dict keys $directed] {
+  if {![dict exists $directed_used $key]} { error "metal eco: the directed source $key is no source of either netlist" }
+}
 stage_time "comparison" $start
 
 # Index the database's nets by their words
@@ -340,12 +462,23 @@ set start [clock seconds]
 # keeps its words to tell them apart.
 proc word_key {word} { expr {$word & 0xFFFFFFFFFFFFFFFF} }
 
+proc avoided {net} {
+  if {[llength $::avoided_drivers] == 0} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set master_name [[[$iterm getInst] getMaster] getName]
+    foreach pattern $::avoided_drivers {
+      if {[string match $pattern $master_name]} { return 1 }
+    }
+  }
+  return 0
+}
 proc nets_of_word {word} {
   set key [word_key $word]
   if {![dict exists $::word_nets $key]} { return {} }
   set nets {}
   foreach {candidate net} [dict get $::word_nets $key] {
-    if {$candidate == $word} { lappend nets $net }
+    if {$candidate == $word && ![avoided $net]} { lappend nets $net }
   }
   return $nets
 }
@@ -353,13 +486,15 @@ proc nets_of_word {word} {
 set word_nets [dict create]
 set all_words {}
 dict for {name driver} $old_drivers {
+  if {[string match rewire_* $name]} continue
   if {[lindex $driver 0] eq "pin"} {
     set instance [lindex $driver 1]
     if {[is_spare $instance] || [dict get $old_cells $instance] eq $tie_cell} continue
   }
   set word [old_word $name]
   if {$word == 0 || $word == $mask} continue
-  if {[llength [nets_of_word $word]] == 0} { lappend all_words $word }
+  set key [word_key $word]
+  if {![dict exists $word_nets $key] || [lsearch -exact [dict get $word_nets $key] $word] < 0} { lappend all_words $word }
   dict lappend word_nets [word_key $word] $word [db_net $name]
 }
 puts "metal eco: [llength $all_words] distinct functions on the layout's nets"
@@ -372,6 +507,21 @@ stage_time "net functions" $start
 set gates [dict create]
 set resolved [dict create]
 proc add_gate {master_name inputs output_pin source} {
+  set kind [expr {[dict exists $::spare_kind $master_name] ? [dict get $::spare_kind $master_name] : ""}]
+  if {$kind in $::rebuilt_kinds} {
+    set nand2 [dict get $::spare_masters nand2]
+    set nor2 [dict get $::spare_masters nor2]
+    set inv [dict get $::spare_masters inv]
+    set first_inputs [list A [dict get $inputs A1] B [dict get $inputs A2]]
+    if {$kind eq "aoi21"} {
+      set first [add_gate $nand2 $first_inputs Y $source]
+      set second [add_gate $inv [list A [list gate $first]] Y $source]
+      return [add_gate $nor2 [list A [list gate $second] B [dict get $inputs B1]] Y $source]
+    }
+    set first [add_gate $nor2 $first_inputs Y $source]
+    set second [add_gate $inv [list A [list gate $first]] Y $source]
+    return [add_gate $nand2 [list A [list gate $second] B [dict get $inputs B1]] Y $source]
+  }
   set id [dict size $::gates]
   dict set ::gates $id [dict create master $master_name inputs $inputs output $output_pin source $source]
   return $id
@@ -385,8 +535,10 @@ proc care_match {word care} {
   if {$care == $::mask || [popcount $care] < 32} { return {} }
   set inverse {}
   foreach candidate $::all_words {
-    if {(($candidate ^ $word) & $care) == 0} { return [list old $candidate] }
-    if {$inverse eq {} && (((($::mask ^ $candidate)) ^ $word) & $care) == 0} { set inverse $candidate }
+    if {(($candidate ^ $word) & $care) == 0 && [llength [nets_of_word $candidate]]} { return [list old $candidate] }
+    if {$inverse eq {} && (((($::mask ^ $candidate)) ^ $word) & $care) == 0 && [llength [nets_of_word $candidate]]} {
+      set inverse $candidate
+    }
   }
   if {$inverse ne {}} { return [list inverse $inverse] }
   return {}
@@ -608,6 +760,12 @@ proc patch_endpoint {old_net new_net candidates} {
       if {![lindex $part 1]} { set handle [list gate [add_gate $inv [list A $handle] Y "inverse of [lindex $part 0]"]] }
       lappend inputs $handle
     }
+    if {$::nand_or} {
+      puts "metal eco: [$old_net getName] takes its or from NAND gates"
+      set first_gate [add_gate $nand2 [list A [lindex $inputs 0] B [lindex $inputs 1]] Y "or into [$old_net getName]"]
+      set second_gate [add_gate $inv [list A $fixed] Y "or into [$old_net getName]"]
+      return [list gate [add_gate $nand2 [list A [list gate $first_gate] B [list gate $second_gate]] Y "or into [$old_net getName]"]]
+    }
     set first_gate [add_gate $aoi21 [list A1 [lindex $inputs 0] A2 [lindex $inputs 1] B1 $fixed] Y "or into [$old_net getName]"]
     return [list gate [add_gate $inv [list A [list gate $first_gate]] Y "or into [$old_net getName]"]]
   }
@@ -650,9 +808,24 @@ proc patch_endpoint {old_net new_net candidates} {
 # A net of another bit's cone can agree with the difference on every sample
 # of the first set and still differ, as the run record of release 1.4 shows.
 set endpoint_handles {}
+set nand_or 0
 foreach endpoint $endpoints {
   set inst [lindex $endpoint 1]
+  set nand_or [expr {[register_name [$inst getName]] in $nand_registers}]
   lappend endpoint_handles [patch_endpoint [[$inst findITerm [lindex $endpoint 2]] getNet] [lindex $endpoint 3] [cone_nets [lindex $endpoint 3]]]
+}
+set rewire_gates {}
+foreach rewire $rewires {
+  lassign $rewire instance pin kind inputs
+  set handles {}
+  foreach net $inputs input {A B} {
+    set handle [list fixed [db_net [string trimleft $net ~]]]
+    if {[string match ~* $net]} {
+      set handle [list gate [add_gate [dict get $spare_masters inv] [list A $handle] Y "rewire of $instance/$pin"]]
+    }
+    lappend handles $input $handle
+  }
+  lappend rewire_gates [add_gate [dict get $spare_masters $kind] $handles Y "rewire of $instance/$pin"]
 }
 set need [dict create]
 dict for {id gate} $gates { dict incr need [dict get $spare_kind [dict get $gate master]] }
@@ -712,7 +885,7 @@ proc gate_word {id} {
   return $word
 }
 
-set first_set [list $source_words $bus_kinds $old_words $new_words $pool]
+set first_set [list $source_words $bus_kinds $old_words $new_words $pool [expr {[dict size $directed] ? $directed_mask : 0}]]
 set source_words [dict create]
 set bus_kinds [dict create]
 set old_words [dict create]
@@ -720,6 +893,7 @@ set new_words [dict create]
 set gate_words [dict create]
 expr {srand(2909)}
 fill_pool
+if {[dict size $directed]} { set directed_mask [expr {[random_word] & [random_word]}] }
 set failed {}
 foreach endpoint $endpoints handle $endpoint_handles {
   if {[handle_word $handle] != [new_word [lindex $endpoint 3]]} { lappend failed [[lindex $endpoint 1] getName] }
@@ -728,7 +902,7 @@ dict for {instance id} $flop_gates {
   set pins [dict get $new_connections $instance]
   if {[handle_word [dict get [dict get $gates $id inputs] D]] != [new_word [dict get $pins D]]} { lappend failed $instance }
 }
-lassign $first_set source_words bus_kinds old_words new_words pool
+lassign $first_set source_words bus_kinds old_words new_words pool directed_mask
 if {[llength $failed] > 0} {
   error "metal eco: the patches of [join $failed {, }] fail on a second set of samples"
 }
@@ -805,6 +979,9 @@ dict for {id gate} $gates {
 set endpoint_points [dict create]
 foreach endpoint $endpoints handle $endpoint_handles {
   if {[lindex $handle 0] eq "gate"} { dict lappend endpoint_points [lindex $handle 1] [centre [lindex $endpoint 1]] }
+}
+foreach rewire $rewires id $rewire_gates {
+  dict lappend endpoint_points $id [centre [db_inst [lindex $rewire 0]]]
 }
 
 set core [$block getCoreArea]
@@ -1195,6 +1372,21 @@ foreach endpoint $endpoints handle $endpoint_handles {
   move_pin [$inst findITerm [lindex $endpoint 2]] $net
 }
 
+# Move each rewired pin to its gate
+foreach rewire $rewires id $rewire_gates {
+  move_pin [[db_inst [lindex $rewire 0]] findITerm [lindex $rewire 1]] [dict get $output_nets $id]
+}
+
+# Make the moves
+# A used spare of an earlier revision keeps its dont_touch around the move.
+foreach move $moves {
+  set inst [db_inst [lindex $move 0]]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  move_pin [$inst findITerm [lindex $move 1]] [db_net [lindex $move 2]]
+  $inst setDoNotTouch $held
+}
+
 # Buffer the changed nets that the estimate still puts over the target
 # A free spare buffer takes the pins that the ECO added to such a net and
 # lie nearer to the buffer than to the driver, so the driver keeps a short
@@ -1344,6 +1536,11 @@ puts $channel "changed registers [llength $endpoints]"
 foreach endpoint $endpoints { puts $channel "changed register [[lindex $endpoint 1] getName]" }
 puts $channel "new registers [llength $new_registers]"
 foreach instance $new_registers { puts $channel "new register $instance" }
+foreach rewire $rewires id $rewire_gates {
+  puts $channel "rewired [lindex $rewire 0]/[lindex $rewire 1] to [[dict get $output_nets $id] getName]"
+}
+foreach move $moves { puts $channel "moved [lindex $move 0]/[lindex $move 1] to [lindex $move 2]" }
+dict for {spare register} $kept_registers { puts $channel "kept register $register on $spare" }
 puts $channel "spares used [dict size $bound]"
 foreach kind [lsort [dict keys $need]] { puts $channel "spares used $kind [dict get $need $kind]" }
 dict for {id entry} $bound {

@@ -8,15 +8,17 @@ METAL_ECO_SCRIPTS := flow/metal_eco.tcl flow/netlist.tcl
 METAL_ROUTE_SCRIPTS := flow/metal_route.tcl
 METAL_FINISH_SCRIPTS := flow/metal_finish.tcl
 ECO_PREFIX ?= eco
+ECO_DIRECTIONS ?=
 XPROP_NETLISTS := $(BUILD)/1_synth.v $(BUILD)/6_final.v
 
 $(STAMPS)/metal_eco.md5: FORCE | $(BUILD)/1_spare_synth.v tech
 	@test -f $(ECO_BASE)/6_final.odb || { echo "metal eco: no start database $(ECO_BASE)/6_final.odb"; exit 1; }
-	$(call content_stamp,$(ECO_BASE)/6_final.def $(ECO_BASE)/6_final.v $(BUILD)/1_spare_synth.v $(LAYOUT_SETTINGS) \
-	  $(METAL_ECO_SCRIPTS),$(PNR_VERSION) $(ECO_PREFIX))
+	$(call content_stamp,$(ECO_BASE)/6_final.def $(ECO_BASE)/6_final.v $(wildcard $(ECO_BASE)/reports/metal_eco.txt) \
+	  $(wildcard $(ECO_DIRECTIONS)) $(BUILD)/1_spare_synth.v $(LAYOUT_SETTINGS) $(METAL_ECO_SCRIPTS),$(PNR_VERSION) $(ECO_PREFIX))
 
 $(BUILD)/metal_edit.def $(BUILD)/reports/metal_changes.txt $(BUILD)/reports/metal_eco.txt &: $(STAMPS)/metal_eco.md5
 	$(call run_layout,ECO_BASE=$(ECO_BASE) METAL_NETLIST=$(BUILD)/1_spare_synth.v ECO_PREFIX=$(ECO_PREFIX) \
+	  METAL_DIRECTIONS=$(wildcard $(ECO_DIRECTIONS)) \
 	  $(PNR) -exit flow/metal_eco.tcl,metal_eco)
 
 $(STAMPS)/metal_route.md5: FORCE | $(BUILD)/metal_edit.def
