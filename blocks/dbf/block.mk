@@ -5,10 +5,11 @@ DESIGN_JSON ?= design.json
 
 # Releases in order
 # Each release after the first is an ECO on the one before it.
-RELEASES := 1.0 1.1 1.3 1.4
+RELEASES := 1.0 1.1 1.3 1.4 1.5
 ECO_KIND_1.1 := functional
 ECO_KIND_1.3 := spare
 ECO_KIND_1.4 := metal
+ECO_KIND_1.5 := metal
 ECO_DIR := eco
 
 # Units whose shared form in units/ must equal the last release's copy
