@@ -12,7 +12,17 @@ SIGNOFF_CONFIG := signoff/dbf512-90.toml
 BLOCK_SOURCES := $(addprefix blocks/dbf512/,settings.tcl floorplan.tcl pdn.tcl) blocks/dbf512-90/dbf512-1.0_pins.txt
 
 # Releases in order
-RELEASES := 1.0
+# Release 1.1 is a metal revision of 1.0 on its spares.
+RELEASES := 1.0 1.1
+ECO_KIND_1.1 := metal
+
+# The grade takes the patches and tests of dbf512, whose RTL it shares.
+ECO_DIR := eco/dbf512
+
+# Negative case of the metal ECO
+# The patch adds a cone that needs more XOR spares than the design holds.
+METAL_SHORTAGE_PATCH := tests/cases/spare_shortage_units.patch
+METAL_SHORTAGE_KIND := xor2
 
 # Sign-off
 # Coverage joined the sign-off groups of continuous integration at the
