@@ -489,7 +489,7 @@ dict for {name driver} $old_drivers {
   if {[string match rewire_* $name]} continue
   if {[lindex $driver 0] eq "pin"} {
     set instance [lindex $driver 1]
-    if {[is_spare $instance] || [dict get $old_cells $instance] eq $tie_cell} continue
+    if {([is_spare $instance] && ![dict exists $kept_registers $instance]) || [dict get $old_cells $instance] eq $tie_cell} continue
   }
   set word [old_word $name]
   if {$word == 0 || $word == $mask} continue
