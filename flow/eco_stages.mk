@@ -4,13 +4,19 @@
 
 include flow/$(ECO_KIND_$(RELEASE))_eco_stages.mk
 
-# Take the scan chains over from the start
-# An ECO adds no register to a chain, so the chains stay as they were stitched.
-$(BUILD)/reports/scan_chains.txt: $(ECO_BASE)/reports/scan_chains.txt
+# Take the first layout's placement reports over
+# An ECO adds no register to a chain, so the chains stay as the first layout
+# stitched them, and a block whose placement adds the spares keeps the
+# cluster count that its placement derived. Both come from the first
+# release's build, which every later release's make can reach.
+$(BUILD)/reports/scan_chains.txt $(BUILD)/reports/3_place_spares.txt: $(BUILD)/reports/%: $(RELEASE_BUILD)/reports/%
 	mkdir -p $(dir $@)
 	cp $< $@
 
 check-scan check-scan-bad: $(BUILD)/reports/scan_chains.txt
+ifeq ($(call optional_setting,place_spares),1)
+check-spares check-spares-bad: $(BUILD)/reports/3_place_spares.txt
+endif
 
 $(STAMPS)/eco.md5: FORCE | $(BUILD)/5_route.odb $(BUILD)/5_route_ss.spef
 	$(call content_stamp,$(BUILD)/5_route.def $(BUILD)/5_route_ss.spef $(BUILD)/5_route_ff.spef \
