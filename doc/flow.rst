@@ -1044,7 +1044,9 @@ the change as a new layout. ``make eco-registers-bad`` shows the error on a
 copy of the patched netlist in which the first listed register takes the kind
 of an earlier register.
 
-The ECO has its own sign-off configuration, ``signoff/NAME-RELEASE.toml``. It
+The ECO has its own sign-off configuration, named after the block's own with
+the release added (``signoff/dbf-1.1.toml`` beside ``signoff/dbf.toml``,
+``signoff/dbf512-90-1.1.toml`` beside ``signoff/dbf512-90.toml``). It
 includes the same common settings and locked limits, points ``design`` at the
 patched ``design.json`` and ``files.synth`` at the patched netlist, so the
 equivalence check proves the ECO netlist against the changed RTL. Its
@@ -1055,7 +1057,7 @@ under ``except``, and goals bound ``cells_moved``, ``cells_added`` and
 ``-D base``.
 
 To set up a functional ECO for a block, you write the patches, the register
-list and the sign-off configuration. In the root ``Makefile`` you then add the
+list and the sign-off configuration. In the block's ``block.mk`` you then add the
 release's name to ``RELEASES``, after the release that it changes, and set
 ``ECO_KIND_RELEASE := functional``. While ``RELEASES`` holds a single release,
 no ECO target exists.
@@ -1113,7 +1115,7 @@ nearest spare of each kind, and ``make check-spares`` holds the layout to it.
 The decaps are the kit's ``decap_cells``.
 
 To set up a spare release, add its name to ``RELEASES`` and set
-``ECO_KIND_RELEASE := spare`` in the root ``Makefile``, then write its
+``ECO_KIND_RELEASE := spare`` in the block's ``block.mk``, then write its
 sign-off configuration. A spare release takes no patch. Its sources are copied
 unchanged from the build that it starts from, and make stops if
 ``$(ECO_DIR)/RELEASE`` holds a ``*.patch`` file. Release 1.3 of ``dbf`` starts from
@@ -1305,9 +1307,47 @@ masks only for those layers and their cuts. Release 1.4 of ``dbf`` is a metal
 ECO on release 1.3.
 
 To set up a metal release, add its name to ``RELEASES`` and set
-``ECO_KIND_RELEASE := metal`` in the root ``Makefile``, put its patches in
+``ECO_KIND_RELEASE := metal`` in the block's ``block.mk``, put its patches in
 ``$(ECO_DIR)/RELEASE`` as for a functional ECO, and write its sign-off configuration.
-The next fix on the same spares then needs only a new patch.
+The next fix on the same spares then needs only a new patch. Release 1.5 of
+``dbf`` is a metal ECO on 1.4, and release 1.1 of ``dbf512`` and of
+``dbf512-90`` one on their 1.0. Two blocks that share RTL can share the
+patches: ``dbf512-90`` sets ``ECO_DIR := eco/dbf512``.
+
+A start that is itself a metal revision holds registers on spare flip-flops
+under the spares' names. The stage reads the start's ``reports/metal_eco.txt``,
+pairs each such flip-flop with its register's RTL name and writes the pairs
+again as ``kept register`` lines, so the next revision compares them as
+registers of the layout.
+
+The release can give the stage directions in ``$(ECO_DIR)/RELEASE/metal.txt``,
+one a line, with ``#`` comments:
+
+==========================================  ================================================================
+Line                                        Effect
+==========================================  ================================================================
+``port NAME VALUE``,                        a quarter of the samples take these values together, so that a
+``register NAME VALUE``                     change behind a decode of several buses (a read that meets a
+                                            write's data phase) shows; a bus name sets every bit, ``NAME[I]``
+                                            one bit, and a name that is no source stops the stage
+``nand REGISTER``                           the register's or-with-and patch is made of two NAND2 and an
+                                            inverter instead of an AOI21 and an inverter
+``rebuild aoi21``, ``rebuild oai21``        every gate of the kind is made of NAND2, NOR2 and an inverter
+``avoid PATTERN``                           no spare input joins a layout net whose driver's cell matches
+``move INSTANCE PIN NET``                   the pin moves to a layout net, where logic in place makes the
+                                            change
+``rewire INSTANCE PIN KIND NET NET``        the pin moves to a new NAND2 or NOR2 of two layout nets; ``~``
+                                            before a net puts a spare inverter in front of it
+==========================================  ================================================================
+
+Moves and rewires enter the layout's netlist before the comparison, so a
+revision that they make leaves no changed register, and the comparison of
+every register and output port checks them on the samples. The equivalence
+proof of the final netlist decides, as for every metal ECO. Without the file
+the stage runs as before. In release 1.5 of ``dbf`` no AOI or OAI spare was
+free within 400 um of ``u_ahb``, and the cones that the stage built needed 16
+spares where 15 were free within the bound; the directions make the change
+with two spares (run record of release 1.5).
 
 In the release's build, ``flow/metal_eco_stages.mk`` makes the routed stage
 in four steps:

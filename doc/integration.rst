@@ -110,7 +110,8 @@ Clock           func      shift   Latency at ss_100C_1v60 (ns)  Latency at ff_n4
 ``fabric_clk``  20 ns     50 ns   1.619 (1.602 to 1.642)        0.623 (0.607 to 0.643)
 ==============  ========  ======  ============================  ============================
 
-Each entry is the mean latency from sign-off, with the range over the
+Each clock may run at any frequency up to its rated one, in any ratio to the
+other. Each entry is the mean latency from sign-off, with the range over the
 registers from the clock check of R5 in parentheses. The beam tree reaches
 5,196 clock pins and the fabric tree 390.
 
@@ -304,6 +305,44 @@ What does not change: the cells and their places, the abstract ``dbf.lef``
 blocks in another order, since 1.4's database is read back from DEF), the
 pins, and the timing models, which lie within 4.4 ps of 1.4's flat timing at
 every corner against the comparison's tolerance of 20 ps.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with the STATUS read of bit 0 that the interface
+specification gives (section Configuration and commit), so that a read in the
+transfer right after a COMMIT shows the set pending, and the identifier
+0x0DBF0201. It is a metal revision of 1.4 on 1.3's spares, and no cell is
+added, removed, moved or resized. Its views come from ``make handoff`` in its
+own build folder (``build/dbf-1.5/handoff``).
+
+What changes for you:
+
+- Software reads ID 0x0DBF0201. After a COMMIT, every read of STATUS shows
+  bit 0 set until the set is loaded for sending, the first one included, so
+  a poll for 0 can start in the next transfer.
+- The masks that change are those of li1, mcon, met1, via, met2, via2 and
+  met3, as in 1.4. The masks of via3, met4, via4 and met5 and every base
+  layer are those of 1.4 and so of 1.3.
+- The netlist ``dbf.v`` has the same cells as 1.4's. Two more spares drive
+  logic: ``spare_13_nand2_1`` gives pending or commit to pin C of
+  ``u_ahb._191_``, the STATUS term of the read, and ``spare_13_xor2_0``, an
+  inverter with its B pin on the cluster's tie-high net, gives it not commit.
+  Their output nets are ``eco_1_5_spare_13_nand2_1`` and
+  ``eco_1_5_spare_13_xor2_0``. The patch of 1.4 that set ID bit 8
+  (``spare_17_aoi21_0`` and ``spare_17_mux2_0``) now takes the bit 9 data and
+  drives ``ahb_hrdata[9]``, and ``ahb_hrdata[8]`` takes its data net as it
+  was before 1.4.
+- The two spares are combinational and feed ``ahb_hrdata[0]``, a chained
+  register, so the scan chains, those of 1.3 with the same lengths, observe
+  them. ``spare_17_flop_0`` stays outside the chains, as in 1.4.
+- 10 nets are routed again, all below via3; take 1.5's parasitics and timing
+  models with its netlist and GDS.
+
+What does not change: the cells and their places, the abstract ``dbf.lef``
+(equal to 1.4's byte for byte), the pins and the clock trees. The timing
+models lie within 4.4 ps of 1.5's flat timing at ss, 1.8 ps at tt and 1.5 ps
+at ff, against the comparison's tolerance of 20 ps.
 
 Estimates
 ---------
@@ -553,20 +592,22 @@ join chains to even them out. The spare flip-flops are outside every chain.
 What software must do differently
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``dbf512`` has the register map of release 1.4 of ``dbf`` with a new value of
-ID and the exact rule of STATUS bit 2, and its beam index is one bit wider
-(Hooghly-DBF interface, section Derivative dbf512).
+``dbf512`` has the register map of ``dbf`` with a new value of ID and the
+exact rule of STATUS bit 2, that of release 1.5 from its release 1.1 and that
+of release 1.4 in its release 1.0, and its beam index is one bit wider
+(Hooghly-DBF interface, section Derivative dbf512). The table compares the
+current releases.
 
-===========================================  ====================  ==========
-Item                                         ``dbf``, release 1.4  ``dbf512``
-===========================================  ====================  ==========
-ID                                           0x0DBF0101            0xD5120001
+===========================================  ====================  ==============
+Item                                         ``dbf``, release 1.5  ``dbf512`` 1.1
+===========================================  ====================  ==============
+ID                                           0x0DBF0201            0xD5120101
 Beams per swath                              256                   512
 ``in_beam``, ``cb_beam``                     8 bits                9 bits
 Detection word bit 50                        0 (reserved)          beam bit 8
 Reserved detection bits, read as 0           62:50                 62:51
 STATUS bit 2 after a COMMIT in a load cycle  set                   clear
-===========================================  ====================  ==========
+===========================================  ====================  ==============
 
 Read ID first and tell the blocks apart by its bits 31:16. 0x0DBF means
 ``dbf``, with an 8-bit beam index and bit 50 of the detection word at 0.
@@ -661,6 +702,35 @@ Hold                 func    ff_n40C_1v95  0.136
 Setup and recovery   shift   ss_100C_1v60  2.481
 ===================  ======  ============  ==========
 
+Release 1.1 of dbf512 and dbf512-90
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 of ``dbf512`` and of ``dbf512-90`` takes the STATUS read of
+bit 0 of release 1.5 of ``dbf`` and the identifier 0xD5120101. Each is a
+metal revision of its own release 1.0 on the spare clusters that its layout
+placed, so the outline, pins, cells and clock trees are those of its 1.0,
+and each grade stays a drop-in for the other at the same release. The
+views come from ``make BLOCK=dbf512 handoff`` and ``make BLOCK=dbf512-90
+handoff`` in ``build/dbf512-1.1/handoff`` and ``build/dbf512-90-1.1/handoff``.
+
+- Software reads ID 0xD5120101. After a COMMIT, every read of STATUS shows
+  bit 0 set until the set is loaded for sending, the first one included.
+- The masks that change are those of li1, mcon, met1, via, met2, via2 and
+  met3. Those of via3, met4, via4 and met5 and every base layer are those of
+  1.0.
+- Nine spares drive logic in each, named ``spare_NN_KIND_I`` with output
+  nets ``eco_1_1_spare_NN_KIND_I``: in ``dbf512`` seven in cluster 62 and
+  two in cluster 63, and in ``dbf512-90`` five in cluster 83, two in 68 and
+  two in 69. They are combinational and feed ``ahb_hrdata[0]`` and
+  ``ahb_hrdata[8]``, chained registers, so the unchanged chains observe them.
+- ``dbf512`` routes 18 nets again and ``dbf512-90`` 22, all below via3; take
+  each release's parasitics and timing models with its netlist and GDS.
+
+Each abstract equals that of its 1.0 with the PIN blocks in name order, since
+a metal revision's database is read back from DEF. The timing models lie
+within 8.7, 3.7 and 1.2 ps of the flat block at ss, tt and ff in ``dbf512``
+1.1, and within 6.0, 2.7 and 1.6 ps in ``dbf512-90`` 1.1, against 20 ps.
+
 Estimates of dbf512
 ~~~~~~~~~~~~~~~~~~~
 
@@ -681,9 +751,9 @@ Speed grade dbf512-90
 ---------------------
 
 ``dbf512-90`` is ``dbf512`` with the beam clock at 90 MHz (11.11 ns), a
-drop-in for ``dbf512`` release 1.0: same function, register map, ID
-(0xD5120001), outline, macro places and pins (Hooghly-DBF specification, part
-Speed grade dbf512-90). Release 1.0 of the grade is built from commit 1b12a4f;
+drop-in for ``dbf512`` at the same release: same function, register map, ID,
+outline, macro places and pins (Hooghly-DBF specification, part Speed grade
+dbf512-90). Release 1.0 of the grade is built from commit 1b12a4f;
 the figures below come from its release layout, run G5 (final DEF
 b8d6b7918a68f8e34e2036d395162683), and from sign-off's whole runs on it.
 Everything in part Derivative dbf512 holds for the grade except what

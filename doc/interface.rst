@@ -11,6 +11,7 @@ Ports
 Every valid/ready interface is registered on both sides: data and valid leave
 registers, and each ready input goes into a register before it reaches a wide
 enable. A transfer happens on a rising edge at which valid and ready are both 1.
+The source may withdraw or change a pair that has not been taken.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +96,8 @@ enable. A transfer happens on a rising edge at which valid and ready are both 1.
      - 1
      - 
      - south
-     - 80 MHz and 50 MHz, asynchronous to each other
+     - 80 MHz and 50 MHz, asynchronous to each other. Each clock may run at
+       any frequency up to its rated one, in any ratio to the other
    * - ``beam_rst_n``
      - in
      - 1
@@ -157,7 +159,10 @@ specification's segment framing section gives the discard rule. Swaths are
 interleaved by segment, but any order is accepted. ``in_ready`` is 0 while the
 beam domain is in reset, during the 512-cycle clear sweep after it, until the
 beam domain holds a configuration, and while 512 pairs are held. Otherwise it
-is 1.
+is 1. A pair is held from its acceptance until it is read from the segment
+buffer, and the stages after the buffer hold up to 12 more, so with
+``cb_ready`` held 0 the block takes 524 pairs. After a discard, ``in_ready``
+can stay 0 for one more cycle.
 
 Corrected beams
 ---------------
@@ -166,13 +171,14 @@ Pairs leave in the order in which their segments were released, and within a
 segment in index order, with the input tag. The 256th pair of each segment has
 ``cb_last`` set. ``cb_data`` and the tags are undefined while ``cb_valid`` is
 0, but ``cb_last`` is never unknown: it is 0 after reset. Once ``cb_valid`` is
-1, it and ``cb_data`` hold until the transfer.
+1, it, ``cb_data``, the tag and ``cb_last`` hold until the transfer.
 
 Detections
 ----------
 
 One detection leaves for each segment, after the segment's last corrected pair
-has left the rotator, in segment order.
+has left the rotator, in segment order. Once ``det_valid`` is 1, it and
+``det_data`` hold until the transfer.
 
 .. list-table::
    :header-rows: 1
@@ -230,10 +236,10 @@ Register map
      - ID
      - RO
      - 31:0
-     - 0x0DBF0101
+     - 0x0DBF0201
      - block identifier: 0x0DBF in bits 31:16, metal revision in bits 15:8,
-       base-layer revision in bits 7:0. From release 1.4 it reads 0x0DBF0101;
-       releases 1.0 to 1.3 read 0x0DBF0001
+       base-layer revision in bits 7:0. Release 1.5 reads 0x0DBF0201, release
+       1.4 reads 0x0DBF0101 and releases 1.0 to 1.3 read 0x0DBF0001
    * - 0x004
      - COMMIT
      - WO
@@ -325,9 +331,17 @@ Configuration and commit
 
 The configuration registers (0x010 to 0x024) take effect only through COMMIT.
 A write of 1 to COMMIT copies them into the committed set and sets STATUS bit 0.
+A read returns STATUS bits 0 and 1 as they stand in its address phase, with
+bit 0 also set by a COMMIT whose data phase is that cycle. This holds from
+release 1.5 of ``dbf`` and release 1.1 of ``dbf512`` and ``dbf512-90``; in
+earlier releases a read whose address phase is a COMMIT's data phase shows
+bit 0 as it stood before that COMMIT.
 When the configuration handshake is idle, the committed set is loaded into the
 holding register, bit 0 clears and bit 1 stays set until the beam domain has
-acknowledged. A commit written while a transfer is in progress is kept pending
+acknowledged. A load cycle is the fabric cycle in which the pending set is
+loaded into the holding register for sending, and STATUS bit 0 still reads 1 in
+it. With the handshake idle, a COMMIT's set is loaded in the cycle after its
+data phase, which is then a load cycle. A commit written while a transfer is in progress is kept pending
 and sent after it, and the newest commit wins. After STATUS reads 0, every
 segment whose first pair is accepted from then on uses the new set. A segment
 that starts during the transfer uses either the old or the new set, whole.
@@ -357,7 +371,9 @@ Resets
      - After two ``beam_clk`` edges the clear sweep runs for 512 cycles. The
        beam domain asks the fabric side for the last committed set. When both
        are done, ``in_ready`` rises, and a pair offered in the first cycle of
-       ``in_ready`` is taken. The first segment of every beam is seeded.
+       ``in_ready`` is taken. ``in_ready`` is 1 from the 515th ``beam_clk``
+       edge after the release (the 513th in ``scan_mode``), or later while the
+       fabric side has not sent its set. The first segment of every beam is seeded.
    * - ``fabric_rst_n`` low
      - The registers return to their defaults, STATUS bit 2 (from release 1.4)
        included. The beam domain runs on with its current set. The slave
@@ -423,8 +439,9 @@ Where requests meet
 Derivative dbf512
 -----------------
 
-``dbf512`` has the ports and registers of release 1.4 of ``dbf`` for 512 beams
-in each swath. The sections below give what differs, and every other value and
+``dbf512`` has the ports and registers of ``dbf`` for 512 beams in each swath:
+those of release 1.5 from its release 1.1, and those of release 1.4 in its
+release 1.0. The sections below give what differs, and every other value and
 cycle above holds for it. The Hooghly-DBF specification, section Derivative
 dbf512, gives its function.
 
@@ -513,9 +530,10 @@ Two rows differ from section Register map.
      - ID
      - RO
      - 31:0
-     - 0xD5120001
+     - 0xD5120101
      - block identifier: 0xD512 in bits 31:16, metal revision on the base
-       layers of ``dbf512`` in bits 15:8, base-layer revision in bits 7:0
+       layers of ``dbf512`` in bits 15:8, base-layer revision in bits 7:0.
+       Release 1.1 reads 0xD5120101 and release 1.0 reads 0xD5120001
    * - 0x008
      - STATUS
      - RO; bit 2 RW1C
@@ -532,13 +550,12 @@ with a 9-bit beam index and beam bit 8 in bit 50.
 Commit replaced flag of dbf512
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A load cycle is the fabric cycle in which the pending set is loaded into the
-holding register for sending. STATUS bit 0 still reads 1 in that cycle. In
-``dbf512`` a COMMIT whose data phase falls in a load cycle leaves STATUS bit 2
-clear, because the older set is sent and nothing is replaced. The COMMIT's set
-becomes pending and is sent after the transfer. In release 1.4 of ``dbf`` the
-same COMMIT sets bit 2. This is the one intended difference in function from
-release 1.4 (Design review, section Review of dbf512, DR-16).
+In ``dbf512`` a COMMIT whose data phase falls in a load cycle (section
+Configuration and commit) leaves STATUS bit 2 clear, because the older set is
+sent and nothing is replaced. The COMMIT's set becomes pending and is sent after
+the transfer. In release 1.4 of ``dbf`` the same COMMIT sets bit 2. This is the
+one intended difference in function from release 1.4 (Design review, section
+Review of dbf512, DR-16).
 
 After a fabric reset the defaults are pending, and they are loaded in the
 fifth fabric cycle after the release. For a single COMMIT after the release,
@@ -604,8 +621,8 @@ Speed grade dbf512-90
 ---------------------
 
 ``dbf512-90`` is ``dbf512`` at a beam clock of 90 MHz. Its ports, the budgets
-of section Port budgets, its register map, identifier (0xD5120001), cycles
-and outline are those of ``dbf512``; only the clock and the rates differ. The
+of section Port budgets, its register map, identifier, cycles and outline are
+those of ``dbf512`` at the same release; only the clock and the rates differ. The
 Hooghly-DBF specification, part Speed grade dbf512-90, gives its timing,
 with the functional-mode budget of the beam scan chains' ports, which serve
 only the tester.

@@ -65,7 +65,8 @@ CORDIC arithmetic
 -----------------
 
 N is the micro-rotation count, the parameter ``CORDIC_STEPS`` of the top level
-(10 to 14, default 12). Every CORDIC in the block uses the angle table
+(10 to 12, default 12; 13 and 14 give L = 16, beyond the loop limit). Every
+CORDIC in the block uses the angle table
 
     a\ :sub:`i` = round(atan(2\ :sup:`-i`) / 2π · 2\ :sup:`20`), i = 0 .. 13:
     131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81,
@@ -275,8 +276,8 @@ direction from the previous sum, so only two fit a stage. The loop limit of 15
 cycles therefore allows N up to 12. N = 12 gives L = 14 and D = 15.
 
 The whole drain side is one stall domain, so within a segment pairs enter on
-consecutive enabled cycles and the loop delay in pairs equals L whatever the
-back-pressure.
+consecutive enabled cycles and the loop delay in pairs is D = L + 1 whatever
+the back-pressure.
 
 Detector
 --------
@@ -536,6 +537,12 @@ cycle. In consecutive transfers the later write wins: a COMMIT after a clear
 leaves the flag set, a clear after a COMMIT leaves it clear. In release 1.0 to
 1.3, STATUS bit 2 reads 0 and a write to STATUS does nothing.
 
+From release 1.5, the register file also takes a COMMIT in the read's cycle
+into STATUS bit 0, so the read in the transfer that follows a COMMIT shows the
+set pending. The read data is registered at the same edge that sets the
+pending flag, so without that term the read would show bit 0 as it stood
+before the COMMIT, as releases 1.0 to 1.4 do.
+
 Block identifier
 ~~~~~~~~~~~~~~~~
 
@@ -543,7 +550,8 @@ ID reads 0x0DBF in bits 31:16. Bits 15:8 count the metal revisions made on
 release 1.3's base layers, and bits 7:0 hold the base-layer revision, which is
 1 in every release so far. Releases 1.0 to 1.3 read 0x0DBF0001, since the rule
 dates from release 1.4; release 1.1's change to DISCARDS left the ID as it was.
-Release 1.4, the first metal revision, reads 0x0DBF0101. Each later metal
+Release 1.4, the first metal revision, reads 0x0DBF0101, and release 1.5, the
+second, reads 0x0DBF0201. Each later metal
 revision on the same base layers adds 1 to bits 15:8, and a release with new
 base layers and a changed register map adds 1 to bits 7:0 and sets bits 15:8
 to 0, so software can tell release 1.4 and every later revision from the ones
@@ -961,8 +969,9 @@ Derivative dbf512
 ``dbf512`` is the back end for sonar heads with 512 beams in each of the two
 swaths. It is a second block of the same flow library and kit, with the top
 module ``dbf512``, its own block folder and its own locked sign-off limits.
-Its function is that of release 1.4 of ``dbf``: DISCARDS saturates as from
-release 1.1, and STATUS bit 2 holds the commit replaced flag. Everything in
+Its function is that of release 1.4 of ``dbf`` in its release 1.0 and that of
+release 1.5 from its release 1.1: DISCARDS saturates as from release 1.1, and
+STATUS bit 2 holds the commit replaced flag. Everything in
 the sections above holds for ``dbf512`` unless a section below changes it.
 Apart from the doubled beam count and what follows from it, the one intended
 difference in function is the exact rule of the commit replaced flag.
@@ -1097,14 +1106,15 @@ swaths of 512 beams, that allows up to 78.1 kS/s per beam. The rated load is
 Registers and identifier
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register map is that of release 1.4, with two differences: the value of
-ID and the rule of STATUS bit 2 (next section).
+The register map is that of release 1.4 in release 1.0 and that of release 1.5
+from release 1.1, with two differences: the value of ID and the rule of STATUS
+bit 2 (next section).
 
 ID reads 0xD512 in bits 31:16, the code of ``dbf512``. Bits 15:8 count the
 metal revisions made on the base layers of ``dbf512``, and bits 7:0 hold its
 base-layer revision, which starts at 1. The first release reads 0xD5120001,
-and later releases count in these two fields by the rule of section Block
-identifier. Software tells the two blocks apart by bits 31:16, which decide
+release 1.1, the first metal revision, reads 0xD5120101, and later releases
+count in these two fields by the rule of section Block identifier. Software tells the two blocks apart by bits 31:16, which decide
 the width of the beam index and the meaning of detection bit 50. A code of its
 own is needed because the rule of ``dbf`` fixes bits 31:16 at 0x0DBF, and a
 derivative under that rule could only read a value of one of the releases of
@@ -1760,7 +1770,7 @@ Speed grade dbf512-90
 ---------------------
 
 ``dbf512-90`` is ``dbf512`` closed at 90 MHz. Its function, ports, register map
-and identifier (0xD5120001) are those of release 1.0 of ``dbf512``, bit exact
+and identifier are those of ``dbf512`` at the same release, bit exact
 on the same model and testbench, and the tracking loop's latency stays 14
 cycles (section Loop latency). The grade is a level of its own, with the
 block folder ``blocks/dbf512-90``, the sign-off configuration
