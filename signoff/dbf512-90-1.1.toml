@@ -39,3 +39,10 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 22
+
+# The count check of the grade's input, planted in the release's patched
+# copy of the sources, which its bench reads
+[[fault]]
+name = "held_over_bound"
+build = "patch -s -p1 -d build/dbf512-90-1.1/src < tests/cases/held_over_bound.patch"
+fails = "bench"

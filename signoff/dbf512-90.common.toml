@@ -99,9 +99,3 @@ output_ns = [0.0, 4.5]
 name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
-
-# The count check of the grade's input: a ready rule that lets a 513th pair
-# in fails the bench, on the count assertion in the input unit
-[[fault]]
-patch = "tests/cases/held_over_bound.patch"
-fails = "bench"
