@@ -11,6 +11,19 @@
      if (op.expect_replaced < 0) begin
        message = fabric_side.check_status(op.data);
        if (message != "") fail({prefix, message});
+@@ -2308,10 +2312,10 @@
+       note($sformatf("flag_reset: fabric reset, COMMIT in cycle %0d after the release, data phase in cycle %0d%s",
+                      issue, data_cycle, data_cycle == SETTLE_CYCLES + 1 ? " (load cycle)" : ""));
+       ops.delete();
+-      // A read shows bit 0 of its address or its data phase, so the read in the load cycle is left open
++      // A read shows bit 0 as it stands in its address phase, still 1 in the load cycle
+       for (int cycle = 1; cycle < issue; cycle++)
+         ops.push_back(status_read($sformatf("read in cycle %0d after the fabric reset release", cycle), 0,
+-                                  cycle < SETTLE_CYCLES + 1 ? 1 : -1));
++                                  cycle <= SETTLE_CYCLES + 1 ? 1 : -1));
+       ops.push_back(ahb_op(1, REG_COMMIT, 1));
+       ops.push_back(status_read($sformatf("COMMIT with its data phase in cycle %0d after the fabric reset release", data_cycle),
+                                 expected[issue - 1]));
 @@ -2365,6 +2369,91 @@
      queue_beams('{1, 257}, 3, 1);
    endtask
