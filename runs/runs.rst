@@ -612,3 +612,106 @@ figure.
      - 0
      - as M2, C4 and G5
      - ``dbf512-90-2.rst``
+   * - T1
+     - working tree of 053a764, ``dbf`` 1.5 on 1.4
+     - metal ECO, stopped: 1.4's flag flip-flop taken for a new register, no
+       AOI21 spare within 400 um
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-1.5.rst``
+   * - T2
+     - as T1, spare flip-flops of 1.4 paired; ``dbf512`` 1.1 on 1.0
+     - metal ECO on 16,384 samples: STATUS bit 0 missed in both; ``dbf512``
+       routed with the ID change alone
+     - +0.437 (``dbf512``)
+     - 0
+     - +0.136
+     - -
+     - -
+     - as C4
+     - ``release-1.5.rst``
+   * - T3
+     - as T2, 131,072 samples, all three releases
+     - metal ECO, stopped after 616 to 648 s of comparison; bit 0 missed in
+       ``dbf`` and ``dbf512``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-1.5.rst``
+   * - T4
+     - as T2, directed samples
+     - ``dbf512-90`` 1.1 final (9 spares, 22 nets); ``dbf512`` 1.1 routed with
+       4 electrical violations (slew 1.46 ns); ``dbf`` 1.5 stopped, no AOI21
+       within 400 um
+     - +0.914 (``dbf512-90``)
+     - 0
+     - +0.135
+     - -
+     - -
+     - as G5
+     - ``release-1.5.rst``
+   * - T5
+     - as T4, NAND patches, OAI rebuilt, ``avoid`` for ``dbf512``
+     - ``dbf`` 1.5 stopped, no NAND2 within 400 um (16 spares asked, 15 free);
+       ``dbf512`` stopped in the stage (fixed in ``care_match``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``release-1.5.rst``
+   * - T6
+     - as T5, ``dbf`` rewire from ``_2434_``
+     - ``dbf512`` 1.1 final (9 spares, 18 nets); ``dbf`` 1.5 routed with 13
+       electrical violations (slew 2.19 ns on a ``nand3_1``)
+     - +0.437 (``dbf512``), +0.167 (``dbf``)
+     - 0
+     - +0.136
+     - -
+     - -
+     - as C4 and P1
+     - ``release-1.5.rst``
+   * - T7
+     - 67117bb
+     - ``dbf`` 1.5 final: 2 spares, 4 pins moved, 10 nets, no electrical
+       violation
+     - +0.167
+     - 0
+     - +0.138
+     - -
+     - -
+     - as P1
+     - ``release-1.5.rst``
+   * - T8
+     - working build of 9411844 to 4c0ebc1, no layout changed
+     - every sign-off step of ``dbf`` 1.5, ``dbf512`` 1.1 and ``dbf512-90``
+       1.1; five failed on the flow and passed after its fixes; whole runs
+       with ``--record``: SIGNOFF PASS ``dbf-1.5`` and ``dbf512-1.1`` (30
+       passed), ``dbf512-90-1.1`` 30 passed and faults failed
+     - +0.168, +0.436, +0.915
+     - 0
+     - +0.138, +0.136, +0.135
+     - 0
+     - 0
+     - as P1, C4 and G5
+     - ``release-1.5.rst``
+   * - T9
+     - working build of 2d0084e, ``--release``
+     - sign-off's whole run with the release bars: SIGNOFF PASS ``dbf-1.5``
+       31, ``dbf512-1.1`` 31 and ``dbf512-90-1.1`` 32 passed, each record 18
+       of 18
+     - +0.168, +0.436, +0.915
+     - 0
+     - +0.138, +0.136, +0.135
+     - 0
+     - 0
+     - as P1, C4 and G5
+     - ``release-1.5.rst``

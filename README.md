@@ -9,8 +9,11 @@ at 80 MHz, with about 36,000 placed cells and seven SRAM macros, on a die of
 2,538.24 x 1,700.76 um. Its derivative `dbf512`, for 512 beams a swath, is
 built from the same RTL units and flow library, with ten SRAM macros on a die
 of 3,045.24 x 2,038.76 um (section dbf512). Its speed grade `dbf512-90`
-closes the same design at 90 MHz as a drop-in for `dbf512` release 1.0, with
-its outline and pins, and is released (section dbf512-90).
+closes the same design at 90 MHz as a drop-in for `dbf512` at each release,
+with its outline and pins, and is released (section dbf512-90). Release 1.5
+of `dbf` and release 1.1 of `dbf512` and `dbf512-90` read STATUS bit 0 as
+the interface specification gives it, so a read right after a COMMIT shows
+the set pending.
 
 | Routed layout (releases 1.0 and 1.1) | Release 1.3, spare clusters in green over the decap fill | Release 1.4, used spares in green and their new nets in yellow |
 |---|---|---|
@@ -25,8 +28,11 @@ its outline and pins, and is released (section dbf512-90).
 | 1.2 | commit 323734b | flow library split into library, kit and block files; layouts and views of 1.0 and 1.1 unchanged |
 | 1.3 | commit 1f26f7d | 22 clusters of spare cells and decap fill added to 1.1's routed layout, no cell of 1.1 moved |
 | 1.4 | commit ed554f0 | commit replaced flag in STATUS bit 2 and ID 0x0DBF0101, as a metal revision of 1.3 on its spares: no cell added, removed or moved, via3 to met5 unchanged |
+| 1.5 | commit 2d0084e | STATUS bit 0 read with a COMMIT in the same cycle, so a read right after a COMMIT shows it pending, and ID 0x0DBF0201, as a metal revision of 1.4 on two more spares: no cell added, removed or moved, via3 to met5 unchanged |
 | `dbf512` 1.0 | commit 44d584c | first release of the 512-beam derivative, ID 0xD5120001 (section dbf512) |
 | `dbf512-90` 1.0 | commit 1b12a4f | first release of the 90 MHz speed grade of `dbf512`, a drop-in with `dbf512` 1.0's outline and pins (section dbf512-90) |
+| `dbf512` 1.1 | commit 2d0084e | the STATUS read of release 1.5 and ID 0xD5120101, as a metal revision of `dbf512` 1.0 on nine of its spares |
+| `dbf512-90` 1.1 | commit 2d0084e | the STATUS read of release 1.5 and ID 0xD5120101, as a metal revision of the grade's 1.0 on nine of its spares, a drop-in for `dbf512` 1.1 |
 
 Release 1.0 stays buildable as it was. Its RTL, bench and constraints are
 unchanged, and `make layout` rebuilds its `6_final.def` with the same checksum
@@ -67,6 +73,41 @@ pending set is loaded for sending (Hooghly-DBF specification, section Commit
 replaced flag, gives the reason and the case). The release chain builds 1.0,
 1.1, 1.3 and then 1.4.
 
+Release 1.5 reads STATUS bit 0 as the interface specification gives it: a
+read returns bits 0 and 1 as they stand in its address phase, with bit 0
+also set by a COMMIT whose data phase is that cycle, so the read in the
+transfer right after a COMMIT shows the set pending (section Configuration
+and commit). Releases 1.0 to 1.4 show bit 0 clear in that read, and a
+segment started on it could take the old set. Its ID is 0x0DBF0201, the
+second metal revision on 1.3's base layers. It is a metal revision of 1.4:
+the metal ECO pairs 1.4's flag flip-flop with its register, takes the
+release's directions in `eco/1.5/metal.txt`, and binds two spares, a NAND2
+that gives pending or commit to the STATUS term of the read and an XOR2 as
+the inverter in front of it, while 1.4's patch of ID bit 8 now serves bit 9.
+Ten nets are routed again below via3, and no cell is added, removed, moved or
+resized (flow library guide, section Metal ECO; run record
+`runs/release-1.5.rst`). The bench's new test `commit_status` fails on 1.4
+on ID and on STATUS bit 0 (`eco-bench-release`). The release chain builds
+1.0, 1.1, 1.3, 1.4 and then 1.5.
+
+![Release 1.5, used spares in green and their new nets in yellow](runs/dbf-1.5_metal.png)
+
+Release 1.5's steps ran on the working build of commits 9411844 to 4c0ebc1
+(run T8), whose layouts did not change between them (final DEF
+f69e48fef4795885e142ed7f2187b0ae). `make in-step` and `in-step-bad`, the
+equivalence proof of the final netlist, every own check with its negative
+case, the metal shortage case, the timing through the used spares, the
+hand-off views and their negative case, the abstract comparison and
+`eco-bench-release` passed, three of them (`eco-check-scan`,
+`eco-check-scan-bad`, `eco-metal-bad`) after the fixes of commits 5129aa4,
+0b03061 and 84f0e71. Sign-off's whole run with `--record` gave `SIGNOFF PASS dbf-1.5: 30 passed`, and run T9,
+its whole run with the release bars, gave `SIGNOFF PASS dbf-1.5: 31 passed` (record 18 of 18), with `[frozen]`
+holding 1.4's ports, pins, pin order, outline, placement, base layers, clock
+tree and every shape of via3, met4, via4 and met5. No clean checkout has
+run `make signoff` over all blocks with release 1.5 in it; releases 1.0 to
+1.4 kept their final DEFs in the same build (6c2e9872, 74102e71, b02ab202,
+f2b39862), and their own steps and sign-off runs were not run again.
+
 From a clean checkout of commit fcba634 with an empty home folder, `make
 signoff` over both blocks (run N7) rebuilt releases 1.0, 1.1, 1.3 and 1.4 with
 the shared RTL units and the changed flow library and gave `SIGNOFF PASS dbf:
@@ -106,37 +147,37 @@ for `dbf` and `dbf-1.1` and passed 30 of 30 steps in 44 minutes, with both
 GDS layouts and every hand-off view equal to those of B1, a clean build of
 commit c422d76, apart from date stamps (`runs/release-1.2.rst`).
 
-Releases 1.0, 1.1, 1.3 and 1.4 are **signed off**, and release 1.2 rebuilds
+Releases 1.0, 1.1, 1.3, 1.4 and 1.5 are **signed off**, and release 1.2 rebuilds
 1.0 and 1.1 unchanged. Nothing of `dbf`, `dbf512` or `dbf512-90` is on the pending list. The RTL of 1.0 is
 frozen at commit 091abf0.
 
-| Target | Specification | 1.0 | 1.1 | 1.3 | 1.4 | Run |
-|---|---|---|---|---|---|---|
-| Setup, both clocks, both modes, every corner | 12.5 ns and 20 ns | worst slack +0.180 ns | +0.180 ns | +0.180 ns | +0.168 ns | M1 and M2 sign-off |
-| Hold, both modes, every corner | 0.05 ns uncertainty | worst slack +0.138 ns | +0.138 ns | +0.138 ns | +0.138 ns | M1 and M2 sign-off |
-| Throughput | 80 M pairs/s | 80.00 M pairs/s | 80.00 M pairs/s | 80.00 M pairs/s | 80.00 M pairs/s | M1 and M2, bench `workload` |
-| Tracking loop latency | 15 cycles or fewer | 14 cycles (N = 12) | unchanged | unchanged | unchanged | bench `loop` |
-| Size | about 35,000 cells | 32,876 synthesized, 35,916 placed | 32,453 synthesized, 35,920 placed | 36,250 placed (330 spares and ties) | 36,250 placed, 23 spares now used | M1 |
-| Die area (goal) | 4.26 to 4.33 mm2 | 4.317 mm2 | 4.317 mm2 | 4.317 mm2 | 4.317 mm2 | M1 and M2 sign-off |
-| Utilisation | 48%, about 1.5:1 | 48.01%, core 2,518 x 1,679 um | 48.01% | 48.08%, decaps aside | 48.08%, decaps aside | M1 and M2, `check-clocks` |
-| Clock skew | 3% of the period | 0.265 ns beam, 0.040 ns fabric at ss | 0.265 ns beam, 0.039 ns fabric | 0.265 ns beam, 0.039 ns fabric | 0.265 ns beam, 0.054 ns fabric | M1 and M2, `check-clocks` |
-| Scan | full scan, 8 chains | 8 chains shift, domains apart | the same chains | the same chains; the spare flip-flops `spare_00_flop_0` to `spare_21_flop_0` are the only flip-flops outside them | the same chains; the used spare `spare_17_flop_0`, which holds the flag, is outside them and untested by scan | M1 and M2, `check-scan` |
-| Static IR drop | 3% per rail (54 mV) | 0.9 mV (0.05%), estimate | 0.9 mV, estimate | 0.9 mV, estimate | 0.9 mV, estimate | M1 and M2 sign-off |
-| Power | | 81.6 mW on the workload, estimate | 81.599 mW, estimate | 81.601 mW, estimate (leakage +0.53 uW) | 81.607 mW, estimate | M1 and M2 sign-off |
-| DRC, LVS, antennas | clean | clean | clean | clean, decaps included | clean | M1 and M2 sign-off |
-| Equivalence, RTL check, gate-level runs | pass | pass | pass, against the patched RTL | pass, against the patched RTL | pass, against the patched RTL | M1 and M2 sign-off |
-| Coverage | sign-off's bars | pass | pass | pass | pass | M1 and M2 sign-off |
-| Mutants caught | 85% of all, 70% of control | 96.7% (29 of 30), 85% (17 of 20) | 96.7% (29 of 30), 90% (18 of 20) | 96.7% (29 of 30), 90% (18 of 20) | 96.7% (29 of 30), 90% (18 of 20) | M1 and M2 sign-off |
-| Pre-route layer R and C | within 5% of the routed extraction | worst 2.0% | worst 2.0% | worst 2.0% | worst 2.0% | M1 and M2, `check-rc` |
-| Stage setup margins | 95% of endpoints within margin | synthesis 96.3%, placement 99.3%, clock tree 97.5% | no stages of its own | no stages of its own | no stages of its own | M1 and M2, `margins` |
-| Hand-off timing models | within 20 ps of flat timing | within 5 ps at ss, tt, ff | within 5 ps at ss, tt, ff | within 5 ps at ss, tt, ff | within 4.4 ps at ss, tt, ff | M1 and M2, `handoff` |
-| Hand-off abstract | | | equal to 1.0's, byte for byte | equal to 1.1's, byte for byte | equal to 1.3's, with the pins in name order | M1 and M2, `next-eco-abstract` and `cmp` |
-| Control outputs after reset | never unknown | none unknown | none unknown | none unknown | none unknown, STATUS known, on the RTL and both netlists | M1 and M2, `check-xprop` |
-| ECO: cells moved (goal) | 0 | | 0 | 0 | 0 | M1 and M2 sign-off, `frozen` |
-| ECO: cells added (goal) | 1.1: the cone; 1.3: the clusters; 1.4: none | | 39 of at most 39 (35 removed) | 330 of at most 330 (none removed) | 0 of at most 0 (none removed or resized) | M1 and M2 sign-off |
-| ECO: nets routed again (goal) | 1.1 and 1.3: at most 110; 1.4: its change list | | 101 | 76 (22 tie nets, 54 neighbours) | 45 of at most 45 (the change list) | M1 and M2 sign-off |
-| Spares | about 1% of the placed cells, every flip-flop within 400 um of each master | | | 330 cells (0.92%), farthest flip-flop 333.9 um | 23 used (22 as gates, one buffer), 285 free | M1 and M2, `next-eco-check-spares` |
-| Decap fill | decaps wherever one fits | | | 162,166 decaps on 98.6% of the free sites | unchanged | M1 and M2, `reports/spare_eco.txt` |
+| Target | Specification | 1.0 | 1.1 | 1.3 | 1.4 | 1.5 | Run |
+|---|---|---|---|---|---|---|---|
+| Setup, both clocks, both modes, every corner | 12.5 ns and 20 ns | worst slack +0.180 ns | +0.180 ns | +0.180 ns | +0.168 ns | +0.168 ns | M1, M2, T8 and T9 sign-off |
+| Hold, both modes, every corner | 0.05 ns uncertainty | worst slack +0.138 ns | +0.138 ns | +0.138 ns | +0.138 ns | +0.138 ns | M1, M2, T8 and T9 sign-off |
+| Throughput | 80 M pairs/s | 80.00 M pairs/s | 80.00 M pairs/s | 80.00 M pairs/s | 80.00 M pairs/s | 80.00 M pairs/s | M1, M2, T8 and T9, bench `workload` |
+| Tracking loop latency | 15 cycles or fewer | 14 cycles (N = 12) | unchanged | unchanged | unchanged | unchanged | bench `loop` |
+| Size | about 35,000 cells | 32,876 synthesized, 35,916 placed | 32,453 synthesized, 35,920 placed | 36,250 placed (330 spares and ties) | 36,250 placed, 23 spares now used | 36,250 placed, 25 spares now used | M1 and T7 |
+| Die area (goal) | 4.26 to 4.33 mm2 | 4.317 mm2 | 4.317 mm2 | 4.317 mm2 | 4.317 mm2 | 4.317 mm2 | M1, M2, T8 and T9 sign-off |
+| Utilisation | 48%, about 1.5:1 | 48.01%, core 2,518 x 1,679 um | 48.01% | 48.08%, decaps aside | 48.08%, decaps aside | 48.08%, decaps aside | M1, M2 and T8, `check-clocks` |
+| Clock skew | 3% of the period | 0.265 ns beam, 0.040 ns fabric at ss | 0.265 ns beam, 0.039 ns fabric | 0.265 ns beam, 0.039 ns fabric | 0.265 ns beam, 0.054 ns fabric | 0.265 ns beam, 0.054 ns fabric | M1, M2 and T8, `check-clocks` |
+| Scan | full scan, 8 chains | 8 chains shift, domains apart | the same chains | the same chains; the spare flip-flops `spare_00_flop_0` to `spare_21_flop_0` are the only flip-flops outside them | the same chains; the used spare `spare_17_flop_0`, which holds the flag, is outside them and untested by scan | the same chains; `spare_17_flop_0` still outside them | M1, M2 and T8, `check-scan` |
+| Static IR drop | 3% per rail (54 mV) | 0.9 mV (0.05%), estimate | 0.9 mV, estimate | 0.9 mV, estimate | 0.9 mV, estimate | 0.9 mV, estimate | M1, M2, T8 and T9 sign-off |
+| Power | | 81.6 mW on the workload, estimate | 81.599 mW, estimate | 81.601 mW, estimate (leakage +0.53 uW) | 81.607 mW, estimate | 81.607 mW, estimate | M1, M2, T8 and T9 sign-off |
+| DRC, LVS, antennas | clean | clean | clean | clean, decaps included | clean | clean | M1, M2, T8 and T9 sign-off |
+| Equivalence, RTL check, gate-level runs | pass | pass | pass, against the patched RTL | pass, against the patched RTL | pass, against the patched RTL | pass, against the patched RTL | M1, M2, T8 and T9 sign-off |
+| Coverage | sign-off's bars | pass | pass | pass | pass | pass | M1, M2, T8 and T9 sign-off |
+| Mutants caught | 85% of all, 70% of control | 96.7% (29 of 30), 85% (17 of 20) | 96.7% (29 of 30), 90% (18 of 20) | 96.7% (29 of 30), 90% (18 of 20) | 96.7% (29 of 30), 90% (18 of 20) | 96.7% (29 of 30), 85% (17 of 20) | M1, M2, T8 and T9 sign-off |
+| Pre-route layer R and C | within 5% of the routed extraction | worst 2.0% | worst 2.0% | worst 2.0% | worst 2.0% | worst 2.0% | M1, M2 and T8, `check-rc` |
+| Stage setup margins | 95% of endpoints within margin | synthesis 96.3%, placement 99.3%, clock tree 97.5% | no stages of its own | no stages of its own | no stages of its own | no stages of its own | M1, M2 and T8, `margins` |
+| Hand-off timing models | within 20 ps of flat timing | within 5 ps at ss, tt, ff | within 5 ps at ss, tt, ff | within 5 ps at ss, tt, ff | within 4.4 ps at ss, tt, ff | within 4.4 ps at ss, tt, ff | M1, M2 and T8, `handoff` |
+| Hand-off abstract | | | equal to 1.0's, byte for byte | equal to 1.1's, byte for byte | equal to 1.3's, with the pins in name order | equal to 1.4's, byte for byte | M1, M2 and T8, `next-eco-abstract` and `cmp` |
+| Control outputs after reset | never unknown | none unknown | none unknown | none unknown | none unknown, STATUS known, on the RTL and both netlists | none unknown, STATUS known, on the RTL and both netlists | M1, M2 and T8, `check-xprop` |
+| ECO: cells moved (goal) | 0 | | 0 | 0 | 0 | 0 | M1, M2, T8 and T9 sign-off, `frozen` |
+| ECO: cells added (goal) | 1.1: the cone; 1.3: the clusters; 1.4 and 1.5: none | | 39 of at most 39 (35 removed) | 330 of at most 330 (none removed) | 0 of at most 0 (none removed or resized) | 0 of at most 0 (none removed or resized) | M1, M2, T8 and T9 sign-off |
+| ECO: nets routed again (goal) | 1.1 and 1.3: at most 110; 1.4 and 1.5: their change lists | | 101 | 76 (22 tie nets, 54 neighbours) | 45 of at most 45 (the change list) | 10 of at most 10 (the change list) | M1, M2, T8 and T9 sign-off |
+| Spares | about 1% of the placed cells, every flip-flop within 400 um of each master | | | 330 cells (0.92%), farthest flip-flop 333.9 um | 23 used (22 as gates, one buffer), 285 free | 25 used, 283 free | M1, M2 and T8, `next-eco-check-spares` |
+| Decap fill | decaps wherever one fits | | | 162,166 decaps on 98.6% of the free sites | unchanged | unchanged | M1, M2 and T8, `reports/spare_eco.txt` |
 
 Both correlation figures, the layer R and C and the stage margins, hold on the
 same run as `SIGNOFF PASS`. Power and IR drop rest on the SRAMs' typical-only
@@ -158,8 +199,9 @@ Known weaknesses:
   write-back, from the same pair through a pipeline of equal length, lands in
   the same cycle).
 - The bench checks that `in_ready` is 1 whenever fewer than 512 pairs are
-  held, exactly, but bounds its fall only within 48 pairs, because the
-  specification does not define when a pair stops being held.
+  held, exactly, but bounds its fall only within 48 pairs. The interface
+  specification now says when a pair stops being held (section Beam input),
+  and the bench has not been tightened to it.
 - The endpoints within a tenth of the period at sign-off hold their placement
   and clock tree margins at 82.7% (75 endpoints); the bar is on all endpoints
   (specification, Stage margins).
@@ -186,7 +228,9 @@ Known weaknesses:
   block has not been run on a second one.
 - Release 1.4 reached the NAND, NOR, inverter, AOI, OAI, multiplexer,
   buffer and flip-flop spares in metal alone, with `base_layers` held; no
-  XOR spare served in it, so that kind is still untried.
+  XOR spare served in it. Release 1.5 used an XOR spare as an inverter, its
+  B pin on the cluster's tie-high net, so an XOR spare has not yet served as
+  an XOR.
 - The spare distance bound takes the mean drive of the mix's gates at their
   slower edge (9.6 kOhm at ss). Release 1.4 measured it: delay holds (the
   worst path through a spare keeps 3.45 ns at ss), but the transition limit
@@ -224,8 +268,23 @@ Known weaknesses:
   checks read does not carry it. Set on a flip-flop, it would stop a clock
   tree builder, which no later stage of this flow runs.
 - The spare check's negative case takes the core as centred in the die.
-- The release chain has been run with one functional, one spare and one
-  metal release.
+- The release chain has been run with one functional, one spare and two
+  metal releases, the second on the first.
+- The metal stage's random samples missed the change of STATUS bit 0 in
+  every start at 16,384 samples and in two of three at 131,072 (runs T2 and
+  T3), since it shows only where a STATUS read meets a COMMIT's data phase. Each release names that
+  case in its directions as directed samples. Release 1.5's moves and rewire
+  name nets and cells of 1.4's netlist and hold for that start alone; the
+  stage's comparison of every register and the equivalence proof of the
+  final netlist check them.
+- Of the spares within 200 um of the slave only one XOR2 was free for
+  release 1.5, so its NAND2 stands 329 um from the read's `nand3_1` and its inputs come from two
+  `inv_1` cells over 430 to 490 um of wire. Their slews reach 1.10 and
+  1.07 ns at ss against the limit of 1.2 ns.
+- The slew estimate does not see the four-high stack of an `a2111oi_1`,
+  whose net reached 1.46 ns against 1.2 ns in `dbf512` 1.1's first routed
+  run (T4). The release's directions keep spare inputs off such drivers; the
+  estimate itself is unchanged.
 
 ## dbf512
 
@@ -250,7 +309,8 @@ limits hold to 6.157 to 6.260 mm2 (47.6% to 48.4% utilisation). The runs are
 recorded in `runs/dbf512-1.rst` (first pass and freeze) and
 `runs/dbf512-2.rst` (closure and release).
 
-Release 1.0 of `dbf512` is **signed off**, built from commit 44d584c. Its
+Releases 1.0 and 1.1 of `dbf512` are **signed off**, 1.1 built from commit
+2d0084e (see below). Release 1.0 is built from commit 44d584c. Its
 figures come from the closure layout C4 (final DEF
 c5d4b4044193df214a0ff58446cfde8b) and sign-off's whole runs R1 (`--record`,
 `SIGNOFF PASS dbf512: 29 passed`) and R2 (`--release`, `SIGNOFF PASS dbf512:
@@ -264,6 +324,28 @@ checksums: 1.0 6c2e9872140b2ded148eb64ca9df6caf, 1.1
 74102e71eb050cd314c6aa21f6b9f083, 1.3 b02ab2021e775a592806fd094dfe0364, 1.4
 f2b3986293120325f434f5a4b57edbe3 and `dbf512` c5d4b4044193df214a0ff58446cfde8b,
 that of C4. Commits after 44d584c change only documents and run records.
+
+Release 1.1 of `dbf512` takes the STATUS read of `dbf` release 1.5 and ID
+0xD5120101, as a metal revision of 1.0 on nine spares of clusters 62 and 63,
+with 18 nets routed again below via3 (run record `runs/release-1.5.rst`).
+Its patches in `eco/dbf512/1.1` switch the block to the shared register
+unit, whose copy of release 1.0 stays in `rtl/dbf512-1.0`, so 1.0 still
+rebuilds to c5d4b404. Its directions keep spare inputs off `a2111oi_1`
+drivers, whose slew the stage's estimate understates.
+
+![dbf512 release 1.1, used spares in green and their new nets in yellow](runs/dbf512-1.1_metal.png)
+
+Release 1.1's steps ran in run T8 on the working build of commits 9411844
+to 4c0ebc1 (final DEF cc97c82c45035a148e70c34347107961): the equivalence
+proof, every own check with its negative case, the shortage case, the timing
+through the used spares, the hand-off views (models within 8.7, 3.7 and
+1.2 ps of the flat block at ss, tt and ff), the abstract comparison (equal to
+1.0's with the pins in name order) and `eco-bench-release` passed, three of
+them (`eco-check-spares`, `eco-check-spares-bad`, `eco-metal-bad`) after
+the fixes of commits 0b03061 and 133fa1f. Sign-off's whole run with
+`--record` gave `SIGNOFF PASS dbf512-1.1: 30 passed`, and run T9, with the
+release bars, gave `SIGNOFF PASS dbf512-1.1: 31 passed` (record 18 of 18). Setup at ss is +0.436 ns, hold at ff +0.136
+ns, power 102.46 mW (estimate), as in 1.0.
 
 The closure layout C4 differs from the first pass (N6) in five ways, each
 taken to its cause in `runs/dbf512-2.rst`:
@@ -360,7 +442,7 @@ Known weaknesses of `dbf512`:
 ## dbf512-90
 
 `dbf512-90` is the 90 MHz speed grade of `dbf512`: the same function, ports,
-register map and ID (0xD5120001), bit exact on the same model and bench, with
+register map and ID at each release (0xD5120001 in 1.0, 0xD5120101 in 1.1), bit exact on the same model and bench, with
 the beam clock at 11.11 ns and 0.333 ns setup uncertainty. It takes 90 M
 pairs/s at one pair a cycle and is rated for 86.4 M pairs/s, 84.4 kS/s a
 beam (Hooghly-DBF specification, part Speed grade dbf512-90; interface
@@ -376,7 +458,8 @@ Build it with `make BLOCK=dbf512-90 TARGET`.
 
 ![Routed layout of dbf512-90 release 1.0, run G5](runs/dbf512-90-1.0_routed.png)
 
-**Closed:** release 1.0, built from commit 1b12a4f on the RTL frozen at
+**Closed:** release 1.1, built from commit 2d0084e and signed off (below), and
+release 1.0, built from commit 1b12a4f on the RTL frozen at
 82333a6. Its release layout is run G5 (final DEF
 b8d6b7918a68f8e34e2036d395162683). G5R1, `make BLOCK=dbf512-90 THREADS=8
 SIGNOFF_FLAGS=--record signoff`, gave `SIGNOFF PASS dbf512-90: 30 passed`,
@@ -422,6 +505,23 @@ and `runs/dbf512-90-2.rst` (closure and release).
   to this README's: 6c2e9872..., 74102e71..., b02ab202..., f2b39862...,
   c5d4b404... and b8d6b791... (`runs/dbf512-90-2.rst`, section Clean-checkout
   run).
+
+Release 1.1 of the grade takes the same patches (`ECO_DIR := eco/dbf512`)
+and is a metal revision of the grade's 1.0 on nine spares of clusters 68, 69
+and 83, with 22 nets routed again below via3. It keeps 1.0's outline and
+pins, so it is a drop-in for `dbf512` 1.1 as 1.0 is for `dbf512` 1.0.
+
+![dbf512-90 release 1.1, used spares in green and their new nets in yellow](runs/dbf512-90-1.1_metal.png)
+
+Release 1.1's steps ran in run T8 as for `dbf512` 1.1 (final DEF
+e96a3b0777c2993d85c0fcf353ab7ec1), with models within 6.0, 2.7 and 1.6 ps of
+the flat block. Sign-off's whole run with `--record` failed on one check, the
+faults check, whose count fault patched the root's input unit that 1.1's
+bench does not read; with the fault planted in 1.1's copy (commit 4c0ebc1)
+the faults check passed alone, and run T9, the whole run with the release
+bars, gave `SIGNOFF PASS dbf512-90-1.1: 32 passed` (faults 1 of 1,
+record 18 of 18). Setup at ss is +0.915 ns, hold at ff +0.135 ns, and
+power 110.53 mW (estimate), as in 1.0.
 
 **Open:** the held count still takes `in_valid` through its adder (it meets
 with +1.088 ns routed); the synthesized cell count moves by several percent
@@ -484,7 +584,7 @@ design, bench, coverage and mutants), the flow
 through placement, the equivalence proof of the placed
 netlist, sign-off's early run on the placed DEF, and the floorplan and scan
 check with its negative case. For `dbf` it also proves its shared register
-and crossing units equal to release 1.4's copies (`make in-step`) and shows
+and crossing units equal to release 1.5's copies (`make in-step`) and shows
 the proof failing against release 1.0's (`make in-step-bad`). For release 1.1
 it applies the patches and runs sign-off's lock, design and bench on the
 patched copy, the new `discards` test on 1.0's RTL, which must fail on
@@ -492,7 +592,11 @@ DISCARDS, and the long `wrap` test. For release 1.3 it copies 1.1's sources
 and runs sign-off's lock, design and bench on them. For release 1.4 it
 applies its patches to 1.3's sources, runs sign-off's lock, design and bench
 on them, and the new `replaced` test on 1.3's RTL, which must fail on ID and
-STATUS bit 2. It needs `signoff`, the four team tools, Verilator, OpenROAD,
+STATUS bit 2. For release 1.5 it does the same on 1.4's sources, with the new
+`commit_status` test on 1.4's RTL, which must fail on ID and STATUS bit 0.
+For release 1.1 of `dbf512` and of `dbf512-90` it applies the patches of
+`eco/dbf512/1.1` to 1.0's sources, runs sign-off's lock, design and bench on
+them, and `commit_status` on 1.0's RTL at the block's beam clock. It needs `signoff`, the four team tools, Verilator, OpenROAD,
 OpenSTA and `patch`. In a clean clone of commit 1b12a4f with an empty home
 folder, `.ci/run` passed (`26 passed, 0 failed`: 14 steps of `dbf`, 6 of
 `dbf512`, 6 of `dbf512-90`) in 16 minutes 55 seconds, with sign-off's whole
@@ -514,11 +618,11 @@ run on `dbf512-90` beside it on the same machine.
 | `make equivalence` | proof of `3_place.v` against the RTL |
 | `make check-floorplan` | the floorplan and scan targets held to the placed DEF |
 | `make handoff` | GDS, LEF abstract, Liberty models at ss, tt and ff, netlists, SPEF, SDC of each mode, read back and compared (`build/dbf/handoff`) |
-| `make signoff` | every block: `dbf`'s releases 1.0, 1.1, 1.3 and 1.4, `dbf512` and `dbf512-90`, the layouts side by side, then the whole sign-off runs one at a time, every own check and the hand-off views, with one count |
+| `make signoff` | every block: `dbf`'s releases 1.0, 1.1, 1.3, 1.4 and 1.5, `dbf512` 1.0 and 1.1 and `dbf512-90` 1.0 and 1.1, the layouts side by side, then the whole sign-off runs one at a time, every own check and the hand-off views, with one count |
 | `make BLOCK=dbf512 TARGET` | any target on `dbf512` in `build/dbf512` (`make BLOCK=dbf512 check-spares` holds its spares and decaps) |
 | `make BLOCK=dbf512-90 TARGET` | any target on the speed grade `dbf512-90` in `build/dbf512-90` |
 | `make groups`, `make paths PATHS_TO='PIN ...'` | worst setup slack by register group, placed and final; the worst placed path to each named endpoint |
-| `make in-step`, `in-step-bad` | `dbf`'s shared register and crossing units proved equal to release 1.4's copies, and shown to differ from release 1.0's |
+| `make in-step`, `in-step-bad` | `dbf`'s shared register and crossing units proved equal to release 1.5's copies, and shown to differ from release 1.0's |
 | `make eco-registers-bad` | release 1.1: the functional ECO stage stopped by a changed register mapped to another kind of flip-flop |
 | `make eco-layout` | release 1.1: the patched copy in `build/dbf-1.1/src`, its synthesis and the functional ECO on 1.0's `6_final.odb`, with `6_final.odb`, `.def`, `.v`, `.gds` in `build/dbf-1.1` and the change list in `reports/functional_eco.txt` |
 | `make signoff-eco-full`, `eco-equivalence` | release 1.1's whole sign-off run and the equivalence proof of its final netlist |
@@ -532,6 +636,8 @@ run on `dbf512-90` beside it on the same machine.
 | `make next-next-signoff-eco-full`, `next-next-eco-equivalence` | release 1.4's whole sign-off run and the equivalence proof of its final netlist |
 | `make next-next-eco-check-metal`, `next-next-eco-metal-bad` | timing through 1.4's used spares, and the metal ECO stopped by a cone that needs more XOR spares than the design holds |
 | `make next-next-eco-check-spares` and the other `next-next-eco-` checks, `next-next-eco-handoff`, `next-next-eco-abstract`, `next-next-eco-bench-release`, `next-next-eco-picture` | own checks and hand-off views of release 1.4, each with its negative case, the comparison of its abstract with 1.3's, the new test on 1.3's RTL, and the picture |
+| `make next-next-next-eco-layout` and the other `next-next-next-eco-` targets | release 1.5: the patched copy in `build/dbf-1.5/src` and the metal ECO on 1.4's `6_final.odb` with the directions of `eco/1.5/metal.txt`, its whole sign-off run, equivalence proof, own checks, hand-off views, abstract comparison, `commit_status` on 1.4's RTL and picture, as for 1.4 |
+| `make BLOCK=dbf512 eco-layout` and the other `eco-` targets, also with `BLOCK=dbf512-90` | release 1.1 of the block: the patched copy in `build/dbf512-1.1/src` (`build/dbf512-90-1.1/src`) and the metal ECO on 1.0's `6_final.odb`, and the same steps as for `dbf` 1.5 |
 | `make check-scan`, `check-xprop`, `check-rc`, `check-clocks`, `margins`, `handoff` | own checks, each with a `-bad` negative case |
 | `make BLOCK=dbf512-90 check-pins`, `check-pins-bad`, `check-pins-reference`, `pin-reference` | the grade's abstract against the table of `dbf512` 1.0's pins and outline, its negative case with one pin moved by a track, the table against `dbf512`'s own abstract, and the table written again from it |
 | `make fit-rc` | a new layer RC fit from the routed extraction (`blocks/dbf/layer_rc_fitted.tcl`) |
@@ -551,8 +657,8 @@ passes `--release` or `--record` to sign-off's whole run.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface specification, design review, integration notes, flow library guide |
-| `rtl/` | SystemVerilog, one module or package per file: the units shared by both blocks, parameterized, `dbf`'s top and release 1.0's register file and crossings, `dbf512`'s top and its grade package of release 1.0 |
-| `units/` | shared forms of the register file and crossings with release 1.4's function, which `dbf512` uses |
+| `rtl/` | SystemVerilog, one module or package per file: the units shared by both blocks, parameterized, `dbf`'s top and release 1.0's register file and crossings, `dbf512`'s top and its grade package of release 1.0, and in `rtl/dbf512-1.0` the register file that `dbf512` 1.0 and `dbf512-90` 1.0 were built with |
+| `units/` | shared forms of the register file and crossings with release 1.5's function, which release 1.1 of `dbf512` and `dbf512-90` uses |
 | `tb/` | self-checking testbenches and bit-exact reference models of both blocks |
 | `constraints/` | constraints of the `func` and `shift` modes, which both blocks use, and the speed grade's `func` constraints |
 | `flow/` | the flow library: technology set-up, layout stages, functional and spare ECOs, extraction, checks and hand-off views; the sky130hd kit file in `flow/kits` |
@@ -562,5 +668,5 @@ passes `--release` or `--record` to sign-off's whole run.
 | `tests/` | the scan shift bench; `tests/cases` holds the edits that make each negative case (no test file is taken from elsewhere, so there is no `tests/fixtures`) |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configurations of `dbf`'s releases, of `dbf512` and of `dbf512-90`, their locked limits, pending items |
-| `eco/` | each functional release's patches against the sources before it, its list of changed registers and its own tests (release 1.3 takes none) |
+| `eco/` | each release's patches against the sources before it, with a functional ECO's list of changed registers, a metal ECO's directions (`metal.txt`) and its own tests (release 1.3 takes none); `eco/dbf512/1.1` serves `dbf512` and `dbf512-90` |
 | `runs/` | run table, run records, pictures and recorded sign-off figures |
