@@ -597,10 +597,10 @@ STATUS bit 2. For release 1.5 it does the same on 1.4's sources, with the new
 For release 1.1 of `dbf512` and of `dbf512-90` it applies the patches of
 `eco/dbf512/1.1` to 1.0's sources, runs sign-off's lock, design and bench on
 them, and `commit_status` on 1.0's RTL at the block's beam clock. It needs `signoff`, the four team tools, Verilator, OpenROAD,
-OpenSTA and `patch`. In a clean clone of commit 1b12a4f with an empty home
-folder, `.ci/run` passed (`26 passed, 0 failed`: 14 steps of `dbf`, 6 of
-`dbf512`, 6 of `dbf512-90`) in 16 minutes 55 seconds, with sign-off's whole
-run on `dbf512-90` beside it on the same machine.
+OpenSTA and `patch`. In a clean clone of commit 2d0084e with an empty home
+folder, `.ci/run` passed (`32 passed, 0 failed`: 16 steps of `dbf`, 8 of
+`dbf512`, 8 of `dbf512-90`) in 16 minutes 14 seconds, with sign-off's whole
+run on `dbf512` 1.1 beside it on the same machine.
 
 ## Build
 
