@@ -363,7 +363,8 @@ Derivative dbf512
 
 ``dbf512`` is the derivative of ``dbf`` for sonar heads with 512 beams in each
 swath. It is one flat hard block with ten SRAM macros and the function of
-release 1.4 of ``dbf``, widened to a 9-bit beam index and with the exact rule
+release 1.4 of ``dbf`` in its release 1.0 and that of release 1.5 from its
+release 1.1, widened to a 9-bit beam index and with the exact rule
 of the commit replaced flag (Hooghly-DBF specification, section Derivative
 dbf512). Its clocks, resets, modes, port budgets and routing layers are those
 of ``dbf``. You place it as a macro from the views that

@@ -159,9 +159,10 @@ specification's segment framing section gives the discard rule. Swaths are
 interleaved by segment, but any order is accepted. ``in_ready`` is 0 while the
 beam domain is in reset, during the 512-cycle clear sweep after it, until the
 beam domain holds a configuration, and while 512 pairs are held. Otherwise it
-is 1. A pair is held from its acceptance until it is read from the segment
-buffer, and the stages after the buffer hold up to 12 more, so with
-``cb_ready`` held 0 the block takes 524 pairs. After a discard, ``in_ready``
+is 1. A pair is held from its acceptance until its word is read from the
+segment buffer, and the stages after the buffer hold up to 13 more, so up to
+525 pairs can be accepted and not yet out (524 with ``cb_ready`` held 0 from an
+empty block). After a discard, ``in_ready``
 can stay 0 for one more cycle.
 
 Corrected beams

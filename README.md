@@ -289,10 +289,11 @@ Known weaknesses:
 ## dbf512
 
 `dbf512` is the 512-beam derivative of `dbf`: the function of release 1.4
-with 512 beams in each swath (`in_beam[8:0]`, `cb_beam[8:0]`), an 18-bit
-segment tag, beam bit 8 in detection bit 50, 1,024 beam states in six banked
-512 x 32 macros (ten macros in all), ID 0xD5120001 and the commit replaced
-flag under the exact rule, clear in a load cycle (Hooghly-DBF specification
+in its release 1.0 and that of release 1.5 from its release 1.1, with 512
+beams in each swath (`in_beam[8:0]`, `cb_beam[8:0]`), an 18-bit segment tag,
+beam bit 8 in detection bit 50, 1,024 beam states in six banked 512 x 32
+macros (ten macros in all), ID 0xD5120001 in release 1.0 and 0xD5120101 in
+release 1.1, and the commit replaced flag under the exact rule, clear in a load cycle (Hooghly-DBF specification
 and interface specification, parts Derivative dbf512). It is built from the
 same RTL units as `dbf`, shared by parameters, with the register file and
 crossings in `units` (flow library guide, section Shared RTL), and from its
@@ -447,7 +448,7 @@ the beam clock at 11.11 ns and 0.333 ns setup uncertainty. It takes 90 M
 pairs/s at one pair a cycle and is rated for 86.4 M pairs/s, 84.4 kS/s a
 beam (Hooghly-DBF specification, part Speed grade dbf512-90; interface
 specification, section Speed grade dbf512-90). It is a drop-in for `dbf512`
-release 1.0: the same outline, macro places and pins, to the nanometre. Its
+at the same release: the same outline, macro places and pins, to the nanometre. Its
 block folder `blocks/dbf512-90` sources `dbf512`'s settings, floorplan and
 grid and sets what differs: the functional constraints
 `constraints/dbf512-90_func.sdc`, the stage margins, the tree builder's skew
