@@ -147,8 +147,11 @@ for `dbf` and `dbf-1.1` and passed 30 of 30 steps in 44 minutes, with both
 GDS layouts and every hand-off view equal to those of B1, a clean build of
 commit c422d76, apart from date stamps (`runs/release-1.2.rst`).
 
-Releases 1.0, 1.1, 1.3, 1.4 and 1.5 are **signed off**, and release 1.2 rebuilds
-1.0 and 1.1 unchanged. Nothing of `dbf`, `dbf512` or `dbf512-90` is on the pending list. The RTL of 1.0 is
+Releases 1.0, 1.1, 1.3 and 1.4 are **signed off** by clean-checkout runs of
+their own commits (M2 and R5), and release 1.2 rebuilds 1.0 and 1.1
+unchanged. Release 1.5 is **not signed off**: no clean checkout has run `make
+signoff` with it, which the requirements ask for (section Verification and
+sign-off). Nothing of `dbf`, `dbf512` or `dbf512-90` is on the pending list. The RTL of 1.0 is
 frozen at commit 091abf0.
 
 | Target | Specification | 1.0 | 1.1 | 1.3 | 1.4 | 1.5 | Run |
@@ -310,8 +313,9 @@ limits hold to 6.157 to 6.260 mm2 (47.6% to 48.4% utilisation). The runs are
 recorded in `runs/dbf512-1.rst` (first pass and freeze) and
 `runs/dbf512-2.rst` (closure and release).
 
-Releases 1.0 and 1.1 of `dbf512` are **signed off**, 1.1 built from commit
-2d0084e (see below). Release 1.0 is built from commit 44d584c. Its
+Release 1.0 of `dbf512` is **signed off**. Release 1.1, built from commit
+2d0084e (see below), is **not signed off**: no clean checkout has run `make
+signoff` with it. Release 1.0 is built from commit 44d584c. Its
 figures come from the closure layout C4 (final DEF
 c5d4b4044193df214a0ff58446cfde8b) and sign-off's whole runs R1 (`--record`,
 `SIGNOFF PASS dbf512: 29 passed`) and R2 (`--release`, `SIGNOFF PASS dbf512:
@@ -459,8 +463,7 @@ Build it with `make BLOCK=dbf512-90 TARGET`.
 
 ![Routed layout of dbf512-90 release 1.0, run G5](runs/dbf512-90-1.0_routed.png)
 
-**Closed:** release 1.1, built from commit 2d0084e and signed off (below), and
-release 1.0, built from commit 1b12a4f on the RTL frozen at
+**Closed:** release 1.0, built from commit 1b12a4f on the RTL frozen at
 82333a6. Its release layout is run G5 (final DEF
 b8d6b7918a68f8e34e2036d395162683). G5R1, `make BLOCK=dbf512-90 THREADS=8
 SIGNOFF_FLAGS=--record signoff`, gave `SIGNOFF PASS dbf512-90: 30 passed`,
@@ -522,7 +525,8 @@ bench does not read; with the fault planted in 1.1's copy (commit 4c0ebc1)
 the faults check passed alone, and run T9, the whole run with the release
 bars, gave `SIGNOFF PASS dbf512-90-1.1: 32 passed` (faults 1 of 1,
 record 18 of 18). Setup at ss is +0.915 ns, hold at ff +0.135 ns, and
-power 110.53 mW (estimate), as in 1.0.
+power 110.53 mW (estimate), as in 1.0. Release 1.1 is **not signed off**:
+no clean checkout has run `make signoff` with it.
 
 **Open:** the held count still takes `in_valid` through its adder (it meets
 with +1.088 ns routed); the synthesized cell count moves by several percent
