@@ -715,3 +715,18 @@ figure.
      - 0
      - as P1, C4 and G5
      - ``release-1.5.rst``
+   * - U1
+     - 1105f32, clean clone, empty home, locked limits in place, ``make
+       signoff THREADS=8 SIGNOFF_FLAGS=--release``
+     - every layout's final DEF equal to the README's; SIGNOFF PASS with the
+       release bars for ``dbf`` 1.0, 1.1, 1.3, 1.4 and 1.5, ``dbf512`` 1.0 and
+       1.1 and ``dbf512-90`` 1.0 and 1.1 (30, 31, 31, 31, 31, 30, 31, 31,
+       32 passed), each record 18 of 18; ``172 passed, 0 failed``; 309
+       minutes
+     - as M1, M2, T9, C4 and G5
+     - 0
+     - as M1, M2, T9, C4 and G5
+     - 0
+     - 0
+     - as P1, C4 and G5
+     - ``signoff-3.rst``

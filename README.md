@@ -19,6 +19,31 @@ the set pending.
 |---|---|---|
 | ![Routed layout of dbf](runs/dbf_routed.png) | ![Release 1.3 with the spare clusters marked](runs/dbf-1.3_spares.png) | ![Release 1.4 with the used spares and new nets marked](runs/dbf-1.4_metal.png) |
 
+## Sign-off
+
+Every release of the three blocks is **signed off** by run U1: a clean
+checkout of commit 1105f32 with an empty home folder and the locked limits in
+place, `make signoff THREADS=8 SIGNOFF_FLAGS=--release`, from 08:24 to 13:32
+UTC on 2026-12-25 (309 minutes). Commits after 2d0084e, from which the newest
+releases are built, change only documents and run records. The run built every
+release's layout with its ECOs, ran sign-off's whole run with the release bars
+on each release one at a time, and ran every own check, negative case and
+hand-off step of the three blocks: `172 passed, 0 failed`. Each final DEF
+equals the release's checksum in the table. Nothing is on the pending list.
+The run record is `runs/signoff-3.rst`.
+
+| Release | Sign-off verdict | Final DEF checksum |
+|---|---|---|
+| `dbf` 1.0 | `SIGNOFF PASS dbf: 30 passed` | 6c2e9872140b2ded148eb64ca9df6caf |
+| `dbf` 1.1 | `SIGNOFF PASS dbf-1.1: 31 passed` | 74102e71eb050cd314c6aa21f6b9f083 |
+| `dbf` 1.3 | `SIGNOFF PASS dbf-1.3: 31 passed` | b02ab2021e775a592806fd094dfe0364 |
+| `dbf` 1.4 | `SIGNOFF PASS dbf-1.4: 31 passed` | f2b3986293120325f434f5a4b57edbe3 |
+| `dbf` 1.5 | `SIGNOFF PASS dbf-1.5: 31 passed` | f69e48fef4795885e142ed7f2187b0ae |
+| `dbf512` 1.0 | `SIGNOFF PASS dbf512: 30 passed` | c5d4b4044193df214a0ff58446cfde8b |
+| `dbf512` 1.1 | `SIGNOFF PASS dbf512-1.1: 31 passed` | cc97c82c45035a148e70c34347107961 |
+| `dbf512-90` 1.0 | `SIGNOFF PASS dbf512-90: 31 passed` | b8d6b7918a68f8e34e2036d395162683 |
+| `dbf512-90` 1.1 | `SIGNOFF PASS dbf512-90-1.1: 32 passed` | e96a3b0777c2993d85c0fcf353ab7ec1 |
+
 ## Releases
 
 | Release | Built from | Change |
@@ -92,67 +117,24 @@ on ID and on STATUS bit 0 (`eco-bench-release`). The release chain builds
 
 ![Release 1.5, used spares in green and their new nets in yellow](runs/dbf-1.5_metal.png)
 
-Release 1.5's steps ran on the working build of commits 9411844 to 4c0ebc1
-(run T8), whose layouts did not change between them (final DEF
-f69e48fef4795885e142ed7f2187b0ae). `make in-step` and `in-step-bad`, the
-equivalence proof of the final netlist, every own check with its negative
-case, the metal shortage case, the timing through the used spares, the
-hand-off views and their negative case, the abstract comparison and
-`eco-bench-release` passed, three of them (`eco-check-scan`,
-`eco-check-scan-bad`, `eco-metal-bad`) after the fixes of commits 5129aa4,
-0b03061 and 84f0e71. Sign-off's whole run with `--record` gave `SIGNOFF PASS dbf-1.5: 30 passed`, and run T9,
-its whole run with the release bars, gave `SIGNOFF PASS dbf-1.5: 31 passed` (record 18 of 18), with `[frozen]`
-holding 1.4's ports, pins, pin order, outline, placement, base layers, clock
-tree and every shape of via3, met4, via4 and met5. No clean checkout has
-run `make signoff` over all blocks with release 1.5 in it; releases 1.0 to
-1.4 kept their final DEFs in the same build (6c2e9872, 74102e71, b02ab202,
-f2b39862), and their own steps and sign-off runs were not run again.
+In release 1.5's whole run with the release bars (T9, final DEF f69e48fe...),
+`[frozen]` held 1.4's ports, pins, pin order, outline, placement, base layers,
+clock tree and every shape of via3, met4, via4 and met5.
 
-From a clean checkout of commit fcba634 with an empty home folder, `make
-signoff` over both blocks (run N7) rebuilt releases 1.0, 1.1, 1.3 and 1.4 with
-the shared RTL units and the changed flow library and gave `SIGNOFF PASS dbf:
-30 passed`, `dbf-1.1: 31 passed`, `dbf-1.3: 31 passed` and `dbf-1.4: 31
-passed`, with all 70 of `dbf`'s steps (the four whole runs and 66 own checks, negative cases and hand-off steps)
-passing, `make in-step` and `in-step-bad` among them. The final DEF checksums
-stayed those of the releases: 1.0 6c2e9872140b2ded148eb64ca9df6caf, 1.1
-74102e71eb050cd314c6aa21f6b9f083, 1.3 b02ab2021e775a592806fd094dfe0364 and
-1.4 f2b3986293120325f434f5a4b57edbe3.
+The figures of 1.0, 1.1 and 1.3 in the table below come from run M1, those of
+1.4 from M2 and those of 1.5 from T8 and T9. Run U1 gave the same worst setup
+and hold slack, power, IR drop, DRC count and coverage for each release, and
+the same mutant figures except the control mutants of 1.1, 1.3 and 1.4: U1's
+draws of these took `dbf_state` `pending_track[1]` stuck at 0, a known
+survivor, so they caught 85% (17 of 20) where M1 and M2 caught 90%. Release
+1.2's run L1, a clean checkout of commit 323734b, built GDS layouts and
+hand-off views equal to those of B1, a clean build of commit c422d76, apart
+from date stamps (`runs/release-1.2.rst`).
 
-From a clean checkout of commit ed554f0 with an empty home folder, `make
-signoff THREADS=8 SIGNOFF_FLAGS=--release` (run M2) rebuilt releases 1.0,
-1.1, 1.3 and 1.4 and ran sign-off's whole run with the release bars on all
-four: `SIGNOFF PASS dbf: 30 passed`, `dbf-1.1: 31 passed`, `dbf-1.3: 31
-passed` and `dbf-1.4: 31 passed`, with `[frozen]` holding 1.3's ports, pins,
-pin order, outline, placement, base layers, clock tree (the flag's
-flip-flop excepted) and every shape of via3, met4, via4 and met5 in 1.4.
-Every own check and negative case of the four releases passed (`69 passed,
-0 failed`) in 102 minutes. The final DEFs of 1.0, 1.1 and 1.3 kept their
-checksums, and 1.4's abstract equals 1.3's with the pins in name order. The
-1.4 column below is M2's. Later commits change only documents and run
-records.
-
-From a clean checkout of commit 1f26f7d, `make signoff THREADS=8
-SIGNOFF_FLAGS=--release` (run M1) rebuilt releases 1.0, 1.1 and 1.3 and ran
-sign-off's whole run with the release bars on all three configurations:
-`SIGNOFF PASS dbf: 30 passed`, `dbf-1.1: 31 passed` and `dbf-1.3: 31
-passed`, with `[frozen]` holding 1.1's ports, pins, pin order, outline,
-placement and clock tree in 1.3. Every own check and negative case of the
-three releases passed (`48 passed, 0 failed`), the spare check's included, in
-71 minutes on 8 threads. The final DEFs of 1.0 and 1.1 kept the
-checksums of R7 and F2, and 1.3's abstract equals 1.1's byte for byte. The
-figures of 1.0, 1.1 and 1.3 below are M1's; M2 gave the same.
-
-Release 1.2's run L1, a clean checkout of commit 323734b, gave `SIGNOFF PASS`
-for `dbf` and `dbf-1.1` and passed 30 of 30 steps in 44 minutes, with both
-GDS layouts and every hand-off view equal to those of B1, a clean build of
-commit c422d76, apart from date stamps (`runs/release-1.2.rst`).
-
-Releases 1.0, 1.1, 1.3 and 1.4 are **signed off** by clean-checkout runs of
-their own commits (M2 and R5), and release 1.2 rebuilds 1.0 and 1.1
-unchanged. Release 1.5 is **not signed off**: no clean checkout has run `make
-signoff` with it, which the requirements ask for (section Verification and
-sign-off). Nothing of `dbf`, `dbf512` or `dbf512-90` is on the pending list. The RTL of 1.0 is
-frozen at commit 091abf0.
+Every release of `dbf` is **signed off** by run U1 (section Sign-off), and
+release 1.2 rebuilds 1.0 and 1.1 unchanged. Nothing of `dbf`, `dbf512` or
+`dbf512-90` is on the pending list. The RTL of 1.0 is frozen at commit
+091abf0.
 
 | Target | Specification | 1.0 | 1.1 | 1.3 | 1.4 | 1.5 | Run |
 |---|---|---|---|---|---|---|---|
@@ -198,7 +180,8 @@ Known weaknesses:
   (the reset synchroniser flushes both, and a stale value lands only in the
   clear sweep), `dbf_residual` `entry_mantissa` loaded on the inverted
   condition (the same value is held for all 256 pairs of a segment), and, in
-  1.0's draw, `dbf_state` `pending_track[1]` stuck at 0 (the detector's
+  the draws that take it (1.0's and 1.5's, and 1.1's, 1.3's and 1.4's in run
+  U1), `dbf_state` `pending_track[1]` stuck at 0 (the detector's
   write-back, from the same pair through a pipeline of equal length, lands in
   the same cycle).
 - The bench checks that `in_ready` is 1 whenever fewer than 512 pairs are
@@ -313,22 +296,11 @@ limits hold to 6.157 to 6.260 mm2 (47.6% to 48.4% utilisation). The runs are
 recorded in `runs/dbf512-1.rst` (first pass and freeze) and
 `runs/dbf512-2.rst` (closure and release).
 
-Release 1.0 of `dbf512` is **signed off**. Release 1.1, built from commit
-2d0084e (see below), is **not signed off**: no clean checkout has run `make
-signoff` with it. Release 1.0 is built from commit 44d584c. Its
-figures come from the closure layout C4 (final DEF
-c5d4b4044193df214a0ff58446cfde8b) and sign-off's whole runs R1 (`--record`,
-`SIGNOFF PASS dbf512: 29 passed`) and R2 (`--release`, `SIGNOFF PASS dbf512:
-30 passed`) on it. Nothing is on the pending list. Run R3, a clean checkout of
-commit 44d584c with an empty home folder, `make signoff THREADS=8
-SIGNOFF_FLAGS=--release`, gave `SIGNOFF PASS` for `dbf` (30 passed),
-`dbf-1.1` (31), `dbf-1.3` (31), `dbf-1.4` (31) and `dbf512` (30), with all
-89 steps passing (72 of `dbf`'s releases, 17 of `dbf512`'s, every own check
-and negative case among them) in 139 minutes. The final DEFs kept their
-checksums: 1.0 6c2e9872140b2ded148eb64ca9df6caf, 1.1
-74102e71eb050cd314c6aa21f6b9f083, 1.3 b02ab2021e775a592806fd094dfe0364, 1.4
-f2b3986293120325f434f5a4b57edbe3 and `dbf512` c5d4b4044193df214a0ff58446cfde8b,
-that of C4. Commits after 44d584c change only documents and run records.
+Both releases of `dbf512` are **signed off** by run U1 (section Sign-off).
+Release 1.0 is built from commit 44d584c. Its figures come from the closure
+layout C4 (final DEF c5d4b4044193df214a0ff58446cfde8b) and sign-off's whole
+runs R1 (`--record`) and R2 (`--release`) on it. Nothing is on the pending
+list.
 
 Release 1.1 of `dbf512` takes the STATUS read of `dbf` release 1.5 and ID
 0xD5120101, as a metal revision of 1.0 on nine spares of clusters 62 and 63,
@@ -340,17 +312,12 @@ drivers, whose slew the stage's estimate understates.
 
 ![dbf512 release 1.1, used spares in green and their new nets in yellow](runs/dbf512-1.1_metal.png)
 
-Release 1.1's steps ran in run T8 on the working build of commits 9411844
-to 4c0ebc1 (final DEF cc97c82c45035a148e70c34347107961): the equivalence
-proof, every own check with its negative case, the shortage case, the timing
-through the used spares, the hand-off views (models within 8.7, 3.7 and
-1.2 ps of the flat block at ss, tt and ff), the abstract comparison (equal to
-1.0's with the pins in name order) and `eco-bench-release` passed, three of
-them (`eco-check-spares`, `eco-check-spares-bad`, `eco-metal-bad`) after
-the fixes of commits 0b03061 and 133fa1f. Sign-off's whole run with
-`--record` gave `SIGNOFF PASS dbf512-1.1: 30 passed`, and run T9, with the
-release bars, gave `SIGNOFF PASS dbf512-1.1: 31 passed` (record 18 of 18). Setup at ss is +0.436 ns, hold at ff +0.136
-ns, power 102.46 mW (estimate), as in 1.0.
+Release 1.1's figures come from run T8 and from T9, its whole run with the
+release bars (final DEF cc97c82c45035a148e70c34347107961): hand-off models
+within 8.7, 3.7 and 1.2 ps of the flat block at ss, tt and ff, the abstract
+equal to 1.0's with the pins in name order, setup at ss +0.436 ns, hold at ff
++0.136 ns and power 102.46 mW (estimate), as in 1.0. Run U1 gave the same
+sign-off setup, hold, power and IR drop for both releases.
 
 The closure layout C4 differs from the first pass (N6) in five ways, each
 taken to its cause in `runs/dbf512-2.rst`:
@@ -463,15 +430,14 @@ Build it with `make BLOCK=dbf512-90 TARGET`.
 
 ![Routed layout of dbf512-90 release 1.0, run G5](runs/dbf512-90-1.0_routed.png)
 
-**Closed:** release 1.0, built from commit 1b12a4f on the RTL frozen at
+**Closed:** releases 1.0 and 1.1, both **signed off** by run U1 (section
+Sign-off). Release 1.0 is built from commit 1b12a4f on the RTL frozen at
 82333a6. Its release layout is run G5 (final DEF
-b8d6b7918a68f8e34e2036d395162683). G5R1, `make BLOCK=dbf512-90 THREADS=8
-SIGNOFF_FLAGS=--record signoff`, gave `SIGNOFF PASS dbf512-90: 30 passed`,
-and all 20 steps passed, every own check and negative case among them; G5R2,
-sign-off's whole run with `--release` on the same build of 1b12a4f, gave
-`SIGNOFF PASS dbf512-90: 31 passed`, its record check 18 of 18. Nothing is on the pending list. The
-runs are recorded in `runs/dbf512-90-1.rst` (first step to first full pass)
-and `runs/dbf512-90-2.rst` (closure and release).
+b8d6b7918a68f8e34e2036d395162683), and its figures come from G5R1
+(`--record`, every own check and negative case among its steps) and G5R2,
+sign-off's whole run with `--release` on the same build. Nothing is on the
+pending list. The runs are recorded in `runs/dbf512-90-1.rst` (first step to
+first full pass) and `runs/dbf512-90-2.rst` (closure and release).
 
 - Pins: every signal pin takes the layer and rectangle of `dbf512` release
   1.0's from `blocks/dbf512-90/dbf512-1.0_pins.txt`, a table of 1.0's
@@ -499,16 +465,6 @@ and `runs/dbf512-90-2.rst` (closure and release).
   netlists, parasitics and constraints; the integration notes' section Speed
   grade dbf512-90 says what differs for the top (clock, rates, `in_ready`'s
   timing, insertion delay, power).
-- The releases of `dbf` and `dbf512` rebuild after the flow's changes to
-  their final DEF checksums (run K3). The
-  release's run is R5: a clean clone of the release commit 1b12a4f with an
-  empty home folder, `make signoff THREADS=8 SIGNOFF_FLAGS=--release` over
-  `dbf` 1.0, 1.1, 1.3 and 1.4, `dbf512` and `dbf512-90`, gave `SIGNOFF PASS`
-  for all six (30, 31, 31, 31, 30 and 31 passed, the grade's record 18 of
-  18) and `109 passed, 0 failed` in 190 minutes, and every final DEF equal
-  to this README's: 6c2e9872..., 74102e71..., b02ab202..., f2b39862...,
-  c5d4b404... and b8d6b791... (`runs/dbf512-90-2.rst`, section Clean-checkout
-  run).
 
 Release 1.1 of the grade takes the same patches (`ECO_DIR := eco/dbf512`)
 and is a metal revision of the grade's 1.0 on nine spares of clusters 68, 69
@@ -517,16 +473,12 @@ pins, so it is a drop-in for `dbf512` 1.1 as 1.0 is for `dbf512` 1.0.
 
 ![dbf512-90 release 1.1, used spares in green and their new nets in yellow](runs/dbf512-90-1.1_metal.png)
 
-Release 1.1's steps ran in run T8 as for `dbf512` 1.1 (final DEF
-e96a3b0777c2993d85c0fcf353ab7ec1), with models within 6.0, 2.7 and 1.6 ps of
-the flat block. Sign-off's whole run with `--record` failed on one check, the
-faults check, whose count fault patched the root's input unit that 1.1's
-bench does not read; with the fault planted in 1.1's copy (commit 4c0ebc1)
-the faults check passed alone, and run T9, the whole run with the release
-bars, gave `SIGNOFF PASS dbf512-90-1.1: 32 passed` (faults 1 of 1,
-record 18 of 18). Setup at ss is +0.915 ns, hold at ff +0.135 ns, and
-power 110.53 mW (estimate), as in 1.0. Release 1.1 is **not signed off**:
-no clean checkout has run `make signoff` with it.
+Release 1.1's figures come from run T8 and from T9, its whole run with the
+release bars (final DEF e96a3b0777c2993d85c0fcf353ab7ec1): hand-off models
+within 6.0, 2.7 and 1.6 ps of the flat block, setup at ss +0.915 ns, hold at
+ff +0.135 ns and power 110.53 mW (estimate), as in 1.0. Its faults check
+plants the grade's count fault in 1.1's own copy of the sources. Run U1 gave
+the same sign-off setup, hold, power and IR drop for both releases.
 
 **Open:** the held count still takes `in_valid` through its adder (it meets
 with +1.088 ns routed); the synthesized cell count moves by several percent
@@ -602,10 +554,10 @@ STATUS bit 2. For release 1.5 it does the same on 1.4's sources, with the new
 For release 1.1 of `dbf512` and of `dbf512-90` it applies the patches of
 `eco/dbf512/1.1` to 1.0's sources, runs sign-off's lock, design and bench on
 them, and `commit_status` on 1.0's RTL at the block's beam clock. It needs `signoff`, the four team tools, Verilator, OpenROAD,
-OpenSTA and `patch`. In a clean clone of commit 2d0084e with an empty home
+OpenSTA and `patch`. In a clean clone of commit 6a13b36 with an empty home
 folder, `.ci/run` passed (`32 passed, 0 failed`: 16 steps of `dbf`, 8 of
-`dbf512`, 8 of `dbf512-90`) in 16 minutes 14 seconds, with sign-off's whole
-run on `dbf512` 1.1 beside it on the same machine.
+`dbf512`, 8 of `dbf512-90`) in 14 minutes 12 seconds, with run U1 beside it
+on the same machine.
 
 ## Build
 
